@@ -1,0 +1,175 @@
+=============================
+Riversdale-PADL design review
+=============================
+
+The plan was reviewed before design work against the requirements, by working concrete cases through it
+and recomputing its budgets. Every finding below was shown with a failing case, and the plan was fixed
+unless the table gives the reason for no change. DR-1 to DR-14 come from the first review of the plan.
+DR-15 to DR-20 come from a second review, and their fixes are stated in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - The merge sends the four words of a stripe out one per cycle. A NAC in word 3 is therefore seen in
+       cycle 4, and its first replayed word reaches the lane buffer in cycle 10, above the limit of 9.
+     - high
+     - The four words at the deskew output are decoded in parallel with the merge, and every token's CRC-16
+       is checked in one cycle. The NAC event is registered in cycle 2 for any position.
+     - replay run with a NAC in each word position, ``replay_latency_cycles`` taken as the largest
+   * - DR-2
+     - During a burst the frame mux offers 1.0 word per cycle and the lanes drain 0.72, so 8-entry lane
+       buffers stay full. The RSS and the replayed SOF then wait 12 to 21 cycles for block reads.
+     - high
+     - Lane buffers have 12 entries, of which ordinary traffic fills at most 8. Four per lane are kept for
+       the closing IDLE, the RSS and the first replayed word. A NAC cuts a frame in progress short.
+     - replay run with NACs during saturated traffic
+   * - DR-3
+     - With the sink always ready, ``net_rx`` runs at the link's payload rate of about 0.66 to 0.68 words
+       per cycle, so the locked goal of 1.0 fails whatever the RTL does.
+     - high
+     - ``words_per_cycle`` measures the capacity of the stream ports, ``net_tx`` until replay space or
+       descriptors run out and ``net_rx`` while a backlog held back by the sink drains. The sustained rate
+       is the separate figure ``line_words_per_cycle``, held to the capacity derived in the
+       specification.
+     - workload run, both figures
+   * - DR-4
+     - Y finds an error, sends a NAC and discards until an RSS. The NAC is corrupted, and X, with nothing
+       unacknowledged, never sends an RSS. Y keeps ignoring X's AFCs, its frames are not freed, and
+       its ``net_tx_ready`` stays low.
+     - high
+     - SOS and RSS are sent only between frames, though an RSS may cut a frame, so a receiver regains
+       framing at the next SOS or RSS. While discarding it acts on NACs with a good CRC only. Every NAC is
+       answered by an RSS and a replay, which may be empty.
+     - Murphi message model with a corrupted NAC in each direction, and its counterexamples as cases in
+       the errors run
+   * - DR-5
+     - PACP tokens are not replayed. A PWR_REQ lost to one bit error leaves the requester waiting for a
+       confirm for ever, and ``phy_pwr_mode`` or ``phy_hibern8`` never changes.
+     - high
+     - Each request has a timer and is sent again with the same tag. The responder answers a repeat with
+       the same confirm, and a retry limit reports the failure in ``STATUS.pacp_fail``.
+     - pacp run with a corrupted request and a corrupted confirm
+   * - DR-6
+     - A preamble of identical unscrambled SOS blocks shows a valid sync header at every bit transition of
+       its pattern. Block sync can lock at a false offset and lose up to 256 stripes (1.4 us) of the
+       burst.
+     - high
+     - The preamble is scrambled IDLE stripes with an SOS every 16 stripes, and lock needs 64 valid
+       headers in a row.
+     - errors run, burst start at every gearbox offset
+   * - DR-7
+     - In a run of SOS blocks the deskew unit cannot tell one SOS from another. With 2 blocks of lane skew
+       it pairs the wrong blocks and garbles traffic until the next SOS.
+     - high
+     - The same preamble. Its SOS spacing of 16 stripes is more than the range of skews at
+       ``DESKEW_DEPTH`` = 6 (-5 to +5 blocks), so only one pairing fits.
+     - deskew run at the largest skew and one block beyond, at burst start
+   * - DR-8
+     - ``tx_rst_n`` alone deadlocks the transmitter, which waits for a burst start that never comes while
+       the core side fills the lane buffers. ``core_rst_n`` alone resets only one side of each
+       asynchronous FIFO, and a reader then counts 10 entries in an 8-entry FIFO.
+     - high
+     - Lane resets are synchronized into core_clk. After ``tx_rst_n`` the core side drops
+       ``phy_tx_burst``, rewinds and starts a new burst with a full preamble. Every asynchronous FIFO is
+       flushed by request and acknowledge across both sides and reads as empty until both are done.
+     - resets run, each of the five resets alone in mid-traffic, with an access in the first cycle after
+       it ends
+   * - DR-9
+     - With 41.2 ps of setup and 8 ps of hold uncertainty, the 60 ps limit leaves the data edge between
+       52 ps before and 18.8 ps after the forwarded clock. Flops launched 40 ps either side of the mean,
+       as 80 ps of skew allows, cannot all pass.
+     - high
+     - Each lane's data flops and the gate of its forwarded clock hang on one leaf net, which keeps the
+       launch skew below 30 ps, and the clock path is delayed so that data leads by about 15 ps. The
+       locked limits stay as they are, because 3% applies to the period of each clock.
+     - sign-off timing of ``tx_data*`` in func, and the per-lane transmit skew script
+   * - DR-10
+     - The channel between the two replay columns, 11.6 by 134 um, would be 76% full with the transmit
+       link, the descriptors and the replay registers, before hold buffers and 1,680 macro pins.
+     - medium
+     - R1 moves east, which widens the channel to about 22 um, and the descriptor queues sit north and
+       south of the columns.
+     - first placement, utilization per region and congestion map recorded in runs/
+   * - DR-11
+     - The locked ceiling of 100,000 cells would pass 150,000 logic cells, three times the estimate.
+     - medium
+     - No change. The requirements give 50,000 cells as an estimate, the planned size is reached with
+       ``DESKEW_DEPTH`` and reported per unit from the first synthesis, and the ceiling is twice the
+       estimate because synthesis settings alone move the count by half.
+     - first synthesis table in the specification
+   * - DR-12
+     - With the register file in the aclk domain, ``aresetn`` alone would reset the link's configuration
+       under a running link.
+     - medium
+     - The configuration and status registers are in the core_clk domain and reached over the timed 2:1
+       paths. ``aresetn`` resets only the slave's channel state, and the slave accepts nothing while
+       ``core_rst_n`` is asserted.
+     - resets run
+   * - DR-13
+     - A power-mode change that waits for the next burst end never takes effect under sustained traffic.
+     - medium
+     - After the confirm, each end finishes the frame in progress and ends its burst, the new mode is
+       applied in burst-off, and bursts start again.
+     - pacp run under traffic
+   * - DR-14
+     - OpenROAD's scan insertion puts the 64 falling-edge capture flops on separate chains, which gives
+       10 chains against the planned 8.
+     - medium
+     - Each receive chain starts with its lane's 32 falling-edge capture flops, ahead of the rising-edge
+       flops, stitched by a script of the project.
+     - scan shift simulation through every chain
+   * - DR-15
+     - A reset of the core_clk domain alone leaves the peer with its old sequence numbers. The reset end
+       expects 0, so the peer's next frames are taken as duplicates, dropped and acknowledged, and are
+       lost without an error.
+     - high
+     - Fixed by the INIT link-start handshake. After a core reset the block sends INIT_REQ until it is
+       answered, and the peer resets its data link state, drops its unacknowledged frames and answers with
+       INIT_ACK.
+     - resets run, in which the block in loopback is its own peer. A test against a separate peer that is
+       not reset is not in the testbench yet.
+   * - DR-16
+     - One lost AFC that returns credit can stop a traffic class for good. With nothing unacknowledged the
+       replay timer does not run, and the receiver has no reason to send another AFC.
+     - high
+     - Fixed. The AFC carries a cumulative ``credit_limit``, and after ``CREDIT_POLL`` cycles without
+       credit and with nothing unacknowledged the transmitter sends a NAC, which makes the peer send its
+       AFCs again.
+     - credit run
+   * - DR-17
+     - A lost power-mode confirm leaves the two ends in different modes. The responder changes after
+       sending the confirm, while the requester keeps the old mode and retries.
+     - high
+     - Fixed. The requester keeps its burst open until the confirm arrives, the responder stays in the old
+       mode and answers repeats, and both change only when both directions are in burst-off.
+     - pacp run with a corrupted confirm
+   * - DR-18
+     - The lane clocks may stop before the end of a burst has drained. If ``phy_tx_burst`` falls when the
+       EOB is written, the PHY can stop tx_clk while the EOB is still in the lane buffer or the gearbox,
+       and the far end never sees it.
+     - high
+     - Fixed. ``phy_tx_burst`` falls only after both lanes report the EOB sent and 16 trailing lane cycles
+       after it, and the PHY keeps rx_clk running for at least 16 cycles after an EOB.
+     - idle and pacp runs, in which bursts end and restart
+   * - DR-19
+     - The fast NAC path overtakes an earlier AFC in the same stripe. The rewind then replays frames that
+       the AFC frees while they are being read, and their replay space is reused under the read.
+     - high
+     - Fixed. The NAC carries both classes' last accepted sequence numbers, the transmitter frees those
+       frames before it rewinds, and replay space is released only when no transmission of its frame is
+       in progress.
+     - replay run, and the Murphi pipeline model
+   * - DR-20
+     - The plan described two different burst preambles, one of them a run of identical SOS blocks that
+       can cause false lock.
+     - medium
+     - Fixed. There is one preamble, scrambled IDLE stripes with an SOS every 16 stripes, stated once in
+       the specification.
+     - errors run, burst start at every gearbox offset, and deskew run

@@ -1,0 +1,1369 @@
+=============================
+Riversdale-PADL specification
+=============================
+
+Riversdale-PADL (``padl``) is the UniPro PHY adapter (PA) and data link (DL) layer of a UFS device
+controller. It connects a two-lane source-synchronous PHY interface, 23.32 Gbps per lane, to one 64-bit
+network-layer stream in each direction, and it carries a 32-bit AXI4-Lite register port through which
+software runs the PA control protocol (PACP). The block is the controller's only link.
+
+``padl`` is implemented on ASAP7 as one flat hardened block of about 50,000 standard cells and twelve
+two-port SRAM macros, with a 1.0 GHz core clock. A flat block was chosen because a design of this size
+routes in about two hours on eight threads, and a partition would add abstracts, budgets and a flat-timing
+step without shortening the run. The ports and registers are specified in the Riversdale-PADL interface
+document.
+
+
+Data path
+=========
+
+Both lanes always carry traffic. The link layer works in 64-bit link words. Each lane sends 130-bit
+blocks, and each data block carries two link words. Four consecutive link words form a stripe, which is
+sent as one block on each lane at the same block index.
+
+Receive, per lane, in rx_clkN
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - stage
+     - unit
+     - function
+   * - capture
+     - ``padl_rx_lane``
+     - The 32 data bits are captured on the falling edge of rx_clkN in flops next to the pins and are
+       retimed to the rising edge.
+   * - gearbox
+     - ``padl_rx_gearbox``
+     - A 32-bit shift-in register and a two-stage registered log shifter extract a 130-bit block at the
+       current bit offset. A block is produced on 16 of every 65 cycles.
+   * - block sync
+     - ``padl_block_sync``
+     - Hunts for and holds the block boundary from the sync headers.
+   * - descrambler
+     - ``padl_descrambler``
+     - Additive descrambler with one 23-bit LFSR per lane, reseeded after each SOS. The keystream for the
+       next block is computed a block ahead, so the data path has one XOR level.
+   * - elastic buffer
+     - ``padl_elastic_buffer``
+     - Asynchronous FIFO of 8 entries into core_clk. Each entry is one word with its tag (data, ordered
+       set or bad) and its position in the block (word A or word B).
+
+Receive, in core_clk
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - stage
+     - unit
+     - function
+   * - deskew
+     - ``padl_deskew``
+     - FIFO of ``DESKEW_DEPTH`` blocks per lane. Once an SOS is at the head of both FIFOs, the two lanes
+       are read in lockstep, one stripe at a time.
+   * - merge
+     - ``padl_rx_merge``
+     - Un-stripes the two lanes into one stream of at most one word per cycle. In parallel it decodes the
+       four words of the stripe at the deskew output, tells tokens from payload by the frame parser's
+       remaining length at the start of the stripe, and checks the CRC-16 of every token in one cycle, so
+       a NAC is found in the same cycle whatever its word position.
+   * - receive link
+     - ``padl_rx_link``
+     - Frame and token decode, CRC-16 over 64-bit words, sequence check, and the AFC, NAC and credit
+       state of both traffic classes.
+   * - receive buffer
+     - ``padl_rx_buffer``
+     - Payload words per traffic class, committed when the EOF passes its checks.
+   * - stream out
+     - ``padl_rx_stream``
+     - Drives ``net_rx_*`` at one word per cycle. Frames are kept whole, and traffic class 1 goes first
+       at frame boundaries.
+
+Transmit, in core_clk
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - stage
+     - unit
+     - function
+   * - stream in
+     - ``padl_tx_stream``
+     - Accepts ``net_tx_*`` at one word per cycle while the traffic class has replay-buffer space and a
+       free descriptor.
+   * - transmit link
+     - ``padl_tx_link``
+     - Assigns sequence numbers, computes the CRC-16, keeps a queue of 16 descriptors per traffic class
+       (start address, length, sequence number, CRC), frees frames on AFC, rewinds on NAC or replay
+       timeout, and sends a new frame only when the receiver's credit covers it.
+   * - replay buffer
+     - ``padl_replay_buffer``
+     - Payload words of the unacknowledged frames, 512 words per traffic class.
+   * - frame mux
+     - ``padl_tx_link``
+     - Chooses the next word by the priority in `Transmitter`_. SOF and EOF words are built from the
+       descriptor, so the stream does not wait for a header write.
+   * - stripe
+     - ``padl_tx_stripe``
+     - Packs words into stripes, fills a partly written stripe with IDLE, and inserts SOS, RSS and EOB.
+   * - lane buffer
+     - ``padl_tx_lane_buffer``
+     - Asynchronous FIFO of 12 entries per lane into tx_clk, each entry one word with its tag. Ordinary
+       traffic fills at most 8 entries.
+
+Transmit, per lane, in tx_clk
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - stage
+     - unit
+     - function
+   * - block build
+     - ``padl_tx_lane``
+     - Reads two entries and forms the 130-bit block with its sync header.
+   * - scrambler
+     - ``padl_scrambler``
+     - The same LFSR as the receiver, reseeded after each SOS, keystream a block ahead.
+   * - gearbox
+     - ``padl_tx_gearbox``
+     - 130 to 32 bits, one block on 16 of every 65 cycles. The lane buffer is read only when the gearbox
+       will need the next block.
+   * - output stage
+     - ``padl_tx_lane``
+     - 32 data flops next to the pins, and the forwarded clock ``tx_clk_outN`` taken through a clock gate
+       on the same leaf net as the data flops.
+
+Buffer depths
+-------------
+
+The elastic buffer receives two words per block, one block every 5.574 ns (65/16 lane cycles), and is
+read by the deskew unit as soon as the write pointer has crossed, which takes two core cycles in the
+synchronizer and one more for the read. The merge takes four core cycles per stripe against 5.57 cycles
+between stripes, so the reader keeps up with 28% to spare. The occupancy therefore stays within two
+blocks (4 entries), and 8 entries leave the same again for a stripe that waits in the merge.
+
+The lane buffer is drained at 2 words per block, 0.359 words per core cycle per lane. The writer sees
+freed entries through a two-flop synchronizer and the reader sees new ones the same way, so a refill loop
+takes about 3 core cycles plus 3 lane cycles (7.1 ns), in which a lane drains at most 2 blocks (4 words).
+Eight entries of ordinary traffic keep the lane from running dry with 4 entries to spare.
+
+The four entries above the ordinary limit are kept for a replay. When a NAC arrives, the current stripe
+may hold one word (w0), so lane 0 still needs w1 and lane 1 needs w2 and w3. The RSS stripe then takes
+two entries on each lane, and the first replayed word (the SOF, as w0 of the next stripe) one more on
+lane 0. Each lane needs at most 4 entries (lane 0 1 + 2 + 1, lane 1 2 + 2), so the replay does not wait for
+space whatever the traffic.
+
+
+Lane coding
+===========
+
+Block format and bit order
+--------------------------
+
+A block is 130 bits, ``blk[129:0]``, transmitted bit 0 first. Blocks follow each other on the lane with
+no gap, 32 bits per lane clock cycle, and ``tx_data[0]`` (``rx_data[0]``) is the earliest of the 32
+bits. Since 65 x 32 = 2,080 = 16 x 130, 65 lane cycles carry 16 blocks, and the block boundary
+moves by 2 bits within the 32-bit word from one block to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - content
+   * - ``blk[1:0]``
+     - sync header
+   * - ``blk[65:2]``
+     - word A, with ``blk[2+i]`` = word bit i
+   * - ``blk[129:66]``
+     - word B, with ``blk[66+i]`` = word bit i
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - ``blk[1:0]``
+     - ``blk[0]``
+     - ``blk[1]``
+     - block
+   * - 2'b01
+     - 1
+     - 0
+     - data block, scrambled
+   * - 2'b10
+     - 0
+     - 1
+     - ordered-set block, not scrambled
+   * - 2'b00, 2'b11
+     - 
+     - 
+     - invalid
+
+Striping
+--------
+
+A stripe is four link words w0 to w3. The lane 0 block carries w0 as word A and w1 as word B, and the
+lane 1 block carries w2 and w3. Both lanes send the blocks of one stripe at the same block index. An
+ordered set always fills a whole stripe, so it is sent on both lanes at the same index.
+
+Ordered sets
+------------
+
+Both words of an ordered-set block carry the type in bits [63:56]. Word A also carries the lane index in
+bits [55:48], and every other bit is 0. The receiver accepts an ordered set when the header is 2'b10 and
+word A and word B carry the same known type. Any other block with header 2'b10 is a bad block. The lane
+index is not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 34 42
+
+   * - set
+     - type
+     - word A
+     - use
+   * - SOS
+     - 8'hE1
+     - ``{8'hE1, lane, 48'h0}``
+     - block alignment, deskew and scrambler reseed, every ``SOS_INTERVAL`` stripes and in the preamble
+   * - RSS
+     - 8'hD2
+     - ``{8'hD2, lane, 48'h0}``
+     - start of a replay
+   * - EOB
+     - 8'hB4
+     - ``{8'hB4, lane, 48'h0}``
+     - end of burst
+
+Word B of each set is ``{type, 56'h0}``.
+
+Scrambler
+---------
+
+Each lane has an additive scrambler with a 23-bit state ``s[22:0]`` and the polynomial
+x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. The 128 payload bits of a block are taken in transmission order,
+``blk[2]`` first. For each bit the key is ``s[22]``, and the state then steps to
+``{s[21:0], s[22]^s[20]^s[15]^s[7]^s[4]^s[1]}``. Data blocks are XORed with the key. Ordered-set blocks
+and bad blocks are not, and neither are the header bits.
+
+The state advances by 128 steps for each block, whatever its kind, so a damaged header does not
+desynchronize the descrambler. The state is loaded with the lane seed for the block that follows each SOS
+block, which is itself sent in clear. The seeds are 23'h1DBFBC for lane 0 and 23'h0607BB for lane 1. At
+the start of each burst the transmitter's state is the seed. The receiver's state is valid from the first
+SOS it receives.
+
+The keystream of the first block after a seed, and the scrambled IDLE token of `Check values`_, are
+given below as 64-bit values with key bit i of word A at bit i.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 24 21 21
+
+   * - lane
+     - key, word A
+     - key, word B
+     - scrambled IDLE, A
+     - scrambled IDLE, B
+   * - 0
+     - 64'h7518AC712E1EFEDC
+     - 64'hED4E71E51D85EED5
+     - 64'h7518AC712E1EF0CC
+     - 64'hED4E71E51D85E0C5
+   * - 1
+     - 64'h87A1BA71C6EEF030
+     - 64'hFC76DD14673E8106
+     - 64'h87A1BA71C6EEFE20
+     - 64'hFC76DD14673E8F16
+
+After that block the states are 23'h777395 (lane 0) and 23'h7E5183 (lane 1).
+
+
+Block lock and deskew
+=====================
+
+Block sync
+----------
+
+While unlocked, block sync checks the header at the current gearbox offset for each 130-bit block. After
+an invalid header (2'b00 or 2'b11) it slips the offset by one bit, so the next block is taken one bit
+later. It counts valid headers in a row and locks when the count reaches 64. A run of 64 at a false offset
+has a probability of 2^-64 in scrambled data.
+
+While locked, lock is lost when 8 invalid headers arrive in a row. Lock is also dropped after an EOB block
+has been delivered and while the lane is in reset. Nothing is written into the elastic buffer while the
+lane is unlocked. While locked, each block is written as two entries, word A and then word B. Data words
+are descrambled. Ordered-set and bad words are passed as received, and the LFSR still advances for them.
+The lane's lock flag is synchronized into core_clk.
+
+Deskew
+------
+
+Each lane has a FIFO of ``DESKEW_DEPTH`` blocks fed from its elastic buffer. Until the lanes are aligned,
+blocks are discarded from the head of each FIFO until an SOS is at the head of both. A lane whose FIFO is
+full while the other lane has no SOS at its head drops its head block. When both heads are SOS the
+lanes are aligned, and from then on one stripe is popped from both heads together.
+
+While aligned, every SOS, RSS and EOB must appear in the same stripe on both lanes. A stripe with an
+ordered set on one lane only, or with two different types, loses alignment. The deskew unit then counts a
+deskew error and waits for an SOS again, and the receive link treats the stripe as an error. A stripe is
+marked bad when either lane's block is bad. A lane that is unlocked or in reset has its FIFO flushed, and
+alignment is lost. After an EOB stripe the burst is over, and the deskew unit waits for an SOS.
+
+The leading lane's SOS waits at the head of its FIFO while the later blocks of that lane queue behind it,
+so alignment succeeds for a skew of up to ``DESKEW_DEPTH`` - 1 blocks. A skew of one block more fills the
+leading FIFO, its SOS is dropped, and the lanes never align. The link then stays down or keeps sending
+NACs, and no misaligned data is delivered. One block lasts 130 / 23.32 Gbps = 5.574 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``DESKEW_DEPTH``
+     - skew tolerated, blocks
+     - skew tolerated, ns
+   * - 3
+     - 2
+     - 11.1
+   * - 4 (planned)
+     - 3
+     - 16.7
+   * - 5
+     - 4
+     - 22.3
+   * - 6
+     - 5
+     - 27.9
+
+``DESKEW_DEPTH`` sets the skew that the link tolerates. It does not change throughput, because once the
+lanes are aligned the FIFOs are read at the stripe rate whatever their depth.
+
+The preamble and the SOS spacing are chosen so that only one pairing of the two lanes' SOS blocks fits.
+Two SOS blocks on one lane are at least 16 stripes apart, while the skew lies between -5 and +5 blocks at
+the largest depth, a range of 10 blocks. A wrong pairing would need a skew of 16 blocks or more.
+
+
+Framing
+=======
+
+Between frames every word is a token or an SOF. A frame is an SOF word, its payload words (1 to 36), and
+an EOF word. Frames and tokens are packed into data stripes without gaps, and a frame may span stripes.
+SOS and EOB stripes are sent only between frames. An RSS stripe may cut a frame short, and the receiver
+then drops the partial frame without a NAC. The word after an SOS or RSS stripe always starts a token or an
+SOF, which is how a receiver regains framing.
+
+Word formats
+------------
+
+The type is in bits [63:60]. Bits that the table does not name are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 52 28
+
+   * - type
+     - word
+     - fields
+     - check
+   * - 4'h0
+     - IDLE
+     - none
+     - [15:0] = CRC-16 of [63:16]
+   * - 4'h1
+     - SOF
+     - [56] tc, [52:48] seq, [37:32] len (1 to 36)
+     - [7:0] = CRC-8 of [63:8]
+   * - 4'h2
+     - AFC
+     - [56] tc, [52:48] ack_seq, [39:32] credit_limit
+     - [15:0] = CRC-16 of [63:16]
+   * - 4'h3
+     - NAC
+     - [52:48] ack_seq of tc 0, [44:40] ack_seq of tc 1
+     - [15:0] = CRC-16 of [63:16]
+   * - 4'h4
+     - PACP
+     - [59:56] op (1 PWR_REQ, 2 PWR_CNF, 3 HIB_REQ, 4 HIB_CNF), [55:48] tag, [41:40] mode
+     - [15:0] = CRC-16 of [63:16]
+   * - 4'h5
+     - EOF
+     - [56] tc, [52:48] seq, only as the last word of a frame
+     - [15:0] = CRC-16 of the SOF and payload words
+   * - 4'h6
+     - INIT
+     - [59:56] op (1 INIT_REQ, 2 INIT_ACK)
+     - [15:0] = CRC-16 of [63:16]
+
+CRC
+---
+
+Both CRCs are computed most significant bit first, without reflection and without a final XOR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - CRC
+     - polynomial
+     - initial
+     - coverage
+   * - CRC-16
+     - 0x1021
+     - 16'hFFFF
+     - a token's bits [63:16] (48 bits), or a frame's SOF word and then each payload word, 64 bits each
+       from bit 63
+   * - CRC-8
+     - 0x07
+     - 8'hFF
+     - SOF bits [63:8] (56 bits)
+
+CRC-16 gives 16'h29B1 over the ASCII string "123456789".
+
+Check values
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - word
+     - value
+   * - IDLE
+     - 64'h0000_0000_0000_0E10
+   * - AFC, tc 0, ack_seq 31, credit_limit 64
+     - 64'h201F_0040_0000_4716
+   * - NAC, ack_seq 31 and 31
+     - 64'h301F_1F00_0000_8F76
+   * - INIT_REQ
+     - 64'h6100_0000_0000_14A8
+   * - INIT_ACK
+     - 64'h6200_0000_0000_DA48
+   * - SOF, tc 0, seq 0, len 36
+     - 64'h1000_0024_0000_0001
+   * - SOF, tc 0, seq 0, len 1
+     - 64'h1000_0001_0000_0081
+   * - EOF after that SOF and the payload word 64'h0123_4567_89AB_CDEF
+     - 64'h5000_0000_0000_F1A7
+
+Receive errors
+--------------
+
+Each of the following is a receive error: a word type other than those above between frames, a token
+with a bad CRC-16, an SOF with a bad CRC-8 or a length of 0 or above 36, an EOF with the wrong type, class,
+sequence number or CRC, a bad stripe, and a deskew error.
+
+
+Data link
+=========
+
+Sequence numbers
+----------------
+
+Each traffic class (tc 0 and tc 1) numbers its frames with 5 bits, starting at 0 at link start. The
+value ``ack_seq`` of a class is the last sequence number accepted, and it is 31 at link start. At most 16
+frames per class are unacknowledged, the size of the descriptor queue. Five bits are enough because the
+receiver must tell a new frame (the expected number or up to 15 ahead of it) from a duplicate (up to 16
+behind), which takes 32 values in all.
+
+Receiver
+--------
+
+A frame with a good SOF, EOF and CRC and with the expected sequence number of its class is accepted. Its
+payload is committed to the receive buffer, the expected number is incremented, and an AFC for the class
+becomes pending. A frame that passes its checks with a sequence number one of the 16 below the expected
+number is a duplicate. It is dropped, and an AFC for its class becomes pending so that the transmitter
+learns again that it was accepted.
+
+Anything else (a sequence number ahead of the expected one, or any receive error) makes the receiver send
+one NAC with the current ``ack_seq`` of both classes and enter the discard state. In the discard state all
+words are dropped until the next RSS or SOS stripe, where the receiver leaves the state and parses tokens
+again. While discarding it acts only on NAC tokens with a good CRC-16. AFC, PACP and INIT tokens are
+ignored, because a payload word that looks like an AFC could free a frame that was never delivered. No
+further NAC is sent while discarding.
+
+Payload words are written to the receive buffer as they arrive. They are committed when the EOF passes,
+and otherwise the write pointer is rolled back.
+
+Credits
+-------
+
+One credit is 4 words (32 bytes) of receive buffer, and each class has 64 credits (256 words). A frame of
+``len`` payload words uses ceil(len / 4) credits, because each frame's payload starts on a 4-word boundary
+in the buffer. The largest frame uses 9 credits.
+
+``credit_limit`` is an 8-bit count, 64 plus the credits freed since link start, modulo 256. A frame's
+credits are freed when its last word has left ``net_rx``. An AFC for a class is pending when frames of the
+class were accepted or dropped, or its credits were freed, since its last AFC. AFCs for both classes also
+become pending when a NAC is received and at link start. Because an AFC carries cumulative values
+(``ack_seq`` and ``credit_limit``), a lost AFC is repaired by any later one.
+
+Transmitter
+-----------
+
+A new frame of a class is sent only when its credit covers it, that is when
+(``credit_limit`` - ``credits_consumed``) mod 256 >= ceil(len / 4). ``credits_consumed`` is an 8-bit count
+of the credits of frames sent for the first time since link start. Replays consume no credit. Until the
+first AFC after link start a class has no credit. The difference of the two counts lies between 0 and 64,
+so 8 bits resolve it without ambiguity.
+
+On an AFC the transmitter frees every unacknowledged frame of the class up to and including ``ack_seq``,
+and takes ``credit_limit``. On a NAC it first frees frames of both classes up to the two ``ack_seq``
+values, without a credit update, and then rewinds. Every frame still unacknowledged is sent again, oldest
+first, the frames of tc 1 before those of tc 0. A replay is always preceded by an RSS stripe, which is sent
+even when nothing is left to replay. A NAC that arrives during a frame cuts that frame short, and the RSS
+follows at once. The space of a freed frame in the replay buffer is released only when no transmission of
+that frame is in progress.
+
+At a frame boundary the frame mux takes the first of the following that is ready:
+
+1. RSS and the replay
+2. INIT token
+3. NAC
+4. PACP token
+5. AFC
+6. new frame of tc 1
+7. new frame of tc 0
+8. IDLE
+
+Tokens are sent only between frames. A sustained stream of tc 1 frames therefore holds back tc 0.
+
+Replay timer and credit poll
+----------------------------
+
+The replay timer runs while any frame is unacknowledged. It restarts when an AFC frees a frame and when
+a replay starts. When it reaches ``REPLAY_TIMEOUT`` core cycles (4096 by default), the transmitter rewinds
+as for a NAC, with an RSS and a replay, but frees nothing. An AFC may have to wait for the peer to start a
+burst, which takes a full preamble (2,854 cycles at the default length, see `Burst start`_), so the
+default leaves about 1,240 cycles for the acknowledgement round trip before a replay that was not needed.
+
+When a frame has waited for credit for ``CREDIT_POLL`` cycles (2048 by default) while no frame is
+unacknowledged, the transmitter sends one NAC and restarts the wait. The peer answers the NAC with an RSS,
+an empty replay and AFCs for both classes, which carry its current ``credit_limit``. This repairs a lost
+AFC that returned credit, the one case that the replay timer does not cover, because with nothing
+unacknowledged the timer does not run.
+
+Replay buffer size
+------------------
+
+A class alone can keep the line busy while its unacknowledged frames cover the acknowledgement round
+trip. At the line rate of 0.7175 words per cycle, 512 words cover 714 core cycles of round trip, and the
+256 words of receive buffer cover 357 cycles of credit round trip.
+
+Replay latency
+--------------
+
+A NAC must lead to the first replayed word in the transmit lane buffers within 9 core cycles, counted from
+the cycle in which the stripe that holds the NAC is at the deskew output. The schedule below takes 7
+cycles for a NAC in any word position, which leaves 2 cycles for a register that timing may need. The
+entries kept free in each lane buffer make the count independent of traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - The stripe with the NAC is at the deskew output register.
+   * - 1
+     - The stripe decoder finds the NAC in any of the four word positions and checks its CRC-16.
+   * - 2
+     - The receive link registers the NAC event (``rl_nac_valid``).
+   * - 3
+     - The transmit link frees up to the NAC's ``ack_seq`` values, rewinds to the oldest unacknowledged
+       descriptor and loads the replay read address. The stripe stage starts closing the current stripe
+       with IDLE and an RSS.
+   * - 4
+     - The replay buffer is read.
+   * - 5
+     - The frame mux registers the replayed SOF word, built from the descriptor.
+   * - 6
+     - The stripe stage registers the word for its lane.
+   * - 7
+     - The SOF is written into the lane buffer. The payload word read in cycle 4 follows in cycle 8.
+
+``REPLAY_LAT`` reports the count of the last and of the largest replay started by a NAC. The transmit link
+starts its count at 2 when ``rl_nac_valid`` arrives. Replays of an empty queue are not measured.
+
+
+Link start
+==========
+
+After ``core_rst_n`` and at power-up the data link is down. It requests a burst and, after the preamble,
+sends INIT_REQ in every word slot, apart from the SOS stripes, until it receives INIT_REQ or INIT_ACK.
+While down it sends no frames, accepts none, and holds ``net_tx_ready`` low.
+
+An end that receives INIT_REQ with a good CRC-16, outside the discard state, resets its receive state
+(expected sequence numbers 0, ``ack_seq`` 31 for both classes, ``credit_limit`` set to the free space of
+the receive buffer, 64 minus the credits held). It also resets its transmit state. All unacknowledged
+frames and their replay space are dropped, the sequence numbers and ``credits_consumed`` return to 0, and
+the classes have no credit until the next AFC. AFCs for both classes and an INIT_ACK become pending, and
+the link is up. An end that receives INIT_ACK while down goes up, its state having been reset by its
+reset. INIT_ACK received while up is ignored.
+
+A link start may repeat INIT_REQ many times, and the responder resets on each one. Nothing is lost by
+this, because the responder has no credit until the initiator's first AFC, which the initiator sends only
+after it is up and therefore after its last INIT_REQ. Each repeated INIT_REQ thus reaches the responder
+before any frame of the new link. The frames that the responder had buffered for delivery before the
+link start are still delivered at ``net_rx``.
+
+In loopback the block is its own peer. It answers the INIT_REQ it sent, and the exchange completes in the
+same way.
+
+
+Bursts
+======
+
+Burst start
+-----------
+
+The PHY runs in bursts. The transmitter raises ``phy_tx_burst`` when it has a token, a replay or a frame
+with credit to send, or when the link is down, unless a power-mode change or hibernate blocks new bursts.
+The PHY then runs tx_clk, and the far end's PHY runs rx_clk0 and rx_clk1. Words may be written into the
+lane buffers before tx_clk starts.
+
+Each burst begins with a preamble of ``PREAMBLE_LEN`` stripes (512 by default). Stripe p of the
+preamble, counted from 0, is an SOS stripe when p mod 16 = 15 and four scrambled IDLE tokens otherwise.
+Normal traffic follows. The preamble is not a run of identical SOS blocks, because an unscrambled
+repeated pattern shows valid headers at false offsets and gives the deskew no way to pair the lanes.
+
+The default length is set by the receiver's worst case. At a false offset a scrambled header is valid
+with a probability of one half, so block sync spends on average 2 blocks at each of up to 129 false
+offsets, 258 blocks with a standard deviation of 16. Lock then takes 64 blocks, the first SOS after lock up
+to 16 stripes, and two SOS are kept to spare (32 stripes). The total of about 370 stripes is well inside
+512, which last 512 x 5.574 ns = 2.854 us.
+
+During a burst an SOS stripe is sent every ``SOS_INTERVAL`` stripes (256 by default). The interval is
+counted from one SOS stripe to the next, and when it ends inside a frame the SOS is sent at the next
+frame boundary.
+
+Burst end
+---------
+
+When the transmitter has sent nothing but IDLE for ``BURST_IDLE`` core cycles (64 by default), the stripe
+stage closes the current stripe with IDLE and sends one EOB stripe. After the last bit of the EOB block each
+transmit lane sends 16 more lane cycles of 32'h0, so that the far receiver's pipeline drains, and then
+reports that the EOB has been sent. The report crosses into core_clk through ``padl_sync``. When both
+lanes have reported, ``phy_tx_burst`` falls. The PHY may stop tx_clk at any time after that, and the block
+needs no further tx_clk cycles.
+
+The receive lane pipeline from the pins to the elastic buffer (capture and retime, shift-in, two shifter
+stages, header check, descrambler and the two entry writes) is about 9 lane cycles deep, so 16 trailing
+cycles drain it with a margin of 7. The PHY must keep rx_clkN running for at least 16 cycles after the
+last bit of an EOB block. After an EOB stripe leaves the deskew unit, the burst is over, block sync hunts
+again and the deskew unit waits for an SOS.
+
+A new burst may be requested once ``phy_tx_burst`` has been low for at least one core cycle. If a lane
+buffer is empty when its gearbox needs a block, which is not expected inside a burst, the lane sends
+an all-zero block, whose header is invalid.
+
+
+Power modes and hibernate
+=========================
+
+PACP runs two handshakes with tokens on the link, a power-mode change (PWR_REQ and PWR_CNF) and
+hibernate entry (HIB_REQ and HIB_CNF). PACP tokens are not replayed.
+
+A request is started by a write to ``CTRL``. The requester sends the request token with a new tag and
+starts a timer. When ``PACP_TIMEOUT`` cycles (2048 by default) pass without the confirm of that tag, the
+request is sent again with the same tag. After ``PACP_RETRIES`` attempts (4 by default) without a
+confirm, ``STATUS.pacp_fail`` is set and the request ends. The responder answers every request, repeated
+or not, with the matching confirm and the same tag. A first request at the start of a burst may be sent
+twice when the responder must first start a burst, because the responder's preamble (2,854 cycles)
+is longer than the default timeout. The repeat is harmless.
+
+Power-mode change
+-----------------
+
+Neither end changes ``phy_pwr_mode`` while a burst is on in either direction. The requester keeps its
+burst open until it has the confirm. It then finishes the frame in progress, sends no new frame, ends its
+burst with an EOB, and applies the new mode once both directions are in burst-off. Frames that are still
+unacknowledged go out in the next burst. The responder records the new mode when it sends the confirm. It
+then ends its burst after the frame in progress and starts a new one only to answer a repeated
+request, until both directions are in burst-off, when it applies the mode. Bursts then start again on
+demand in the new mode.
+
+When the confirm is lost, the requester's burst stays open, so the responder cannot reach burst-off in
+both directions and keeps the old mode. The repeated request is answered with the same confirm, and both
+ends change only when both directions are off. When both ends request a power-mode change at once, each
+answers the other, and both apply the higher of the two requested modes. After ``pacp_fail`` the two ends
+may be in different modes until a new request completes.
+
+Hibernate
+---------
+
+After HIB_CNF the requester ends its burst and asserts ``phy_hibern8``. The responder asserts
+``phy_hibern8`` once its burst has ended. While ``phy_hibern8`` is asserted no burst is started, and
+frames offered at ``net_tx`` are held in the replay buffer. Hibernate is left by a write of
+``CTRL.hib_exit`` or when the synchronized ``phy_wake`` is high while ``phy_hibern8`` is asserted. Either
+clears ``phy_hibern8``, and bursts start again on demand.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset, asserted asynchronously and released through
+``padl_reset_sync`` in its domain. Every functional flop has a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one. In scan mode the synchronizers are bypassed. Each lane reset is also synchronized
+into core_clk, so the core side knows when a lane is in reset. No port accepts a transfer while the logic
+behind it is in reset.
+
+An asynchronous FIFO is flushed by a request and an acknowledge between its two sides whenever either
+side's reset is asserted. The reading side treats the FIFO as empty until both sides report the flush
+done. A side whose clock is stopped only delays the flush, and the pointers cannot disagree.
+
+The configuration and status registers are held in the core_clk domain and reached from the AXI4-Lite
+slave over the timed 2:1 paths. The aclk domain holds only the slave's channel state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - effect while asserted alone
+     - after release
+   * - ``core_rst_n``
+     - The link goes down. ``net_tx_ready`` and ``net_rx_valid`` are low, all frames in the replay and
+       receive buffers and all credit are lost, PACP and the registers return to their reset values, and
+       ``phy_tx_burst``, ``phy_pwr_mode`` and ``phy_hibern8`` are 0. The AXI4-Lite slave raises no ready,
+       and the lane FIFOs are flushed.
+     - The link starts with the INIT handshake. The peer drops its unacknowledged frames, which are lost,
+       keeps delivering the frames it had accepted, and restarts its sequence numbers and credit.
+       ``net_tx_ready`` rises when the link is up. The power mode is not exchanged, so a reset taken in a
+       mode other than 0 leaves the ends in different modes until a power-mode change completes.
+   * - ``aresetn``
+     - The slave drops any transfer in progress (``bvalid`` and ``rvalid`` are cleared) and raises no
+       ready. The link and its registers run on unchanged.
+     - The slave accepts transfers once the synchronized reset is released.
+   * - ``rx_rst0_n``, ``rx_rst1_n``
+     - The lane loses block lock, its elastic buffer is flushed on both sides, and alignment is lost. The
+       receive link sees an error and sends one NAC.
+     - The lane hunts and locks again in the peer's burst, and the receiver regains framing at the next
+       SOS. Frames lost meanwhile are replayed after the NAC or the replay timeout.
+   * - ``tx_rst_n``
+     - Both lane buffers are flushed, ``tx_data`` and ``tx_clk_outN`` are held at 0, and ``phy_tx_burst``
+       falls without an EOB. The peer's lanes lose lock on invalid headers.
+     - The transmitter rewinds to the oldest unacknowledged frame and starts a new burst with a full
+       preamble, which also covers the peer's relock.
+
+The stream ports keep their handshakes while a lane reset or ``aresetn`` is asserted alone, because the
+logic behind them is not in reset.
+
+
+Idle and clock gating
+=====================
+
+Idle means that the link is up and in burst-off in both directions, with the lane clocks stopped by the
+PHY, while core_clk and aclk run and software polls the registers. A phone's storage spends most of its
+life in this state, and its standard-cell power must be at most 15% of that at full load.
+
+The core_clk tree has three root clock gates at the clock entry, which cost one cell delay of the
+insertion budget. The receive branch ``clk_rx`` runs while a lane is locked or the receive side is busy.
+The transmit branch ``clk_tx`` runs while the transmit side is busy, while ``net_tx_valid`` is high, while
+an AFC, NAC or PACP token is pending, while a burst end is requested, and when a lane's transmit reset
+state has changed. The memory branch ``clk_mem`` runs while either of the other two runs. Busy means that
+a unit has anything to do (frames buffered, tokens pending, timers running, a burst on, the link down or
+starting, a FIFO not empty, or a flush in progress). The enables are registered on the ungated core_clk
+and forced on during core reset. All three branches are the same clock, and paths between them are
+ordinary single-cycle paths.
+
+The always-on part of core_clk holds PACP, the registers, the power and clock control, the core side of the
+AXI4-Lite slave and the stream wake-up, and is kept small. Each lane's forwarded clock has a gate of its
+own, which runs while the lane is out of reset. Only the macro in use is enabled, so idle macros draw no
+dynamic power.
+
+
+Clocks and timing budgets
+=========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 12 32
+
+   * - clock
+     - source
+     - period
+     - contents
+   * - core_clk
+     - port ``core_clk``, from the chip PLL
+     - 1.000 ns
+     - the core side of the PA, both DL units, both buffers, PACP and the registers
+   * - aclk
+     - port ``aclk``, a generated clock divided by 2 from core_clk
+     - 2.000 ns
+     - the channel state of the AXI4-Lite slave
+   * - rx_clk0, rx_clk1
+     - ports, forwarded by the PHY with each lane's data
+     - 1.372 ns
+     - capture, gearbox, block sync, descrambler, write side of the elastic buffer
+   * - tx_clk
+     - port, from the PHY's transmit PLL
+     - 1.372 ns
+     - read side of the lane buffers, scrambler, gearbox, output stage
+   * - tx_fwd_clk0, tx_fwd_clk1
+     - generated on ports ``tx_clk_out0`` and ``tx_clk_out1``
+     - 1.372 ns
+     - the forwarded clocks against which the transmit data is timed
+
+The lane period is 32 bits / 23.32 Gbps = 1.372 ns (728.75 MHz). core_clk and aclk are timed together with
+single-cycle paths both ways. The core_clk logic learns the aclk phase from a toggle register in the aclk
+domain, which it samples on each edge. The lane clocks are asynchronous to core_clk and to each other.
+Every crossing between them goes through ``padl_sync`` (two flops) or an asynchronous FIFO with Gray
+pointers, and is bounded by ``set_max_delay -ignore_clock_latency`` of one source period, with
+``set_false_path -hold``.
+
+Budgets
+-------
+
+All timing holds at SS, 0.63 V and 100 C with 5% OCV, and hold is also met at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 14 14 16
+
+   * - clock
+     - setup uncertainty (3% of the period)
+     - hold uncertainty
+     - insertion
+     - skew
+     - mode
+   * - core_clk
+     - 30 ps
+     - 8 ps
+     - 350 ps max
+     - 80 ps max
+     - func
+   * - aclk
+     - 60 ps
+     - 8 ps
+     - 350 ps max
+     - 80 ps max
+     - func
+   * - rx_clkN
+     - 41.2 ps
+     - 8 ps
+     - 350 ps max
+     - 80 ps across one lane's capture flops
+     - func
+   * - tx_clk
+     - 41.2 ps
+     - 8 ps
+     - 350 ps max
+     - 80 ps max, below 30 ps across one lane's launch flops
+     - func
+   * - every clock at 100 MHz
+     - 300 ps
+     - 8 ps
+     - 
+     - 
+     - shift
+
+The insertion limit of core_clk balances the block with the controller's other blocks.
+
+Transmit window
+---------------
+
+Each lane's 32 data bits and its forwarded clock must leave the pins within 60 ps of one another, and the
+PHY samples the data on the falling edge. The window for the data edge, relative to the forwarded clock
+edge at the pins, follows from the uncertainties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - late side (setup)
+     - early side (hold)
+   * - limit at the pins
+     - +60 ps
+     - -60 ps
+   * - uncertainty
+     - -41.2 ps
+     - +8 ps
+   * - edge of the window
+     - +18.8 ps
+     - -52.0 ps
+   * - nominal data position (data leads by 15 ps)
+     - -15 ps
+     - -15 ps
+   * - room for launch skew and OCV
+     - 33.8 ps
+     - 37.0 ps
+
+The centre of the window is at -16.6 ps, so the forwarded clock's path is delayed until data leads it by
+about 15 ps. Each lane's data flops and the gate of its forwarded clock hang on one leaf net, which keeps
+their launch skew below 30 ps, and half of that (15 ps) is taken from each side. The late side then keeps
+18.8 ps for OCV, and at 5% the uncommon data and clock paths after the leaf net may add up to
+18.8 / 0.05 = 376 ps. An 80 ps launch skew would not fit, because its half (40 ps) is more than the room
+on the late side.
+
+Receive capture
+---------------
+
+The lane data changes 150 to 600 ps after each rising edge of rx_clkN at the pins, which leaves a stable
+window from 600 ps to 1,372 + 150 = 1,522 ps. The falling edge is at 686 ps at the pins and reaches a
+capture flop at 686 ps plus the tree insertion L (up to 350 ps). With d the delay from the pin to the
+flop, the capture margins before the setup and hold time of the flop are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - L = 0
+     - L = 350 ps
+   * - setup, 686 + L - (600 + d) - 41.2
+     - 44.8 ps - d
+     - 394.8 ps - d
+   * - hold, (1,522 + d) - (686 + L) - 8
+     - 828 ps + d
+     - 478 ps + d
+
+OCV takes 5% of L + d from each margin. Sampling at 686 + L falls near the centre of the stable window
+(1,061 ps) for the larger insertions, and the 80 ps of skew across one lane's capture flops moves L within
+the table's range. A rising-edge capture would have a hold margin of 150 + d - L - 8 ps, negative for
+every insertion above about 142 ps plus d, and would need hold delay on all 64 receive pins. The path
+from the falling-edge flop to the rising-edge retime flop is a half-cycle path with 686 - 41.2 = 644.8 ps.
+
+Stream and register ports
+-------------------------
+
+The network-layer stream ports have input and output delays of 0 to 400 ps against core_clk, and the
+AXI4-Lite ports 0 to 1,000 ps against aclk. Each input is driven by a BUFx4, and each output drives
+10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - budget at a port flop with insertion L
+     - ``net_*``, 1.000 ns
+     - ``s_axi_*``, 2.000 ns
+   * - output, for clock-to-output and wire
+     - 1,000 - 400 - 30 - L = 570 ps - L
+     - 2,000 - 1,000 - 60 - L = 940 ps - L
+   * - input setup, for the input path
+     - 570 ps + L
+     - 940 ps + L
+   * - input hold, minimum input path
+     - L + 8 ps
+     - L + 8 ps
+
+At the full insertion of 350 ps a stream output keeps 220 ps for the flop and the wire, so the stream
+registers sit in a strip along the east edge beside the core_clk entry, where their insertion is small.
+The minimum input delay of 0 ps means that each input path must be longer than its capture insertion,
+and the flow's hold repair adds delay to the inputs whose paths are shorter.
+
+Timing plan
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - path
+     - clock
+     - plan
+   * - gearbox extract
+     - rx_clkN
+     - two registered shifter stages, offset decoded a cycle ahead
+   * - descrambler
+     - rx_clkN
+     - keystream a block ahead, one XOR level
+   * - CRC-16 over 64 bits
+     - core_clk
+     - the data term is computed in one stage and combined with the 16-bit state in the next
+   * - replay read to frame mux
+     - core_clk
+     - registered address and data at the macro, mux registered in the channel
+   * - receive capture
+     - rx_clkN
+     - falling-edge capture next to the pins
+   * - transmit launch
+     - tx_clk
+     - output flops next to the pins, forwarded clock balanced with the data launch
+   * - core_clk to aclk
+     - both
+     - single-cycle timed paths, no multicycle path
+
+Placed timing at SS, with scan flops, clock gates, 5% OCV and the uncertainties, must be within 5% of the
+period before detailed routing starts. SLVT cells are used only where timing needs them, at most 28% of
+the cells.
+
+
+Throughput and line capacity
+============================
+
+Each lane carries 23.32 Gbps, of which 128/130 is payload. Both lanes together carry
+2 x 23.32 x 128 / 130 = 45.92 Gbps, which at 64 bits per 1.0 GHz core cycle is 0.7175 words per cycle.
+The same figure follows from the clocks, since 64 words arrive on two lanes in 65 lane cycles,
+(1.000 / 1.372) x 64 / 65 = 0.7176 words per core cycle. The stream ports and each core_clk stage move one
+word per cycle in each direction, which leaves a factor of 1.39 over the line.
+
+The line capacity for payload words is the link word rate times the share of words that carry payload.
+SOS stripes take one stripe in ``SOS_INTERVAL``. Each frame adds its SOF and EOF, and on average a token
+words (mostly AFCs). With T_core and T_lane the two clock periods and L_i the payload lengths of the frames
+in the mix, the capacity in payload words per core cycle is
+
+::
+
+   C(a) = (T_core / T_lane) x (64 / 65) x (1 - 1 / SOS_INTERVAL) x sum(L_i) / sum(L_i + 2 + a)
+
+In loopback the block also sends the AFCs for the frames it sends. At a frame boundary at most one AFC per
+class is pending, so a lies between 0 and 2 and is close to 1. The workload run's ``line_words_per_cycle``
+must lie between 0.98 x C(2) and C(0), where 0.98 allows for the IDLE that closes a stripe before an SOS and
+for the edges of the measuring window. The formula holds only while credit, descriptors and replay space
+cover the acknowledgement round trip, so the mix must not be dominated by short frames, which run out of
+descriptors first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - frames, with SOS_INTERVAL = 256 and T_lane = 1.372 ns
+     - C(0)
+     - C(1)
+     - C(2)
+   * - all 36 words
+     - 0.677
+     - 0.660
+     - 0.643
+   * - all 20 words
+     - 0.650
+     - 0.622
+     - 0.596
+   * - all 16 words
+     - 0.635
+     - 0.602
+     - 0.572
+
+
+Memories
+========
+
+All twelve macros are the kit's two-port ``fakeregfile_128x64``, 128 words of 64 bits with one read and
+one write port, 8.36 by 33.6 um, with pins on the west edge on M4. Both ports are clocked by core_clk on
+the ``clk_mem`` branch. Each is instantiated through ``padl_sram_128x64``, which ties the write mask high
+and holds its own behavioural model, because the kit's model has other port names. The read is
+synchronous, and a read and a write of the same address in one cycle return the old word. The clock to
+output is 218 ps typical, and the inputs need 50 ps of setup and 50 ps of hold, so read address and data
+are registered next to each macro. The kit gives a typical view only, so timing through the macros
+carries a 10% derate, and all figures that rest on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 12 40
+
+   * - buffer
+     - macros
+     - words
+     - bytes
+     - organisation
+   * - replay, tc 0
+     - 4
+     - 512
+     - 4 KB
+     - address bits 8:7 select the macro (``u_tc0_bank0`` to ``u_tc0_bank3``)
+   * - replay, tc 1
+     - 4
+     - 512
+     - 4 KB
+     - the same (``u_tc1_bank0`` to ``u_tc1_bank3``)
+   * - receive, tc 0
+     - 2
+     - 256
+     - 2 KB
+     - address bit 7 selects the macro (``u_tc0_bank0``, ``u_tc0_bank1``)
+   * - receive, tc 1
+     - 2
+     - 256
+     - 2 KB
+     - the same (``u_tc1_bank0``, ``u_tc1_bank1``)
+
+The replay macros sit under ``u_tx_core/u_replay_buffer`` and the receive macros under
+``u_rx_core/u_rx_buffer``, each as ``u_tcT_bankB/u_macro``. The receive buffer of each class holds 64
+credits of 4 words. In any cycle at most four macros are enabled, one written and one read in each buffer.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The block is a rectangle 1.8 times as tall as it is wide, with a starting utilization of 54% counted over
+standard cells and macros. The macros take 12 x 8.36 x 33.6 = 3,371 um2. With A the synthesized
+standard-cell area, the core is (A + 3,371) / 0.54, its width W = sqrt((A + 3,371) / (0.54 x 1.8)) and its
+height 1.8 W. The plan expects A of about 7,000 um2, which gives 19,200 um2, or 103 by 186 um. The outline
+is fixed from the measured area at RTL freeze.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - planned
+     - first synthesis
+   * - ``DESKEW_DEPTH``
+     - 4
+     - to be measured
+   * - standard cells
+     - about 50,000
+     - to be measured
+   * - standard-cell area
+     - about 7,000 um2
+     - to be measured
+   * - core outline
+     - 103 x 186 um
+     - to be measured
+   * - flip-flops
+     - 
+     - to be measured
+
+.. list-table:: Cells per unit
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - unit
+     - planned
+     - first synthesis
+   * - receive lanes, two
+     - 10,000
+     - to be measured
+   * - deskew and merge, ``DESKEW_DEPTH`` = 4
+     - 3,000
+     - to be measured
+   * - receive link and buffer control
+     - 4,000
+     - to be measured
+   * - transmit link, descriptors and replay control
+     - 7,000
+     - to be measured
+   * - stripe and lane buffers
+     - 4,000
+     - to be measured
+   * - transmit lanes, two
+     - 8,000
+     - to be measured
+   * - PACP, registers, synchronizers
+     - 4,000
+     - to be measured
+   * - repair and clock-tree cells
+     - 9,500
+     - to be measured
+
+``DESKEW_DEPTH`` moves the size the most. It may be set from 3 to 6 after the first synthesis, to come
+nearest 50,000 cells.
+
+Placement
+---------
+
+Data flows from west to east. At the planned outline the columns are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - x, um
+     - contents
+   * - 0 to 28
+     - lane logic beside the lane pins, each lane's receive part at the outer end of its pin group and its
+       transmit part toward the centre, where ``tx_clk`` enters
+   * - 28 to 50
+     - elastic-buffer read sides, deskew, merge, receive link, stripe stage and lane-buffer write sides
+   * - 50 to 58.4
+     - receive buffer, one column of four macros with their pins facing west toward the receive link
+   * - 60 to 68.4
+     - replay column R0 (tc 0), mirrored so that its pins face east
+   * - 68.4 to 90
+     - replay channel, 21.6 um wide, with the replay address and data registers, the frame mux, the CRC
+       trees and the transmit link
+   * - 90 to 98.4
+     - replay column R1 (tc 1), pins facing west
+   * - 98.4 to 103
+     - stream registers, in a strip along the east edge and in the rows beside it
+
+Four macros make a column 4 x 33.6 = 134.4 um tall. The columns are centred, which leaves rows of
+(186 - 134.4) / 2 = 25.8 um above and below them. The descriptor queues sit in these rows north and south
+of the replay columns, and buses that run east to west use them on the lower layers. The buses between
+the stream registers and the macros cross the columns on M5 to M7, above the macros' M1 to M4
+obstructions. The AXI4-Lite slave, the registers and PACP take a small area at the north edge beside
+``aclk``. Each macro keeps a halo wide enough for the hold buffers that its 50 ps input hold needs. The
+eight replay macros have 8 x 210 = 1,680 signal pins, which is why the channel is 21.6 um wide. The exact
+positions follow from the first placement's congestion map and worst paths.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - edge
+     - ports
+     - count
+   * - west
+     - lane data and clocks, ``tx_clk``, ``phy_*``, lane resets
+     - 141
+   * - east
+     - ``net_tx_*``, ``net_rx_*``, ``core_clk`` at the centre, ``core_rst_n``
+     - 140
+   * - north
+     - ``aclk``, ``aresetn``, ``s_axi_*``
+     - 108
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 18
+
+West-edge pins run in lane order from north to south: lane 0 receive, lane 0 transmit, ``tx_clk``, lane 1
+transmit and lane 1 receive. Each lane's clock is in the middle of its data pins. Signals route on M1 to
+M7 only.
+
+
+Power grid and IR drop
+======================
+
+The grid has rails on M1 and M2, vertical straps on M5 and horizontal straps on M6 as in the kit, and
+vertical straps on M7 that carry the block's supply pins. The static drop is judged at the workload's
+power, with 1.5 mW added for each macro instance (18 mW for the twelve). This bounds the real case, in
+which at most four macros are enabled at once. The supply is fed at the points where the chip's straps
+above the block would cross the M7 straps, not along whole straps, so the check does not credit the block
+with more feed than the chip gives it. The limit is 3% of the supply on each rail. It is the block's share
+of the chip's budget, because the drops of the levels add.
+
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - func
+     - as in `Clocks`_
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - shift
+     - every clock port at 100 MHz
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+The design has full scan in eight chains. No chain crosses a clock domain, so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - chain
+     - domain
+     - order
+   * - ``scan_in[0]`` to ``scan_in[3]``
+     - core_clk
+     - four chains of about equal length, gated branches included
+   * - ``scan_in[4]``
+     - aclk
+     - 
+   * - ``scan_in[5]``
+     - rx_clk0
+     - the lane's 32 falling-edge capture flops first, then the rising-edge flops
+   * - ``scan_in[6]``
+     - rx_clk1
+     - the same
+   * - ``scan_in[7]``
+     - tx_clk
+     - 
+
+Chain i ends at ``scan_out[i]``. A falling-edge flop followed by a rising-edge flop shifts correctly,
+because the second flop samples half a cycle after the first has changed. The reverse order would let
+data pass two flops in one cycle, so the falling-edge flops lead each receive chain. The chains are
+stitched by a script of the project, because the stock scan insertion puts the falling-edge flops on
+separate chains. Each clock gate's test enable is driven by ``scan_en``, so that shift reaches all
+flops. The two flops of each ``padl_reset_sync`` have an asynchronous clear and are left off the chains.
+With ``scan_mode`` = 1 each domain's reset comes straight from its pin. Capture cycles are applied one
+domain at a time, so that no capture path crosses between asynchronous clocks.
+
+
+Verification
+============
+
+A reference model of the PA and DL, written from this specification, gives the expected word streams.
+The self-checking testbench is written from the specification by an engineer who did not write the RTL.
+Its PHY model loops the transmit lanes back to the receive lanes with a set skew per lane, bit errors
+and a chosen bit offset, so the block is its own peer. A run passes only when every frame offered at
+``net_tx`` has been delivered once and in order within its class at ``net_rx``, apart from the frames that
+a core reset loses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - run
+     - stimulus
+     - what it shows
+   * - workload
+     - both classes saturated with a mix of frame lengths, the ``net_rx`` sink held back until about 200
+       words of one class are buffered and then always ready
+     - ``words_per_cycle`` (the lower of the two stream rates, which must be 1.0),
+       ``line_words_per_cycle`` against the capacity derived above, and the activity for power
+   * - replay
+     - NACs in each of the four word positions, alone and during saturated traffic
+     - ``replay_latency_cycles``, the largest count, at most 9, and that it matches ``REPLAY_LAT``
+   * - errors
+     - bit errors in frames and in each kind of token, a corrupted NAC in each direction, and burst starts
+       at every gearbox offset
+     - recovery by NAC, discard and replay with no loss or duplication, and lock at every offset without
+       a false lock
+   * - deskew
+     - lane skew from 0 to ``DESKEW_DEPTH`` - 1 blocks, and one block more, at burst start
+     - alignment within the tolerated skew, and a clean failure one block beyond it with no wrong data
+       delivered
+   * - credit
+     - a slow ``net_rx`` sink, and a lost AFC that returns credit while nothing is unacknowledged
+     - credit flow control without receive-buffer overflow, and recovery by the credit poll
+   * - pacp
+     - power-mode changes and hibernate under traffic, a corrupted request, a corrupted confirm, a wake
+       by ``phy_wake`` and by ``CTRL.hib_exit``
+     - one mode at both ends after each change, retries, and bursts that end and restart
+   * - resets
+     - each of the five resets alone in mid-traffic, and a stream and a register access in the first
+       cycle after each reset ends
+     - the effects of `Resets`_, the INIT restart after ``core_rst_n``, and that no port accepts a
+       transfer while its logic is in reset
+   * - idle
+     - the link up in burst-off with the lane clocks stopped while the registers are polled, then traffic
+       again
+     - the activity for the idle power ratio, and bursts that end and restart
+
+In loopback a core reset also resets the peer, so the INIT restart is tested only against a peer that
+starts with it. A test against a separate peer that is not reset is not in the testbench.
+
+Scripts of the project also run a scan shift simulation through each chain and a four-state
+simulation in Icarus in which no control output is unknown after reset.
+
+Protocol models
+---------------
+
+The data link's ordering and replay rules are model-checked in Murphi by ``make model``, outside CI.
+The message model has two ends, each with a transmitter and a receiver, joined by channels that can
+corrupt or drop any word. It holds frames, AFC with cumulative credit, NAC with both classes'
+``ack_seq``, the replay timer and the credit poll, and any message that a state does not expect is an
+error. It checks that frames are delivered once and in order, that a freed frame was delivered, and that
+the link does not deadlock. The pipeline model follows the transmit link cycle by cycle from
+``rl_afc_valid`` and ``rl_nac_valid`` to the replay read, with the descriptor queue, the free and rewind
+pointers and the stalls and bypasses stated above. It checks that a NAC that overtakes an AFC in the same
+stripe replays only unacknowledged frames and that no replay space is released while its frame is being
+read. Both models run at the smallest sizes at which requests collide, with payload contents and CRCs
+left out, a corrupted word modelled as a receive error, and timers modelled as expiring at any time. Each
+counterexample that the models give becomes a case in the errors or replay run.
