@@ -1,0 +1,596 @@
+-- cut down to finish in five minutes: frames flow from end X to end Y only, class 1 carries tokens
+-- but no frames, and SOS, the replay timeout and the credit poll fire only while the link is quiet.
+
+const
+  FRAMES: 2;
+  WINDOW: 2;
+  SEQ_SPAN: 4;
+  SEQ_START: 3;
+  BUFFER: 2;
+  CREDIT_SPAN: 4;
+  CHANNEL_DEPTH: 2;
+  FAULT_BUDGET: 2;
+  X: 0;
+
+type
+  Side: 0..1;
+  Class: 0..1;
+  SeqNum: 0..SEQ_SPAN-1;
+  FrameIdent: 0..FRAMES;
+  FrameSize: 1..2;
+  Credit: 0..CREDIT_SPAN-1;
+  Held: 0..BUFFER;
+  Depth: 0..CHANNEL_DEPTH;
+
+  MessageKind: enum { FRAME, AFC, NAC, RSS, SOS, INIT_REQ, INIT_ACK, CORRUPT };
+
+  -- ident is the frame's true place in its class stream, never seen by the link
+  Message: record
+    kind: MessageKind;
+    tc: Class;
+    seq: SeqNum;
+    ident: FrameIdent;
+    size: FrameSize;
+    limit: Credit;
+    ack: array [Class] of SeqNum;
+  end;
+
+  Channel: record
+    count: Depth;
+    slot: array [0..CHANNEL_DEPTH-1] of Message;
+  end;
+
+  RewindState: enum { NO_REPLAY, RSS_DUE, REPLAY };
+
+  TransmitState: record
+    oldest: array [Class] of FrameIdent;
+    sent: array [Class] of FrameIdent;
+    accepted: array [Class] of FrameIdent;
+    size: array [Class] of array [0..WINDOW-1] of FrameSize;
+    limit: array [Class] of Credit;
+    consumed: array [Class] of Credit;
+    rewind: RewindState;
+    replay_tc: Class;
+    replay_next: FrameIdent;
+    init_ack_due: boolean;
+  end;
+
+  ReceiveState: record
+    up: boolean;
+    discard: boolean;
+    nac_due: boolean;
+    expect: array [Class] of FrameIdent;
+    held: array [Class] of Held;
+    limit: array [Class] of Credit;
+    afc_due: array [Class] of boolean;
+  end;
+
+var
+  tx: array [Side] of TransmitState;
+  rx: array [Side] of ReceiveState;
+  link: array [Side] of Channel;
+  faults: 0..FAULT_BUDGET;
+  carried: array [Side] of boolean;
+
+-- sequence numbers start near the wrap so that a short run crosses it
+function SeqOf(i: FrameIdent): SeqNum;
+begin
+  return (i + SEQ_START) % SEQ_SPAN;
+end;
+
+function AckSeq(e: Side; tc: Class): SeqNum;
+begin
+  return (SeqOf(rx[e].expect[tc]) + SEQ_SPAN - 1) % SEQ_SPAN;
+end;
+
+function Available(e: Side; tc: Class): Credit;
+begin
+  if isundefined(tx[e].limit[tc]) then
+    return 0;
+  end;
+  return (tx[e].limit[tc] + CREDIT_SPAN - tx[e].consumed[tc]) % CREDIT_SPAN;
+end;
+
+function Quota(e: Side; tc: Class): FrameIdent;
+begin
+  return (e = X & tc = 0 ? FRAMES : 0);
+end;
+
+function Waiting(e: Side; tc: Class): boolean;
+begin
+  return tx[e].sent[tc] != tx[e].accepted[tc];
+end;
+
+function CanSendNew(e: Side; tc: Class): boolean;
+begin
+  return rx[e].up
+       & tx[e].rewind = NO_REPLAY
+       & Waiting(e, tc)
+       & Available(e, tc) >= tx[e].size[tc][tx[e].sent[tc] % WINDOW];
+end;
+
+function InFlight(e: Side; tc: Class): 0..2*WINDOW;
+var
+  total: 0..2*WINDOW;
+  i: FrameIdent;
+begin
+  total := 0;
+  i := rx[1-e].expect[tc];
+  while i < tx[e].sent[tc] do
+    total := total + tx[e].size[tc][i % WINDOW];
+    i := i + 1;
+  end;
+  return total;
+end;
+
+function Ordered(e: Side; tc: Class): boolean;
+begin
+  return tx[e].oldest[tc] <= rx[1-e].expect[tc]
+       & rx[1-e].expect[tc] <= tx[e].sent[tc]
+       & tx[e].sent[tc] <= tx[e].accepted[tc]
+       & tx[e].accepted[tc] <= tx[e].oldest[tc] + WINDOW;
+end;
+
+-- channel
+
+procedure Push(d: Side; m: Message);
+begin
+  assert link[d].count < CHANNEL_DEPTH "channel overflow";
+  link[d].slot[link[d].count] := m;
+  link[d].count := link[d].count + 1;
+end;
+
+procedure Pop(d: Side);
+begin
+  for i: 0..CHANNEL_DEPTH-2 do
+    if i + 1 < link[d].count then
+      link[d].slot[i] := link[d].slot[i+1];
+    end;
+  end;
+  link[d].count := link[d].count - 1;
+  undefine link[d].slot[link[d].count];
+end;
+
+function Room(d: Side): boolean;
+begin
+  return link[d].count < CHANNEL_DEPTH;
+end;
+
+function Holds(d: Side; k: MessageKind): boolean;
+begin
+  return exists i: 0..CHANNEL_DEPTH-1 do i < link[d].count & link[d].slot[i].kind = k end;
+end;
+
+-- both timeouts are far longer than a round trip, so they expire only once the link is quiet
+function Settled(e: Side): boolean;
+begin
+  return link[e].count = 0 & link[1-e].count = 0
+       & tx[1-e].rewind = NO_REPLAY & !tx[1-e].init_ack_due
+       & !rx[1-e].nac_due & !rx[1-e].afc_due[0] & !rx[1-e].afc_due[1];
+end;
+
+-- replay pointer
+
+procedure ReplayAdvance(e: Side);
+begin
+  if tx[e].rewind != REPLAY then
+    return;
+  end;
+
+  -- skip frames freed while the replay runs
+  if tx[e].replay_next < tx[e].oldest[tx[e].replay_tc] then
+    tx[e].replay_next := tx[e].oldest[tx[e].replay_tc];
+  end;
+
+  if tx[e].replay_next = tx[e].sent[tx[e].replay_tc] & tx[e].replay_tc = 1 then
+    tx[e].replay_tc := 0;
+    tx[e].replay_next := tx[e].oldest[0];
+  end;
+
+  if tx[e].replay_next = tx[e].sent[tx[e].replay_tc] & tx[e].replay_tc = 0 then
+    tx[e].rewind := NO_REPLAY;
+    undefine tx[e].replay_tc;
+    undefine tx[e].replay_next;
+  end;
+end;
+
+-- acknowledgement
+
+procedure Acknowledge(e: Side; tc: Class; ack: SeqNum);
+var
+  count: 0..SEQ_SPAN-1;
+begin
+  count := (ack + 1 + SEQ_SPAN - SeqOf(tx[e].oldest[tc])) % SEQ_SPAN;
+  if count > tx[e].sent[tc] - tx[e].oldest[tc] then
+    error "acknowledgement beyond the frames sent";
+  end;
+
+  while count > 0 do
+    count := count - 1;
+    assert tx[e].oldest[tc] < rx[1-e].expect[tc] "frame freed before it was delivered";
+    undefine tx[e].size[tc][tx[e].oldest[tc] % WINDOW];
+    tx[e].oldest[tc] := tx[e].oldest[tc] + 1;
+  end;
+
+  ReplayAdvance(e);
+end;
+
+-- link start
+
+procedure LinkStart(e: Side; request: boolean);
+begin
+  if request then
+    assert !carried[e] "INIT_REQ drops frames of a running link";
+    for tc: Class do
+      tx[e].oldest[tc] := 0;
+      tx[e].sent[tc] := 0;
+      tx[e].accepted[tc] := 0;
+      undefine tx[e].size[tc];
+      undefine tx[e].limit[tc];
+      tx[e].consumed[tc] := 0;
+      rx[e].expect[tc] := 0;
+      rx[e].limit[tc] := BUFFER - rx[e].held[tc];
+    end;
+    tx[e].rewind := NO_REPLAY;
+    undefine tx[e].replay_tc;
+    undefine tx[e].replay_next;
+    rx[e].discard := false;
+    rx[e].nac_due := false;
+    tx[e].init_ack_due := true;
+  end;
+
+  rx[e].up := true;
+  for tc: Class do
+    rx[e].afc_due[tc] := true;
+  end;
+end;
+
+-- receive side
+
+procedure ReceiveError(e: Side);
+begin
+  if !rx[e].discard then
+    rx[e].nac_due := true;
+    rx[e].discard := true;
+  end;
+end;
+
+procedure NacReceived(e: Side; m: Message; cut: boolean);
+var
+  tc: Class;
+begin
+  -- a NAC during a first-time frame cuts it, so the frame counts as sent but never arrives
+  if cut then
+    tc := (CanSendNew(e, 1) ? 1 : 0);
+    if CanSendNew(e, tc) then
+      tx[e].consumed[tc] := (tx[e].consumed[tc] + tx[e].size[tc][tx[e].sent[tc] % WINDOW]) % CREDIT_SPAN;
+      tx[e].sent[tc] := tx[e].sent[tc] + 1;
+    end;
+  end;
+
+  for c: Class do
+    Acknowledge(e, c, m.ack[c]);
+    rx[e].afc_due[c] := true;
+  end;
+
+  tx[e].rewind := RSS_DUE;
+  undefine tx[e].replay_tc;
+  undefine tx[e].replay_next;
+end;
+
+procedure FrameReceived(e: Side; m: Message);
+var
+  behind: SeqNum;
+begin
+  behind := (SeqOf(rx[e].expect[m.tc]) + SEQ_SPAN - m.seq) % SEQ_SPAN;
+
+  if behind = 0 then
+    assert m.ident = rx[e].expect[m.tc] "frame delivered out of order";
+    assert rx[e].held[m.tc] + m.size <= BUFFER "receive buffer overrun";
+    rx[e].held[m.tc] := rx[e].held[m.tc] + m.size;
+    rx[e].expect[m.tc] := rx[e].expect[m.tc] + 1;
+    rx[e].afc_due[m.tc] := true;
+    carried[e] := true;
+  elsif behind <= WINDOW then
+    assert rx[e].expect[m.tc] - m.ident = behind "new frame taken for a duplicate";
+    rx[e].afc_due[m.tc] := true;
+  else
+    ReceiveError(e);
+  end;
+end;
+
+procedure Deliver(e: Side; m: Message; cut: boolean);
+begin
+  if !rx[e].up then
+    switch m.kind
+    case INIT_REQ:
+      LinkStart(e, true);
+    case INIT_ACK:
+      LinkStart(e, false);
+    case AFC, NAC, SOS, CORRUPT:
+      -- the peer is up and its INIT_ACK was lost
+    else
+      error "frame or RSS at an end that is down";
+    end;
+
+  elsif rx[e].discard then
+    switch m.kind
+    case NAC:
+      NacReceived(e, m, cut);
+    case RSS, SOS:
+      rx[e].discard := false;
+    case FRAME, AFC, INIT_REQ, INIT_ACK, CORRUPT:
+      -- dropped while discarding
+    else
+      error "unexpected message while discarding";
+    end;
+
+  else
+    switch m.kind
+    case FRAME:
+      FrameReceived(e, m);
+    case AFC:
+      Acknowledge(e, m.tc, m.ack[m.tc]);
+      tx[e].limit[m.tc] := m.limit;
+    case NAC:
+      NacReceived(e, m, cut);
+    case RSS, SOS:
+      -- a frame cut by RSS is dropped without a NAC
+    case INIT_REQ:
+      LinkStart(e, true);
+    case INIT_ACK:
+      -- answer to a repeated INIT_REQ
+    case CORRUPT:
+      ReceiveError(e);
+    else
+      error "unexpected message";
+    end;
+  end;
+end;
+
+-- transmit side
+
+procedure SendNext(e: Side);
+var
+  m: Message;
+  tc: Class;
+begin
+  undefine m;
+
+  if tx[e].rewind = RSS_DUE then
+    m.kind := RSS;
+    tx[e].rewind := REPLAY;
+    tx[e].replay_tc := 1;
+    tx[e].replay_next := tx[e].oldest[1];
+    ReplayAdvance(e);
+
+  elsif tx[e].rewind = REPLAY then
+    tc := tx[e].replay_tc;
+    m.kind := FRAME;
+    m.tc := tc;
+    m.ident := tx[e].replay_next;
+    m.seq := SeqOf(m.ident);
+    m.size := tx[e].size[tc][m.ident % WINDOW];
+    tx[e].replay_next := tx[e].replay_next + 1;
+    ReplayAdvance(e);
+
+  elsif !rx[e].up then
+    m.kind := INIT_REQ;
+
+  elsif tx[e].init_ack_due then
+    m.kind := INIT_ACK;
+    tx[e].init_ack_due := false;
+
+  elsif rx[e].nac_due then
+    m.kind := NAC;
+    for c: Class do
+      m.ack[c] := AckSeq(e, c);
+    end;
+    rx[e].nac_due := false;
+
+  elsif rx[e].afc_due[1] | rx[e].afc_due[0] then
+    tc := (rx[e].afc_due[1] ? 1 : 0);
+    m.kind := AFC;
+    m.tc := tc;
+    m.ack[tc] := AckSeq(e, tc);
+    m.limit := rx[e].limit[tc];
+    rx[e].afc_due[tc] := false;
+
+  else
+    tc := (CanSendNew(e, 1) ? 1 : 0);
+    assert CanSendNew(e, tc) "transmit with nothing to send";
+    m.kind := FRAME;
+    m.tc := tc;
+    m.ident := tx[e].sent[tc];
+    m.seq := SeqOf(m.ident);
+    m.size := tx[e].size[tc][m.ident % WINDOW];
+    tx[e].consumed[tc] := (tx[e].consumed[tc] + m.size) % CREDIT_SPAN;
+    tx[e].sent[tc] := tx[e].sent[tc] + 1;
+  end;
+
+  Push(1-e, m);
+end;
+
+function HasWork(e: Side): boolean;
+begin
+  return tx[e].rewind != NO_REPLAY
+       | !rx[e].up & !Holds(1-e, INIT_REQ)
+       | tx[e].init_ack_due
+       | rx[e].nac_due
+       | rx[e].afc_due[0]
+       | rx[e].afc_due[1]
+       | CanSendNew(e, 0)
+       | CanSendNew(e, 1);
+end;
+
+function Finished(): boolean;
+begin
+  return forall e: Side do
+           rx[e].up & link[e].count = 0 & tx[e].rewind = NO_REPLAY
+           & forall tc: Class do
+               tx[e].oldest[tc] = tx[e].accepted[tc] & rx[e].held[tc] = 0
+               & tx[e].accepted[tc] = Quota(e, tc)
+             end
+         end;
+end;
+
+startstate "both ends down"
+begin
+  undefine tx;
+  undefine rx;
+  undefine link;
+  for e: Side do
+    for tc: Class do
+      tx[e].oldest[tc] := 0;
+      tx[e].sent[tc] := 0;
+      tx[e].accepted[tc] := 0;
+      tx[e].consumed[tc] := 0;
+      rx[e].expect[tc] := 0;
+      rx[e].held[tc] := 0;
+      rx[e].limit[tc] := BUFFER;
+      rx[e].afc_due[tc] := false;
+    end;
+    tx[e].rewind := NO_REPLAY;
+    tx[e].init_ack_due := false;
+    rx[e].up := false;
+    rx[e].discard := false;
+    rx[e].nac_due := false;
+    link[e].count := 0;
+    carried[e] := false;
+  end;
+  faults := FAULT_BUDGET;
+end;
+
+ruleset e: Side do
+
+  rule "send next message"
+    Room(1-e) & HasWork(e)
+  ==>
+  begin
+    SendNext(e);
+  end;
+
+  -- an SOS matters only to a discarding receiver, so it is sent only then
+  rule "send SOS"
+    Room(1-e) & rx[1-e].discard & !Holds(1-e, SOS)
+  ==>
+  var
+    m: Message;
+  begin
+    undefine m;
+    m.kind := SOS;
+    Push(1-e, m);
+  end;
+
+  ruleset cut: boolean do
+    rule "receive message"
+      link[e].count > 0 & (!cut | link[e].slot[0].kind = NAC)
+    ==>
+    var
+      m: Message;
+    begin
+      m := link[e].slot[0];
+      Pop(e);
+      Deliver(e, m, cut);
+    end;
+  end;
+
+  ruleset tc: Class; size: FrameSize do
+    -- take no frame before the first AFC of its class, because every INIT_REQ still in flight
+    -- arrives ahead of that AFC and resets the transmit state
+    rule "net_tx accepts a frame"
+      rx[e].up & !isundefined(tx[e].limit[tc])
+      & tx[e].accepted[tc] < Quota(e, tc)
+      & tx[e].accepted[tc] < tx[e].oldest[tc] + WINDOW
+    ==>
+    begin
+      tx[e].size[tc][tx[e].accepted[tc] % WINDOW] := size;
+      tx[e].accepted[tc] := tx[e].accepted[tc] + 1;
+      carried[e] := true;
+    end;
+  end;
+
+  ruleset tc: Class do
+    rule "net_rx frees a credit"
+      rx[e].held[tc] > 0
+    ==>
+    begin
+      rx[e].held[tc] := rx[e].held[tc] - 1;
+      rx[e].limit[tc] := (rx[e].limit[tc] + 1) % CREDIT_SPAN;
+      rx[e].afc_due[tc] := true;
+    end;
+  end;
+
+  rule "replay timer expires"
+    rx[e].up & tx[e].rewind = NO_REPLAY & Settled(e)
+    & exists tc: Class do tx[e].oldest[tc] != tx[e].sent[tc] end
+  ==>
+  begin
+    tx[e].rewind := RSS_DUE;
+  end;
+
+  -- a class with no AFC since link start polls as well, because net_tx takes none of its frames
+  ruleset tc: Class do
+    rule "credit poll sends NAC"
+      e = X & rx[e].up & !rx[e].nac_due & Settled(e)
+      & tx[e].oldest[tc] = tx[e].sent[tc]
+      & (isundefined(tx[e].limit[tc])
+         | Waiting(e, tc) & Available(e, tc) < tx[e].size[tc][tx[e].sent[tc] % WINDOW])
+    ==>
+    begin
+      cover "credit poll" true;
+      rx[e].nac_due := true;
+    end;
+  end;
+
+  -- faults on the channel into e
+  rule "corrupt message"
+    faults > 0 & link[e].count > 0 & link[e].slot[0].kind != CORRUPT
+  ==>
+  begin
+    cover "NAC from a discarding end corrupted" link[e].slot[0].kind = NAC & rx[1-e].discard;
+    undefine link[e].slot[0];
+    link[e].slot[0].kind := CORRUPT;
+    faults := faults - 1;
+  end;
+
+  rule "drop message"
+    faults > 0 & link[e].count > 0
+  ==>
+  begin
+    cover "credit AFC lost" link[e].slot[0].kind = AFC & !Waiting(e, link[e].slot[0].tc);
+    Pop(e);
+    faults := faults - 1;
+  end;
+
+end;
+
+-- the run ends here, and a state with no rule enabled is a deadlock
+rule "all frames delivered"
+  Finished() & !HasWork(X) & !HasWork(1-X)
+==>
+begin
+end;
+
+rule "faults end"
+  faults > 0
+==>
+begin
+  faults := 0;
+end;
+
+ruleset e: Side; tc: Class do
+
+  invariant "frames stay in order within the window"
+    Ordered(e, tc);
+
+  invariant "credits owned once"
+    rx[1-e].up -> rx[1-e].held[tc] + InFlight(e, tc) + Available(e, tc) <= BUFFER;
+
+end;
+
+cover "both ends discard"
+  rx[0].discard & rx[1].discard;
+
+liveness "every accepted frame is delivered and freed once faults end"
+  faults = 0 & Finished();
