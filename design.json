@@ -102,7 +102,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=replay"
+      "+test=replay",
+      "+test=timeout",
+      "+test=credit",
+      "+test=deskew",
+      "+test=resets",
+      "+test=pacp",
+      "+test=idle",
+      "+test=axi",
+      "+test=errors",
+      "+test=offsets"
     ]
   },
   "spec": "doc/spec.rst",

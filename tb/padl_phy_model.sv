@@ -1,0 +1,255 @@
+module padl_phy_model (
+  input  wire        core_clk,
+  input  wire        phy_tx_burst,
+  output reg         tx_clk,
+  input  wire        tx_clk_out0,
+  input  wire        tx_clk_out1,
+  input  wire [31:0] tx_data0,
+  input  wire [31:0] tx_data1,
+  output reg         rx_clk0,
+  output reg         rx_clk1,
+  output reg  [31:0] rx_data0,
+  output reg  [31:0] rx_data1
+);
+
+  import padl_ref_pkg::*;
+
+  localparam real LANE_PERIOD_NS = 1.372;
+  localparam real HALF_PERIOD_NS = 0.686;
+  localparam real DATA_DELAY_NS = 0.400;
+  localparam real START_DELAY_NS = 3.0;
+  localparam int STOP_CYCLES = 24;
+  localparam int TAIL_CYCLES = 20;
+
+  // the loop delay must cover a whole block, so that a block can be corrupted after it is decoded
+  localparam int BASE_DELAY_BITS = 224;
+
+  typedef struct {
+    int role;
+    int token_type;
+    int op;
+    int tc;
+    int position;
+    int bit_index;
+    bit header;
+    int lane;
+    int skip;
+  } inject_rule_t;
+
+  padl_line_decoder decoder;
+
+  // set by the bench, taken at the start of each burst
+  int skew_bits[2] = '{default: 0};
+  real skew_fraction[2] = '{default: 0};
+  int offset_bits = 0;
+
+  int delay_bits[2] = '{default: 0};
+  bit [31:0] line_words[2][$];
+  longint tx_cycles = 0;
+  bit tx_running = 0;
+  bit rx_running[2] = '{default: 0};
+  bit rx_in_burst[2] = '{default: 0};
+  longint eob_end[2] = '{default: 0};
+  int tx_clock_edges = 0;
+  int rx_clock_edges[2] = '{default: 0};
+
+  inject_rule_t rules[$];
+  int injected_count = 0;
+  int late_injections = 0;
+  bit verbose = 0;
+
+  initial begin
+    decoder = new();
+    skew_bits = '{0, 0};
+    skew_fraction = '{0.0, 0.0};
+    offset_bits = 0;
+    rx_in_burst = '{0, 0};
+    rx_running = '{0, 0};
+  end
+
+  task automatic add_rule(input int role, input int token_type, input int op, input int tc, input int position,
+                          input int bit_index, input bit header, input int lane, input int skip);
+    inject_rule_t rule;
+    rule.role = role;
+    rule.token_type = token_type;
+    rule.op = op;
+    rule.tc = tc;
+    rule.position = position;
+    rule.bit_index = bit_index;
+    rule.header = header;
+    rule.lane = lane;
+    rule.skip = skip;
+    rules.push_back(rule);
+  endtask
+
+  task automatic clear_rules();
+    rules.delete();
+  endtask
+
+  // bit 32*k+i of the lane stream is tx_data[i] of lane cycle k
+  function automatic bit [31:0] stream_bits(int lane, longint position);
+    bit [63:0] pair;
+    longint index;
+    int shift;
+    if (position <= -32) return 32'h0;
+    index = (position < 0) ? -1 : position / 32;
+    shift = int'(position - index * 32);
+    pair[31:0] = (index >= 0 && index < line_words[lane].size()) ? line_words[lane][index] : 32'h0;
+    pair[63:32] = (index + 1 >= 0 && index + 1 < line_words[lane].size()) ? line_words[lane][index + 1] : 32'h0;
+    return pair[shift +: 32];
+  endfunction
+
+  function automatic void flip_bit(int lane, longint position);
+    longint index = position / 32;
+    longint read_position = 32 * longint'(rx_clock_edges[lane]) - delay_bits[lane];
+    if (position < read_position || index >= line_words[lane].size()) begin
+      late_injections++;
+      return;
+    end
+    line_words[lane][index][position % 32] = ~line_words[lane][index][position % 32];
+  endfunction
+
+  function automatic bit rule_matches(inject_rule_t rule, stripe_t stripe, output int position);
+    position = -1;
+    if (rule.header) begin
+      if (stripe.kind != STRIPE_DATA) return 0;
+      position = rule.lane * 2;
+      return 1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (decoder.role[k] != rule.role) continue;
+      if (rule.position >= 0 && k != rule.position) continue;
+      if (rule.tc >= 0 && decoder.role_tc[k] != rule.tc) continue;
+      if (rule.role == ROLE_TOKEN && rule.token_type >= 0 && decoder.role_op[k][7:4] != rule.token_type) continue;
+      if (rule.role == ROLE_TOKEN && rule.op >= 0 && decoder.role_op[k][3:0] != rule.op) continue;
+      position = k;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void inject(stripe_t stripe);
+    int position;
+    for (int r = 0; r < rules.size(); r++) begin
+      if (!rule_matches(rules[r], stripe, position)) continue;
+      if (rules[r].skip > 0) begin
+        rules[r].skip--;
+        continue;
+      end
+      if (rules[r].header) begin
+        flip_bit(rules[r].lane, (rules[r].lane == 0) ? stripe.position0 : stripe.position1);
+      end else begin
+        longint base = (position < 2) ? stripe.position0 : stripe.position1;
+        flip_bit(position / 2, base + 2 + (position % 2) * 64 + rules[r].bit_index);
+        for (int e = decoder.events.size() - 1; e >= 0; e--) begin
+          if (decoder.events[e].stripe != stripe.index) break;
+          if (decoder.events[e].kind == EV_TOKEN && decoder.events[e].position == position)
+            decoder.events[e].corrupted = 1;
+        end
+      end
+      if (verbose)
+        $display("[%0.1f ns] error injected in stripe %0d, %s, bit %0d", $realtime / 1ns, stripe.index,
+                 rules[r].header ? $sformatf("sync header of lane %0d", rules[r].lane) : $sformatf("word %0d", position),
+                 rules[r].bit_index);
+      injected_count++;
+      rules.delete(r);
+      return;
+    end
+  endfunction
+
+  function automatic void capture(int lane, bit [31:0] data);
+    longint index = tx_cycles - 1;
+    if (!tx_running || index < 0) return;
+    while (longint'(line_words[lane].size()) < index) push_word(lane, 32'h0);
+    if (longint'(line_words[lane].size()) == index) push_word(lane, data);
+  endfunction
+
+  function automatic void push_word(int lane, bit [31:0] data);
+    line_words[lane].push_back(data);
+    if (decoder.push(lane, data)) begin
+      stripe_t stripe = decoder.stripes.pop_back();
+      decoder.stripes.delete();
+      if (stripe.kind == STRIPE_EOB) begin
+        eob_end[0] = stripe.position0 + 130;
+        eob_end[1] = stripe.position1 + 130;
+      end
+      inject(stripe);
+    end
+  endfunction
+
+  always @(negedge tx_clk_out0) capture(0, tx_data0);
+  always @(negedge tx_clk_out1) capture(1, tx_data1);
+
+  task automatic run_tx();
+    int quiet = 0;
+    while (quiet < STOP_CYCLES) begin
+      tx_clk = 1'b1;
+      tx_cycles++;
+      tx_clock_edges++;
+      #(HALF_PERIOD_NS * 1ns);
+      tx_clk = 1'b0;
+      #(HALF_PERIOD_NS * 1ns);
+      quiet = phy_tx_burst ? 0 : quiet + 1;
+    end
+    tx_running = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      while (longint'(line_words[lane].size()) < tx_cycles) push_word(lane, 32'h0);
+    end
+  endtask
+
+  task automatic run_rx(int lane, real phase);
+    longint read_position;
+    #(phase * 1ns);
+    rx_running[lane] = 1'b1;
+    forever begin
+      read_position = 32 * longint'(rx_clock_edges[lane]) - delay_bits[lane];
+      if (!tx_running && read_position >= 32 * tx_cycles + 32 * TAIL_CYCLES) break;
+      if (lane == 0) rx_clk0 = 1'b1;
+      else rx_clk1 = 1'b1;
+      rx_clock_edges[lane]++;
+      #(DATA_DELAY_NS * 1ns);
+      if (lane == 0) rx_data0 = stream_bits(0, read_position);
+      else rx_data1 = stream_bits(1, read_position);
+      if (eob_end[lane] >= 0 && read_position + 32 >= eob_end[lane]) rx_in_burst[lane] = 1'b0;
+      #((HALF_PERIOD_NS - DATA_DELAY_NS) * 1ns);
+      if (lane == 0) rx_clk0 = 1'b0;
+      else rx_clk1 = 1'b0;
+      #(HALF_PERIOD_NS * 1ns);
+    end
+    rx_running[lane] = 1'b0;
+    rx_in_burst[lane] = 1'b0;
+  endtask
+
+  initial begin
+    tx_clk = 1'b0;
+    rx_clk0 = 1'b0;
+    rx_clk1 = 1'b0;
+    rx_data0 = 32'h0;
+    rx_data1 = 32'h0;
+    tx_running = 1'b0;
+    #(1ns);
+    forever begin
+      wait (phy_tx_burst === 1'b1);
+      #(START_DELAY_NS * 1ns);
+
+      // new burst
+      for (int lane = 0; lane < 2; lane++) begin
+        line_words[lane].delete();
+        delay_bits[lane] = BASE_DELAY_BITS + offset_bits + skew_bits[lane];
+        rx_clock_edges[lane] = 0;
+        eob_end[lane] = -1;
+        rx_in_burst[lane] = 1'b1;
+      end
+      decoder.restart();
+      tx_cycles = 0;
+      tx_running = 1'b1;
+
+      fork
+        run_tx();
+        run_rx(0, 0.310 + skew_fraction[0] * LANE_PERIOD_NS / 32.0);
+        run_rx(1, 0.830 + skew_fraction[1] * LANE_PERIOD_NS / 32.0);
+      join
+    end
+  end
+
+endmodule

@@ -1,0 +1,1638 @@
+module padl_tb;
+
+  import padl_ref_pkg::*;
+
+  localparam int DESKEW_DEPTH = 4;
+  localparam real LANE_PERIOD_NS = 1.372;
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_BURST_IDLE = 12'h00C;
+  localparam bit [11:0] REG_REPLAY_TIMEOUT = 12'h010;
+  localparam bit [11:0] REG_SOS_INTERVAL = 12'h014;
+  localparam bit [11:0] REG_PREAMBLE_LEN = 12'h018;
+  localparam bit [11:0] REG_PACP_TIMEOUT = 12'h01C;
+  localparam bit [11:0] REG_CREDIT_POLL = 12'h020;
+  localparam bit [11:0] REG_ERR_COUNT = 12'h024;
+  localparam bit [11:0] REG_REPLAY_COUNT = 12'h028;
+  localparam bit [11:0] REG_FRAME_COUNT = 12'h02C;
+  localparam bit [11:0] REG_SCRATCH = 12'h030;
+  localparam bit [11:0] REG_REPLAY_LAT = 12'h034;
+
+  localparam bit [31:0] STATUS_LOCKED0 = 32'h001;
+  localparam bit [31:0] STATUS_LOCKED1 = 32'h002;
+  localparam bit [31:0] STATUS_ALIGNED = 32'h004;
+  localparam bit [31:0] STATUS_LINK_UP = 32'h008;
+  localparam bit [31:0] STATUS_TX_BURST = 32'h010;
+  localparam bit [31:0] STATUS_HIBERN8 = 32'h020;
+  localparam bit [31:0] STATUS_PACP_BUSY = 32'h100;
+  localparam bit [31:0] STATUS_PACP_FAIL = 32'h200;
+
+  // ports
+  reg core_clk;
+  reg core_rst_n;
+  reg aclk;
+  reg aresetn;
+  wire rx_clk0;
+  wire rx_clk1;
+  reg rx_rst0_n;
+  reg rx_rst1_n;
+  wire [31:0] rx_data0;
+  wire [31:0] rx_data1;
+  wire tx_clk;
+  reg tx_rst_n;
+  wire [31:0] tx_data0;
+  wire [31:0] tx_data1;
+  wire tx_clk_out0;
+  wire tx_clk_out1;
+  wire phy_tx_burst;
+  wire [1:0] phy_pwr_mode;
+  wire phy_hibern8;
+  reg phy_wake;
+  reg net_tx_valid;
+  wire net_tx_ready;
+  reg [63:0] net_tx_data;
+  reg net_tx_sof;
+  reg net_tx_eof;
+  reg net_tx_tc;
+  wire net_rx_valid;
+  reg net_rx_ready;
+  wire [63:0] net_rx_data;
+  wire net_rx_sof;
+  wire net_rx_eof;
+  wire net_rx_tc;
+  reg [11:0] s_axi_awaddr;
+  reg s_axi_awvalid;
+  wire s_axi_awready;
+  reg [31:0] s_axi_wdata;
+  reg [3:0] s_axi_wstrb;
+  reg s_axi_wvalid;
+  wire s_axi_wready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_bvalid;
+  reg s_axi_bready;
+  reg [11:0] s_axi_araddr;
+  reg s_axi_arvalid;
+  wire s_axi_arready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire s_axi_rvalid;
+  reg s_axi_rready;
+  reg scan_en;
+  reg scan_mode;
+  reg [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  padl dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .aclk(aclk),
+    .aresetn(aresetn),
+    .rx_clk0(rx_clk0),
+    .rx_clk1(rx_clk1),
+    .rx_rst0_n(rx_rst0_n),
+    .rx_rst1_n(rx_rst1_n),
+    .rx_data0(rx_data0),
+    .rx_data1(rx_data1),
+    .tx_clk(tx_clk),
+    .tx_rst_n(tx_rst_n),
+    .tx_data0(tx_data0),
+    .tx_data1(tx_data1),
+    .tx_clk_out0(tx_clk_out0),
+    .tx_clk_out1(tx_clk_out1),
+    .phy_tx_burst(phy_tx_burst),
+    .phy_pwr_mode(phy_pwr_mode),
+    .phy_hibern8(phy_hibern8),
+    .phy_wake(phy_wake),
+    .net_tx_valid(net_tx_valid),
+    .net_tx_ready(net_tx_ready),
+    .net_tx_data(net_tx_data),
+    .net_tx_sof(net_tx_sof),
+    .net_tx_eof(net_tx_eof),
+    .net_tx_tc(net_tx_tc),
+    .net_rx_valid(net_rx_valid),
+    .net_rx_ready(net_rx_ready),
+    .net_rx_data(net_rx_data),
+    .net_rx_sof(net_rx_sof),
+    .net_rx_eof(net_rx_eof),
+    .net_rx_tc(net_rx_tc),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  padl_phy_model u_phy (
+    .core_clk(core_clk),
+    .phy_tx_burst(phy_tx_burst),
+    .tx_clk(tx_clk),
+    .tx_clk_out0(tx_clk_out0),
+    .tx_clk_out1(tx_clk_out1),
+    .tx_data0(tx_data0),
+    .tx_data1(tx_data1),
+    .rx_clk0(rx_clk0),
+    .rx_clk1(rx_clk1),
+    .rx_data0(rx_data0),
+    .rx_data1(rx_data1)
+  );
+
+  string test_name;
+  real core_period_ns = 0;
+  longint cycle = 0;
+  longint limit = 0;
+  int error_count = 0;
+  bit finished = 0;
+  padl_scoreboard scoreboard;
+
+  // results
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL %s (test %s, %0.3f ns)", message, test_name, $realtime / 1ns);
+    if (error_count >= 20) finish_run();
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime / 1ns, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1;
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed in test %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  // random numbers of the bench's own, so that every simulator gives the same traffic
+  bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic bit [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // clocks
+  bit aclk_phase = 0;
+
+  initial begin
+    string text;
+    core_period_ns = 1.0;
+    if ($value$plusargs("period_ns=%s", text)) core_period_ns = text.atoreal();
+    core_clk = 1'b0;
+    aclk = 1'b0;
+    aclk_phase = 1'b0;
+    cycle = 0;
+    forever begin
+      #(core_period_ns / 2.0 * 1ns);
+      core_clk = 1'b1;
+      aclk_phase = ~aclk_phase;
+      aclk = aclk_phase;
+      #(core_period_ns / 2.0 * 1ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // reset state as the block's own synchronizers see it
+  bit [1:0] core_sync = 0;
+  bit [1:0] aclk_sync = 0;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) core_sync <= 2'b00;
+    else core_sync <= {core_sync[0], 1'b1};
+  end
+
+  always @(posedge aclk or negedge aresetn) begin
+    if (!aresetn) aclk_sync <= 2'b00;
+    else aclk_sync <= {aclk_sync[0], 1'b1};
+  end
+
+  // network transmit stream
+  bit traffic_on = 0;
+  int traffic_tc = 0;
+  int length_min = 0;
+  int length_max = 0;
+  int gap_max = 0;
+  int hole_percent = 0;
+  int frames_left = 0;
+  bit alternate_tc = 0;
+
+  bit presenting = 0;
+  bit frame_tc = 0;
+  int frame_index = 0;
+  bit [63:0] frame_words[$];
+  int gap_count = 0;
+  bit last_tc = 0;
+
+  bit tx_measure_armed = 0;
+  bit tx_measure_done = 0;
+  longint tx_measure_first = 0;
+  longint tx_measure_last = 0;
+  longint tx_measure_words = 0;
+  int tx_measure_frames[2] = '{default: 0};
+  int tx_measure_used[2] = '{default: 0};
+
+  function automatic void next_frame();
+    int len;
+    if (alternate_tc) frame_tc = ~last_tc;
+    else if (traffic_tc == 2) frame_tc = random32() % 2;
+    else frame_tc = traffic_tc[0];
+    last_tc = frame_tc;
+    len = random_range(length_min, length_max);
+    frame_words.delete();
+    for (int i = 0; i < len; i++) frame_words.push_back({random32(), random32()});
+    frame_index = 0;
+  endfunction
+
+  // the window of the transmit port's rate ends where the replay space or descriptors of a class
+  // could first run out if no frame were acknowledged
+  function automatic void tx_measure(bit tc, bit sof, bit eof);
+    if (!tx_measure_armed || tx_measure_done) return;
+    if (sof && (tx_measure_frames[tc] >= 16 || tx_measure_used[tc] + MAX_LEN > 512)) begin
+      tx_measure_done = 1;
+      return;
+    end
+    if (tx_measure_words == 0) tx_measure_first = cycle;
+    if (verbose && tx_measure_words > 0 && cycle != tx_measure_last + 1)
+      note($sformatf("net_tx stalled %0d cycles before word %0d of a tc %0d frame, with %0d frames and %0d words of the class accepted in the window",
+                     cycle - tx_measure_last - 1, frame_index, tc, tx_measure_frames[tc], tx_measure_used[tc]));
+    tx_measure_last = cycle;
+    tx_measure_words++;
+    tx_measure_used[tc]++;
+    if (eof) tx_measure_frames[tc]++;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (net_tx_valid && net_tx_ready) begin
+      if (!core_rst_n || core_sync[1] == 1'b0) fail("net_tx accepted a word while core_clk logic is in reset");
+      tx_measure(net_tx_tc, net_tx_sof, net_tx_eof);
+      frame_index++;
+      if (frame_index == frame_words.size()) begin
+        scoreboard.add_frame(frame_tc, frame_words);
+        if (verbose) note($sformatf("net_tx frame tc %0d len %0d first word %h", frame_tc, frame_words.size(), frame_words[0]));
+        presenting = 0;
+        gap_count = (gap_max > 0) ? random_range(0, gap_max) : 0;
+      end
+    end
+
+    // a core reset loses the frame in progress, and the next frame starts at once
+    if (!core_rst_n) presenting = 0;
+
+    if (!presenting && traffic_on && frames_left != 0) begin
+      if (gap_count > 0) gap_count--;
+      else begin
+        next_frame();
+        presenting = 1;
+        if (frames_left > 0) frames_left--;
+      end
+    end
+
+    if (presenting && !(hole_percent > 0 && random_range(0, 99) < hole_percent)) begin
+      net_tx_valid <= 1'b1;
+      net_tx_data <= frame_words[frame_index];
+      net_tx_sof <= (frame_index == 0);
+      net_tx_eof <= (frame_index == frame_words.size() - 1);
+      net_tx_tc <= frame_tc;
+    end else begin
+      net_tx_valid <= 1'b0;
+      net_tx_sof <= 1'b0;
+      net_tx_eof <= 1'b0;
+    end
+  end
+
+  // network receive stream
+  localparam int SINK_HOLD = 0;
+  localparam int SINK_READY = 1;
+  localparam int SINK_RANDOM = 2;
+  localparam int SINK_ONE_FRAME = 3;
+  int sink_mode = 0;
+  longint rx_words = 0;
+  longint rx_frames = 0;
+  longint rx_first_cycle = 0;
+  longint rx_last_cycle = 0;
+  longint rx_measure_words = 0;
+  bit rx_measure_armed = 0;
+
+  always @(posedge core_clk) begin
+    if (net_rx_valid && net_rx_ready) begin
+      string message;
+      if (!core_rst_n || core_sync[1] == 1'b0) fail("net_rx delivered a word while core_clk logic is in reset");
+      message = scoreboard.receive(net_rx_tc, net_rx_data, net_rx_sof, net_rx_eof);
+      if (message != "") fail({"net_rx: ", message});
+      rx_words++;
+      if (net_rx_eof) rx_frames++;
+      if (rx_measure_armed) begin
+        if (rx_measure_words == 0) rx_first_cycle = cycle;
+        rx_last_cycle = cycle;
+        rx_measure_words++;
+      end
+      if (sink_mode == SINK_ONE_FRAME && net_rx_eof) sink_mode = SINK_HOLD;
+    end
+    case (sink_mode)
+      SINK_HOLD: net_rx_ready <= 1'b0;
+      SINK_READY, SINK_ONE_FRAME: net_rx_ready <= 1'b1;
+      default: net_rx_ready <= (random_range(0, 99) < 70);
+    endcase
+  end
+
+  // line monitor
+  longint line_payload_words = 0;
+  longint line_frames = 0;
+  longint line_first_frames = 0;
+  longint line_replayed_frames = 0;
+  longint line_tokens[8] = '{default: 0};
+  longint line_rss = 0;
+  longint line_preambles = 0;
+  longint nac_count = 0;
+  longint nac_corrupted = 0;
+  int nac_last_position = 0;
+  longint nac_last_cycle = 0;
+  longint rss_last_cycle = 0;
+  longint afc_corrupted = 0;
+  longint afc_last_cycle = 0;
+  int afc_last_seq[2] = '{default: 0};
+  int afc_seen[2] = '{default: 0};
+  int first_seq_last[2] = '{default: 0};
+  bit [3:0] pacp_ops[$];
+  bit [7:0] pacp_tags[$];
+  bit [1:0] pacp_modes[$];
+
+  bit verbose = 0;
+
+  function automatic void trace_event(padl_line_event item);
+    string text;
+    case (item.kind)
+      EV_FRAME: text = $sformatf("frame tc %0d seq %0d len %0d", item.tc, item.seq, item.len);
+      EV_TOKEN: begin
+        if (item.token_type == TYPE_IDLE) return;
+        text = $sformatf("token %h in word %0d%s", item.word, item.position, item.corrupted ? ", corrupted" : "");
+      end
+      EV_CUT: text = "frame cut by RSS";
+      EV_SOS: text = "SOS";
+      EV_RSS: text = "RSS";
+      EV_EOB: text = "EOB";
+      EV_PREAMBLE_DONE: text = "preamble done";
+      default: return;
+    endcase
+    $display("[%0.1f ns] line stripe %0d: %s", $realtime / 1ns, item.stripe, text);
+  endfunction
+
+  function automatic void line_event(padl_line_event item);
+    if (verbose) trace_event(item);
+    case (item.kind)
+      EV_ERROR: fail({"transmit line: ", item.message});
+      EV_FRAME: begin
+        bit first;
+        string message = scoreboard.line_frame(item.tc, item.seq, item.payload, first);
+        if (message != "") fail({"transmit line: ", message});
+        line_frames++;
+        line_payload_words += item.len;
+        if (first) begin
+          line_first_frames++;
+          first_seq_last[item.tc] = item.seq;
+        end else line_replayed_frames++;
+      end
+      EV_TOKEN: begin
+        line_tokens[item.token_type]++;
+        case (item.token_type)
+          TYPE_AFC: begin
+            if (item.corrupted) afc_corrupted++;
+            else begin
+              scoreboard.line_afc(item.tc, item.credit);
+              afc_last_seq[item.tc] = item.seq;
+              afc_seen[item.tc]++;
+            end
+            afc_last_cycle = cycle;
+          end
+          TYPE_NAC: begin
+            nac_count++;
+            if (item.corrupted) nac_corrupted++;
+            nac_last_position = item.position;
+            nac_last_cycle = cycle;
+          end
+          TYPE_PACP: begin
+            pacp_ops.push_back(item.op);
+            pacp_tags.push_back(item.tag);
+            pacp_modes.push_back(item.mode);
+          end
+          default: ;
+        endcase
+      end
+      EV_RSS: begin
+        line_rss++;
+        rss_last_cycle = cycle;
+      end
+      EV_EOB: eob_in_burst = 1;
+      EV_PREAMBLE_DONE: line_preambles++;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void drain_line_events();
+    while (u_phy.decoder.events.size() > 0) line_event(u_phy.decoder.events.pop_front());
+  endfunction
+
+  // burst and power-mode rules
+  bit eob_in_burst = 0;
+  bit burst_abort_expected = 0;
+  bit previous_burst = 0;
+  bit [1:0] previous_mode = 0;
+  bit previous_hibern8 = 0;
+  longint burst_rises = 0;
+  longint burst_falls = 0;
+  longint mode_changes = 0;
+
+  always @(posedge core_clk) begin
+    drain_line_events();
+    if (core_sync[1]) begin
+      if (phy_tx_burst && !previous_burst) begin
+        note("phy_tx_burst rises");
+        burst_rises++;
+        eob_in_burst = 0;
+        burst_abort_expected = 0;
+      end
+      if (!phy_tx_burst && previous_burst) begin
+        note("phy_tx_burst falls");
+        burst_falls++;
+        if (!eob_in_burst && !burst_abort_expected) fail("phy_tx_burst fell before an EOB was sent");
+      end
+      if (phy_hibern8 && phy_tx_burst) fail("phy_tx_burst is high during hibernate");
+      if (phy_pwr_mode != previous_mode || phy_hibern8 != previous_hibern8) begin
+        if (phy_tx_burst || previous_burst || u_phy.rx_in_burst[0] || u_phy.rx_in_burst[1])
+          fail($sformatf("power state changed to mode %0d hibern8 %0d while a burst is on (tx %0d, rx %0d%0d)",
+                         phy_pwr_mode, phy_hibern8, phy_tx_burst, u_phy.rx_in_burst[0], u_phy.rx_in_burst[1]));
+        if (phy_pwr_mode != previous_mode) mode_changes++;
+      end
+    end
+    previous_burst = phy_tx_burst;
+    previous_mode = phy_pwr_mode;
+    previous_hibern8 = phy_hibern8;
+  end
+
+  // a transmit reset holds the lane outputs at 0 once it has reached the lane flops
+  int tx_reset_cycles = 0;
+
+  always @(posedge tx_clk) begin
+    if (!tx_rst_n) tx_reset_cycles++;
+    else tx_reset_cycles = 0;
+    if (tx_reset_cycles > 2 && (tx_data0 != 32'h0 || tx_data1 != 32'h0)) fail("tx_data is not 0 during tx_rst_n");
+  end
+
+  always @(posedge tx_clk_out0 or posedge tx_clk_out1) begin
+    if (tx_reset_cycles > 2) fail("a forwarded clock runs during tx_rst_n");
+  end
+
+  // The AXI4-Lite channels are driven from always blocks, so that every change lands after the
+  // edge. The tasks only post a command between edges and wait for it.
+  localparam int AXI_TOGETHER = 0;
+  localparam int AXI_ADDRESS_FIRST = 1;
+  localparam int AXI_DATA_FIRST = 2;
+  localparam int AXI_ADDRESS_ONLY = 3;
+
+  bit write_busy = 0;
+  bit [11:0] write_address = 0;
+  bit [31:0] write_data = 0;
+  bit [3:0] write_strobe = 0;
+  int write_address_delay = 0;
+  int write_data_delay = 0;
+  bit write_address_done = 0;
+  bit write_data_done = 0;
+  bit [1:0] write_response = 0;
+  bit read_busy = 0;
+  bit [11:0] read_address = 0;
+  bit read_address_done = 0;
+  bit [31:0] read_data = 0;
+  bit [1:0] read_response = 0;
+
+  always @(posedge aclk) begin
+    bit handshake = (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready);
+    if (handshake && (!aresetn || aclk_sync[1] == 1'b0)) fail("AXI transfer accepted while aresetn logic is in reset");
+    if (handshake && (!core_rst_n || core_sync[1] == 1'b0)) fail("AXI transfer accepted while core_clk logic is in reset");
+    if ((s_axi_bvalid || s_axi_rvalid) && (!aresetn || aclk_sync[1] == 1'b0)) fail("AXI response during aresetn");
+  end
+
+  always @(posedge aclk) begin
+    if (s_axi_bvalid && !write_busy && aclk_sync[1]) fail("write response with no write outstanding");
+    if (write_busy) begin
+      if (s_axi_awvalid && s_axi_awready) write_address_done = 1;
+      if (s_axi_wvalid && s_axi_wready) write_data_done = 1;
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (!write_address_done || !write_data_done) fail("write response before address and data");
+        write_response = s_axi_bresp;
+        write_busy = 0;
+      end
+      if (write_address_delay > 0) write_address_delay--;
+      if (write_data_delay > 0) write_data_delay--;
+    end
+    if (!aresetn) write_busy = 0;
+    s_axi_awvalid <= write_busy && !write_address_done && write_address_delay == 0;
+    s_axi_awaddr <= write_address;
+    s_axi_wvalid <= write_busy && !write_data_done && write_data_delay == 0;
+    s_axi_wdata <= write_data;
+    s_axi_wstrb <= write_strobe;
+  end
+
+  always @(posedge aclk) begin
+    if (s_axi_rvalid && !read_busy && aclk_sync[1]) fail("read response with no read outstanding");
+    if (read_busy) begin
+      if (s_axi_arvalid && s_axi_arready) read_address_done = 1;
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (!read_address_done) fail("read data before the address");
+        read_data = s_axi_rdata;
+        read_response = s_axi_rresp;
+        read_busy = 0;
+      end
+    end
+    if (!aresetn) read_busy = 0;
+    s_axi_arvalid <= read_busy && !read_address_done;
+    s_axi_araddr <= read_address;
+  end
+
+  // commands are posted a little after an edge and start at the next one
+  task automatic post_delay();
+    #(0.1ns);
+  endtask
+
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                           input int order, output bit [1:0] response);
+    while (write_busy) @(posedge aclk);
+    post_delay();
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_address_delay = (order == AXI_DATA_FIRST) ? 3 : 0;
+    write_data_delay = (order == AXI_ADDRESS_FIRST) ? 3 : (order == AXI_ADDRESS_ONLY) ? 1000000 : 0;
+    write_address_done = 0;
+    write_data_done = 0;
+    write_response = 2'b11;
+    write_busy = 1;
+    while (write_busy) @(posedge aclk);
+    response = write_response;
+  endtask
+
+  task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response);
+    while (read_busy) @(posedge aclk);
+    post_delay();
+    read_address = address;
+    read_address_done = 0;
+    read_response = 2'b11;
+    read_busy = 1;
+    while (read_busy) @(posedge aclk);
+    data = read_data;
+    response = read_response;
+  endtask
+
+  task automatic write_reg(input bit [11:0] address, input bit [31:0] data);
+    bit [1:0] response;
+    @(posedge aclk);
+    axi_write(address, data, 4'hF, 0, response);
+    if (response != 2'b00) fail($sformatf("write to %h answered %b", address, response));
+    if (address == REG_SOS_INTERVAL) u_phy.decoder.set_sos_interval(int'(data[15:0]));
+    if (address == REG_PREAMBLE_LEN) u_phy.decoder.preamble_len = int'(data[15:0]);
+  endtask
+
+  task automatic read_reg(input bit [11:0] address, output bit [31:0] data);
+    bit [1:0] response;
+    @(posedge aclk);
+    axi_read(address, data, response);
+    if (response != 2'b00) fail($sformatf("read of %h answered %b", address, response));
+  endtask
+
+  task automatic expect_reg(input bit [11:0] address, input bit [31:0] mask, input bit [31:0] expected);
+    bit [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  // helpers
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_status(input bit [31:0] mask, input bit [31:0] value, input int timeout_ns, input string what);
+    bit [31:0] status;
+    realtime limit = $realtime + timeout_ns * 1ns;
+    forever begin
+      read_reg(REG_STATUS, status);
+      if ((status & mask) == value) return;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: STATUS is %h after %0d ns", what, status, timeout_ns));
+        return;
+      end
+      wait_cycles(40);
+    end
+  endtask
+
+  task automatic wait_link_up(input int timeout_ns);
+    wait_status(STATUS_LINK_UP | STATUS_ALIGNED, STATUS_LINK_UP | STATUS_ALIGNED, timeout_ns, "link up");
+  endtask
+
+  task automatic stop_traffic();
+    frames_left = 0;
+    while (presenting) @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  task automatic wait_delivered(input int timeout_ns, input string what);
+    realtime limit = $realtime + timeout_ns * 1ns;
+    while (presenting || scoreboard.pending(0) > 0 || scoreboard.pending(1) > 0) begin
+      if ($realtime > limit) begin
+        fail($sformatf("%s: %0d and %0d frames of tc 0 and 1 not delivered after %0d ns", what,
+                       scoreboard.pending(0), scoreboard.pending(1), timeout_ns));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_burst_off(input int timeout_ns, input string what);
+    realtime limit = $realtime + timeout_ns * 1ns;
+    while (phy_tx_burst || u_phy.tx_running || u_phy.rx_running[0] || u_phy.rx_running[1]) begin
+      if ($realtime > limit) begin
+        fail($sformatf("%s: burst still on after %0d ns", what, timeout_ns));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic start_traffic(input int tc, input int low, input int high, input int gap, input int count);
+    traffic_tc = tc;
+    length_min = low;
+    length_max = high;
+    gap_max = gap;
+    frames_left = count;
+    traffic_on = 1;
+  endtask
+
+  task automatic send_frames(input int tc, input int low, input int high, input int count);
+    start_traffic(tc, low, high, 0, count);
+    while (frames_left != 0) @(posedge core_clk);
+    while (presenting) @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  // resets and start
+  task automatic apply_reset();
+    core_rst_n = 1'b0;
+    aresetn = 1'b0;
+    rx_rst0_n = 1'b0;
+    rx_rst1_n = 1'b0;
+    tx_rst_n = 1'b0;
+    #(20ns);
+    @(posedge core_clk);
+    #(0.3ns);
+    rx_rst0_n = 1'b1;
+    rx_rst1_n = 1'b1;
+    tx_rst_n = 1'b1;
+    aresetn = 1'b1;
+    core_rst_n = 1'b1;
+    wait_cycles(4);
+    sink_mode = SINK_READY;
+  endtask
+
+  initial begin
+    core_rst_n = 1'b0;
+    aresetn = 1'b0;
+    rx_rst0_n = 1'b0;
+    rx_rst1_n = 1'b0;
+    tx_rst_n = 1'b0;
+    phy_wake = 1'b0;
+    net_tx_valid = 1'b0;
+    net_tx_data = 64'h0;
+    net_tx_sof = 1'b0;
+    net_tx_eof = 1'b0;
+    net_tx_tc = 1'b0;
+    net_rx_ready = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    write_busy = 0;
+    read_busy = 0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 8'h0;
+    core_sync = 2'b00;
+    aclk_sync = 2'b00;
+    sink_mode = SINK_HOLD;
+    traffic_on = 0;
+    frames_left = 0;
+    length_min = 1;
+    length_max = MAX_LEN;
+    scoreboard = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    u_phy.verbose = verbose;
+  end
+
+  // watchdog
+  initial begin
+    int limit_us;
+    #(1ns);
+    limit_us = (test_name == "offsets") ? 700 : 150;
+    #(limit_us * 1us);
+    fail($sformatf("watchdog: test did not finish within %0d us", limit_us));
+    finish_run();
+  end
+
+  task automatic final_checks();
+    stop_traffic();
+    sink_mode = SINK_READY;
+    wait_delivered(20000, "end of test");
+    wait_cycles(50);
+    drain_line_events();
+    if (u_phy.late_injections != 0) fail("an error was injected after its bits had left the PHY model");
+    note($sformatf("frames delivered tc0 %0d tc1 %0d, line frames %0d (%0d replayed), NAC %0d, RSS %0d, bursts %0d",
+                   scoreboard.frames_delivered[0], scoreboard.frames_delivered[1], line_frames,
+                   line_replayed_frames, nac_count, line_rss, burst_rises));
+  endtask
+
+  initial begin
+    wait (scoreboard != null);
+    #(1ns);
+    begin
+      string message = check_values();
+      if (message != "") fail({"reference model disagrees with the specification's check values: ", message});
+    end
+    case (test_name)
+      "workload": test_workload();
+      "replay": test_replay();
+      "timeout": test_timeout();
+      "credit": test_credit();
+      "deskew": test_deskew();
+      "resets": test_resets();
+      "pacp": test_pacp();
+      "idle": test_idle();
+      "axi": test_axi();
+      "errors": test_errors();
+      "offsets": test_offsets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // workload
+  task automatic test_workload();
+    real tx_rate;
+    real rx_rate;
+    real line_rate;
+    real capacity_low;
+    real capacity_high;
+    longint payload;
+    longint frames;
+    longint start_cycle;
+    longint start_rx_words;
+    longint start_payload;
+    longint start_frames;
+    longint start_tokens;
+    longint tokens_now;
+    int backlog_words;
+    longint nacs_at_start;
+    longint rss_at_start;
+
+    u_phy.offset_bits = 17;
+    u_phy.skew_bits = '{0, 37};
+    u_phy.skew_fraction = '{0.0, 0.25};
+    apply_reset();
+    wait_link_up(8000);
+    wait_cycles(200);
+    nacs_at_start = nac_count;
+    rss_at_start = line_rss;
+
+    // backlog of one class drained by an always-ready sink
+    sink_mode = SINK_HOLD;
+    send_frames(1, MAX_LEN, MAX_LEN, 6);
+    backlog_words = 6 * MAX_LEN;
+    limit = cycle + 4000;
+    while (!(afc_seen[1] > 0 && afc_last_seq[1] == first_seq_last[1] && line_first_frames >= 6) && cycle < limit) @(posedge core_clk);
+    if (!(afc_seen[1] > 0 && afc_last_seq[1] == first_seq_last[1]))
+      fail("the backlog was not acknowledged while the sink was held");
+    wait_cycles(20);
+    rx_measure_words = 0;
+    rx_measure_armed = 1;
+    sink_mode = SINK_READY;
+    while (rx_measure_words < backlog_words && scoreboard.pending(1) != 0) @(posedge core_clk);
+    rx_measure_armed = 0;
+    rx_rate = real'(rx_measure_words) / real'(rx_last_cycle - rx_first_cycle + 1);
+    note($sformatf("net_rx drained %0d words in %0d cycles", rx_measure_words, rx_last_cycle - rx_first_cycle + 1));
+    if (rx_measure_words != backlog_words) fail($sformatf("backlog delivered %0d words, expected %0d", rx_measure_words, backlog_words));
+    wait_delivered(4000, "backlog");
+
+    // both classes offered until replay space or descriptors could run out
+    wait_cycles(200);
+    tx_measure_words = 0;
+    tx_measure_frames = '{0, 0};
+    tx_measure_used = '{0, 0};
+    tx_measure_armed = 1;
+    alternate_tc = 1;
+    start_traffic(2, 32, 32, 0, -1);
+    limit = cycle + 4000;
+    while (!tx_measure_done && cycle < limit) @(posedge core_clk);
+    if (!tx_measure_done) fail("net_tx stopped before its replay space or descriptors could run out");
+    tx_measure_armed = 0;
+    tx_rate = real'(tx_measure_words) / real'(tx_measure_last - tx_measure_first + 1);
+    note($sformatf("net_tx accepted %0d words in %0d cycles", tx_measure_words, tx_measure_last - tx_measure_first + 1));
+    alternate_tc = 0;
+    length_min = 1;
+    length_max = MAX_LEN;
+    $display("FIGURE words_per_cycle %0.3f", (tx_rate < rx_rate) ? tx_rate : rx_rate);
+    if (tx_rate < 1.0 || rx_rate < 1.0)
+      fail($sformatf("stream ports move %0.4f (net_tx) and %0.4f (net_rx) words per cycle, not 1.0", tx_rate, rx_rate));
+
+    // saturated line, mixed frame lengths
+    length_min = 8;
+    length_max = MAX_LEN;
+    wait_cycles(1500);
+    $display("FIGURE workload_start_ns %0d", longint'($realtime / 1ns));
+    start_cycle = cycle;
+    start_rx_words = rx_words;
+    start_payload = line_payload_words;
+    start_frames = line_frames;
+    start_tokens = line_tokens[TYPE_AFC] + line_tokens[TYPE_NAC] + line_tokens[TYPE_PACP] + line_tokens[TYPE_INIT];
+    wait_cycles(4000);
+    tokens_now = line_tokens[TYPE_AFC] + line_tokens[TYPE_NAC] + line_tokens[TYPE_PACP] + line_tokens[TYPE_INIT];
+    line_rate = real'(rx_words - start_rx_words) / real'(cycle - start_cycle);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime / 1ns));
+    payload = line_payload_words - start_payload;
+    frames = line_frames - start_frames;
+    capacity_low = 0.98 * line_capacity(core_period_ns, LANE_PERIOD_NS, 256, payload, frames, 2.0);
+    capacity_high = line_capacity(core_period_ns, LANE_PERIOD_NS, 256, payload, frames, 0.0);
+    note($sformatf("line: %0d payload words in %0d frames, %0d tokens; C(a) for the observed a = %0.4f",
+                   payload, frames, tokens_now - start_tokens,
+                   line_capacity(core_period_ns, LANE_PERIOD_NS, 256, payload, frames,
+                                 real'(tokens_now - start_tokens) / real'(frames))));
+    note($sformatf("net_rx %0.4f payload words per cycle, 0.98 C(2) = %0.4f, C(0) = %0.4f", line_rate,
+                   capacity_low, capacity_high));
+    $display("FIGURE line_words_per_cycle %0.3f", line_rate);
+    if (frames == 0 || line_rate < capacity_low || line_rate > capacity_high)
+      fail($sformatf("net_rx carries %0.4f payload words per cycle, outside 0.98 C(2) = %0.4f to C(0) = %0.4f",
+                     line_rate, capacity_low, capacity_high));
+    if (nac_count != nacs_at_start || line_rss != rss_at_start) fail("NAC or replay on a clean line");
+    final_checks();
+  endtask
+
+  // replay
+  int latency_by_position[4] = '{default: 0};
+  int nacs_by_position[4] = '{default: 0};
+
+  task automatic one_nac(input bit saturated, output bit ok);
+    longint nacs = nac_count;
+    longint rss = line_rss;
+    bit [31:0] latency;
+    longint limit = cycle + 3000;
+    ok = 0;
+    u_phy.add_rule(ROLE_PAYLOAD, -1, -1, -1, -1, random_range(0, 63), 0, 0, 0);
+    while (nac_count == nacs && cycle < limit) @(posedge core_clk);
+    while (line_rss == rss && cycle < limit) @(posedge core_clk);
+    if (cycle >= limit) begin
+      fail("no NAC and replay after a payload bit error");
+      u_phy.clear_rules();
+      return;
+    end
+    wait_cycles(30);
+    read_reg(REG_REPLAY_LAT, latency);
+    nacs_by_position[nac_last_position]++;
+    if (int'(latency[7:0]) > latency_by_position[nac_last_position]) latency_by_position[nac_last_position] = latency[7:0];
+    note($sformatf("NAC in word %0d, %s traffic, replay latency %0d cycles", nac_last_position,
+                   saturated ? "saturated" : "light", latency[7:0]));
+    if (latency[7:0] < 3 || latency[7:0] > 9)
+      fail($sformatf("replay latency %0d cycles for a NAC in word %0d", latency[7:0], nac_last_position));
+    ok = 1;
+  endtask
+
+  task automatic test_replay();
+    bit [31:0] data;
+    bit ok;
+    int injected = 0;
+    int saturated_count = 0;
+    int largest = 0;
+    bit covered;
+
+    u_phy.offset_bits = 61;
+    u_phy.skew_bits = '{11, 0};
+    apply_reset();
+    wait_link_up(8000);
+
+    // light traffic first, then saturated
+    for (int attempt = 0; attempt < 28; attempt++) begin
+      bit saturated = (attempt >= 8);
+      if (saturated) start_traffic(2, 1, MAX_LEN, 0, -1);
+      else start_traffic(2, 1, 12, 12, -1);
+      wait_cycles(random_range(150, 400));
+      one_nac(saturated, ok);
+      if (!ok) break;
+      injected++;
+      if (saturated) saturated_count++;
+      wait_cycles(300);
+      covered = 1;
+      for (int k = 0; k < 4; k++) if (nacs_by_position[k] == 0) covered = 0;
+      if (covered && saturated_count >= 6) break;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (nacs_by_position[k] == 0) fail($sformatf("no NAC landed in word %0d of a stripe", k));
+      if (latency_by_position[k] > largest) largest = latency_by_position[k];
+    end
+
+    final_checks();
+    read_reg(REG_REPLAY_LAT, data);
+    $display("FIGURE replay_latency_cycles %0d", data[15:8]);
+    if (int'(data[15:8]) < largest) fail($sformatf("REPLAY_LAT largest %0d is below an observed %0d", data[15:8], largest));
+    if (data[15:8] > 9) fail($sformatf("largest replay latency %0d cycles", data[15:8]));
+
+    // an SOS that ends the discard state before the RSS returns gives a second NAC for one error
+    expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, {16'(nac_count), 16'(nac_count)});
+    expect_reg(REG_REPLAY_COUNT, 32'h0000_FFFF, nac_count);
+
+    // every rewind sends one RSS, and an RSS only starts a replay
+    expect_reg(REG_REPLAY_COUNT, 32'h0000_FFFF, line_rss);
+    if (nac_count < injected) fail($sformatf("%0d NAC on the line for %0d errors", nac_count, injected));
+  endtask
+
+  // replay timer
+  task automatic test_timeout();
+    bit [31:0] errors_before;
+    bit [31:0] replays_before;
+    bit [31:0] replays_after;
+    bit [31:0] errors_after;
+    longint lost_cycle;
+    longint rss_before;
+
+    u_phy.offset_bits = 93;
+    u_phy.skew_bits = '{0, 66};
+    u_phy.skew_fraction = '{0.0, 0.5};
+    apply_reset();
+    wait_link_up(8000);
+    write_reg(REG_REPLAY_TIMEOUT, 1200);
+    write_reg(REG_BURST_IDLE, 6000);
+    send_frames(2, 1, MAX_LEN, 12);
+    wait_delivered(4000, "before the lost AFC");
+    wait_cycles(300);
+    read_reg(REG_ERR_COUNT, errors_before);
+    read_reg(REG_REPLAY_COUNT, replays_before);
+
+    // the frame's AFC and the NAC that its loss causes are both corrupted
+    u_phy.add_rule(ROLE_TOKEN, TYPE_AFC, -1, 0, -1, 20, 0, 0, 0);
+    u_phy.add_rule(ROLE_TOKEN, TYPE_NAC, -1, -1, -1, 33, 0, 0, 0);
+    rss_before = line_rss;
+    send_frames(0, 9, 9, 1);
+    limit = cycle + 3000;
+    while (afc_corrupted == 0 && cycle < limit) @(posedge core_clk);
+    lost_cycle = afc_last_cycle;
+    limit = cycle + 5000;
+    while (line_rss == rss_before && cycle < limit) @(posedge core_clk);
+    if (afc_corrupted == 0 || line_rss == rss_before) fail("no AFC to lose, or no replay after it was lost");
+    note($sformatf("replay %0d cycles after the lost AFC", rss_last_cycle - lost_cycle));
+    if (nac_corrupted == 0) fail("the NAC for the lost AFC was not sent");
+    if (rss_last_cycle - lost_cycle < 1000) fail("replay came before the replay timer could expire");
+    if (rss_last_cycle - lost_cycle > 2000) fail("replay came long after the replay timer");
+    wait_delivered(4000, "after the replay timer");
+    wait_cycles(300);
+    read_reg(REG_REPLAY_COUNT, replays_after);
+    read_reg(REG_ERR_COUNT, errors_after);
+    if (replays_after[15:0] != replays_before[15:0] + 1) fail("REPLAY_COUNT did not count one replay");
+    if (errors_after[15:0] != errors_before[15:0] + 1) fail("ERR_COUNT did not count one NAC sent");
+    if (errors_after[31:16] != errors_before[31:16]) fail("a corrupted NAC was counted as received");
+
+    // traffic after recovery
+    start_traffic(2, 1, MAX_LEN, 4, 40);
+    while (frames_left != 0) @(posedge core_clk);
+    final_checks();
+    if (u_phy.rules.size() != 0) fail("an error injection did not find its target");
+  endtask
+
+  // credits
+  task automatic test_credit();
+    longint afc_lost_cycle;
+    longint nacs;
+    longint held_since;
+    longint first_before;
+
+    u_phy.offset_bits = 5;
+    u_phy.skew_bits = '{40, 0};
+    apply_reset();
+    wait_link_up(8000);
+    write_reg(REG_CREDIT_POLL, 800);
+    write_reg(REG_BURST_IDLE, 8000);
+    write_reg(REG_REPLAY_TIMEOUT, 3000);
+
+    // the sink holds until credits run out and net_tx stalls
+    sink_mode = SINK_HOLD;
+    start_traffic(0, 12, 12, 0, -1);
+    held_since = cycle;
+    limit = cycle + 6000;
+    while (!(presenting && net_tx_valid && !net_tx_ready && scoreboard.pending(0) > 25) && cycle < limit) @(posedge core_clk);
+    wait_cycles(600);
+    if (net_tx_ready) fail("net_tx still ready with no credit and a full queue");
+    if (rx_frames != 0) fail("frames delivered while the sink held");
+    if (scoreboard.credits_consumed[0] > 64) fail("more than 64 credits used without any returned");
+    note($sformatf("stalled with %0d frames sent, %0d credits used", line_first_frames, scoreboard.credits_consumed[0]));
+    if (scoreboard.credits_consumed[0] < 60) fail("the transmitter stopped well before the credits ran out");
+
+    // one frame leaves, its credit-returning AFC and the NAC that follows are lost
+    u_phy.add_rule(ROLE_TOKEN, TYPE_AFC, -1, 0, -1, 35, 0, 0, 0);
+    u_phy.add_rule(ROLE_TOKEN, TYPE_NAC, -1, -1, -1, 44, 0, 0, 0);
+    nacs = nac_count;
+    first_before = line_first_frames;
+    sink_mode = SINK_ONE_FRAME;
+    limit = cycle + 3000;
+    while (afc_corrupted == 0 && cycle < limit) @(posedge core_clk);
+    if (afc_corrupted == 0) fail("no credit-returning AFC after one frame left net_rx");
+    afc_lost_cycle = afc_last_cycle;
+    limit = cycle + 5000;
+    while (nac_count <= nacs + 1 && cycle < limit) @(posedge core_clk);
+    if (nac_count <= nacs + 1) fail("no credit poll NAC after the credit-returning AFC was lost");
+    else begin
+      note($sformatf("credit poll NAC %0d cycles after the lost AFC", nac_last_cycle - afc_lost_cycle));
+      if (nac_last_cycle - afc_lost_cycle > 800 + 300) fail("credit poll came later than CREDIT_POLL cycles");
+    end
+    limit = cycle + 3000;
+    while (line_first_frames == first_before && cycle < limit) @(posedge core_clk);
+    if (line_first_frames == first_before) fail("the transmitter did not resume after the credit poll");
+
+    sink_mode = SINK_READY;
+    wait_cycles(1000);
+    stop_traffic();
+    final_checks();
+    if (u_phy.rules.size() != 0) fail("an error injection did not find its target");
+  endtask
+
+  // lane skew
+  task automatic burst_with_skew(input int skew0, input int skew1, input real fraction1, input int frames, input string what);
+    stop_traffic();
+    wait_delivered(20000, what);
+    wait_burst_off(20000, what);
+    u_phy.skew_bits = '{skew0, skew1};
+    u_phy.skew_fraction = '{0.0, fraction1};
+    u_phy.offset_bits = random_range(0, 129);
+    send_frames(2, 1, MAX_LEN, frames);
+  endtask
+
+  task automatic test_deskew();
+    int block = 130;
+    longint delivered;
+    int depth_bits = (DESKEW_DEPTH - 1) * block;
+
+    // lane 0 late by the largest skew at the first burst
+    u_phy.offset_bits = 29;
+    u_phy.skew_bits = '{depth_bits, 0};
+    u_phy.skew_fraction = '{0.0, 0.0};
+    apply_reset();
+    wait_link_up(8000);
+    write_reg(REG_REPLAY_TIMEOUT, 1500);
+    send_frames(2, 1, MAX_LEN, 10);
+    wait_delivered(6000, "lane 0 late by DESKEW_DEPTH-1 blocks");
+
+    // smaller skews, either lane late
+    burst_with_skew(block + 7, 0, 0.0, 6, "lane 0 late by one block");
+    burst_with_skew(0, 2 * block, 0.6, 6, "lane 1 late by two blocks");
+
+    // lane 1 late by the largest skew
+    burst_with_skew(0, depth_bits, 0.0, 10, "lane 1 late");
+    wait_delivered(10000, "lane 1 late by DESKEW_DEPTH-1 blocks");
+
+    // one block more must not deliver wrong data
+    burst_with_skew(0, depth_bits + block, 0.0, 10, "skew beyond depth");
+    delivered = rx_frames;
+    wait_cycles(6000);
+    note($sformatf("%0d frames delivered with lane 1 late by %0d blocks", rx_frames - delivered, DESKEW_DEPTH));
+    wait_burst_off(30000, "skew beyond depth");
+
+    // without skew the replay delivers the rest
+    u_phy.skew_bits = '{0, 0};
+    u_phy.skew_fraction = '{0.0, 0.0};
+    wait_delivered(20000, "after the skew is removed");
+    final_checks();
+  endtask
+
+  // resets
+  task automatic first_access_after_reset(input bit [11:0] address, input bit [31:0] mask, input bit [31:0] expected,
+                                          input string what);
+    bit [31:0] data;
+    bit [1:0] response;
+    axi_read(address, data, response);
+    if (response != 2'b00 || (data & mask) != (expected & mask))
+      fail($sformatf("%s: first access reads %h (%b), expected %h", what, data, response, expected));
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] data;
+    bit [31:0] errors_before;
+    longint delivered;
+    longint falls;
+    longint rises;
+    longint preambles;
+
+    u_phy.offset_bits = 113;
+    u_phy.skew_bits = '{0, 150};
+    apply_reset();
+    wait_link_up(8000);
+    write_reg(REG_REPLAY_TIMEOUT, 1500);
+    write_reg(REG_SOS_INTERVAL, 32);
+    write_reg(REG_SCRATCH, 32'hC0DE_0001);
+
+    // saturated, so that a stream word waits in the first cycle after every reset
+    start_traffic(2, 1, MAX_LEN, 0, -1);
+    wait_cycles(1500);
+
+    // aresetn alone drops a write whose data never came, and nothing else
+    note("aresetn");
+    read_reg(REG_ERR_COUNT, errors_before);
+    fork
+      begin
+        bit [1:0] response;
+        axi_write(REG_SCRATCH, 32'hBAD0_0BAD, 4'hF, AXI_ADDRESS_ONLY, response);
+      end
+    join_none
+    while (!write_address_done) @(posedge core_clk);
+    @(posedge aclk);
+    #(0.3ns);
+    aresetn = 1'b0;
+    repeat (6) @(posedge aclk);
+    #(0.3ns);
+    aresetn = 1'b1;
+    first_access_after_reset(REG_SCRATCH, 32'hFFFF_FFFF, 32'hC0DE_0001, "aresetn");
+    expect_reg(REG_SOS_INTERVAL, 32'hFFFF, 32);
+    expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, errors_before);
+    expect_reg(REG_STATUS, STATUS_LINK_UP, STATUS_LINK_UP);
+    wait_cycles(500);
+
+    // each lane's receive reset alone
+    for (int lane = 0; lane < 2; lane++) begin
+      longint nacs = nac_count;
+      note($sformatf("rx_rst%0d_n", lane));
+      wait_cycles(random_range(100, 300));
+      #(0.37ns);
+      if (lane == 0) rx_rst0_n = 1'b0;
+      else rx_rst1_n = 1'b0;
+      wait_cycles(200);
+      expect_reg(REG_STATUS, lane == 0 ? (STATUS_LOCKED0 | STATUS_ALIGNED) : (STATUS_LOCKED1 | STATUS_ALIGNED), 32'h0);
+      @(posedge aclk);
+      #(0.2ns);
+      if (lane == 0) rx_rst0_n = 1'b1;
+      else rx_rst1_n = 1'b1;
+      @(posedge aclk);
+      first_access_after_reset(REG_SCRATCH, 32'hFFFF_FFFF, 32'hC0DE_0001, "rx reset");
+      wait_link_up(8000);
+
+      // the lost frames come back by replay, possibly in a new burst behind a full preamble
+      delivered = rx_frames;
+      limit = cycle + 8000;
+      while (rx_frames == delivered && cycle < limit) @(posedge core_clk);
+      if (rx_frames == delivered) fail($sformatf("no frame delivered after rx_rst%0d_n", lane));
+      if (nac_count == nacs) fail($sformatf("no NAC after rx_rst%0d_n", lane));
+    end
+
+    // tx_rst_n alone ends the burst without an EOB and starts again with a full preamble
+    note("tx_rst_n");
+    falls = burst_falls;
+    rises = burst_rises;
+    preambles = line_preambles;
+    while (!(phy_tx_burst && u_phy.tx_running)) @(posedge core_clk);
+    wait_cycles(300);
+    #(0.41ns);
+    burst_abort_expected = 1;
+    u_phy.decoder.abandon();
+    tx_rst_n = 1'b0;
+    #(10ns);
+    tx_rst_n = 1'b1;
+    @(posedge aclk);
+    first_access_after_reset(REG_SCRATCH, 32'hFFFF_FFFF, 32'hC0DE_0001, "tx reset");
+    limit = cycle + 200;
+    while (burst_falls == falls && cycle < limit) @(posedge core_clk);
+    if (burst_falls == falls) fail("phy_tx_burst did not fall after tx_rst_n");
+    limit = cycle + 8000;
+    while (line_preambles == preambles && cycle < limit) @(posedge core_clk);
+    if (line_preambles == preambles) fail("no full preamble after tx_rst_n");
+    wait_link_up(8000);
+    delivered = rx_frames;
+    wait_cycles(1500);
+    if (rx_frames == delivered) fail("no frame delivered after tx_rst_n");
+
+    // core_rst_n alone loses the frames in flight and restarts the link
+    note("core_rst_n");
+    wait_cycles(random_range(50, 150));
+    #(0.3ns);
+    burst_abort_expected = 1;
+    u_phy.decoder.abandon();
+    core_rst_n = 1'b0;
+    fork
+      first_access_after_reset(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "core reset");
+    join_none
+    wait_cycles(3);
+    drain_line_events();
+    scoreboard.clear();
+    wait_cycles(20);
+    if (net_rx_valid || net_tx_ready) fail("a stream port is active during core reset");
+    if (phy_tx_burst || phy_pwr_mode != 0 || phy_hibern8) fail("PHY controls are not 0 during core reset");
+    #(0.3ns);
+    core_rst_n = 1'b1;
+    expect_reg(REG_STATUS, STATUS_LINK_UP | STATUS_HIBERN8 | STATUS_PACP_BUSY, 32'h0);
+    u_phy.decoder.preamble_len = 512;
+    u_phy.decoder.set_sos_interval(256);
+    expect_reg(REG_SOS_INTERVAL, 32'hFFFF_FFFF, 256);
+    expect_reg(REG_FRAME_COUNT, 32'hFFFF_FFFF, 0);
+    wait_link_up(10000);
+    write_reg(REG_REPLAY_TIMEOUT, 1500);
+    wait_cycles(1500);
+    if (scoreboard.frames_delivered[0] + scoreboard.frames_delivered[1] == 0)
+      fail("no frame delivered after core_rst_n");
+    final_checks();
+  endtask
+
+  // power modes
+  task automatic count_pacp(input bit [3:0] op, output int count, output bit [7:0] tag, output bit [1:0] mode);
+    count = 0;
+    foreach (pacp_ops[i]) begin
+      if (pacp_ops[i] == op) begin
+        count++;
+        tag = pacp_tags[i];
+        mode = pacp_modes[i];
+      end
+    end
+  endtask
+
+  task automatic check_pacp_tags(input string what);
+    bit [7:0] tag;
+    bit have = 0;
+    foreach (pacp_ops[i]) begin
+      if (!have) tag = pacp_tags[i];
+      have = 1;
+      if (pacp_tags[i] != tag) fail($sformatf("%s: PACP tokens carry tags %h and %h", what, tag, pacp_tags[i]));
+    end
+  endtask
+
+  task automatic power_change(input bit [1:0] mode, input bit [3:0] corrupt_op, input string what);
+    int requests;
+    int confirms;
+    bit [7:0] tag;
+    bit [1:0] token_mode;
+    bit [31:0] status;
+    longint changes = mode_changes;
+
+    pacp_ops.delete();
+    pacp_tags.delete();
+    pacp_modes.delete();
+    u_phy.add_rule(ROLE_TOKEN, TYPE_PACP, corrupt_op, -1, -1, 22, 0, 0, 0);
+    write_reg(REG_CTRL, {26'h0, mode, 4'b0010});
+    wait_status(32'h0C0 | STATUS_PACP_BUSY, {24'h0, mode, 6'h0}, 20000, what);
+    read_reg(REG_STATUS, status);
+    if (status & STATUS_PACP_FAIL) fail({what, ": pacp_fail set"});
+    if (phy_pwr_mode != mode) fail($sformatf("%s: phy_pwr_mode is %0d", what, phy_pwr_mode));
+    if (mode_changes == changes) fail({what, ": phy_pwr_mode did not change"});
+    count_pacp(PACP_PWR_REQ, requests, tag, token_mode);
+    if (requests != 2) fail($sformatf("%s: %0d PWR_REQ sent, expected the first and one retry", what, requests));
+    if (token_mode != mode) fail($sformatf("%s: PWR_REQ asks for mode %0d", what, token_mode));
+    count_pacp(PACP_PWR_CNF, confirms, tag, token_mode);
+    if (confirms != ((corrupt_op == PACP_PWR_CNF) ? 2 : 1))
+      fail($sformatf("%s: %0d PWR_CNF sent", what, confirms));
+    check_pacp_tags(what);
+    note($sformatf("%s: %0d requests, %0d confirms", what, requests, confirms));
+  endtask
+
+  task automatic hibernate(input bit by_wake, input string what);
+    int requests;
+    bit [7:0] tag;
+    bit [1:0] token_mode;
+    longint rises;
+
+    pacp_ops.delete();
+    pacp_tags.delete();
+    pacp_modes.delete();
+    write_reg(REG_CTRL, 32'h4);
+    wait_status(STATUS_HIBERN8, STATUS_HIBERN8, 20000, what);
+    count_pacp(PACP_HIB_REQ, requests, tag, token_mode);
+    if (requests != 1) fail($sformatf("%s: %0d HIB_REQ sent", what, requests));
+    count_pacp(PACP_HIB_CNF, requests, tag, token_mode);
+    if (requests != 1) fail($sformatf("%s: %0d HIB_CNF sent", what, requests));
+
+    // traffic waits while the link sleeps
+    rises = burst_rises;
+    wait_cycles(1500);
+    if (!phy_hibern8) fail({what, ": left hibernate by itself"});
+    if (burst_rises != rises) fail({what, ": a burst started during hibernate"});
+    if (by_wake) begin
+      #(0.45ns);
+      phy_wake = 1'b1;
+      limit = cycle + 200;
+      while (phy_hibern8 && cycle < limit) @(posedge core_clk);
+      #(0.45ns);
+      phy_wake = 1'b0;
+    end else write_reg(REG_CTRL, 32'h1);
+    wait_status(STATUS_HIBERN8, 32'h0, 2000, {what, " exit"});
+    limit = cycle + 500;
+    while (burst_rises == rises && cycle < limit) @(posedge core_clk);
+    if (burst_rises == rises) fail({what, ": no burst after hibernate exit with frames waiting"});
+  endtask
+
+  task automatic test_pacp();
+    u_phy.offset_bits = 71;
+    u_phy.skew_bits = '{0, 23};
+    u_phy.skew_fraction = '{0.0, 0.75};
+    apply_reset();
+    wait_link_up(8000);
+    write_reg(REG_PACP_TIMEOUT, {12'h0, 4'd4, 16'd900});
+    write_reg(REG_REPLAY_TIMEOUT, 2000);
+    start_traffic(2, 1, MAX_LEN, 30, -1);
+    wait_cycles(500);
+
+    power_change(2'd1, PACP_PWR_REQ, "mode change with a lost request");
+    wait_cycles(300);
+    power_change(2'd2, PACP_PWR_CNF, "mode change with a lost confirm");
+    wait_cycles(300);
+    hibernate(0, "hibernate left by register");
+    wait_link_up(10000);
+    wait_cycles(300);
+    hibernate(1, "hibernate left by phy_wake");
+    wait_link_up(10000);
+    wait_cycles(500);
+    final_checks();
+    if (phy_pwr_mode != 2) fail("phy_pwr_mode lost its value");
+    if (u_phy.rules.size() != 0) fail("an error injection did not find its target");
+  endtask
+
+  // idle
+  task automatic test_idle();
+    bit [31:0] data;
+    int tx_edges;
+    int rx_edges0;
+    int rx_edges1;
+    longint rises;
+    realtime idle_end;
+
+    u_phy.offset_bits = 127;
+    u_phy.skew_bits = '{0, 91};
+    apply_reset();
+    wait_link_up(8000);
+    send_frames(2, 1, MAX_LEN, 20);
+    wait_delivered(6000, "before idle");
+    wait_burst_off(4000, "idle entry");
+
+    $display("FIGURE idle_start_ns %0d", longint'($realtime / 1ns));
+    tx_edges = u_phy.tx_clock_edges;
+    rx_edges0 = u_phy.rx_clock_edges[0];
+    rx_edges1 = u_phy.rx_clock_edges[1];
+    rises = burst_rises;
+    idle_end = $realtime + 3000ns;
+    while ($realtime < idle_end) begin
+      expect_reg(REG_STATUS, STATUS_LINK_UP | STATUS_TX_BURST | STATUS_HIBERN8, STATUS_LINK_UP);
+      read_reg(REG_FRAME_COUNT, data);
+      read_reg(REG_ERR_COUNT, data);
+      wait_cycles(20);
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($realtime / 1ns));
+    if (burst_rises != rises || phy_tx_burst) fail("a burst started while idle");
+    if (u_phy.tx_clock_edges != tx_edges || u_phy.rx_clock_edges[0] != rx_edges0 || u_phy.rx_clock_edges[1] != rx_edges1)
+      fail("a lane clock ran while idle");
+    read_reg(REG_FRAME_COUNT, data);
+    if (data[15:0] != 20 || data[31:16] != 20) fail($sformatf("FRAME_COUNT %h after 20 frames", data));
+
+    // a frame wakes the link
+    send_frames(2, 1, MAX_LEN, 1);
+    wait_delivered(8000, "after idle");
+    final_checks();
+  endtask
+
+  // register port
+  task automatic check_rw(input bit [11:0] address, input bit [31:0] mask, input bit [31:0] reset_value);
+    bit [31:0] data;
+    bit [1:0] response;
+    read_reg(address, data);
+    if (data != reset_value) fail($sformatf("register %h resets to %h, expected %h", address, data, reset_value));
+    write_reg(address, 32'hA5C3_5A3C);
+    expect_reg(address, 32'hFFFF_FFFF, 32'hA5C3_5A3C & mask);
+    @(posedge aclk);
+    axi_write(address, 32'h1234_5678, 4'b0101, 0, response);
+    expect_reg(address, 32'hFFFF_FFFF, {8'hA5, 8'h34, 8'h5A, 8'h78} & mask);
+    write_reg(address, reset_value);
+  endtask
+
+  task automatic check_ro(input bit [11:0] address, input bit [31:0] mask, input bit [31:0] reset_value);
+    bit [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) != (reset_value & mask))
+      fail($sformatf("register %h resets to %h, expected %h", address, data, reset_value));
+    write_reg(address, ~data);
+    expect_reg(address, mask, reset_value);
+  endtask
+
+  task automatic test_axi();
+    bit [31:0] data;
+    bit [31:0] read_data;
+    bit [1:0] write_response;
+    bit [1:0] read_response;
+    bit [11:0] unmapped[6] = '{12'h038, 12'h03C, 12'h100, 12'h830, 12'hFFC, 12'h7F0};
+
+    apply_reset();
+
+    // reset values and access types, before the link has come up
+    check_ro(REG_ID, 32'hFFFF_FFFF, 32'h5041_444C);
+    check_ro(REG_STATUS, 32'h0000_03E8, 32'h0);
+    check_ro(REG_ERR_COUNT, 32'hFFFF_FFFF, 32'h0);
+    check_ro(REG_REPLAY_COUNT, 32'hFFFF_FFFF, 32'h0);
+    check_ro(REG_FRAME_COUNT, 32'hFFFF_FFFF, 32'h0);
+    check_ro(REG_REPLAY_LAT, 32'hFFFF_FFFF, 32'h0);
+    check_rw(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0);
+    check_rw(REG_BURST_IDLE, 32'h0000_FFFF, 64);
+    check_rw(REG_REPLAY_TIMEOUT, 32'h0000_FFFF, 4096);
+    check_rw(REG_SOS_INTERVAL, 32'h0000_FFFF, 256);
+    check_rw(REG_PREAMBLE_LEN, 32'h0000_FFFF, 512);
+    check_rw(REG_PACP_TIMEOUT, 32'h000F_FFFF, 32'h0004_0800);
+    check_rw(REG_CREDIT_POLL, 32'h0000_FFFF, 2048);
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0);
+    write_reg(REG_CTRL, 32'h0000_0031);
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0030);
+    write_reg(REG_CTRL, 32'h0);
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0);
+
+    // unmapped addresses read 0 and take no write
+    foreach (unmapped[i]) begin
+      write_reg(unmapped[i], 32'hFFFF_FFFF);
+      expect_reg(unmapped[i], 32'hFFFF_FFFF, 32'h0);
+    end
+    expect_reg(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0);
+
+    // address before data, data before address
+    @(posedge aclk);
+    axi_write(REG_SCRATCH, 32'h1111_0001, 4'hF, 1, write_response);
+    expect_reg(REG_SCRATCH, 32'hFFFF_FFFF, 32'h1111_0001);
+    @(posedge aclk);
+    axi_write(REG_SCRATCH, 32'h2222_0002, 4'hF, 2, write_response);
+    expect_reg(REG_SCRATCH, 32'hFFFF_FFFF, 32'h2222_0002);
+
+    // a write and a read of one register in one cycle, write first
+    for (int order = 0; order < 3; order++) begin
+      @(posedge aclk);
+      fork
+        axi_write(REG_SCRATCH, 32'h3333_0000 + order, 4'hF, order, write_response);
+        axi_read(REG_SCRATCH, read_data, read_response);
+      join
+      if (write_response != 0 || read_response != 0) fail("concurrent access not OKAY");
+      if (order == 0 && read_data != 32'h3333_0000) fail($sformatf("read beside a write returned %h", read_data));
+      if (order != 0 && read_data != 32'h3333_0000 + order - 1 && read_data != 32'h3333_0000 + order)
+        fail($sformatf("read beside a split write returned %h", read_data));
+    end
+
+    // a read right behind a write
+    @(posedge aclk);
+    fork
+      axi_write(REG_SCRATCH, 32'h4444_0004, 4'hF, 0, write_response);
+      begin
+        @(posedge aclk);
+        axi_read(REG_SCRATCH, read_data, read_response);
+      end
+    join
+    if (read_data != 32'h4444_0004) fail($sformatf("read behind a write returned %h", read_data));
+
+    // responses held back by the master
+    @(posedge aclk);
+    #(0.2ns);
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    fork
+      axi_write(REG_SCRATCH, 32'h5555_0005, 4'hF, 0, write_response);
+      begin
+        repeat (6) @(posedge aclk);
+        #(0.2ns);
+        s_axi_bready = 1'b1;
+        repeat (6) @(posedge aclk);
+        #(0.2ns);
+        s_axi_rready = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge aclk);
+        axi_read(REG_SCRATCH, read_data, read_response);
+      end
+    join
+    if (read_data != 32'h5555_0005) fail($sformatf("read behind a stalled write returned %h", read_data));
+
+    // back-to-back writes to different registers and reads
+    write_reg(REG_SCRATCH, 32'h6666_0006);
+    write_reg(REG_BURST_IDLE, 32'h0000_0080);
+    expect_reg(REG_SCRATCH, 32'hFFFF_FFFF, 32'h6666_0006);
+    expect_reg(REG_BURST_IDLE, 32'hFFFF_FFFF, 32'h0000_0080);
+    write_reg(REG_BURST_IDLE, 64);
+    wait_link_up(8000);
+  endtask
+
+  // line errors
+  task automatic corrupt_and_recover(input int role, input int token_type, input bit header, input int lane,
+                                     input string what);
+    longint rss = line_rss;
+    longint nacs = nac_count;
+    int injected = u_phy.injected_count;
+    int bit_index = (role == ROLE_EOF) ? random_range(0, 15) : random_range(16, 63);
+
+    // the receiver checks only the type, class, sequence number and CRC of an EOF
+    u_phy.add_rule(role, token_type, -1, -1, -1, bit_index, header, lane, 0);
+    limit = cycle + 4000;
+    while (u_phy.injected_count == injected && cycle < limit) @(posedge core_clk);
+    if (u_phy.injected_count == injected) begin
+      fail({what, ": no target for the error"});
+      u_phy.clear_rules();
+      return;
+    end
+    limit = cycle + 4000;
+    while (!(line_rss > rss && nac_count > nacs) && cycle < limit) @(posedge core_clk);
+    if (line_rss == rss || nac_count == nacs) fail({what, ": no NAC and replay"});
+    else note({what, ": NAC and replay"});
+    wait_cycles(400);
+  endtask
+
+  task automatic test_errors();
+    longint nacs;
+    longint rss;
+    bit [31:0] errors;
+
+    // the first INIT_REQ of the link start is lost
+    u_phy.offset_bits = 0;
+    u_phy.skew_bits = '{0, 5};
+    u_phy.add_rule(ROLE_TOKEN, TYPE_INIT, -1, -1, -1, 50, 0, 0, 0);
+    apply_reset();
+    wait_link_up(9000);
+    if (u_phy.rules.size() != 0) fail("no INIT token at link start");
+    write_reg(REG_REPLAY_TIMEOUT, 1500);
+    write_reg(REG_SOS_INTERVAL, 64);
+    start_traffic(2, 1, MAX_LEN, 10, -1);
+    hole_percent = 10;
+    sink_mode = SINK_RANDOM;
+    wait_cycles(400);
+
+    corrupt_and_recover(ROLE_NONE, -1, 1, 0, "sync header on lane 0");
+    corrupt_and_recover(ROLE_NONE, -1, 1, 1, "sync header on lane 1");
+    corrupt_and_recover(ROLE_SOF, -1, 0, 0, "SOF");
+    corrupt_and_recover(ROLE_EOF, -1, 0, 0, "EOF");
+    corrupt_and_recover(ROLE_PAYLOAD, -1, 0, 0, "payload");
+    corrupt_and_recover(ROLE_TOKEN, TYPE_AFC, 0, 0, "AFC token");
+    start_traffic(2, 1, 6, 60, -1);
+    corrupt_and_recover(ROLE_TOKEN, TYPE_IDLE, 0, 0, "IDLE token");
+
+    // the NAC that answers an error is lost too, and framing returns at the next SOS or RSS
+    start_traffic(2, 1, MAX_LEN, 10, -1);
+    nacs = nac_count;
+    rss = line_rss;
+    u_phy.add_rule(ROLE_PAYLOAD, -1, -1, -1, -1, 12, 0, 0, 0);
+    u_phy.add_rule(ROLE_TOKEN, TYPE_NAC, -1, -1, -1, 40, 0, 0, 0);
+    limit = cycle + 6000;
+    while (line_rss == rss && cycle < limit) @(posedge core_clk);
+    if (line_rss == rss) fail("no replay after an error whose NAC was lost");
+    else note($sformatf("lost NAC: replay after %0d NAC on the line", nac_count - nacs));
+    wait_cycles(500);
+
+    hole_percent = 0;
+    final_checks();
+    read_reg(REG_ERR_COUNT, errors);
+    if (errors[15:0] < 8) fail($sformatf("ERR_COUNT counts %0d NACs sent for 8 errors", errors[15:0]));
+    if (u_phy.rules.size() != 0) fail("an error injection did not find its target");
+  endtask
+
+  // burst start at every gearbox offset
+  task automatic test_offsets();
+    longint rises;
+    u_phy.offset_bits = 65;
+    u_phy.skew_bits = '{0, 0};
+    apply_reset();
+    wait_link_up(8000);
+    for (int offset = 0; offset < 130; offset++) begin
+      stop_traffic();
+      wait_delivered(10000, "offsets");
+      wait_burst_off(10000, "offsets");
+      u_phy.offset_bits = offset;
+      u_phy.skew_bits = '{0, random_range(0, 60)};
+      rises = burst_rises;
+      send_frames(2, 1, MAX_LEN, 2);
+      wait_delivered(8000, $sformatf("burst with the stream delayed by %0d bits", offset));
+      if (burst_rises == rises) fail($sformatf("no new burst for the stream delayed by %0d bits", offset));
+      if (error_count > 0) break;
+    end
+    final_checks();
+  endtask
+
+endmodule
