@@ -63,6 +63,13 @@ module padl #(
   wire rx1_rst_n_sync;
   wire tx_rst_n_sync;
   wire core_in_reset_aclk;
+  wire net_rx_valid_core;
+  wire net_tx_ready_core;
+  wire axi_awready;
+  wire axi_wready;
+  wire axi_arready;
+  wire axi_bvalid;
+  wire axi_rvalid;
   wire rx0_locked_raw;
   wire rx1_locked_raw;
   wire rx0_locked;
@@ -173,6 +180,16 @@ module padl #(
   // tokens from the far end arrive only while a lane is locked, so a lock keeps
   // the transmit branch running and no single-cycle AFC, NAC or INIT event is missed
   assign tx_wake = net_tx_valid | (rl_afc_pending != 2'b00) | rl_nac_pending | pc_tx_valid | pc_burst_end | rx0_locked | rx1_locked;
+
+  // the synchronized resets assert asynchronously, so a port stops accepting in the
+  // cycle its reset asserts rather than one edge later when the flops clear
+  assign net_tx_ready = net_tx_ready_core & core_rst_n_sync;
+  assign net_rx_valid = net_rx_valid_core & core_rst_n_sync;
+  assign s_axi_awready = axi_awready & aclk_rst_n_sync & !core_in_reset_aclk;
+  assign s_axi_wready = axi_wready & aclk_rst_n_sync & !core_in_reset_aclk;
+  assign s_axi_arready = axi_arready & aclk_rst_n_sync & !core_in_reset_aclk;
+  assign s_axi_bvalid = axi_bvalid & aclk_rst_n_sync;
+  assign s_axi_rvalid = axi_rvalid & aclk_rst_n_sync;
 
   padl_clock_reset u_clock_reset (
     .core_clk(core_clk),
@@ -320,7 +337,7 @@ module padl #(
     .rl_pacp_op(rl_pacp_op),
     .rl_pacp_tag(rl_pacp_tag),
     .rl_pacp_mode(rl_pacp_mode),
-    .net_rx_valid(net_rx_valid),
+    .net_rx_valid(net_rx_valid_core),
     .net_rx_ready(net_rx_ready),
     .net_rx_data(net_rx_data),
     .net_rx_sof(net_rx_sof),
@@ -340,7 +357,7 @@ module padl #(
     .clk_mem(clk_mem),
     .rst_n(core_rst_n_sync),
     .net_tx_valid(net_tx_valid),
-    .net_tx_ready(net_tx_ready),
+    .net_tx_ready(net_tx_ready_core),
     .net_tx_data(net_tx_data),
     .net_tx_sof(net_tx_sof),
     .net_tx_eof(net_tx_eof),
@@ -473,20 +490,20 @@ module padl #(
     .core_in_reset(core_in_reset_aclk),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
-    .s_axi_awready(s_axi_awready),
+    .s_axi_awready(axi_awready),
     .s_axi_wdata(s_axi_wdata),
     .s_axi_wstrb(s_axi_wstrb),
     .s_axi_wvalid(s_axi_wvalid),
-    .s_axi_wready(s_axi_wready),
+    .s_axi_wready(axi_wready),
     .s_axi_bresp(s_axi_bresp),
-    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bvalid(axi_bvalid),
     .s_axi_bready(s_axi_bready),
     .s_axi_araddr(s_axi_araddr),
     .s_axi_arvalid(s_axi_arvalid),
-    .s_axi_arready(s_axi_arready),
+    .s_axi_arready(axi_arready),
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
-    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rvalid(axi_rvalid),
     .s_axi_rready(s_axi_rready),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n_sync),

@@ -35,3 +35,51 @@ reason = "outside resets, asserted asynchronously and released through padl_rese
 scheme = "synchroniser"
 from = ["phy_wake"]
 reason = "PHY wake-up request, an outside pin with no clock"
+
+# budgets the specification gives no figure for: the PHY control outputs and the
+# scan ports take the stream budget in func and a fifth of the 10 ns shift period
+[[timing.port]]
+name = "phy_*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [0.150, 0.600]
+against = "pin"
+
+[[timing.port]]
+name = "tx_data*"
+modes = ["shift"]
+output_ns = [0.060, -0.060]
+against = "pin"
+
+[[timing.port]]
+name = "net_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]

@@ -1,0 +1,60 @@
+export DESIGN_NAME = padl
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# constraints; the flow's own mode leaves scan_en free, and the stock flow
+# forgets SDC_FILE after synthesis, so the path is kept under a second name
+export SDC_FILE = flow/constraints/padl.sdc
+export PADL_SDC = $(SDC_FILE)
+export PADL_SDC_MODE = impl
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# the first flavour gives the flops and the clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export LAYER_PARASITICS_FILE = flow/scripts/rc.tcl
+
+# synthesis
+export SYNTH_SCRIPT = flow/scripts/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# floorplan
+export PRE_FLOORPLAN_TCL = flow/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
+export IO_CONSTRAINTS = flow/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/macros.tcl
+export PDN_TCL = flow/scripts/pdn.tcl
+export START_UTILIZATION = 54
+export ASPECT_RATIO = 1.8
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# placement; ten points over the starting utilization leave room for the
+# repair buffers and the clock tree
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_post.tcl
+
+# clock tree
+export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+
+# routing; M1 holds the cell pins and rails, so signals start on M2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# reports
+export SKIP_REPORT_METRICS = 1

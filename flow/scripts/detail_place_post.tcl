@@ -1,0 +1,2 @@
+# repair buffers come without supply connections
+global_connect
