@@ -744,10 +744,11 @@ slave over the timed 2:1 paths. The aclk domain holds only the slave's channel s
        ready. The link and its registers run on unchanged.
      - The slave accepts transfers once the synchronized reset is released.
    * - ``rx_rst0_n``, ``rx_rst1_n``
-     - The lane loses block lock, its elastic buffer is flushed on both sides, and alignment is lost. The
-       receive link sees an error and sends one NAC.
+     - The lane loses block lock, its elastic buffer is flushed on both sides, and alignment is lost
+       without a NAC, because the receiver could not take a replay until it is aligned again.
      - The lane hunts and locks again in the peer's burst, and the receiver regains framing at the next
-       SOS. Frames lost meanwhile are replayed after the NAC or the replay timeout.
+       SOS. The first frame after it shows a sequence gap and draws a NAC, or the peer's replay timer
+       expires, so the frames lost meanwhile are replayed.
    * - ``tx_rst_n``
      - Both lane buffers are flushed, ``tx_data`` and ``tx_clk_outN`` are held at 0, and ``phy_tx_burst``
        falls without an EOB. The peer's lanes lose lock on invalid headers.

@@ -13,8 +13,12 @@ module padl_rx_buffer (
   input  wire        br_read,
   input  wire        br_tc,
   input  wire [7:0]  br_addr,
-  output wire        br_last,
-  output wire [1:0]  br_last_offset,
+  input  wire [5:0]  br_look_unit0,
+  input  wire [5:0]  br_look_unit1,
+  output wire        br_last0,
+  output wire [1:0]  br_last_offset0,
+  output wire        br_last1,
+  output wire [1:0]  br_last_offset1,
   output wire [63:0] br_data,
   input  wire        bf_valid,
   input  wire        bf_tc,
@@ -33,9 +37,14 @@ module padl_rx_buffer (
   reg  [7:0]  wr_addr;
   reg  [63:0] wr_data;
 
+  // candidates are formed from registers so that the late start only selects
   wire [5:0]  start_unit = bw_tc ? commit_unit1 : commit_unit0;
+  wire [7:0]  start_addr = {start_unit, 2'b00};
+  wire [7:0]  start_follow = {start_unit, 2'b01};
+  wire [7:0]  next_follow = next_addr + 8'd1;
   wire        word_tc = bw_start ? bw_tc : write_tc;
-  wire [7:0]  word_addr = bw_start ? {start_unit, 2'b00} : next_addr;
+  wire [7:0]  word_addr = bw_start ? start_addr : next_addr;
+  wire [7:0]  word_follow = bw_start ? start_follow : next_follow;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -51,7 +60,7 @@ module padl_rx_buffer (
         write_tc <= bw_tc;
       end
       if (bw_word) begin
-        next_addr <= word_addr + 8'd1;
+        next_addr <= word_follow;
       end else if (bw_start) begin
         next_addr <= word_addr;
       end
@@ -67,10 +76,12 @@ module padl_rx_buffer (
 
   // commit moves past the unit of the last word written
   wire [5:0] commit_next = wr_addr[7:2] + 6'd1;
-  wire [3:0] used0 = (bw_commit && !write_tc) ? bw_units : 4'd0;
-  wire [3:0] used1 = (bw_commit && write_tc) ? bw_units : 4'd0;
   wire [3:0] freed0 = (bf_valid && !bf_tc) ? bf_units : 4'd0;
   wire [3:0] freed1 = (bf_valid && bf_tc) ? bf_units : 4'd0;
+  wire [6:0] keep0 = free0 + {3'd0, freed0};
+  wire [6:0] keep1 = free1 + {3'd0, freed1};
+  wire [6:0] spend0 = keep0 - {3'd0, bw_units};
+  wire [6:0] spend1 = keep1 - {3'd0, bw_units};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -85,15 +96,15 @@ module padl_rx_buffer (
       if (bw_commit && write_tc) begin
         commit_unit1 <= commit_next;
       end
-      free0 <= free0 - {3'd0, used0} + {3'd0, freed0};
-      free1 <= free1 - {3'd0, used1} + {3'd0, freed1};
+      free0 <= (bw_commit && !write_tc) ? spend0 : keep0;
+      free1 <= (bw_commit && write_tc) ? spend1 : keep1;
     end
   end
 
   assign free_credits0 = free0;
   assign free_credits1 = free1;
 
-  // end-of-frame marks, one per 4-word unit: set on commit, cleared when a unit is reused
+  // end-of-frame mark per 4-word unit, set on commit and cleared when the unit is written again
   reg [63:0] last0;
   reg [63:0] last1;
   reg [127:0] offset0;
@@ -124,10 +135,10 @@ module padl_rx_buffer (
     end
   end
 
-  wire [5:0] read_unit = br_addr[7:2];
-
-  assign br_last = br_tc ? last1[read_unit] : last0[read_unit];
-  assign br_last_offset = br_tc ? offset1[read_unit*2 +: 2] : offset0[read_unit*2 +: 2];
+  assign br_last0 = last0[br_look_unit0];
+  assign br_last_offset0 = offset0[br_look_unit0*2 +: 2];
+  assign br_last1 = last1[br_look_unit1];
+  assign br_last_offset1 = offset1[br_look_unit1*2 +: 2];
 
   // read side, address and data registered beside each macro
   reg [3:0]  rd_en;

@@ -95,8 +95,12 @@ module padl_rx_core #(
   wire        br_read;
   wire        br_tc;
   wire [7:0]  br_addr;
-  wire        br_last;
-  wire [1:0]  br_last_offset;
+  wire [5:0]  br_look_unit0;
+  wire [5:0]  br_look_unit1;
+  wire        br_last0;
+  wire [1:0]  br_last_offset0;
+  wire        br_last1;
+  wire [1:0]  br_last_offset1;
   wire [63:0] br_data;
   wire        bf_valid;
   wire        bf_tc;
@@ -237,8 +241,12 @@ module padl_rx_core #(
     .br_read(br_read),
     .br_tc(br_tc),
     .br_addr(br_addr),
-    .br_last(br_last),
-    .br_last_offset(br_last_offset),
+    .br_look_unit0(br_look_unit0),
+    .br_look_unit1(br_look_unit1),
+    .br_last0(br_last0),
+    .br_last_offset0(br_last_offset0),
+    .br_last1(br_last1),
+    .br_last_offset1(br_last_offset1),
     .br_data(br_data),
     .bf_valid(bf_valid),
     .bf_tc(bf_tc),
@@ -254,8 +262,12 @@ module padl_rx_core #(
     .br_read(br_read),
     .br_tc(br_tc),
     .br_addr(br_addr),
-    .br_last(br_last),
-    .br_last_offset(br_last_offset),
+    .br_look_unit0(br_look_unit0),
+    .br_look_unit1(br_look_unit1),
+    .br_last0(br_last0),
+    .br_last_offset0(br_last_offset0),
+    .br_last1(br_last1),
+    .br_last_offset1(br_last_offset1),
     .br_data(br_data),
     .bf_valid(bf_valid),
     .bf_tc(bf_tc),

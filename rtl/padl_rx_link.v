@@ -64,12 +64,13 @@ module padl_rx_link (
   localparam TYPE_INIT = 4'h6;
 
   function [7:0] crc8_sof;
+    input [7:0] start;
     input [55:0] data;
     integer i;
     reg [7:0] state;
     reg feedback;
     begin
-      state = 8'hFF;
+      state = start;
       for (i = 55; i >= 0; i = i - 1) begin
         feedback = state[7] ^ data[i];
         state = {state[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
@@ -78,7 +79,7 @@ module padl_rx_link (
     end
   endfunction
 
-  // crc16 over 64 bits split into a data term and a state term, which add because the code is linear
+  // crc-16 over one 64-bit word
   function [15:0] crc16_step64;
     input [15:0] start;
     input [63:0] data;
@@ -95,19 +96,76 @@ module padl_rx_link (
     end
   endfunction
 
+  // data and state bits that reach each crc bit, so that every crc bit is a balanced xor tree
+  // the frame crc is the xor of a data term and a state term because the code is linear
+  function [55:0] sof_mask;
+    input integer bit_index;
+    integer k;
+    reg [7:0] column;
+    begin
+      for (k = 0; k < 56; k = k + 1) begin
+        column = crc8_sof(8'h00, 56'd1 << k);
+        sof_mask[k] = column[bit_index];
+      end
+    end
+  endfunction
+
+  function [63:0] word_mask;
+    input integer bit_index;
+    integer k;
+    reg [15:0] column;
+    begin
+      for (k = 0; k < 64; k = k + 1) begin
+        column = crc16_step64(16'h0000, 64'd1 << k);
+        word_mask[k] = column[bit_index];
+      end
+    end
+  endfunction
+
+  function [15:0] state_mask;
+    input integer bit_index;
+    integer k;
+    reg [15:0] column;
+    begin
+      for (k = 0; k < 16; k = k + 1) begin
+        column = crc16_step64(16'd1 << k, 64'd0);
+        state_mask[k] = column[bit_index];
+      end
+    end
+  endfunction
+
+  localparam [7:0] SOF_CRC_SEED = crc8_sof(8'hFF, 56'd0);
   localparam [15:0] SOF_SEED = crc16_step64(16'hFFFF, 64'd0);
 
-  // first stage: decode the word from the merge
+  // first stage, word decode
   wire [3:0] word_type = w_data[63:60];
   wire [5:0] sof_len = w_data[37:32];
   wire       data_word = w_valid & w_word;
-  wire       sof_crc_ok = crc8_sof(w_data[63:8]) == w_data[7:0];
+  wire [7:0] sof_syndrome;
+  wire [15:0] first_term;
+  wire [15:0] crc_shifted;
+  reg  [15:0] frame_crc;
+
+  genvar j;
+  generate
+    for (j = 0; j < 8; j = j + 1) begin : g_sof_crc
+      localparam [55:0] MASK = sof_mask(j);
+      assign sof_syndrome[j] = ^{w_data[63:8] & MASK, w_data[j], SOF_CRC_SEED[j]};
+    end
+    for (j = 0; j < 16; j = j + 1) begin : g_frame_crc
+      localparam [63:0] DATA_MASK = word_mask(j);
+      localparam [15:0] STATE_MASK = state_mask(j);
+      assign first_term[j] = ^(w_data & DATA_MASK);
+      assign crc_shifted[j] = ^(frame_crc & STATE_MASK);
+    end
+  endgenerate
+
+  wire       sof_crc_ok = sof_syndrome == 8'd0;
   wire       sof_len_ok = sof_len != 6'd0 && sof_len <= 6'd36;
   wire       known_token = word_type == TYPE_IDLE || word_type == TYPE_AFC || word_type == TYPE_NAC || word_type == TYPE_PACP || word_type == TYPE_INIT;
   wire       first_sof = data_word & w_boundary & word_type == TYPE_SOF & sof_crc_ok & sof_len_ok;
   wire       first_token = data_word & w_boundary & w_crc_ok & known_token;
   wire       first_error = data_word & w_boundary & !first_sof & !first_token;
-  wire [15:0] first_term = crc16_step64(16'h0000, w_data);
   wire [5:0] units_wide = sof_len + 6'd3;
 
   reg        frame_active;
@@ -117,7 +175,6 @@ module padl_rx_link (
   reg        frame_tc;
   reg [4:0]  frame_seq;
   reg [3:0]  frame_units;
-  reg [15:0] frame_crc;
 
   wire first_eof_fields = word_type == TYPE_EOF && w_data[56] == frame_tc && w_data[52:48] == frame_seq;
 
@@ -130,6 +187,8 @@ module padl_rx_link (
   reg        second_payload;
   reg        second_eof;
   reg        second_eof_fields;
+  reg        second_new;
+  reg        second_dup;
   reg        second_sos_rss;
   reg        second_eob;
   reg        second_bad;
@@ -174,7 +233,7 @@ module padl_rx_link (
     second_units <= units_wide[5:2];
   end
 
-  // second stage: frame and token rules
+  // second stage, frame and token rules
   wire        second_tc = second_field[24];
   wire [4:0]  second_seq = second_field[20:16];
 
@@ -187,10 +246,8 @@ module padl_rx_link (
   reg         link_up_seen;
 
   wire        live = !discard;
-  wire [4:0]  ack_for_sof = second_tc ? ack_seq1 : ack_seq0;
-  wire [4:0]  seq_distance = ack_for_sof - second_seq;
-  wire        seq_new = seq_distance == 5'd31;
-  wire        seq_dup = !seq_distance[4];
+  wire        seq_new = second_new;
+  wire        seq_dup = second_dup;
   wire [6:0]  free_for_sof = second_tc ? free_credits1 : free_credits0;
   wire        space_ok = {3'd0, second_units} <= free_for_sof;
 
@@ -207,7 +264,31 @@ module padl_rx_link (
 
   wire        receive_error = live & (second_error | second_bad | sof_overflow | frame_ahead | eof_bad);
   wire        init_reset = live & second_init_req;
-  wire        init_seen = init_reset | (live & second_init_ack) | link_init | (link_up & !link_up_seen);
+  wire        init_seen = init_reset | link_init | (link_up & !link_up_seen);
+
+  // sequence class of an sof, judged against the ack_seq that the second stage is writing now
+  wire [4:0] first_seq = w_data[52:48];
+  wire       first_tc = w_data[56];
+  wire [4:0] distance_held = (first_tc ? ack_seq1 : ack_seq0) - first_seq;
+  wire [4:0] distance_accept = frame_seq - first_seq;
+  wire [4:0] distance_init = ~first_seq;
+  wire       forward_accept = frame_accept & frame_tc == first_tc;
+  reg  [4:0] distance;
+
+  always @(*) begin
+    if (init_reset) begin
+      distance = distance_init;
+    end else if (forward_accept) begin
+      distance = distance_accept;
+    end else begin
+      distance = distance_held;
+    end
+  end
+
+  always @(posedge clk) begin
+    second_new <= distance == 5'd31;
+    second_dup <= !distance[4];
+  end
 
   assign bw_start = sof_write;
   assign bw_tc = second_tc;
@@ -245,7 +326,7 @@ module padl_rx_link (
     if (sof_take) begin
       frame_crc <= SOF_SEED ^ second_term;
     end else if (live && second_payload && frame_active) begin
-      frame_crc <= crc16_step64(frame_crc, 64'd0) ^ second_term;
+      frame_crc <= crc_shifted ^ second_term;
     end
   end
 
@@ -293,7 +374,7 @@ module padl_rx_link (
   // pending afc and nac
   wire [1:0] frame_done_tc = {frame_tc, !frame_tc} & {2{frame_accept | frame_repeat}};
   wire [1:0] freed_tc = {bf_tc, !bf_tc} & {2{bf_valid}};
-  wire [1:0] afc_set = frame_done_tc | freed_tc | {2{nac_hit | init_seen}};
+  wire [1:0] afc_set = frame_done_tc | freed_tc | {2{rl_nac_valid | init_seen}};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -355,7 +436,7 @@ module padl_rx_link (
       if (receive_error && err_count != 16'hFFFF) begin
         err_count <= err_count + 16'd1;
       end
-      if (nac_hit && nac_rx_count != 16'hFFFF) begin
+      if (rl_nac_valid && nac_rx_count != 16'hFFFF) begin
         nac_rx_count <= nac_rx_count + 16'd1;
       end
       if (frame_accept) begin

@@ -36,12 +36,13 @@ module padl_rx_merge (
   localparam TYPE_NAC = 4'h3;
 
   function [15:0] crc16_token;
+    input [15:0] start;
     input [47:0] data;
     integer i;
     reg [15:0] state;
     reg feedback;
     begin
-      state = 16'hFFFF;
+      state = start;
       for (i = 47; i >= 0; i = i - 1) begin
         feedback = state[15] ^ data[i];
         state = {state[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
@@ -50,12 +51,28 @@ module padl_rx_merge (
     end
   endfunction
 
+  // data bits that reach each crc bit, so that every check is a balanced xor tree
+  function [47:0] token_mask;
+    input integer bit_index;
+    integer k;
+    reg [15:0] column;
+    begin
+      for (k = 0; k < 48; k = k + 1) begin
+        column = crc16_token(16'h0000, 48'd1 << k);
+        token_mask[k] = column[bit_index];
+      end
+    end
+  endfunction
+
+  localparam [15:0] TOKEN_SEED = crc16_token(16'hFFFF, 48'd0);
+
   wire [255:0] stripe = {ds_word3, ds_word2, ds_word1, ds_word0};
 
   reg        serving;
   reg [1:0]  slot;
   reg [1:0]  w_slot;
   reg [3:0]  token_crc_ok;
+  reg [3:0]  class_crc_ok;
   reg [3:0]  class_boundary;
   reg [3:0]  class_payload;
   reg [3:0]  class_eof;
@@ -73,26 +90,26 @@ module padl_rx_merge (
   wire [3:0] crc_match;
 
   genvar i;
+  genvar j;
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_crc
       wire [63:0] word = stripe[i*64 +: 64];
-      assign crc_match[i] = crc16_token(word[63:16]) == word[15:0];
+      wire [15:0] syndrome;
+      for (j = 0; j < 16; j = j + 1) begin : g_bit
+        localparam [47:0] MASK = token_mask(j);
+        assign syndrome[j] = ^{word[63:16] & MASK, word[j], TOKEN_SEED[j]};
+      end
+      assign crc_match[i] = syndrome == 16'd0;
     end
   endgenerate
 
-  // word fields for the framing chain
-  wire [3:0] is_sof;
-  wire [3:0] is_nac;
-  wire [3:0] is_token;
-  wire [3:0] sof_valid;
-  wire [3:0] len_is1;
-  wire [3:0] len_is2;
-  wire [3:0] len_ge2;
-  wire [3:0] len_ge3;
-  wire [3:0] len_ge4;
-  wire [3:0] len_ge5;
-  wire [3:0] len_ge6;
-  wire [3:0] len_ge7;
+  // word fields, decoded as the stripe is taken and registered for the framing chain
+  wire [3:0] sof_decode;
+  wire [3:0] nac_decode;
+  wire [3:0] token_decode;
+  wire [3:0] is1_decode;
+  wire [3:0] is2_decode;
+  wire [23:0] ge_decode;
   wire [23:0] length;
 
   generate
@@ -100,23 +117,40 @@ module padl_rx_merge (
       wire [3:0] word_type = stripe[i*64+60 +: 4];
       wire [5:0] len = stripe[i*64+32 +: 6];
       assign length[i*6 +: 6] = len;
-      assign is_sof[i] = word_type == TYPE_SOF;
-      assign is_nac[i] = word_type == TYPE_NAC;
-      assign is_token[i] = word_type == 4'h0 || word_type == 4'h2 || word_type == 4'h3 || word_type == 4'h4 || word_type == 4'h6;
-      assign sof_valid[i] = is_sof[i] && len != 6'd0 && len <= 6'd36;
-      assign len_is1[i] = len == 6'd1;
-      assign len_is2[i] = len == 6'd2;
-      assign len_ge2[i] = len >= 6'd2;
-      assign len_ge3[i] = len >= 6'd3;
-      assign len_ge4[i] = len >= 6'd4;
-      assign len_ge5[i] = len >= 6'd5;
-      assign len_ge6[i] = len >= 6'd6;
-      assign len_ge7[i] = len >= 6'd7;
+      assign sof_decode[i] = word_type == TYPE_SOF && len != 6'd0 && len <= 6'd36;
+      assign nac_decode[i] = word_type == TYPE_NAC;
+      assign token_decode[i] = word_type == 4'h0 || word_type == 4'h2 || word_type == 4'h3 || word_type == 4'h4 || word_type == 4'h6;
+      assign is1_decode[i] = len == 6'd1;
+      assign is2_decode[i] = len == 6'd2;
+      assign ge_decode[i*6 +: 6] = {len >= 6'd7, len >= 6'd6, len >= 6'd5, len >= 6'd4, len >= 6'd3, len >= 6'd2};
     end
   endgenerate
 
-  // framing chain over the four positions; remain_above[k] means more than k words
-  // of the current frame are still to come at the start of the stripe
+  reg [3:0]  sof_valid;
+  reg [3:0]  nac_valid;
+  reg [3:0]  token_good;
+  reg [3:0]  len_is1;
+  reg [3:0]  len_is2;
+  reg [23:0] len_ge;
+
+  always @(posedge clk) begin
+    sof_valid <= sof_decode;
+    nac_valid <= nac_decode & crc_match;
+    token_good <= token_decode & crc_match;
+    len_is1 <= is1_decode;
+    len_is2 <= is2_decode;
+    len_ge <= ge_decode;
+  end
+
+  wire [3:0] len_ge2 = {len_ge[18], len_ge[12], len_ge[6], len_ge[0]};
+  wire [3:0] len_ge3 = {len_ge[19], len_ge[13], len_ge[7], len_ge[1]};
+  wire [3:0] len_ge4 = {len_ge[20], len_ge[14], len_ge[8], len_ge[2]};
+  wire [3:0] len_ge5 = {len_ge[21], len_ge[15], len_ge[9], len_ge[3]};
+  wire [3:0] len_ge6 = {len_ge[22], len_ge[16], len_ge[10], len_ge[4]};
+  wire [3:0] len_ge7 = {len_ge[23], len_ge[17], len_ge[11], len_ge[5]};
+
+  // framing chain over the four positions
+  // remain_above[k] is set when more than k words of the open frame are still to come
   wire [4:0] above = remain_above;
   wire at_end0 = above[0] & !above[1];
   wire at_end1 = above[1] & !above[2];
@@ -136,7 +170,6 @@ module padl_rx_merge (
   assign frame_end[2] = at_end2 | (boundary[0] & short0);
   assign frame_end[3] = at_end3 | (boundary[0] & sof_valid[0] & len_is2[0]) | (boundary[1] & sof_valid[1] & len_is1[1]);
 
-  wire [3:0] token_good = is_token & token_crc_ok;
   wire [3:0] word_error = boundary & ~(token_good | sof_valid);
 
   // frame still open at the end of the stripe
@@ -160,10 +193,11 @@ module padl_rx_merge (
                         | ({5{carry1}} & {len_ge6[1], len_ge5[1], len_ge4[1], len_ge3[1], len_ge2[1]})
                         | ({5{carry0}} & {len_ge7[0], len_ge6[0], len_ge5[0], len_ge4[0], len_ge3[0]});
 
-  // received nac, any position; while discarding any crc-valid nac word counts
+  // received nac in any position
+  // while discarding, framing is not trusted, so a crc-valid nac word counts wherever it sits
   wire stage_b = w_valid & w_word & w_slot == 2'd0;
   wire anywhere = own_discard | link_discard;
-  wire [3:0] nac_candidate = is_nac & token_crc_ok & (boundary | {4{anywhere}});
+  wire [3:0] nac_candidate = nac_valid & (boundary | {4{anywhere}});
 
   assign nac_hit = stage_b & (nac_candidate != 4'd0);
   assign nac_seq0 = nac_candidate[3] ? ds_word3[52:48] : nac_candidate[2] ? ds_word2[52:48] : nac_candidate[1] ? ds_word1[52:48] : ds_word0[52:48];
@@ -178,7 +212,7 @@ module padl_rx_merge (
   assign w_boundary = w_valid & w_word & (stage_b ? now_boundary[0] : class_boundary[w_slot]);
   assign w_payload = w_valid & w_word & (stage_b ? now_payload[0] : class_payload[w_slot]);
   assign w_eof = w_valid & w_word & (stage_b ? now_eof[0] : class_eof[w_slot]);
-  assign w_crc_ok = token_crc_ok[w_slot];
+  assign w_crc_ok = stage_b ? token_crc_ok[0] : class_crc_ok[w_slot];
 
   // serializer
   always @(posedge clk) begin
@@ -230,10 +264,9 @@ module padl_rx_merge (
   end
 
   always @(posedge clk) begin
-    if (accept_data) begin
-      token_crc_ok <= crc_match;
-    end
+    token_crc_ok <= crc_match;
     if (stage_b) begin
+      class_crc_ok <= token_crc_ok;
       class_boundary <= now_boundary;
       class_payload <= now_payload;
       class_eof <= now_eof;

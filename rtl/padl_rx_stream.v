@@ -6,8 +6,12 @@ module padl_rx_stream (
   output wire        br_read,
   output wire        br_tc,
   output wire [7:0]  br_addr,
-  input  wire        br_last,
-  input  wire [1:0]  br_last_offset,
+  output wire [5:0]  br_look_unit0,
+  output wire [5:0]  br_look_unit1,
+  input  wire        br_last0,
+  input  wire [1:0]  br_last_offset0,
+  input  wire        br_last1,
+  input  wire [1:0]  br_last_offset1,
   input  wire [63:0] br_data,
   output reg         bf_valid,
   output reg         bf_tc,
@@ -21,60 +25,85 @@ module padl_rx_stream (
   output wire        busy
 );
 
-  // words issued but not yet taken at net_rx: the prefetch fifo plus the output register
+  // at most five words in flight, which fill the prefetch fifo and the output register when net_rx stalls
   localparam FIFO_DEPTH = 4;
   localparam [2:0] CREDITS = 3'd5;
 
-  reg  [6:0]  frames0;
-  reg  [6:0]  frames1;
+  reg  [6:0]  committed0;
+  reg  [6:0]  committed1;
+  reg  [6:0]  started0;
+  reg  [6:0]  started1;
+  reg         committed;
+  reg         committed_tc;
   reg         active;
   reg         current_tc;
   reg         first;
   reg  [3:0]  units;
-  reg  [7:0]  rd_addr0;
-  reg  [7:0]  rd_addr1;
+  reg  [5:0]  unit;
+  reg  [1:0]  offset;
+  reg  [5:0]  look_unit0;
+  reg  [5:0]  look_unit1;
+  reg         mark_last;
+  reg  [1:0]  mark_offset;
   reg  [2:0]  outstanding;
 
-  wire [7:0]  addr = current_tc ? rd_addr1 : rd_addr0;
+  // the mark of the next unit of each class is looked up a cycle before the reader enters it
   wire        issue = active & outstanding != CREDITS;
-  wire        last_word = br_last & addr[1:0] == br_last_offset;
+  wire        last_word = mark_last & offset == mark_offset;
   wire        frame_done = issue & last_word;
+  wire        unit_step = issue & !last_word & offset == 2'd3;
   wire        choose = !active | frame_done;
-  wire        pick1 = frames1 != 7'd0;
-  wire        pick0 = frames0 != 7'd0;
+  wire        pick1 = committed1 != started1;
+  wire        pick0 = committed0 != started0;
   wire        start = choose & (pick1 | pick0);
-  wire [7:0]  addr_next = last_word ? {addr[7:2] + 6'd1, 2'b00} : addr + 8'd1;
+  wire        enter0 = (unit_step & !current_tc) | (start & !pick1);
+  wire        enter1 = (unit_step & current_tc) | (start & pick1);
 
   assign br_read = issue;
   assign br_tc = current_tc;
-  assign br_addr = addr;
+  assign br_addr = {unit, offset};
+  assign br_look_unit0 = look_unit0;
+  assign br_look_unit1 = look_unit1;
 
   // frame selection, traffic class 1 first
   wire take0 = start & !pick1;
   wire take1 = start & pick1;
-  wire add0 = commit & !commit_tc;
-  wire add1 = commit & commit_tc;
+  wire add0 = committed & !committed_tc;
+  wire add1 = committed & committed_tc;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      frames0 <= 7'd0;
-      frames1 <= 7'd0;
+      committed <= 1'b0;
+      committed_tc <= 1'b0;
+      committed0 <= 7'd0;
+      committed1 <= 7'd0;
+      started0 <= 7'd0;
+      started1 <= 7'd0;
       active <= 1'b0;
       current_tc <= 1'b0;
       first <= 1'b0;
       units <= 4'd1;
-      rd_addr0 <= 8'd0;
-      rd_addr1 <= 8'd0;
+      unit <= 6'd0;
+      offset <= 2'd0;
+      look_unit0 <= 6'd0;
+      look_unit1 <= 6'd0;
+      mark_last <= 1'b0;
+      mark_offset <= 2'd0;
     end else begin
-      if (add0 && !take0) begin
-        frames0 <= frames0 + 7'd1;
-      end else if (!add0 && take0) begin
-        frames0 <= frames0 - 7'd1;
+      committed <= commit;
+      committed_tc <= commit_tc;
+
+      if (add0) begin
+        committed0 <= committed0 + 7'd1;
       end
-      if (add1 && !take1) begin
-        frames1 <= frames1 + 7'd1;
-      end else if (!add1 && take1) begin
-        frames1 <= frames1 - 7'd1;
+      if (add1) begin
+        committed1 <= committed1 + 7'd1;
+      end
+      if (take0) begin
+        started0 <= started0 + 7'd1;
+      end
+      if (take1) begin
+        started1 <= started1 + 7'd1;
       end
 
       if (choose) begin
@@ -84,21 +113,32 @@ module padl_rx_stream (
         units <= 4'd1;
       end else if (issue) begin
         first <= 1'b0;
-        if (addr[1:0] == 2'd3) begin
+        if (unit_step) begin
           units <= units + 4'd1;
         end
       end
 
-      if (issue && !current_tc) begin
-        rd_addr0 <= addr_next;
+      if (issue && !last_word) begin
+        offset <= offset + 2'd1;
+      end else if (start) begin
+        offset <= 2'd0;
       end
-      if (issue && current_tc) begin
-        rd_addr1 <= addr_next;
+
+      if (enter0) begin
+        unit <= look_unit0;
+        look_unit0 <= look_unit0 + 6'd1;
+        mark_last <= br_last0;
+        mark_offset <= br_last_offset0;
+      end else if (enter1) begin
+        unit <= look_unit1;
+        look_unit1 <= look_unit1 + 6'd1;
+        mark_last <= br_last1;
+        mark_offset <= br_last_offset1;
       end
     end
   end
 
-  // word marks follow the macro read: address, macro, data register
+  // sof, eof and class follow the three-cycle macro read
   reg [2:0] meta_valid;
   reg [2:0] meta_sof;
   reg [2:0] meta_eof;
@@ -204,6 +244,6 @@ module padl_rx_stream (
     end
   end
 
-  assign busy = active | frames0 != 7'd0 | frames1 != 7'd0 | outstanding != 3'd0 | bf_valid;
+  assign busy = active | pick0 | pick1 | committed | outstanding != 3'd0 | bf_valid;
 
 endmodule

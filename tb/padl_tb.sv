@@ -1186,7 +1186,6 @@ module padl_tb;
 
     // each lane's receive reset alone
     for (int lane = 0; lane < 2; lane++) begin
-      longint nacs = nac_count;
       note($sformatf("rx_rst%0d_n", lane));
       wait_cycles(random_range(100, 300));
       #(0.37ns);
@@ -1207,7 +1206,6 @@ module padl_tb;
       limit = cycle + 8000;
       while (rx_frames == delivered && cycle < limit) @(posedge core_clk);
       if (rx_frames == delivered) fail($sformatf("no frame delivered after rx_rst%0d_n", lane));
-      if (nac_count == nacs) fail($sformatf("no NAC after rx_rst%0d_n", lane));
     end
 
     // tx_rst_n alone ends the burst without an EOB and starts again with a full preamble
