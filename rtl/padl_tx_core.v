@@ -78,6 +78,9 @@ module padl_tx_core (
   wire [5:0]  release_len0;
   wire [5:0]  release_len1;
   wire        stream_busy;
+  wire        arriving;
+  wire        link_open;
+  wire        busy_next;
 
   wire        rd_en;
   wire        rd_tc;
@@ -96,6 +99,7 @@ module padl_tx_core (
   wire        burst_abort;
   wire        hold;
   wire        first_written;
+  wire        rss_sent;
   wire        link_cut;
   wire        link_work;
   wire        link_flight;
@@ -113,7 +117,9 @@ module padl_tx_core (
     .net_tx_eof(net_tx_eof),
     .net_tx_tc(net_tx_tc),
     .link_up(link_up),
+    .link_open(link_open),
     .link_reset(rl_init_req),
+    .awake(busy_next),
     .release_valid(release_valid),
     .release_len0(release_len0),
     .release_len1(release_len1),
@@ -126,6 +132,7 @@ module padl_tx_core (
     .desc_seq(desc_seq),
     .desc_start(desc_start),
     .desc_len(desc_len),
+    .arriving(arriving),
     .busy(stream_busy)
   );
 
@@ -175,6 +182,7 @@ module padl_tx_core (
     .tl_nac_sent(tl_nac_sent),
     .link_up(link_up),
     .link_init(link_init),
+    .link_open(link_open),
     .pc_tx_valid(pc_tx_valid),
     .pc_tx_op(pc_tx_op),
     .pc_tx_tag(pc_tx_tag),
@@ -196,6 +204,7 @@ module padl_tx_core (
     .burst_abort(burst_abort),
     .hold(hold),
     .first_written(first_written),
+    .rss_sent(rss_sent),
     .link_cut(link_cut),
     .link_work(link_work),
     .link_flight(link_flight),
@@ -223,12 +232,14 @@ module padl_tx_core (
     .take(take),
     .rewind_now(rewind_now),
     .link_work(link_work),
+    .arriving(arriving),
     .link_flight(link_flight),
     .replay_wait(replay_wait),
     .burst_run(burst_run),
     .burst_abort(burst_abort),
     .hold(hold),
     .first_written(first_written),
+    .rss_sent(rss_sent),
     .pc_burst_hold(pc_burst_hold),
     .pc_burst_end(pc_burst_end),
     .pc_burst_block(pc_burst_block),
@@ -251,11 +262,13 @@ module padl_tx_core (
     .busy(stripe_busy)
   );
 
+  assign busy_next = link_busy | stream_busy | stripe_busy;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       tx_busy <= 1'b1;
     end else begin
-      tx_busy <= link_busy | stream_busy | stripe_busy;
+      tx_busy <= busy_next;
     end
   end
 

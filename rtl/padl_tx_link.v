@@ -30,6 +30,7 @@ module padl_tx_link (
   output reg         tl_nac_sent,
   output reg         link_up,
   output reg         link_init,
+  output wire        link_open,
 
   input  wire        pc_tx_valid,
   input  wire [3:0]  pc_tx_op,
@@ -54,6 +55,7 @@ module padl_tx_link (
   input  wire        burst_abort,
   input  wire        hold,
   input  wire        first_written,
+  input  wire        rss_sent,
   output reg         link_cut,
   output reg         link_work,
   output reg         link_flight,
@@ -205,7 +207,8 @@ module padl_tx_link (
   reg [1:0]  afc_stale;
 
   reg [15:0] replay_timer;
-  reg [15:0] poll_timer;
+  reg [15:0] poll_timer0;
+  reg [15:0] poll_timer1;
   reg        lat_run;
   reg [7:0]  lat_count;
 
@@ -671,6 +674,13 @@ module padl_tx_link (
   end
 
   // link start
+  // an init cuts only a frame already started on the line, so a link start sends no rss
+  wire frame_open = !at_boundary | (m_valid_q & (m_kind == KIND_EOF));
+
+  // no frame is taken before the first afc of both classes, since until then a repeated
+  // init request still on the line would reset a class that holds frames
+  assign link_open = credit_valid[0] & credit_valid[1];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       link_up <= 1'b0;
@@ -679,7 +689,7 @@ module padl_tx_link (
       init_ack_pending <= 1'b0;
     end else begin
       link_init <= init_event;
-      link_cut <= init_event | (timer_expire & !burst_abort);
+      link_cut <= (init_event & frame_open) | (timer_expire & !burst_abort);
       if (init_event || rl_init_ack) begin
         link_up <= 1'b1;
       end
@@ -692,13 +702,20 @@ module padl_tx_link (
   end
 
   // replay timer and credit poll
-  wire poll_wait = (credit_short != 2'd0) & !unacked;
+  // the poll runs per class, also before the first afc of the class, so a lost first afc
+  // or a lost credit return is repaired while the other class keeps frames outstanding
+  wire poll_wait0 = link_up & !unacked0 & (credit_short[0] | !credit_valid[0]);
+  wire poll_wait1 = link_up & !unacked1 & (credit_short[1] | !credit_valid[1]);
+  wire poll_restart0 = !poll_wait0 | (afc_event & !rl_afc_tc);
+  wire poll_restart1 = !poll_wait1 | (afc_event & rl_afc_tc);
+  wire poll_fire = (poll_wait0 & (poll_timer0 == 16'd0)) | (poll_wait1 & (poll_timer1 == 16'd0));
 
   always @(posedge clk) begin
     if (!rst_n || init_event) begin
       replay_timer <= 16'hffff;
       timer_expire <= 1'b0;
-      poll_timer <= 16'hffff;
+      poll_timer0 <= credit_poll;
+      poll_timer1 <= credit_poll;
       poll_nac <= 1'b0;
     end else begin
       timer_expire <= link_up & unacked & !rewind & (replay_timer == 16'd0);
@@ -707,14 +724,18 @@ module padl_tx_link (
       end else begin
         replay_timer <= replay_timer - 16'd1;
       end
-      if (!poll_wait) begin
-        poll_timer <= credit_poll;
-      end else if (poll_timer == 16'd0) begin
-        poll_timer <= credit_poll;
+
+      if (poll_restart0 || poll_timer0 == 16'd0) begin
+        poll_timer0 <= credit_poll;
       end else begin
-        poll_timer <= poll_timer - 16'd1;
+        poll_timer0 <= poll_timer0 - 16'd1;
       end
-      if (poll_wait && poll_timer == 16'd0) begin
+      if (poll_restart1 || poll_timer1 == 16'd0) begin
+        poll_timer1 <= credit_poll;
+      end else begin
+        poll_timer1 <= poll_timer1 - 16'd1;
+      end
+      if (poll_fire) begin
         poll_nac <= 1'b1;
       end else if (token_taken && m_token == TOKEN_NAC) begin
         poll_nac <= 1'b0;
@@ -755,7 +776,7 @@ module padl_tx_link (
       replay_count <= 16'd0;
       frames_tx_count <= 16'd0;
     end else begin
-      if (rewind && link_up && replay_count != 16'hffff) begin
+      if (rss_sent && replay_count != 16'hffff) begin
         replay_count <= replay_count + 16'd1;
       end
       if (pick_new && !flush) begin
@@ -787,12 +808,20 @@ module padl_tx_link (
     end
   end
 
-  wire credits_out0 = !credit_valid[0] | (credit_room0 != 8'd64);
-  wire credits_out1 = !credit_valid[1] | (credit_room1 != 8'd64);
+  // registered to keep the credit compare off the net_tx_ready path
+  reg credits_out;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credits_out <= 1'b1;
+    end else begin
+      credits_out <= (credit_valid != 2'b11) | (credit_room0 != 8'd64) | (credit_room1 != 8'd64);
+    end
+  end
 
   assign busy = !link_up | init_ack_pending | poll_nac | (afc_stale != 2'd0) | token_valid | m_valid_q | queue_ready
               | (read_left != 6'd0) | (read_inflight != 3'd0) | (fifo_count != 3'd0) | (cool != 2'd0)
               | (tail_seq[0] != release_seq[0]) | (tail_seq[1] != release_seq[1]) | (tail_bump != 2'd0)
-              | lat_run | credits_out0 | credits_out1;
+              | lat_run | credits_out;
 
 endmodule

@@ -10,7 +10,9 @@ module padl_tx_stream (
   input  wire        net_tx_tc,
 
   input  wire        link_up,
+  input  wire        link_open,
   input  wire        link_reset,
+  input  wire        awake,
   input  wire [1:0]  release_valid,
   input  wire [5:0]  release_len0,
   input  wire [5:0]  release_len1,
@@ -26,12 +28,19 @@ module padl_tx_stream (
   output reg  [8:0]  desc_start,
   output reg  [5:0]  desc_len,
 
+  output wire        arriving,
   output wire        busy
 );
 
   reg        ready;
+  reg        held;
+  reg [63:0] held_data;
+  reg        held_sof;
+  reg        held_eof;
+  reg        held_tc;
+
   reg        in_frame;
-  reg        dropping;
+  reg        split;
   reg        frame_tc;
   reg [5:0]  frame_count;
   reg [4:0]  frame_seq;
@@ -46,32 +55,41 @@ module padl_tx_stream (
   reg [4:0]  free_desc0;
   reg [4:0]  free_desc1;
 
+  // word in hand, from the port or from the holding register
+  wire        accept = net_tx_valid & ready;
+  wire        word_valid = held | accept;
+  wire [63:0] word_data = held ? held_data : net_tx_data;
+  wire        word_sof = held ? held_sof : net_tx_sof;
+  wire        word_eof = held ? held_eof : net_tx_eof;
+  wire        word_port_tc = held ? held_tc : net_tx_tc;
+
+  // room for a whole frame, counting the word written last cycle that free_words does not show yet
+  wire room0 = (free_desc0 != 5'd0) & (free_words0 >= 10'd37);
+  wire room1 = (free_desc1 != 5'd0) & (free_words1 >= 10'd37);
+
   // word decode
-  wire accept = net_tx_valid & ready;
-  wire boundary = !in_frame & !dropping;
-  wire start = accept & boundary & net_tx_sof;
-  wire continue_frame = accept & in_frame;
+  // a word between frames opens a frame with or without sof, and the word after a frame cut
+  // at 36 words keeps that frame's class
+  wire start_tc = (split & !word_sof) ? frame_tc : word_port_tc;
+  wire start_room = start_tc ? room1 : room0;
+  wire cut = word_valid & in_frame & word_sof;
+  wire start = word_valid & !in_frame & start_room;
+  wire continue_frame = word_valid & in_frame & !word_sof;
   wire write_word = start | continue_frame;
-  wire word_tc = boundary ? net_tx_tc : frame_tc;
-  wire [5:0] word_index = boundary ? 6'd0 : frame_count;
-  wire last_word = write_word & (net_tx_eof | (word_index == 6'd35));
-  wire cap_reached = last_word & !net_tx_eof;
+  wire word_tc = in_frame ? frame_tc : start_tc;
+  wire [5:0] word_index = in_frame ? frame_count : 6'd0;
+  wire last_word = write_word & (word_eof | (word_index == 6'd35));
+  wire cap_reached = last_word & !word_eof;
   wire [8:0] word_addr = word_tc ? write_ptr1 : write_ptr0;
 
-  // room for a whole frame, with the word taken now and the word being written still unseen
-  wire room1_0 = (free_desc0 >= 5'd1) & (free_words0 >= 10'd38);
-  wire room1_1 = (free_desc1 >= 5'd1) & (free_words1 >= 10'd38);
-  wire room2_0 = (free_desc0 >= 5'd2) & (free_words0 >= 10'd38);
-  wire room2_1 = (free_desc1 >= 5'd2) & (free_words1 >= 10'd38);
+  // a first word whose class has no room waits in the holding register, and so does an sof
+  // inside a frame while the open frame is closed, so ready needs no look at the next class
+  wire hold_word = word_valid & !write_word;
+  wire in_frame_next = write_word ? !last_word : (in_frame & !cut);
 
-  // ready for the next cycle
-  wire in_frame_next = write_word ? !last_word : in_frame;
-  wire dropping_next = (write_word & cap_reached) | (dropping & !(accept & net_tx_eof));
-  wire boundary_next = !in_frame_next & !dropping_next;
-  wire single_word = start & net_tx_eof;
-  wire both_room = single_word ? (net_tx_tc ? (room1_0 & room2_1) : (room2_0 & room1_1)) : (room1_0 & room1_1);
-  wire waiting_room = net_tx_valid & !ready & boundary & net_tx_sof & (net_tx_tc ? room1_1 : room1_0);
-  wire ready_next = link_up & !link_reset & (!boundary_next | both_room | waiting_room);
+  // the branch clock stops one cycle after busy falls, so ready falls with busy and no word
+  // is taken while the clock is stopped
+  wire ready_next = link_up & link_open & awake & !link_reset & !hold_word;
 
   assign net_tx_ready = ready;
 
@@ -83,22 +101,42 @@ module padl_tx_stream (
     end
   end
 
+  // holding register
+  always @(posedge clk) begin
+    if (!rst_n || link_reset) begin
+      held <= 1'b0;
+    end else begin
+      held <= hold_word;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (accept && !write_word) begin
+      held_data <= net_tx_data;
+      held_sof <= net_tx_sof;
+      held_eof <= net_tx_eof;
+      held_tc <= net_tx_tc;
+    end
+  end
+
   // frame state
   always @(posedge clk) begin
     if (!rst_n || link_reset) begin
       in_frame <= 1'b0;
-      dropping <= 1'b0;
+      split <= 1'b0;
       frame_tc <= 1'b0;
       frame_count <= 6'd0;
       frame_seq <= 5'd0;
       frame_start <= 9'd0;
     end else begin
       in_frame <= in_frame_next;
-      dropping <= dropping_next;
+      if (last_word) begin
+        split <= cap_reached;
+      end
       if (start) begin
-        frame_tc <= net_tx_tc;
+        frame_tc <= start_tc;
         frame_count <= 6'd1;
-        frame_seq <= net_tx_tc ? tail_seq1 : tail_seq0;
+        frame_seq <= start_tc ? tail_seq1 : tail_seq0;
         frame_start <= word_addr;
       end else if (continue_frame) begin
         frame_count <= frame_count + 6'd1;
@@ -124,16 +162,16 @@ module padl_tx_stream (
       if (write_word && word_tc) begin
         write_ptr1 <= write_ptr1 + 9'd1;
       end
-      if (start && !net_tx_tc) begin
+      if (start && !start_tc) begin
         tail_seq0 <= tail_seq0 + 5'd1;
       end
-      if (start && net_tx_tc) begin
+      if (start && start_tc) begin
         tail_seq1 <= tail_seq1 + 5'd1;
       end
       free_words0 <= free_words0 + (release_valid[0] ? {4'd0, release_len0} : 10'd0) - {9'd0, wr_en & !wr_tc};
       free_words1 <= free_words1 + (release_valid[1] ? {4'd0, release_len1} : 10'd0) - {9'd0, wr_en & wr_tc};
-      free_desc0 <= free_desc0 - {4'd0, start & !net_tx_tc} + {4'd0, release_valid[0]};
-      free_desc1 <= free_desc1 - {4'd0, start & net_tx_tc} + {4'd0, release_valid[1]};
+      free_desc0 <= free_desc0 - {4'd0, start & !start_tc} + {4'd0, release_valid[0]};
+      free_desc1 <= free_desc1 - {4'd0, start & start_tc} + {4'd0, release_valid[1]};
     end
   end
 
@@ -150,7 +188,7 @@ module padl_tx_stream (
     if (write_word) begin
       wr_tc <= word_tc;
       wr_addr <= word_addr;
-      wr_data <= net_tx_data;
+      wr_data <= word_data;
     end
   end
 
@@ -159,19 +197,25 @@ module padl_tx_stream (
     if (!rst_n || link_reset) begin
       desc_valid <= 1'b0;
     end else begin
-      desc_valid <= last_word;
+      desc_valid <= last_word | cut;
     end
   end
 
   always @(posedge clk) begin
     if (last_word) begin
       desc_tc <= word_tc;
-      desc_seq <= start ? (net_tx_tc ? tail_seq1 : tail_seq0) : frame_seq;
+      desc_seq <= start ? (start_tc ? tail_seq1 : tail_seq0) : frame_seq;
       desc_start <= start ? word_addr : frame_start;
       desc_len <= word_index + 6'd1;
+    end else if (cut) begin
+      desc_tc <= frame_tc;
+      desc_seq <= frame_seq;
+      desc_start <= frame_start;
+      desc_len <= frame_count;
     end
   end
 
-  assign busy = in_frame | dropping | wr_en | desc_valid;
+  assign arriving = in_frame | desc_valid;
+  assign busy = net_tx_valid | held | in_frame | wr_en | desc_valid;
 
 endmodule

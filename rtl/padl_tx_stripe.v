@@ -11,12 +11,14 @@ module padl_tx_stripe (
 
   input  wire        rewind_now,
   input  wire        link_work,
+  input  wire        arriving,
   input  wire        link_flight,
   input  wire        replay_wait,
   output wire        burst_run,
   output reg         burst_abort,
   output wire        hold,
   output reg         first_written,
+  output reg         rss_sent,
 
   input  wire        pc_burst_hold,
   input  wire        pc_burst_end,
@@ -135,7 +137,8 @@ module padl_tx_stripe (
   wire lane_reset = lb0_in_reset | lb1_in_reset;
   wire running = state == STATE_RUN;
   wire rewinding = rewind_now | rewind_req;
-  wire quiet = !m_valid & !link_work & !rewind_req & !in_frame;
+  // a frame still coming in at net_tx counts as work, so the burst does not end under it
+  wire quiet = !m_valid & !link_work & !arriving & !rewind_req & !in_frame;
   wire end_go = end_ready & !m_valid & !rewind_req;
   wire set_due = !in_frame & !replay_wait & (sos_due | end_go);
   wire close_reserve = (pos == 2'd1) ? (free1_0 & free1_1) : free1_1;
@@ -210,6 +213,7 @@ module padl_tx_stripe (
       lb0_wr_en <= 1'b0;
       lb1_wr_en <= 1'b0;
       first_written <= 1'b0;
+      rss_sent <= 1'b0;
     end else begin
       lb0_wr_en <= (action == ACT_SET_A) | (action == ACT_SET_B)
                  | ((action == ACT_CLOSE) & (pos == 2'd1))
@@ -217,6 +221,7 @@ module padl_tx_stripe (
       lb1_wr_en <= (action == ACT_SET_A) | (action == ACT_SET_B) | (action == ACT_CLOSE)
                  | (((action == ACT_WORD) | (action == ACT_FILL)) & lane);
       first_written <= (action == ACT_WORD) & m_first;
+      rss_sent <= rss_done;
     end
   end
 
