@@ -398,7 +398,7 @@ gets an OKAY response. ``s_axi_wstrb`` selects the bytes written in RW registers
    * - 0x010
      - REPLAY_TIMEOUT
      - RW
-     - 0x0000_1000
+     - 0x0000_2000
      - [15:0] core cycles of the replay timer
    * - 0x014
      - SOS_INTERVAL
@@ -413,13 +413,13 @@ gets an OKAY response. ``s_axi_wstrb`` selects the bytes written in RW registers
    * - 0x01C
      - PACP_TIMEOUT
      - RW
-     - 0x0004_0800
+     - 0x0004_2000
      - [15:0] core cycles before a PACP request is sent again, [19:16] attempts before ``pacp_fail``
    * - 0x020
      - CREDIT_POLL
      - RW
-     - 0x0000_0800
-     - [15:0] core cycles that a frame waits for credit before a NAC is sent
+     - 0x0000_2000
+     - [15:0] core cycles that a class waits for credit before a NAC is sent
    * - 0x024
      - ERR_COUNT
      - RO

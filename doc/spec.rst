@@ -539,13 +539,16 @@ Replay timer and credit poll
 ----------------------------
 
 The replay timer runs while any frame is unacknowledged. It restarts when an AFC frees a frame and when
-a replay starts. When it reaches ``REPLAY_TIMEOUT`` core cycles (4096 by default), the transmitter rewinds
+a replay starts. When it reaches ``REPLAY_TIMEOUT`` core cycles (8192 by default), the transmitter rewinds
 as for a NAC, with an RSS and a replay, but frees nothing. An AFC may have to wait for the peer to start a
 burst, which takes a full preamble (2,854 cycles at the default length, see `Burst start`_), so the
-default leaves about 1,240 cycles for the acknowledgement round trip before a replay that was not needed.
+default is set above two preambles to leave room for the acknowledgement round trip before a replay that
+was not needed.
 
-When a frame has waited for credit for ``CREDIT_POLL`` cycles (2048 by default) while no frame is
-unacknowledged, the transmitter sends one NAC and restarts the wait. The peer answers the NAC with an RSS,
+The credit poll runs for each traffic class on its own. When a class has waited ``CREDIT_POLL`` cycles
+(8192 by default) with no frame of that class unacknowledged, and either a frame of it short of credit or
+no AFC of it received since link start, the transmitter sends one NAC and restarts the wait. An AFC of the
+class restarts the wait too. The peer answers the NAC with an RSS,
 an empty replay and AFCs for both classes, which carry its current ``credit_limit``. This repairs a lost
 AFC that returned credit, the one case that the replay timer does not cover, because with nothing
 unacknowledged the timer does not run.
@@ -673,12 +676,13 @@ PACP runs two handshakes with tokens on the link, a power-mode change (PWR_REQ a
 hibernate entry (HIB_REQ and HIB_CNF). PACP tokens are not replayed.
 
 A request is started by a write to ``CTRL``. The requester sends the request token with a new tag and
-starts a timer. When ``PACP_TIMEOUT`` cycles (2048 by default) pass without the confirm of that tag, the
+starts a timer. When ``PACP_TIMEOUT`` cycles (8192 by default) pass without the confirm of that tag, the
 request is sent again with the same tag. After ``PACP_RETRIES`` attempts (4 by default) without a
 confirm, ``STATUS.pacp_fail`` is set and the request ends. The responder answers every request, repeated
-or not, with the matching confirm and the same tag. A first request at the start of a burst may be sent
-twice when the responder must first start a burst, because the responder's preamble (2,854 cycles)
-is longer than the default timeout. The repeat is harmless.
+or not, with the matching confirm and the same tag. The default timeout is above two preambles (2,854 cycles each), so a request
+that waits for its own burst and then for the responder's burst is not sent twice. An expiry while the
+token still waits to be sent counts as an attempt, so a timeout set below the preamble time uses up
+attempts before the request leaves.
 
 Power-mode change
 -----------------

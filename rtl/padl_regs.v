@@ -105,12 +105,12 @@ module padl_regs (
   always @(posedge clk) begin
     if (!rst_n) begin
       burst_idle_q <= 16'd64;
-      replay_timeout_q <= 16'd4096;
+      replay_timeout_q <= 16'd8192;
       sos_interval_q <= 16'd256;
       preamble_len_q <= 16'd512;
-      pacp_timeout_q <= 16'd2048;
+      pacp_timeout_q <= 16'd8192;
       pacp_retries_q <= 4'd4;
-      credit_poll_q <= 16'd2048;
+      credit_poll_q <= 16'd8192;
       scratch <= 32'd0;
     end else if (write) begin
       if (index == REG_BURST_IDLE) begin
