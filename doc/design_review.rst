@@ -5,7 +5,9 @@ Riversdale-PADL design review
 The plan was reviewed before design work against the requirements, by working concrete cases through it
 and recomputing its budgets. Every finding below was shown with a failing case, and the plan was fixed
 unless the table gives the reason for no change. DR-1 to DR-14 come from the first review of the plan.
-DR-15 to DR-20 come from a second review, and their fixes are stated in the specification.
+DR-15 to DR-20 come from a second review, and their fixes are stated in the specification. DR-21 to DR-24
+are counterexamples of the Murphi protocol models, and DR-25 was found while writing them. Their rules are
+stated in the specification, section Protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +65,7 @@ DR-15 to DR-20 come from a second review, and their fixes are stated in the spec
      - high
      - The preamble is scrambled IDLE stripes with an SOS every 16 stripes, and lock needs 64 valid
        headers in a row.
-     - errors run, burst start at every gearbox offset
+     - offsets run, burst start at every gearbox offset
    * - DR-7
      - In a run of SOS blocks the deskew unit cannot tell one SOS from another. With 2 blocks of lane skew
        it pairs the wrong blocks and garbles traffic until the next SOS.
@@ -139,9 +141,9 @@ DR-15 to DR-20 come from a second review, and their fixes are stated in the spec
      - One lost AFC that returns credit can stop a traffic class for good. With nothing unacknowledged the
        replay timer does not run, and the receiver has no reason to send another AFC.
      - high
-     - Fixed. The AFC carries a cumulative ``credit_limit``, and after ``CREDIT_POLL`` cycles without
-       credit and with nothing unacknowledged the transmitter sends a NAC, which makes the peer send its
-       AFCs again.
+     - Fixed. The AFC carries a cumulative ``credit_limit``. When a class has waited ``CREDIT_POLL``
+       cycles short of credit with none of its frames unacknowledged, the transmitter sends a NAC, which
+       makes the peer send its AFCs again.
      - credit run
    * - DR-17
      - A lost power-mode confirm leaves the two ends in different modes. The responder changes after
@@ -155,8 +157,8 @@ DR-15 to DR-20 come from a second review, and their fixes are stated in the spec
        EOB is written, the PHY can stop tx_clk while the EOB is still in the lane buffer or the gearbox,
        and the far end never sees it.
      - high
-     - Fixed. ``phy_tx_burst`` falls only after both lanes report the EOB sent and 16 trailing lane cycles
-       after it, and the PHY keeps rx_clk running for at least 16 cycles after an EOB.
+     - Fixed. ``phy_tx_burst`` falls only after both lanes report the EOB sent with at least 16 lane
+       cycles of zeros after it, and the PHY keeps rx_clk running for at least 16 cycles after an EOB.
      - idle and pacp runs, in which bursts end and restart
    * - DR-19
      - The fast NAC path overtakes an earlier AFC in the same stripe. The rewind then replays frames that
@@ -172,4 +174,46 @@ DR-15 to DR-20 come from a second review, and their fixes are stated in the spec
      - medium
      - Fixed. There is one preamble, scrambled IDLE stripes with an SOS every 16 stripes, stated once in
        the specification.
-     - errors run, burst start at every gearbox offset, and deskew run
+     - offsets run, burst start at every gearbox offset, and deskew run
+   * - DR-21
+     - Message model, 7 steps. Y sends INIT_REQ twice. X goes up on the first, answers and takes a frame
+       at ``net_tx``, and the second INIT_REQ then resets X and drops the frame. In loopback the block's
+       own repeated INIT_REQs do the same.
+     - high
+     - Fixed. ``net_tx`` takes no word until the first AFC of each class after link start. The peer sends
+       its first AFC only after its last INIT_REQ, so an INIT_REQ can only reset a transmit state that
+       holds no frame.
+     - errors and credit runs, frames offered from the first cycle after the reset
+   * - DR-22
+     - Message model, 12 steps, with the fix of DR-21. The first AFCs of both classes are lost. No class
+       has credit, ``net_tx`` takes no frame, no frame waits for credit, and no end sends another AFC.
+     - high
+     - Fixed. The credit poll also runs while a class has had no AFC since link start.
+     - errors and credit runs, first AFC of one class and of both classes lost
+   * - DR-23
+     - Pipeline model, 7 cycles. A NAC rewinds to frame 0 and its replay starts. An AFC then frees frame
+       0, and stream in writes frame 2 into its descriptor while frame 0 is still in the mux, so frame 0
+       leaves with the sequence number and CRC of frame 2.
+     - high
+     - Fixed. A descriptor is released together with its replay space, once no transmission of its frame
+       is in progress, and stream in counts free descriptors from the older of the oldest unacknowledged
+       frame and the frame being sent.
+     - replay run, a stale NAC ahead of an AFC while one-word frames fill the descriptor queue
+   * - DR-24
+     - Pipeline model with an AFC allowed 5 cycles behind the NACs that followed it. With sequence numbers
+       modulo 4 the stale AFC looks like two new acknowledgements and frees a frame that the far end does
+       not have. At full size the same needs an AFC 16 frames stale.
+     - low
+     - No change. An AFC trails a later NAC by at most 3 cycles, against 48 or more cycles for 16 new
+       frames. An acknowledgement that reaches past the frames sent is ignored as stale, and its
+       ``credit_limit`` is still taken.
+     - replay run, an AFC in word 0 or 2 with a NAC in a later word, and an AFC in word 3 with a NAC in
+       the next stripe
+   * - DR-25
+     - With one credit poll for both classes, sustained tc 1 traffic keeps a tc 1 frame unacknowledged at
+       all times, so a lost AFC that returns tc 0 credit is never repaired and tc 0 stops. The bounded
+       model cannot show it, because its traffic ends.
+     - medium
+     - Fixed. The credit poll runs for each class on its own.
+     - credit run, a lost credit AFC with tc 0 traffic only. The case under sustained tc 1 traffic is not
+       in the testbench.

@@ -3,10 +3,12 @@ Riversdale-PADL interface
 =========================
 
 ``padl`` has one parameter, ``DESKEW_DEPTH`` (4, from 3 to 6), which sets the lane skew tolerated and
-changes no port. All outputs are driven from flops, apart from the forwarded clocks ``tx_clk_outN``,
-which come from a clock gate, and ``scan_out``, which the flow connects to the scan chains. No input has a
-combinational path to an output. The link's behaviour behind these ports is specified in the
-Riversdale-PADL specification.
+changes no port. All outputs are driven from flops, apart from the forwarded clocks ``tx_clk_outN``, which
+come from a clock gate, and ``scan_out``, which the flow connects to the scan chains. The handshake
+outputs ``net_tx_ready``, ``net_rx_valid`` and the AXI4-Lite ready and valid outputs are also gated by the
+synchronized reset of their domain, so they fall as soon as that reset is asserted. The AXI4-Lite readies
+are gated by the core reset as well. No input has a combinational path to an output. The link's behaviour
+behind these ports is specified in the Riversdale-PADL specification.
 
 
 Ports
@@ -332,14 +334,27 @@ Transmit stream
 
 A frame is 1 to 36 words. ``net_tx_sof`` marks its first word and ``net_tx_eof`` its last, and a one-word
 frame has both. The class is taken from the first word, and ``net_tx_tc`` is ignored on the others. A
-frame is sent on the link once its last word has been accepted, because its SOF carries the length.
+frame is sent on the link once its last word has been accepted, because its SOF carries the length. Any
+word between frames opens a frame, with or without ``net_tx_sof``.
 
-``net_tx_ready`` is low while ``core_rst_n`` is asserted, while the link is down, and while the transmit
-branch of core_clk is stopped in idle. A word offered in idle wakes the transmit side, and ready rises a
-few cycles later. ``net_tx_ready`` is high in every cycle in which the link is up, the transmit side is
-awake, and each class has a free descriptor and room for a 36-word frame in its replay buffer. It may also
-be high when only the class of the frame in progress has room. It does not depend on the lane resets. An
-accepted word is not dropped, except by a core reset or by a link start that the peer begins.
+``net_tx_ready`` is high in every cycle in which all of the following hold:
+
+* the link is up, and the first AFC of each class has been received since the last link start (an
+  INIT_REQ received while the link is up starts it again)
+* the transmit side is awake, because ``net_tx_valid`` is high or it has frames, tokens or timers to serve
+* no accepted word is held inside
+
+A word is held when it opens a frame of a class that has no free descriptor or fewer than 37 free words in
+its replay buffer (a 36-word frame and one more, because the count lags a write by a cycle), and when it
+carries ``net_tx_sof`` inside an open frame, for the cycle in which the open frame is closed. Ready is low
+from the cycle after the word is accepted until the held word has been written. Ready can therefore be
+high while neither class has room, and the first word offered then is taken and held.
+
+While the transmit side is idle its branch of core_clk is stopped and ``net_tx_ready`` is low. A word
+offered then (``net_tx_valid`` high in cycle n) wakes the branch, and ready is high from cycle n + 2 if
+the other conditions hold. ``net_tx_ready`` is low while ``core_rst_n`` is asserted and does not depend on
+the lane resets. An accepted word is not dropped, except by a core reset or by a link start that the peer
+begins.
 
 Receive stream
 --------------
@@ -347,8 +362,9 @@ Receive stream
 Only payload words are delivered. ``net_rx_sof`` is high on the first word of a frame and ``net_rx_eof``
 on the last, and ``net_rx_tc`` gives the class on every word. A frame is offered only after its EOF has
 passed its checks, so it is delivered whole, with no word of another frame inside it. Frames of one
-class leave in the order in which they were accepted. At a frame boundary a waiting tc 1 frame goes
-before a tc 0 frame.
+class leave in the order in which they were accepted. The class of the next frame is chosen when the last
+word of the current frame is read from the receive buffer, a few cycles before it leaves the port, and a
+waiting tc 1 frame is chosen before a tc 0 frame.
 
 While committed words are waiting, ``net_rx_valid`` is high in every cycle, within a frame and from one
 frame to the next. ``net_rx_valid`` is low while ``core_rst_n`` is asserted and stays low after it until
@@ -387,7 +403,7 @@ gets an OKAY response. ``s_axi_wstrb`` selects the bytes written in RW registers
    * - 0x008
      - STATUS
      - RO
-     - 0x0000_0000
+     - 0x0000_0000 in reset
      - [0] lane 0 locked, [1] lane 1 locked, [2] lanes aligned, [3] link up, [4] ``phy_tx_burst``,
        [5] ``phy_hibern8``, [7:6] ``phy_pwr_mode``, [8] ``pacp_busy``, [9] ``pacp_fail``
    * - 0x00C
@@ -429,7 +445,7 @@ gets an OKAY response. ``s_axi_wstrb`` selects the bytes written in RW registers
      - REPLAY_COUNT
      - RO
      - 0x0000_0000
-     - [15:0] replays started, saturating
+     - [15:0] RSS stripes sent, saturating
    * - 0x02C
      - FRAME_COUNT
      - RO
@@ -450,27 +466,36 @@ Fields
 ------
 
 ``pwr_req`` starts a power-mode change to ``req_mode``, and ``hib_req`` starts hibernate entry. They act
-only when ``s_axi_wstrb[0]`` is set, no request is in progress and ``phy_hibern8`` is low. ``hib_exit``
-acts only while ``phy_hibern8`` is high. ``req_mode`` is stored by the same write that sets ``pwr_req``,
-and the request uses the new value.
+only when ``s_axi_wstrb[0]`` is set, no request of the block is in progress, no hibernate entry is
+pending and ``phy_hibern8`` is low. ``hib_exit`` acts only while ``phy_hibern8`` is high. ``req_mode`` is
+stored by every write with ``s_axi_wstrb[0]`` set, and a request in the same write uses the new value.
 
-``pacp_busy`` is high from an accepted request until the new mode has been applied or ``phy_hibern8``
-has been asserted, or until ``pacp_fail`` is set. ``pacp_fail`` is cleared by the next accepted request.
-The lock and alignment bits are synchronized copies and lag the lanes by a few cycles.
+``pacp_busy`` is high while a request of the block is in progress, while a confirm to the peer waits to be
+sent, and while a confirmed change waits to be applied. ``pacp_fail`` is set when a request gets no
+confirm after ``PACP_TIMEOUT[19:16]`` expiries of its timer, and when a confirmed change is not applied
+within as many expiries. The change is then dropped. ``pacp_fail`` is cleared by the next accepted
+request. The lock and alignment bits are synchronized copies and lag the lanes by a few cycles. While
+``core_rst_n`` is asserted STATUS reads 0, and bit 4 rises soon after the reset ends, because a link that
+is down requests a burst.
 
-ERR_COUNT[15:0] counts the receive errors that sent a NAC. Errors found in the discard state and NACs
-sent by the credit poll are not counted. ERR_COUNT[31:16] counts NAC tokens received with a good CRC,
-in the discard state too. REPLAY_COUNT counts each rewind, by NAC or by the replay timer, including those
-with nothing to replay. FRAME_COUNT[15:0] counts new frames accepted, not duplicates.
+ERR_COUNT[15:0] counts the receive errors found outside the discard state, each of which makes a NAC
+pending. NACs sent by the credit poll are not counted. ERR_COUNT[31:16] counts NAC tokens received with a
+good CRC, in the discard state too. REPLAY_COUNT counts the RSS stripes sent, one for each rewind by NAC,
+by the replay timer or after a dropped burst, including those with nothing to replay, and one when an
+INIT_REQ cuts a frame on the line. A link start without a frame on the line sends no RSS.
+FRAME_COUNT[15:0] counts new frames accepted, not duplicates.
 
 REPLAY_LAT counts core cycles from the cycle in which the stripe with the NAC is at the deskew output
-(cycle 0) to the cycle in which the first replayed SOF is written into a lane buffer. Replays of an empty
-queue are not measured.
+(cycle 0) to the cycle in which the first replayed SOF is written into a lane buffer. Only a NAC that
+arrives while a burst carries traffic is measured, not one that arrives in burst-off, in the preamble or
+while the EOB drains. Rewinds by the replay timer or after a dropped burst, and replays of an empty queue,
+are not measured. A second NAC before the first replayed SOF is written restarts the count.
 
 Supported values
 ----------------
 
-A timing register is read by its unit in each cycle, and a new value applies from its next comparison. The
+A new value of BURST_IDLE or PACP_TIMEOUT applies from the next comparison. REPLAY_TIMEOUT, CREDIT_POLL
+and SOS_INTERVAL are loaded when their count next restarts, and PREAMBLE_LEN at the next burst start. The
 following values are supported. Smaller values are not.
 
 .. list-table::
@@ -499,7 +524,7 @@ following values are supported. Smaller values are not.
      - 
    * - PACP_TIMEOUT[19:16]
      - 1
-     - 
+     - 0 acts as 1
    * - CREDIT_POLL
      - 1
      - 
@@ -547,8 +572,8 @@ Where requests meet
    * - ``core_rst_n`` during a transfer
      - An accepted transfer completes with OKAY. Its write may be lost and its read data is not defined.
    * - stream transfer in the cycle ``core_rst_n`` ends
-     - ``net_tx_ready`` stays low until the link is up after the INIT handshake, so the word waits.
-       ``net_rx_valid`` stays low until a frame is accepted.
+     - ``net_tx_ready`` stays low until the link is up after the INIT handshake and the first AFC of each
+       class has arrived, so the word waits. ``net_rx_valid`` stays low until a frame is accepted.
    * - stream transfer in the cycle a lane reset or ``aresetn`` ends
      - The handshake is unaffected. ``net_tx`` accepts words within the usual limits while a lane reset is
        asserted, and the frames are sent in the next burst.
@@ -556,20 +581,23 @@ Where requests meet
      - After any RSS, INIT, NAC, PACP and AFC words, the tc 1 frame is sent first. A steady stream of tc 1
        frames holds back tc 0.
    * - both classes have a committed frame waiting at ``net_rx``
-     - The tc 1 frame is delivered first, and the frame in progress is not interrupted.
+     - The tc 1 frame is delivered first, unless the tc 0 frame had already been chosen when the tc 1
+       frame was committed. The frame in progress is not interrupted.
    * - ``net_rx_ready`` held low
      - The word is held. The link keeps accepting frames within the credit of each class, and then the
        peer waits for credit. AFCs keep flowing, so traffic resumes without a replay when the sink accepts
        again.
    * - ``net_tx_sof`` on a word inside an open frame
      - The open frame ends with the word before, as if that word had carried ``net_tx_eof``, and the new
-       word starts a frame with the class on ``net_tx_tc``.
+       word starts a frame with the class on ``net_tx_tc``. ``net_tx_ready`` is low in the cycle after,
+       while the open frame is closed.
    * - a word without ``net_tx_sof`` between frames
      - It starts a frame, with the class on ``net_tx_tc``.
    * - a frame longer than 36 words
-     - The 36th word ends the frame. The next word starts a new frame of the same class. The words are
-       delivered in order, with an added frame boundary.
-   * - a write of ``pwr_req`` or ``hib_req`` while a request is in progress or ``phy_hibern8`` is high
+     - The 36th word ends the frame. The next word starts a new frame, of the same class unless it carries
+       ``net_tx_sof``. The words are delivered in order, with an added frame boundary.
+   * - a write of ``pwr_req`` or ``hib_req`` while a request is in progress, a hibernate entry is pending
+       or ``phy_hibern8`` is high
      - The request is ignored. ``req_mode`` is still stored.
    * - ``pwr_req`` and ``hib_req`` in one write
      - The power-mode request starts and the hibernate request is ignored.
@@ -577,15 +605,22 @@ Where requests meet
      - Ignored.
    * - a request from the peer while a request of the block is in progress
      - It is answered. When both ends request a power-mode change, both apply the higher of the two modes.
+   * - a request from the peer while a confirm of the block waits to be sent
+     - It is ignored, and the peer sends it again after its timeout.
+   * - a PACP token while ``phy_hibern8`` is high
+     - Ignored.
    * - ``phy_wake`` during hibernate entry
      - It has no effect until ``phy_hibern8`` rises. If it is still high then, ``phy_hibern8`` falls again
        at once. A pulse that ends before ``phy_hibern8`` rises is lost.
-   * - a NAC and an AFC in one stripe
-     - The ``ack_seq`` values in the NAC free frames before the rewind, so the result does not depend on
-       which is processed first.
+   * - an AFC ahead of a NAC in one stripe, or an AFC in word 3 and a NAC in word 0 of the next
+     - The ``ack_seq`` values in the NAC free frames before the rewind. The AFC reaches the transmit link
+       up to 3 cycles after the NAC. Its ``ack_seq`` then frees nothing more, and its ``credit_limit`` is
+       taken. The result does not depend on the order.
    * - INIT_REQ received while the link is up
-     - The peer has restarted. The block drops its unacknowledged frames, restarts its sequence numbers
-       and credit, and answers with INIT_ACK.
+     - The peer has restarted. The block drops its unacknowledged frames and a frame in progress at
+       ``net_tx``, restarts its sequence numbers and credit, and answers with INIT_ACK. A frame that has
+       started on the line is cut and followed by an RSS. ``net_tx_ready`` is low until the first AFC of
+       each class arrives.
 
 
 Integration notes
@@ -613,7 +648,7 @@ The PHY must:
 
 * run tx_clk while ``phy_tx_burst`` is high, and stop it only after ``phy_tx_burst`` has fallen
 * keep rx_clkN running for at least 16 cycles after the last bit of an EOB block, which it does by
-  forwarding the 16 cycles of zeros that follow each EOB
+  forwarding the cycles of zeros that follow each EOB (at least 16)
 * deliver ``rx_dataN`` changing 150 to 600 ps after the rising edge of rx_clkN at the pins
 * sample ``tx_dataN`` on the falling edge of ``tx_clk_outN``
 * keep the lane order, because each lane has its own scrambler seed

@@ -95,8 +95,9 @@ Transmit, in core_clk
      - function
    * - stream in
      - ``padl_tx_stream``
-     - Accepts ``net_tx_*`` at one word per cycle while the traffic class has replay-buffer space and a
-       free descriptor.
+     - Accepts ``net_tx_*`` at one word per cycle and writes each frame into the replay buffer of its
+       class. A first word whose class has no free descriptor or no room for a 36-word frame is held in a
+       register until room is freed.
    * - transmit link
      - ``padl_tx_link``
      - Assigns sequence numbers, computes the CRC-16, keeps a queue of 16 descriptors per traffic class
@@ -149,7 +150,9 @@ The elastic buffer receives two words per block, one block every 5.574 ns (65/16
 read by the deskew unit as soon as the write pointer has crossed, which takes two core cycles in the
 synchronizer and one more for the read. The merge takes four core cycles per stripe against 5.57 cycles
 between stripes, so the reader keeps up with 28% to spare. The occupancy therefore stays within two
-blocks (4 entries), and 8 entries leave the same again for a stripe that waits in the merge.
+blocks (4 entries), and 8 entries leave the same again for a stripe that waits in the merge. A block is
+written only when two entries are free. Otherwise the whole block is dropped, which these rates never
+allow.
 
 The lane buffer is drained at 2 words per block, 0.359 words per core cycle per lane. The writer sees
 freed entries through a two-flop synchronizer and the reader sees new ones the same way, so a refill loop
@@ -257,9 +260,15 @@ and bad blocks are not, and neither are the header bits.
 
 The state advances by 128 steps for each block, whatever its kind, so a damaged header does not
 desynchronize the descrambler. The state is loaded with the lane seed for the block that follows each SOS
-block, which is itself sent in clear. The seeds are 23'h1DBFBC for lane 0 and 23'h0607BB for lane 1. At
-the start of each burst the transmitter's state is the seed. The receiver's state is valid from the first
-SOS it receives.
+block, which is itself sent in clear. The seeds are 23'h1DBFBC for lane 0 and 23'h0607BB for lane 1. The
+transmitter also returns to the seed after each EOB block, and the all-zero filler blocks sent outside a
+burst hold it there, so every burst starts from the seed. An all-zero block sent inside a burst because
+the lane buffer is empty advances the state like any other block.
+
+The receiver's state is valid from the first SOS it receives. It reseeds only after a block that it
+recognizes as an SOS, with header 2'b10 and the SOS type in both words. When the header of an SOS is
+damaged, the lane keeps its old state, its data blocks are descrambled wrongly, and the frames fail their
+checks until the next good SOS.
 
 The keystream of the first block after a seed, and the scrambled IDLE token of `Check values`_, are
 given below as 64-bit values with key bit i of word A at bit i.
@@ -298,25 +307,35 @@ an invalid header (2'b00 or 2'b11) it slips the offset by one bit, so the next b
 later. It counts valid headers in a row and locks when the count reaches 64. A run of 64 at a false offset
 has a probability of 2^-64 in scrambled data.
 
-While locked, lock is lost when 8 invalid headers arrive in a row. Lock is also dropped after an EOB block
-has been delivered and while the lane is in reset. Nothing is written into the elastic buffer while the
-lane is unlocked. While locked, each block is written as two entries, word A and then word B. Data words
-are descrambled. Ordered-set and bad words are passed as received, and the LFSR still advances for them.
-The lane's lock flag is synchronized into core_clk.
+While locked, lock is lost when 16 of the last 64 blocks have invalid headers. No slip is made when
+lock is lost, and hunting resumes with the next invalid header. Lock is also dropped after an EOB block
+and while the lane is in reset.
+
+Only blocks that arrive while the lane is locked are written into the elastic buffer. The block whose
+header completes the run of 64 is not written, while the block that loses lock and the EOB block are.
+Each block is written as two entries, word A and then word B, tagged by its header alone (data for
+2'b01, ordered set for 2'b10, bad otherwise). Data words are descrambled. Ordered-set and bad words are
+passed as received, and the LFSR still advances for them. The deskew unit checks the type of an ordered
+set. The lane's lock flag is synchronized into core_clk.
 
 Deskew
 ------
 
-Each lane has a FIFO of ``DESKEW_DEPTH`` blocks fed from its elastic buffer. Until the lanes are aligned,
-blocks are discarded from the head of each FIFO until an SOS is at the head of both. A lane whose FIFO is
-full while the other lane has no SOS at its head drops its head block. When both heads are SOS the
+Each lane has a FIFO of ``DESKEW_DEPTH`` blocks fed from its elastic buffer. The heads of the two FIFOs
+are the deskew output, with no further register. Until the lanes are aligned, blocks are discarded from
+the head of each FIFO until an SOS is at the head of both. A lane whose FIFO is full with an SOS at its
+head waits 3 cycles for the other lane's SOS and then drops its head block. When both heads are SOS the
 lanes are aligned, and from then on one stripe is popped from both heads together.
 
 While aligned, every SOS, RSS and EOB must appear in the same stripe on both lanes. A stripe with an
 ordered set on one lane only, or with two different types, loses alignment. The deskew unit then counts a
-deskew error and waits for an SOS again, and the receive link treats the stripe as an error. A stripe is
-marked bad when either lane's block is bad. A lane that is unlocked or in reset has its FIFO flushed, and
-alignment is lost. After an EOB stripe the burst is over, and the deskew unit waits for an SOS.
+deskew error and waits for an SOS again, and the receive link treats the stripe as a bad stripe, which
+draws a NAC. A stripe is also marked bad when either lane's block is bad or carries an unknown type.
+
+A lane that is unlocked or in reset has its FIFO flushed and its elastic buffer read and discarded, and
+alignment is lost without a NAC. The merge stops in mid-stripe, the receiver drops a partial frame, and
+framing resumes at the next SOS or RSS. After an EOB stripe the burst is over, and the deskew unit waits
+for an SOS.
 
 The leading lane's SOS waits at the head of its FIFO while the later blocks of that lane queue behind it,
 so alignment succeeds for a skew of up to ``DESKEW_DEPTH`` - 1 blocks. A skew of one block more fills the
@@ -357,8 +376,9 @@ Framing
 Between frames every word is a token or an SOF. A frame is an SOF word, its payload words (1 to 36), and
 an EOF word. Frames and tokens are packed into data stripes without gaps, and a frame may span stripes.
 SOS and EOB stripes are sent only between frames. An RSS stripe may cut a frame short, and the receiver
-then drops the partial frame without a NAC. The word after an SOS or RSS stripe always starts a token or an
-SOF, which is how a receiver regains framing.
+then drops the partial frame without a NAC. An SOS or EOB stripe found inside a frame ends it in the same
+way. The word after an SOS or RSS stripe always starts a token or an SOF, which is how a receiver regains
+framing.
 
 Word formats
 ------------
@@ -457,8 +477,9 @@ Receive errors
 --------------
 
 Each of the following is a receive error: a word type other than those above between frames, a token
-with a bad CRC-16, an SOF with a bad CRC-8 or a length of 0 or above 36, an EOF with the wrong type, class,
-sequence number or CRC, a bad stripe, and a deskew error.
+with a bad CRC-16, an SOF with a bad CRC-8 or a length of 0 or above 36, a new frame that needs more
+credits than its class has free, an EOF with the wrong type, class, sequence number or CRC, a bad stripe,
+and a deskew error.
 
 
 Data link
@@ -485,12 +506,21 @@ learns again that it was accepted.
 Anything else (a sequence number ahead of the expected one, or any receive error) makes the receiver send
 one NAC with the current ``ack_seq`` of both classes and enter the discard state. In the discard state all
 words are dropped until the next RSS or SOS stripe, where the receiver leaves the state and parses tokens
-again. While discarding it acts only on NAC tokens with a good CRC-16. AFC, PACP and INIT tokens are
-ignored, because a payload word that looks like an AFC could free a frame that was never delivered. No
-further NAC is sent while discarding.
+again. While discarding it acts only on NACs with a good CRC-16, which it takes from any word position,
+because it does not know the framing. AFC, PACP and INIT tokens are ignored, because a payload word that
+looks like an AFC could free a frame that was never delivered. No further NAC is sent while discarding.
+When an SOS ends the discard state before the RSS arrives, the frames that follow show a sequence gap, so
+one error can draw two NACs.
+
+Outside the discard state a NAC is recognized only at a token position. Several NACs in one stripe give
+one NAC event with the fields of the last. The NAC event reaches the transmit link in cycle 2 (see
+`Replay latency`_), while AFC, PACP and INIT tokens are handled in word order about two cycles later. An
+AFC can therefore reach the transmit link up to 3 cycles after a NAC that followed it on the link (an AFC
+in word 0 to 2 and a NAC in a later word of the same stripe or the next).
 
 Payload words are written to the receive buffer as they arrive. They are committed when the EOF passes,
-and otherwise the write pointer is rolled back.
+and otherwise the write pointer is rolled back. Duplicates are not written. Frames that arrive while the
+link is down are dropped without an error, while a receive error then still makes a NAC pending.
 
 Credits
 -------
@@ -503,7 +533,9 @@ in the buffer. The largest frame uses 9 credits.
 credits are freed when its last word has left ``net_rx``. An AFC for a class is pending when frames of the
 class were accepted or dropped, or its credits were freed, since its last AFC. AFCs for both classes also
 become pending when a NAC is received and at link start. Because an AFC carries cumulative values
-(``ack_seq`` and ``credit_limit``), a lost AFC is repaired by any later one.
+(``ack_seq`` and ``credit_limit``), a lost AFC is repaired by any later one. The transmit link also sends
+an AFC for a class whenever the receiver's ``ack_seq`` or ``credit_limit`` differs from the values in the
+last AFC sent for that class, so a change that lands while an AFC is on its way is not lost.
 
 Transmitter
 -----------
@@ -519,39 +551,55 @@ and takes ``credit_limit``. On a NAC it first frees frames of both classes up to
 values, without a credit update, and then rewinds. Every frame still unacknowledged is sent again, oldest
 first, the frames of tc 1 before those of tc 0. A replay is always preceded by an RSS stripe, which is sent
 even when nothing is left to replay. A NAC that arrives during a frame cuts that frame short, and the RSS
-follows at once. The space of a freed frame in the replay buffer is released only when no transmission of
-that frame is in progress.
+follows at once.
+
+An acknowledgement frees frames only when (``ack_seq`` + 1 - s) mod 32, with s the sequence number of the
+oldest unacknowledged frame of the class, is at most the number of frames of the class sent and not yet
+acknowledged. Otherwise its ``ack_seq`` is stale and is ignored. A stale AFC is an AFC overtaken by a NAC
+(see `Receiver`_), and its ``credit_limit`` is still taken, because no later AFC of that class can have
+been processed before it.
+
+The descriptor of a freed frame and its space in the replay buffer are released together, and only once
+no transmission or replay of that frame is in progress. Stream in counts free descriptors from the older
+of the oldest unacknowledged frame and the frame being sent.
+
+When a frame is cut, the stripe stage closes the current stripe with IDLE words, which the receiver takes
+as payload of the cut frame. If one of them falls where the receiver expects the EOF, the receiver sees a
+bad EOF one stripe before the RSS and sends a NAC. This costs one further replay and loses nothing.
 
 At a frame boundary the frame mux takes the first of the following that is ready:
 
 1. RSS and the replay
-2. INIT token
+2. INIT token (INIT_REQ while the link is down, then INIT_ACK)
 3. NAC
 4. PACP token
-5. AFC
+5. AFC, tc 1 before tc 0
 6. new frame of tc 1
 7. new frame of tc 0
 8. IDLE
 
-Tokens are sent only between frames. A sustained stream of tc 1 frames therefore holds back tc 0.
+Tokens are sent only between frames. A sustained stream of tc 1 frames therefore holds back tc 0. An SOS
+or EOB stripe is also sent only at a frame boundary, an SOS before an EOB, and neither while the first
+replayed SOF of a rewind is on its way to the lane buffers.
 
 Replay timer and credit poll
 ----------------------------
 
-The replay timer runs while any frame is unacknowledged. It restarts when an AFC frees a frame and when
-a replay starts. When it reaches ``REPLAY_TIMEOUT`` core cycles (8192 by default), the transmitter rewinds
-as for a NAC, with an RSS and a replay, but frees nothing. An AFC may have to wait for the peer to start a
-burst, which takes a full preamble (2,854 cycles at the default length, see `Burst start`_), so the
-default is set above two preambles to leave room for the acknowledgement round trip before a replay that
-was not needed.
+The replay timer runs while any frame is unacknowledged. It restarts when an acknowledgement frees a frame
+and when a replay starts. When it reaches ``REPLAY_TIMEOUT`` core cycles (8192 by default), the
+transmitter cuts the frame in progress and rewinds as for a NAC, with an RSS and a replay, but frees
+nothing. An AFC may have to wait for the peer to start a burst, which takes a full preamble (2,854 cycles
+at the default length, see `Burst start`_), so the default is set above two preambles to leave room for
+the acknowledgement round trip before a replay that was not needed.
 
 The credit poll runs for each traffic class on its own. When a class has waited ``CREDIT_POLL`` cycles
 (8192 by default) with no frame of that class unacknowledged, and either a frame of it short of credit or
 no AFC of it received since link start, the transmitter sends one NAC and restarts the wait. An AFC of the
-class restarts the wait too. The peer answers the NAC with an RSS,
-an empty replay and AFCs for both classes, which carry its current ``credit_limit``. This repairs a lost
-AFC that returned credit, the one case that the replay timer does not cover, because with nothing
-unacknowledged the timer does not run.
+class restarts the wait too. The peer answers the NAC with an RSS, an empty replay and AFCs for both
+classes, which carry its current ``credit_limit``. This repairs a lost AFC that returned credit, and a
+lost first AFC, which the replay timer does not cover, because with nothing unacknowledged the timer does
+not run. The poll is kept per class because sustained tc 1 traffic keeps a tc 1 frame unacknowledged at
+all times, so a poll that waited for no frame of either class would never repair a lost tc 0 AFC.
 
 Replay buffer size
 ------------------
@@ -575,7 +623,7 @@ entries kept free in each lane buffer make the count independent of traffic.
    * - cycle
      - work
    * - 0
-     - The stripe with the NAC is at the deskew output register.
+     - The stripe with the NAC is at the deskew output, the heads of the two deskew FIFOs.
    * - 1
      - The stripe decoder finds the NAC in any of the four word positions and checks its CRC-16.
    * - 2
@@ -593,8 +641,8 @@ entries kept free in each lane buffer make the count independent of traffic.
    * - 7
      - The SOF is written into the lane buffer. The payload word read in cycle 4 follows in cycle 8.
 
-``REPLAY_LAT`` reports the count of the last and of the largest replay started by a NAC. The transmit link
-starts its count at 2 when ``rl_nac_valid`` arrives. Replays of an empty queue are not measured.
+The transmit link counts these cycles from cycle 2, when ``rl_nac_valid`` arrives, and reports them in
+``REPLAY_LAT`` under the conditions stated in the Riversdale-PADL interface, section Registers.
 
 
 Link start
@@ -606,17 +654,21 @@ While down it sends no frames, accepts none, and holds ``net_tx_ready`` low.
 
 An end that receives INIT_REQ with a good CRC-16, outside the discard state, resets its receive state
 (expected sequence numbers 0, ``ack_seq`` 31 for both classes, ``credit_limit`` set to the free space of
-the receive buffer, 64 minus the credits held). It also resets its transmit state. All unacknowledged
-frames and their replay space are dropped, the sequence numbers and ``credits_consumed`` return to 0, and
-the classes have no credit until the next AFC. AFCs for both classes and an INIT_ACK become pending, and
-the link is up. An end that receives INIT_ACK while down goes up, its state having been reset by its
-reset. INIT_ACK received while up is ignored.
+the receive buffer, 64 minus the credits held) and clears a pending NAC. It also resets its transmit
+state. All unacknowledged frames and their replay space are dropped, together with a frame still
+arriving at ``net_tx``, the sequence numbers and ``credits_consumed`` return to 0, and the classes have no
+credit until the next AFC. AFCs for both classes and an INIT_ACK become pending, and the link is up. An
+end that receives INIT_ACK while down goes up, its state having been reset by its reset, and AFCs for
+both classes become pending. INIT_ACK received while up is ignored.
 
-A link start may repeat INIT_REQ many times, and the responder resets on each one. Nothing is lost by
-this, because the responder has no credit until the initiator's first AFC, which the initiator sends only
-after it is up and therefore after its last INIT_REQ. Each repeated INIT_REQ thus reaches the responder
-before any frame of the new link. The frames that the responder had buffered for delivery before the
-link start are still delivered at ``net_rx``.
+A link start sends no RSS. An INIT_REQ that arrives while a frame has started on the line cuts that frame,
+and an RSS follows, so that the peer drops the partial frame.
+
+``net_tx`` takes no word after the link comes up until the first AFC of each class has been received.
+A link start may repeat INIT_REQ many times, and the responder resets on each one. The initiator sends
+its first AFC only after it is up, and therefore after its last INIT_REQ, so every INIT_REQ reaches the
+responder ahead of that AFC and resets a transmit state that holds no frame. The frames that the responder
+had buffered for delivery before the link start are still delivered at ``net_rx``.
 
 In loopback the block is its own peer. It answers the INIT_REQ it sent, and the exchange completes in the
 same way.
@@ -630,8 +682,9 @@ Burst start
 
 The PHY runs in bursts. The transmitter raises ``phy_tx_burst`` when it has a token, a replay or a frame
 with credit to send, or when the link is down, unless a power-mode change or hibernate blocks new bursts.
-The PHY then runs tx_clk, and the far end's PHY runs rx_clk0 and rx_clk1. Words may be written into the
-lane buffers before tx_clk starts.
+The PHY then runs tx_clk, and the far end's PHY runs rx_clk0 and rx_clk1. After a reset the lane buffers
+leave their flush only once tx_clk runs, so the burst request comes first and the preamble is written
+when the flush is done.
 
 Each burst begins with a preamble of ``PREAMBLE_LEN`` stripes (512 by default). Stripe p of the
 preamble, counted from 0, is an SOS stripe when p mod 16 = 15 and four scrambled IDLE tokens otherwise.
@@ -645,18 +698,20 @@ to 16 stripes, and two SOS are kept to spare (32 stripes). The total of about 37
 512, which last 512 x 5.574 ns = 2.854 us.
 
 During a burst an SOS stripe is sent every ``SOS_INTERVAL`` stripes (256 by default). The interval is
-counted from one SOS stripe to the next, and when it ends inside a frame the SOS is sent at the next
-frame boundary.
+counted from one SOS stripe to the next, starting with the last SOS of the preamble, and when it ends
+inside a frame the SOS is sent at the next frame boundary.
 
 Burst end
 ---------
 
-When the transmitter has sent nothing but IDLE for ``BURST_IDLE`` core cycles (64 by default), the stripe
-stage closes the current stripe with IDLE and sends one EOB stripe. After the last bit of the EOB block each
-transmit lane sends 16 more lane cycles of 32'h0, so that the far receiver's pipeline drains, and then
-reports that the EOB has been sent. The report crosses into core_clk through ``padl_sync``. When both
-lanes have reported, ``phy_tx_burst`` falls. The PHY may stop tx_clk at any time after that, and the block
-needs no further tx_clk cycles.
+When the transmitter has sent nothing but IDLE for ``BURST_IDLE`` core cycles (64 by default) and no
+frame is arriving at ``net_tx``, the stripe stage closes the current stripe with IDLE and sends one EOB
+stripe. After it has built the EOB block, each transmit lane sends all-zero blocks for 25 lane cycles
+without reading its lane buffer, which puts at least 16 cycles of 32'h0 on the pins after the last bit of
+the EOB block, so that the far receiver's pipeline drains. The lane then reports that the EOB has been
+sent, and the report crosses into core_clk through ``padl_sync``. When both lanes have reported,
+``phy_tx_burst`` falls. The PHY may stop tx_clk at any time after that, and the block needs no further
+tx_clk cycles.
 
 The receive lane pipeline from the pins to the elastic buffer (capture and retime, shift-in, two shifter
 stages, header check, descrambler and the two entry writes) is about 9 lane cycles deep, so 16 trailing
@@ -675,25 +730,38 @@ Power modes and hibernate
 PACP runs two handshakes with tokens on the link, a power-mode change (PWR_REQ and PWR_CNF) and
 hibernate entry (HIB_REQ and HIB_CNF). PACP tokens are not replayed.
 
-A request is started by a write to ``CTRL``. The requester sends the request token with a new tag and
-starts a timer. When ``PACP_TIMEOUT`` cycles (8192 by default) pass without the confirm of that tag, the
-request is sent again with the same tag. After ``PACP_RETRIES`` attempts (4 by default) without a
-confirm, ``STATUS.pacp_fail`` is set and the request ends. The responder answers every request, repeated
-or not, with the matching confirm and the same tag. The default timeout is above two preambles (2,854 cycles each), so a request
-that waits for its own burst and then for the responder's burst is not sent twice. An expiry while the
-token still waits to be sent counts as an attempt, so a timeout set below the preamble time uses up
-attempts before the request leaves.
+A request is started by a write to ``CTRL``. The requester queues the request token with a new tag, and
+its timer starts again when the token is taken for sending. When ``PACP_TIMEOUT`` cycles (8192 by default)
+pass without the confirm of that tag, the request is sent again with the same tag. After
+``PACP_TIMEOUT[19:16]`` expiries (4 by default, so 4 sends) without a confirm, ``STATUS.pacp_fail`` is set
+and the request ends. A confirm is accepted when its op and tag match the request, also while the request
+still waits to be sent. The default timeout is above two preambles (2,854 cycles each), so a request that
+waits for its own burst and then for the responder's burst is not sent twice. An expiry while the token
+still waits to be sent counts as an attempt, so a timeout set below the preamble time uses up attempts
+before the request leaves.
+
+The responder answers every request with the matching confirm and the same tag. It keeps the op and tag
+of the last request until the change is applied, so a repeat of that request gets the same confirm and
+is not taken as a new one. After the change has been applied, any request is new. A request that arrives
+while a confirm is still waiting to be sent is ignored. PACP tokens received while ``phy_hibern8`` is
+asserted are ignored.
 
 Power-mode change
 -----------------
 
-Neither end changes ``phy_pwr_mode`` while a burst is on in either direction. The requester keeps its
-burst open until it has the confirm. It then finishes the frame in progress, sends no new frame, ends its
-burst with an EOB, and applies the new mode once both directions are in burst-off. Frames that are still
-unacknowledged go out in the next burst. The responder records the new mode when it sends the confirm. It
-then ends its burst after the frame in progress and starts a new one only to answer a repeated
-request, until both directions are in burst-off, when it applies the mode. Bursts then start again on
-demand in the new mode.
+Neither end changes ``phy_pwr_mode`` while a burst is on in either direction. A change is applied once
+the requester is idle, no confirm waits to be sent, and both directions have been in burst-off for 32
+core cycles, because a token can still be in the receive pipeline when the lock flags fall. New bursts
+stay blocked for 32 cycles after the change, because the peer sees the end of the bursts a few cycles
+later and has not yet applied its own change.
+
+The requester keeps its burst open until it has the confirm. It then finishes the frame in progress,
+sends no new frame, ends its burst with an EOB, and applies the new mode in burst-off. Frames that are
+still unacknowledged go out in the next burst. The responder records the new mode when it sends the
+confirm. It then ends its burst after the frame in progress and starts a new one only to answer a
+repeated request, until both directions are in burst-off, when it applies the mode. Bursts then start
+again on demand in the new mode. A confirmed change that still waits after as many timeouts
+(a confirm that cannot leave, or a burst-off that does not come) is dropped, and ``pacp_fail`` is set.
 
 When the confirm is lost, the requester's burst stays open, so the responder cannot reach burst-off in
 both directions and keeps the old mode. The repeated request is answered with the same confirm, and both
@@ -704,25 +772,27 @@ may be in different modes until a new request completes.
 Hibernate
 ---------
 
-After HIB_CNF the requester ends its burst and asserts ``phy_hibern8``. The responder asserts
-``phy_hibern8`` once its burst has ended. While ``phy_hibern8`` is asserted no burst is started, and
-frames offered at ``net_tx`` are held in the replay buffer. Hibernate is left by a write of
-``CTRL.hib_exit`` or when the synchronized ``phy_wake`` is high while ``phy_hibern8`` is asserted. Either
-clears ``phy_hibern8``, and bursts start again on demand.
+Hibernate entry follows the rule of a mode change. After HIB_CNF each end ends its burst and asserts
+``phy_hibern8`` once both directions have been in burst-off for 32 cycles. While ``phy_hibern8`` is
+asserted no burst is started, and frames offered at ``net_tx`` are held in the replay buffer. Hibernate is
+left by a write of ``CTRL.hib_exit`` or when the synchronized ``phy_wake`` is high while ``phy_hibern8``
+is asserted. Either clears ``phy_hibern8``, and bursts start again on demand.
 
 
 Resets
 ======
 
 Each clock domain has its own active-low reset, asserted asynchronously and released through
-``padl_reset_sync`` in its domain. Every functional flop has a synchronous reset, because no ASAP7 scan flop
-has an asynchronous one. In scan mode the synchronizers are bypassed. Each lane reset is also synchronized
-into core_clk, so the core side knows when a lane is in reset. No port accepts a transfer while the logic
-behind it is in reset.
+``padl_reset_sync`` in its domain. Every control flop has a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one. Pure data registers, such as the lane capture and launch flops, have no reset. In
+scan mode the synchronizers are bypassed. Each lane reset is also synchronized into core_clk, so the core
+side knows when a lane is in reset. No port accepts a transfer while the logic behind it is in reset.
 
-An asynchronous FIFO is flushed by a request and an acknowledge between its two sides whenever either
-side's reset is asserted. The reading side treats the FIFO as empty until both sides report the flush
-done. A side whose clock is stopped only delays the flush, and the pointers cannot disagree.
+An asynchronous FIFO is flushed by a four-phase request and acknowledge between its two sides whenever
+either side's reset is asserted. The reading side treats the FIFO as empty until both sides report the
+flush done. The flush needs both clocks, and a side whose clock is stopped only delays it, so the pointers
+cannot disagree. After ``core_rst_n`` the lane buffers stay in flush until tx_clk runs, and the elastic
+buffers until rx_clkN runs.
 
 The configuration and status registers are held in the core_clk domain and reached from the AXI4-Lite
 slave over the timed 2:1 paths. The aclk domain holds only the slave's channel state.
@@ -741,8 +811,9 @@ slave over the timed 2:1 paths. The aclk domain holds only the slave's channel s
        and the lane FIFOs are flushed.
      - The link starts with the INIT handshake. The peer drops its unacknowledged frames, which are lost,
        keeps delivering the frames it had accepted, and restarts its sequence numbers and credit.
-       ``net_tx_ready`` rises when the link is up. The power mode is not exchanged, so a reset taken in a
-       mode other than 0 leaves the ends in different modes until a power-mode change completes.
+       ``net_tx_ready`` rises after the link is up and the first AFC of each class has arrived. The power
+       mode is not exchanged, so a reset taken in a mode other than 0 leaves the ends in different modes
+       until a power-mode change completes.
    * - ``aresetn``
      - The slave drops any transfer in progress (``bvalid`` and ``rvalid`` are cleared) and raises no
        ready. The link and its registers run on unchanged.
@@ -754,10 +825,12 @@ slave over the timed 2:1 paths. The aclk domain holds only the slave's channel s
        SOS. The first frame after it shows a sequence gap and draws a NAC, or the peer's replay timer
        expires, so the frames lost meanwhile are replayed.
    * - ``tx_rst_n``
-     - Both lane buffers are flushed, ``tx_data`` and ``tx_clk_outN`` are held at 0, and ``phy_tx_burst``
-       falls without an EOB. The peer's lanes lose lock on invalid headers.
-     - The transmitter rewinds to the oldest unacknowledged frame and starts a new burst with a full
-       preamble, which also covers the peer's relock.
+     - Both lane buffers are flushed, and ``tx_data`` and ``tx_clk_outN`` are held at 0. If a burst was on,
+       ``phy_tx_burst`` falls without an EOB and stays low for at least 16 core cycles, and the peer's
+       lanes lose lock on invalid headers.
+     - If a burst was dropped, the transmitter starts a new burst with a full preamble, which also covers
+       the peer's relock, and replays from the oldest unacknowledged frame after an RSS. Otherwise
+       nothing is resent.
 
 The stream ports keep their handshakes while a lane reset or ``aresetn`` is asserted alone, because the
 logic behind them is not in reset.
@@ -773,12 +846,12 @@ life in this state, and its standard-cell power must be at most 15% of that at f
 The core_clk tree has three root clock gates at the clock entry, which cost one cell delay of the
 insertion budget. The receive branch ``clk_rx`` runs while a lane is locked or the receive side is busy.
 The transmit branch ``clk_tx`` runs while the transmit side is busy, while ``net_tx_valid`` is high, while
-an AFC, NAC or PACP token is pending, while a burst end is requested, and when a lane's transmit reset
-state has changed. The memory branch ``clk_mem`` runs while either of the other two runs. Busy means that
-a unit has anything to do (frames buffered, tokens pending, timers running, a burst on, the link down or
-starting, a FIFO not empty, or a flush in progress). The enables are registered on the ungated core_clk
-and forced on during core reset. All three branches are the same clock, and paths between them are
-ordinary single-cycle paths.
+an AFC, NAC or PACP token is pending, while a burst end is requested, while a receive lane is locked, and
+for 16 cycles after the synchronized ``tx_rst_n`` changes, so that the lane buffers see the reset. The
+memory branch ``clk_mem`` runs while either of the other two runs. Busy means that a unit has anything to
+do (frames buffered, tokens pending, timers running, a burst on, the link down or starting, a FIFO not
+empty, or a flush in progress). The enables are registered on the ungated core_clk and forced on during
+core reset. All three branches are the same clock, and paths between them are ordinary single-cycle paths.
 
 The always-on part of core_clk holds PACP, the registers, the power and clock control, the core side of the
 AXI4-Lite slave and the stream wake-up, and is kept small. Each lane's forwarded clock has a gate of its
@@ -912,6 +985,27 @@ their launch skew below 30 ps, and half of that (15 ps) is taken from each side.
 18.8 ps for OCV, and at 5% the uncommon data and clock paths after the leaf net may add up to
 18.8 / 0.05 = 376 ps. An 80 ps launch skew would not fit, because its half (40 ps) is more than the room
 on the late side.
+
+The window is constrained by output delays on ``tx_dataN`` against the generated clock ``tx_fwd_clkN`` on
+``tx_clk_outN``, -60 ps as the maximum and +60 ps as the minimum. Against a given forwarded clock edge,
+the setup check then requires the data at the pin no later than 60 ps after that edge, and the hold check
+no earlier than 60 ps before it. The data flops and the clock gate of the forwarded clock are launched by
+the same rising edge of tx_clk, and ``tx_fwd_clkN`` is tx_clk delayed through the gate, so each path lies
+inside one clock. Both checks therefore state exactly the requirement that each data pin changes within
+60 ps of its forwarded clock's edge, provided that both are made against the forwarded edge that comes
+from the same tx_clk edge as the data.
+
+The default single-cycle relation does not make these checks. For data launched at tx_clk edge k it
+checks setup against forwarded edge k + 1, which would let the data change up to a period after its clock
+edge. The constraints therefore set a setup multicycle of 0, which moves the setup check to edge k. That
+alone would move the hold check to edge k - 1, one period before the setup edge, and a hold multicycle of
+-1 returns it to edge k. Setup and hold are then both checked on the same edge, which is the 60 ps
+requirement. The PHY samples on the falling edge, half a period later, in the middle of the stable data.
+
+The implementation flow leaves these ports out of repair (a false path in its own mode only), because with
+both corners loaded the latency of a generated clock mixes them and hold repair does not converge. The
+forwarded clock paths are balanced after clock-tree synthesis instead, and sign-off checks the window in
+func mode.
 
 Receive capture
 ---------------
@@ -1323,20 +1417,32 @@ a core reset loses.
      - ``words_per_cycle`` (the lower of the two stream rates, which must be 1.0),
        ``line_words_per_cycle`` against the capacity derived above, and the activity for power
    * - replay
-     - NACs in each of the four word positions, alone and during saturated traffic
-     - ``replay_latency_cycles``, the largest count, at most 9, and that it matches ``REPLAY_LAT``
+     - NACs in each of the four word positions, alone and during saturated traffic, an AFC followed by a
+       NAC in a later word of the same stripe or the next, and a stale NAC ahead of an AFC while one-word
+       frames fill the descriptor queue
+     - ``replay_latency_cycles``, the largest count, at most 9, and that it matches ``REPLAY_LAT``, that
+       ``REPLAY_COUNT`` equals the RSS stripes on the line, and that a replayed frame leaves intact
+   * - timeout
+     - an AFC lost together with the NAC that its loss draws
+     - a replay by the replay timer after ``REPLAY_TIMEOUT``
    * - errors
-     - bit errors in frames and in each kind of token, a corrupted NAC in each direction, and burst starts
-       at every gearbox offset
-     - recovery by NAC, discard and replay with no loss or duplication, and lock at every offset without
-       a false lock
+     - bit errors in sync headers, SOF, EOF, payload and tokens, a lost INIT_REQ, first AFC and NAC at
+       link start with frames offered from the first cycle after the reset, a corrupted NAC in each
+       direction, and an EOB stripe inside a frame
+     - recovery by NAC, discard and replay with no loss or duplication, ``net_tx_ready`` low until the
+       first AFC of each class, and recovery of a lost first AFC by the credit poll
+   * - offsets
+     - a burst start at each of the 130 gearbox offsets
+     - lock at every offset without a false lock
    * - deskew
      - lane skew from 0 to ``DESKEW_DEPTH`` - 1 blocks, and one block more, at burst start
      - alignment within the tolerated skew, and a clean failure one block beyond it with no wrong data
        delivered
    * - credit
-     - a slow ``net_rx`` sink, and a lost AFC that returns credit while nothing is unacknowledged
-     - credit flow control without receive-buffer overflow, and recovery by the credit poll
+     - the first AFC of each class lost at link start, a ``net_rx`` sink held until the credit runs out,
+       and a lost AFC that returns credit while nothing is unacknowledged
+     - credit flow control without receive-buffer overflow, and recovery by the credit poll within
+       ``CREDIT_POLL`` cycles
    * - pacp
      - power-mode changes and hibernate under traffic, a corrupted request, a corrupted confirm, a wake
        by ``phy_wake`` and by ``CTRL.hib_exit``
@@ -1350,6 +1456,10 @@ a core reset loses.
      - the link up in burst-off with the lane clocks stopped while the registers are polled, then traffic
        again
      - the activity for the idle power ratio, and bursts that end and restart
+   * - axi
+     - every register after reset, each byte lane alone, unmapped addresses, and the AXI cases of the
+       interface document's table of requests that meet
+     - reset values, access types and the order of colliding transfers
 
 In loopback a core reset also resets the peer, so the INIT restart is tested only against a peer that
 starts with it. A test against a separate peer that is not reset is not in the testbench.
@@ -1360,15 +1470,92 @@ simulation in Icarus in which no control output is unknown after reset.
 Protocol models
 ---------------
 
-The data link's ordering and replay rules are model-checked in Murphi by ``make model``, outside CI.
-The message model has two ends, each with a transmitter and a receiver, joined by channels that can
-corrupt or drop any word. It holds frames, AFC with cumulative credit, NAC with both classes'
-``ack_seq``, the replay timer and the credit poll, and any message that a state does not expect is an
-error. It checks that frames are delivered once and in order, that a freed frame was delivered, and that
-the link does not deadlock. The pipeline model follows the transmit link cycle by cycle from
-``rl_afc_valid`` and ``rl_nac_valid`` to the replay read, with the descriptor queue, the free and rewind
-pointers and the stalls and bypasses stated above. It checks that a NAC that overtakes an AFC in the same
-stripe replays only unacknowledged frames and that no replay space is released while its frame is being
-read. Both models run at the smallest sizes at which requests collide, with payload contents and CRCs
-left out, a corrupted word modelled as a receive error, and timers modelled as expiring at any time. Each
-counterexample that the models give becomes a case in the errors or replay run.
+The data link's ordering and replay rules are model-checked with rumur by ``make model``, outside CI. Each
+verifier is compiled with ``-O2 -mcx16`` and run with four threads, and a run past five minutes fails.
+Both models are cut to the smallest sizes at which requests collide, and an unused field is left
+undefined so that it does not multiply the states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 16 22
+
+   * - model
+     - scope
+     - states
+     - run time
+   * - ``padl_dl_messages.m``
+     - messages between two ends over lossy channels
+     - 1,493,614
+     - about 50 s, of which about 20 s is the liveness check
+   * - ``padl_tx_pipeline.m``
+     - the transmit link cycle by cycle
+     - 4,609
+     - under 1 s
+
+The message model has two ends, each with a transmitter and a receiver, and a channel 2 messages deep in
+each direction. A channel can corrupt the message at its head, which the receiver sees as a receive
+error, or drop it, at most twice in a run. A frame is one message from SOF to EOF with its class,
+sequence number and a size of 1 or 2 credits. The model holds AFC with cumulative credit, NAC with both
+classes' ``ack_seq``, RSS, SOS, INIT_REQ and INIT_ACK, the replay timer and the credit poll of each class,
+and any message that a state does not expect is an error. It runs with 2 descriptors per class,
+sequence numbers modulo 4 (twice the window, as 32 is twice 16) starting at 3 so that a short run crosses
+the wrap, and 2 credits per class with ``credit_limit`` modulo 4. It checks that every frame is accepted
+once and in order, that a duplicate was delivered before, that a frame is freed only after it was
+accepted, that credit is owned once (buffered, in flight and available to the transmitter together at
+most the buffer), that the receive buffer is not overrun, that no acknowledgement covers a frame not yet
+sent, that some rule is always enabled, and that from every state, once faults end, every frame is
+delivered and freed with both ends up.
+
+The timers of the message model expire only while both channels are empty and the peer has nothing
+pending, because ``REPLAY_TIMEOUT`` and ``CREDIT_POLL`` are far longer than a round trip. An SOS is sent
+only while the far receiver discards, the one state in which it has an effect. Each end sends by the
+priority of `Transmitter`_, and a NAC that arrives during a first-time frame may cut it, in which case
+the frame counts as sent and never arrives. The model opens ``net_tx`` for a class after the first AFC of
+that class, while the block waits for the first AFC of both, which only delays the first frame.
+
+The pipeline model follows the transmit link of one class from ``rl_afc_valid`` and ``rl_nac_valid`` to the
+frame mux, with 2 descriptors, 3 replay-buffer words, frames of 1 or 2 payload words, 4 frames and 2 NACs.
+Acknowledgements are applied in cycle 3, and a NAC frees, cuts the frame on the wire and selects the
+oldest unacknowledged frame in the same cycle. The replay-buffer read is one cycle ahead of the mux, an
+AFC and a NAC in one cycle apply the AFC first, and an AFC may trail the NACs that followed it by up to 2
+cycles. The model checks that a replay restarts at the oldest unacknowledged frame, that no frame leaves
+with payload of another frame or from released space, that a descriptor is not reused while its frame is
+on the wire, that no frame is freed before the far end has it, and that the descriptor and space
+pointers stay in order.
+
+The message model sends frames from one end to the other only, and class 1 carries tokens but no frames,
+so the replay order between classes and two-way data are not checked. It has no PACP tokens, no core
+reset of one end while the link is up, no burst start or end, and no lane or deskew behaviour beyond a
+corrupted or lost message. The pipeline model has one class, no credits, no stripe stage or lane buffers
+and no latency count, which the replay run measures.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - trace
+     - rule that followed
+     - testbench case
+   * - Message model, 7 steps. Y sends INIT_REQ twice, X goes up on the first and takes a frame at
+       ``net_tx``, and the second INIT_REQ resets X and drops the frame.
+     - ``net_tx`` takes no word until the first AFC of each class after link start (`Link start`_).
+     - errors and credit runs, frames offered from the first cycle after the reset
+   * - Message model, 12 steps, with the first rule. Both first AFCs from Y are lost, X takes no frame, and
+       nothing sends another AFC.
+     - The credit poll also runs while a class has had no AFC since link start.
+     - errors and credit runs, first AFCs lost
+   * - Pipeline model, 7 cycles. An AFC frees frame 0 while its replay is in the mux, and stream in
+       writes frame 2 into the freed descriptor, so the frame leaves with another frame's sequence number
+       and CRC.
+     - A descriptor is released with its replay space, once no transmission of its frame is in progress.
+     - replay run, stale NAC while one-word frames fill the descriptor queue
+   * - Pipeline model with the AFC allowed 5 cycles behind the NACs that followed it. The stale AFC
+       looks like an acknowledgement of frames not yet delivered and frees one.
+     - None needed, because an AFC trails a NAC by at most 3 cycles, far less than the 48 or more that 16
+       new frames take. The stale-AFC check of `Transmitter`_ states the bound.
+     - replay run, AFC followed by a NAC in a later word
+
+With the discard rules from before the design review restored (a discarding receiver ignores NACs, and no
+SOS is sent between frames), the message model fails liveness after two faults, which is DR-4 of the
+design review. Without the credit poll it deadlocks, and with sequence numbers modulo 3 for a window of 2
+it takes a new frame for a duplicate.
