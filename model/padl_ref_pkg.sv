@@ -266,6 +266,7 @@ package padl_ref_pkg;
     int len;
     bit [63:0] payload[$];
     bit corrupted;
+    bit forged;
     string message;
   endclass
 
@@ -361,6 +362,8 @@ package padl_ref_pkg;
     int sos_interval;
     longint last_sos;
     bit sos_interval_changed;
+    bit replay_starting;
+    bit sos_late;
     bit tolerant;
     string held_error;
 
@@ -391,6 +394,8 @@ package padl_ref_pkg;
       in_preamble = 0;
       last_sos = -1;
       sos_interval_changed = 0;
+      replay_starting = 0;
+      sos_late = 0;
       in_frame = 0;
       tolerant = 0;
       held_error = "";
@@ -410,6 +415,11 @@ package padl_ref_pkg;
       in_preamble = 0;
       last_sos = -1;
       in_frame = 0;
+    endfunction
+
+    // an SOS is due at the first frame boundary once the interval has passed
+    function bit sos_due();
+      return last_sos >= 0 && !sos_interval_changed && stripe_count - last_sos >= sos_interval;
     endfunction
 
     function void set_sos_interval(int value);
@@ -506,6 +516,7 @@ package padl_ref_pkg;
         preamble_stripe = 15;
         last_sos = stripe_count;
         sos_interval_changed = 0;
+        sos_late = 0;
         stripe_count++;
         return;
       end
@@ -532,6 +543,14 @@ package padl_ref_pkg;
 
       case (stripe.kind)
         STRIPE_DATA: begin
+          // the transmitter may already have begun the stripe at the boundary, so one stripe is let pass
+          if (sos_due() && !in_frame && !replay_starting) begin
+            if (sos_late)
+              error($sformatf("no SOS at a frame boundary %0d stripes after the previous one, interval %0d",
+                              stripe_count - last_sos, sos_interval));
+            sos_late = 1;
+          end
+          replay_starting = 0;
           parse_word(stripe.word0, 0);
           parse_word(stripe.word1, 1);
           parse_word(stripe.word2, 2);
@@ -541,17 +560,19 @@ package padl_ref_pkg;
           if (in_frame) error("SOS inside a frame");
           if (last_sos >= 0 && !sos_interval_changed) begin
             longint gap = stripe_count - last_sos;
-            if (gap < sos_interval - 1 || gap > sos_interval + 16)
+            if (gap < sos_interval || gap > sos_interval + 16)
               error($sformatf("SOS %0d stripes after the previous one, interval %0d", gap, sos_interval));
           end
           last_sos = stripe_count;
           sos_interval_changed = 0;
+          sos_late = 0;
           in_frame = 0;
           post(EV_SOS, 0, stripe.word0);
         end
         STRIPE_RSS: begin
           if (in_frame) post(EV_CUT, frame_position, make_sof(frame_tc, frame_seq, frame_len));
           in_frame = 0;
+          replay_starting = 1;
           post(EV_RSS, 0, stripe.word0);
         end
         STRIPE_EOB: begin

@@ -50,13 +50,31 @@ module padl_phy_model (
   bit rx_running[2] = '{default: 0};
   bit rx_in_burst[2] = '{default: 0};
   longint eob_end[2] = '{default: 0};
+  realtime eob_time = 0;
   int tx_clock_edges = 0;
   int rx_clock_edges[2] = '{default: 0};
+
+  // tokens rewritten on the line, each a whole word with a good CRC
+  localparam int FORGE_NONE = 0;
+  localparam int FORGE_STALE_NAC = 1;
+  localparam int FORGE_NAC_AFTER_AFC = 2;
+  localparam int FORGE_NAC_NEXT_STRIPE = 3;
+  localparam int FORGE_EOB_IN_FRAME = 4;
+
+  int forge_mode = FORGE_NONE;
+  int forge_afc_position = -1;
+  int forge_count = 0;
+  bit forge_armed = 0;
+  bit [4:0] forge_ack[2];
+  longint forge_stripe = 0;
+  bit [4:0] afc_seq[2] = '{default: 5'd31};
 
   inject_rule_t rules[$];
   int injected_count = 0;
   int late_injections = 0;
   bit verbose = 0;
+  bit trace_stripes = 0;
+  initial trace_stripes = $test$plusargs("stripes");
 
   initial begin
     decoder = new();
@@ -157,6 +175,113 @@ module padl_phy_model (
     end
   endfunction
 
+  function automatic void flip_word(int lane, longint position, bit [63:0] mask);
+    for (int i = 0; i < 64; i++) if (mask[i]) flip_bit(lane, position + i);
+  endfunction
+
+  function automatic void overwrite_block(int lane, longint position, bit [129:0] block);
+    bit [129:0] current;
+    for (int i = 0; i < 130; i += 32) begin
+      bit [31:0] bits = stream_bits(lane, position + i);
+      for (int j = 0; j < 32 && i + j < 130; j++) current[i + j] = bits[j];
+    end
+    for (int i = 0; i < 130; i++) if (current[i] != block[i]) flip_bit(lane, position + i);
+  endfunction
+
+  function automatic bit [63:0] stripe_word(stripe_t stripe, int position);
+    case (position)
+      0: return stripe.word0;
+      1: return stripe.word1;
+      2: return stripe.word2;
+      default: return stripe.word3;
+    endcase
+  endfunction
+
+  // the receiver descrambles additively, so a word is replaced by flipping the bits that differ
+  function automatic void forge_nac(stripe_t stripe, int position);
+    bit [63:0] word = make_nac(forge_ack[0], forge_ack[1]);
+    longint base = (position < 2) ? stripe.position0 : stripe.position1;
+    flip_word(position / 2, base + 2 + (position % 2) * 64, word ^ stripe_word(stripe, position));
+    for (int e = decoder.events.size() - 1; e >= 0; e--) begin
+      if (decoder.events[e].stripe != stripe.index) break;
+      if (decoder.events[e].kind == EV_TOKEN && decoder.events[e].position == position) begin
+        decoder.events[e].word = word;
+        decoder.events[e].token_type = TYPE_NAC;
+        decoder.events[e].seq = forge_ack[0];
+        decoder.events[e].seq1 = forge_ack[1];
+        decoder.events[e].forged = 1;
+      end
+    end
+    if (verbose)
+      $display("[%0.1f ns] NAC %0d %0d forged in stripe %0d word %0d", $realtime / 1ns, forge_ack[0], forge_ack[1],
+               stripe.index, position);
+    forge_count++;
+    forge_mode = FORGE_NONE;
+    forge_armed = 0;
+  endfunction
+
+  function automatic bit is_token(int position, bit [3:0] token_type);
+    return decoder.role[position] == ROLE_TOKEN && decoder.role_op[position][7:4] == token_type;
+  endfunction
+
+  function automatic void forge(stripe_t stripe);
+    int afc = -1;
+    if (forge_mode == FORGE_NONE || stripe.kind != STRIPE_DATA) begin
+      forge_armed = 0;
+      return;
+    end
+
+    // an EOB stripe in place of a stripe that holds payload
+    if (forge_mode == FORGE_EOB_IN_FRAME) begin
+      if (decoder.role[0] != ROLE_PAYLOAD) return;
+      overwrite_block(0, stripe.position0, os_block(OS_EOB, 0));
+      overwrite_block(1, stripe.position1, os_block(OS_EOB, 1));
+      if (verbose) $display("[%0.1f ns] EOB forged in stripe %0d", $realtime / 1ns, stripe.index);
+      forge_count++;
+      forge_mode = FORGE_NONE;
+      return;
+    end
+
+    if (forge_armed && stripe.index == forge_stripe + 1 && is_token(0, TYPE_IDLE)) begin
+      forge_nac(stripe, 0);
+      return;
+    end
+    forge_armed = 0;
+
+    for (int k = 0; k < 4; k++) begin
+      if (!is_token(k, TYPE_AFC)) continue;
+      if (forge_afc_position >= 0 && k != forge_afc_position) continue;
+      if (forge_mode == FORGE_STALE_NAC && (decoder.role_tc[k] != 0 || stripe_word(stripe, k)[52:48] == afc_seq[0])) continue;
+      afc = k;
+      break;
+    end
+    if (afc >= 0) begin
+      bit tc = decoder.role_tc[afc];
+      bit [4:0] seq = stripe_word(stripe, afc)[52:48];
+      forge_ack = afc_seq;
+      if (forge_mode != FORGE_STALE_NAC) forge_ack[tc] = seq;
+      if (forge_mode == FORGE_NAC_NEXT_STRIPE && afc == 3) begin
+        forge_armed = 1;
+        forge_stripe = stripe.index;
+      end else begin
+        for (int k = afc + 1; k < 4; k++) begin
+          if (!is_token(k, TYPE_IDLE)) continue;
+          if (forge_mode == FORGE_NAC_AFTER_AFC && k != afc + 1) continue;
+          forge_nac(stripe, k);
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // acknowledgements as the receiver has sent them, for forged NACs that free nothing new
+  function automatic void track_afc(stripe_t stripe);
+    for (int k = 0; k < 4; k++) begin
+      if (is_token(k, TYPE_AFC)) afc_seq[decoder.role_tc[k]] = stripe_word(stripe, k)[52:48];
+      if (is_token(k, TYPE_INIT) && decoder.role_op[k][3:0] == INIT_REQ) afc_seq = '{5'd31, 5'd31};
+    end
+  endfunction
+
   function automatic void capture(int lane, bit [31:0] data);
     longint index = tx_cycles - 1;
     if (!tx_running || index < 0) return;
@@ -172,8 +297,14 @@ module padl_phy_model (
       if (stripe.kind == STRIPE_EOB) begin
         eob_end[0] = stripe.position0 + 130;
         eob_end[1] = stripe.position1 + 130;
+        eob_time = $realtime;
       end
+      if (trace_stripes)
+        $display("[%0.1f ns] stripe %0d kind %0d lanes %0d %0d: %h %h %h %h", $realtime / 1ns, stripe.index, stripe.kind,
+                 stripe.position0, stripe.position1, stripe.word0, stripe.word1, stripe.word2, stripe.word3);
+      forge(stripe);
       inject(stripe);
+      track_afc(stripe);
     end
   endfunction
 

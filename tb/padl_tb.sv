@@ -256,6 +256,7 @@ module padl_tb;
   longint tx_measure_words = 0;
   int tx_measure_frames[2] = '{default: 0};
   int tx_measure_used[2] = '{default: 0};
+  longint tx_class_accepts[2] = '{default: 0};
 
   function automatic void next_frame();
     int len;
@@ -290,6 +291,9 @@ module padl_tb;
   always @(posedge core_clk) begin
     if (net_tx_valid && net_tx_ready) begin
       if (!core_rst_n || core_sync[1] == 1'b0) fail("net_tx accepted a word while core_clk logic is in reset");
+      if (!afc_since_start[frame_tc])
+        fail($sformatf("net_tx accepted a word of tc %0d before the first AFC of the class since link start", frame_tc));
+      if (frame_index == 0) tx_class_accepts[frame_tc]++;
       tx_measure(net_tx_tc, net_tx_sof, net_tx_eof);
       frame_index++;
       if (frame_index == frame_words.size()) begin
@@ -300,8 +304,12 @@ module padl_tb;
       end
     end
 
-    // a core reset loses the frame in progress, and the next frame starts at once
-    if (!core_rst_n) presenting = 0;
+    // a core reset loses the frame in progress, and the next frame starts at once; a counted run
+    // gets the lost frame back
+    if (!core_rst_n) begin
+      if (presenting && frames_left >= 0) frames_left++;
+      presenting = 0;
+    end
 
     if (!presenting && traffic_on && frames_left != 0) begin
       if (gap_count > 0) gap_count--;
@@ -370,6 +378,12 @@ module padl_tb;
   longint line_preambles = 0;
   longint nac_count = 0;
   longint nac_corrupted = 0;
+  longint nac_forged = 0;
+  longint line_sos = 0;
+  longint sos_last_cycle = 0;
+  bit replay_head_pending = 0;
+  bit replay_head_first = 0;
+  bit [4:0] replay_head_seq = 0;
   int nac_last_position = 0;
   longint nac_last_cycle = 0;
   longint rss_last_cycle = 0;
@@ -377,6 +391,7 @@ module padl_tb;
   longint afc_last_cycle = 0;
   int afc_last_seq[2] = '{default: 0};
   int afc_seen[2] = '{default: 0};
+  bit afc_since_start[2] = '{default: 0};
   int first_seq_last[2] = '{default: 0};
   bit [3:0] pacp_ops[$];
   bit [7:0] pacp_tags[$];
@@ -416,6 +431,11 @@ module padl_tb;
           line_first_frames++;
           first_seq_last[item.tc] = item.seq;
         end else line_replayed_frames++;
+        if (replay_head_pending) begin
+          replay_head_pending = 0;
+          replay_head_first = first;
+          replay_head_seq = item.seq;
+        end
       end
       EV_TOKEN: begin
         line_tokens[item.token_type]++;
@@ -426,12 +446,14 @@ module padl_tb;
               scoreboard.line_afc(item.tc, item.credit);
               afc_last_seq[item.tc] = item.seq;
               afc_seen[item.tc]++;
+              afc_since_start[item.tc] = 1;
             end
             afc_last_cycle = cycle;
           end
           TYPE_NAC: begin
             nac_count++;
             if (item.corrupted) nac_corrupted++;
+            if (item.forged) nac_forged++;
             nac_last_position = item.position;
             nac_last_cycle = cycle;
           end
@@ -446,6 +468,11 @@ module padl_tb;
       EV_RSS: begin
         line_rss++;
         rss_last_cycle = cycle;
+        replay_head_pending = 1;
+      end
+      EV_SOS: begin
+        line_sos++;
+        sos_last_cycle = cycle;
       end
       EV_EOB: eob_in_burst = 1;
       EV_PREAMBLE_DONE: line_preambles++;
@@ -455,6 +482,29 @@ module padl_tb;
 
   function automatic void drain_line_events();
     while (u_phy.decoder.events.size() > 0) line_event(u_phy.decoder.events.pop_front());
+  endfunction
+
+  // each lane sends 16 zero lane cycles behind the EOB before it reports, and the request falls once
+  // both reports have crossed into core_clk, about 30 ns in all
+  localparam real EOB_DRAIN_LIMIT_NS = 60.0;
+
+  function automatic void check_burst_end();
+    real drain_ns = ($realtime - u_phy.eob_time) / 1ns;
+    if (verbose) note($sformatf("phy_tx_burst fell %0.1f ns after the EOB stripe left both lanes", drain_ns));
+    if (drain_ns > EOB_DRAIN_LIMIT_NS)
+      fail($sformatf("phy_tx_burst fell %0.1f ns after the EOB stripe left both lanes", drain_ns));
+    for (int lane = 0; lane < 2; lane++) begin
+      if (32 * u_phy.tx_cycles < u_phy.eob_end[lane] + 16 * 32)
+        fail($sformatf("phy_tx_burst fell %0d bits after the EOB on lane %0d, before 16 lane cycles of zeros",
+                       32 * u_phy.tx_cycles - u_phy.eob_end[lane], lane));
+      for (int k = 0; k < 16; k++) begin
+        if (u_phy.stream_bits(lane, u_phy.eob_end[lane] + 32 * k) != 32'h0) begin
+          fail($sformatf("lane %0d sends %h in lane cycle %0d after the EOB", lane,
+                         u_phy.stream_bits(lane, u_phy.eob_end[lane] + 32 * k), k));
+          break;
+        end
+      end
+    end
   endfunction
 
   // burst and power-mode rules
@@ -480,6 +530,7 @@ module padl_tb;
         note("phy_tx_burst falls");
         burst_falls++;
         if (!eob_in_burst && !burst_abort_expected) fail("phy_tx_burst fell before an EOB was sent");
+        if (eob_in_burst && !burst_abort_expected) check_burst_end();
       end
       if (phy_hibern8 && phy_tx_burst) fail("phy_tx_burst is high during hibernate");
       if (phy_pwr_mode != previous_mode || phy_hibern8 != previous_hibern8) begin
@@ -489,6 +540,7 @@ module padl_tb;
         if (phy_pwr_mode != previous_mode) mode_changes++;
       end
     end
+    if (!core_rst_n) afc_since_start = '{0, 0};
     previous_burst = phy_tx_burst;
     previous_mode = phy_pwr_mode;
     previous_hibern8 = phy_hibern8;
@@ -928,6 +980,44 @@ module padl_tb;
     ok = 1;
   endtask
 
+  // a NAC written over an IDLE token near an AFC; it frees no more than the receiver has accepted
+  int stale_replays = 0;
+
+  task automatic forged_nac(input int mode, input int afc_position, input string what);
+    int forged = u_phy.forge_count;
+    longint rss = line_rss;
+    bit [31:0] latency;
+    bit [4:0] acknowledged;
+
+    u_phy.forge_afc_position = afc_position;
+    u_phy.forge_mode = mode;
+    limit = cycle + 8000;
+    while (u_phy.forge_count == forged && cycle < limit) @(posedge core_clk);
+    if (u_phy.forge_count == forged) begin
+      fail({what, ": no stripe to place the NAC in"});
+      u_phy.forge_mode = u_phy.FORGE_NONE;
+      return;
+    end
+    acknowledged = u_phy.forge_ack[0];
+    limit = cycle + 2000;
+    while (line_rss == rss && cycle < limit) @(posedge core_clk);
+    if (line_rss == rss) begin
+      fail({what, ": no replay"});
+      return;
+    end
+
+    // the replay starts with the frame that the overtaken AFC frees
+    if (mode == u_phy.FORGE_STALE_NAC) begin
+      while (replay_head_pending && cycle < limit) @(posedge core_clk);
+      if (!replay_head_pending && !replay_head_first && replay_head_seq == acknowledged + 5'd1) stale_replays++;
+    end
+    wait_cycles(30);
+    read_reg(REG_REPLAY_LAT, latency);
+    note($sformatf("%s: replay latency %0d cycles", what, latency[7:0]));
+    if (latency[7:0] < 3 || latency[7:0] > 9) fail($sformatf("%s: replay latency %0d cycles", what, latency[7:0]));
+    wait_cycles(300);
+  endtask
+
   task automatic test_replay();
     bit [31:0] data;
     bit ok;
@@ -961,6 +1051,30 @@ module padl_tb;
       if (latency_by_position[k] > largest) largest = latency_by_position[k];
     end
 
+    // a NAC behind an AFC in the same stripe and in the next one
+    start_traffic(2, 1, 8, 40, -1);
+    forged_nac(u_phy.FORGE_NAC_AFTER_AFC, 2, "AFC in word 2, NAC in word 3");
+    forged_nac(u_phy.FORGE_NAC_AFTER_AFC, 0, "AFC in word 0, NAC in word 1");
+    forged_nac(u_phy.FORGE_NAC_NEXT_STRIPE, 3, "AFC in word 3, NAC in word 0 of the next stripe");
+
+    // descriptors of tc 0 all taken by one-word frames, then a NAC that frees nothing ahead of an
+    // AFC of the oldest frame, which is then freed while its replay is on the wire
+    stop_traffic();
+    wait_delivered(6000, "before the stale NAC");
+    start_traffic(0, 1, 1, 0, -1);
+    limit = cycle + 3000;
+    while (!(net_tx_valid && !net_tx_ready) && cycle < limit) @(posedge core_clk);
+    if (cycle >= limit) fail("one-word frames of tc 0 never filled the descriptor queue");
+    for (int k = 0; k < 4; k++) forged_nac(u_phy.FORGE_STALE_NAC, -1, $sformatf("stale NAC %0d overtaking an AFC", k));
+    if (stale_replays == 0) fail("no stale NAC started a replay of a frame that its AFC then freed");
+
+    // payload errors in the same traffic
+    for (int k = 0; k < 4; k++) begin
+      one_nac(1, ok);
+      if (!ok) break;
+      wait_cycles(600);
+    end
+
     final_checks();
     read_reg(REG_REPLAY_LAT, data);
     $display("FIGURE replay_latency_cycles %0d", data[15:8]);
@@ -968,7 +1082,7 @@ module padl_tb;
     if (data[15:8] > 9) fail($sformatf("largest replay latency %0d cycles", data[15:8]));
 
     // an SOS that ends the discard state before the RSS returns gives a second NAC for one error
-    expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, {16'(nac_count), 16'(nac_count)});
+    expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, {16'(nac_count), 16'(nac_count - nac_forged)});
     expect_reg(REG_REPLAY_COUNT, 32'h0000_FFFF, nac_count);
 
     // every rewind sends one RSS, and an RSS only starts a replay
@@ -1034,14 +1148,30 @@ module padl_tb;
     longint nacs;
     longint held_since;
     longint first_before;
+    int credit_base;
+    int used;
+    longint rx_base;
 
+    // the first AFC of each class and the NAC that the first loss draws are lost, with frames of
+    // both classes waiting from the first cycle after the reset
     u_phy.offset_bits = 5;
     u_phy.skew_bits = '{40, 0};
+    u_phy.add_rule(ROLE_TOKEN, TYPE_AFC, -1, 0, -1, 52, 0, 0, 0);
+    u_phy.add_rule(ROLE_TOKEN, TYPE_AFC, -1, 1, -1, 19, 0, 0, 0);
+    u_phy.add_rule(ROLE_TOKEN, TYPE_NAC, -1, -1, -1, 33, 0, 0, 0);
+    alternate_tc = 1;
+    start_traffic(2, 1, MAX_LEN, 0, 6);
     apply_reset();
-    wait_link_up(8000);
     write_reg(REG_CREDIT_POLL, 800);
     write_reg(REG_BURST_IDLE, 8000);
+    wait_link_up(8000);
+    first_afc_lost(2'b11, 800);
+    if (u_phy.rules.size() != 0) fail("no first AFC or NAC to lose at link start");
+    wait_delivered(6000, "frames offered at link start");
+    alternate_tc = 0;
     write_reg(REG_REPLAY_TIMEOUT, 3000);
+    credit_base = scoreboard.credits_consumed[0];
+    rx_base = rx_frames;
 
     // the sink holds until credits run out and net_tx stalls
     sink_mode = SINK_HOLD;
@@ -1050,11 +1180,12 @@ module padl_tb;
     limit = cycle + 6000;
     while (!(presenting && net_tx_valid && !net_tx_ready && scoreboard.pending(0) > 25) && cycle < limit) @(posedge core_clk);
     wait_cycles(600);
+    used = (scoreboard.credits_consumed[0] - credit_base) & 8'hFF;
     if (net_tx_ready) fail("net_tx still ready with no credit and a full queue");
-    if (rx_frames != 0) fail("frames delivered while the sink held");
-    if (scoreboard.credits_consumed[0] > 64) fail("more than 64 credits used without any returned");
-    note($sformatf("stalled with %0d frames sent, %0d credits used", line_first_frames, scoreboard.credits_consumed[0]));
-    if (scoreboard.credits_consumed[0] < 60) fail("the transmitter stopped well before the credits ran out");
+    if (rx_frames != rx_base) fail("frames delivered while the sink held");
+    if (used > 64) fail("more than 64 credits used without any returned");
+    note($sformatf("stalled with %0d frames sent, %0d credits used", line_first_frames, used));
+    if (used < 60) fail("the transmitter stopped well before the credits ran out");
 
     // one frame leaves, its credit-returning AFC and the NAC that follows are lost
     u_phy.add_rule(ROLE_TOKEN, TYPE_AFC, -1, 0, -1, 35, 0, 0, 0);
@@ -1311,6 +1442,9 @@ module padl_tb;
     count_pacp(PACP_PWR_CNF, confirms, tag, token_mode);
     if (confirms != ((corrupt_op == PACP_PWR_CNF) ? 2 : 1))
       fail($sformatf("%s: %0d PWR_CNF sent", what, confirms));
+    foreach (pacp_ops[i])
+      if (pacp_ops[i] == PACP_PWR_CNF && pacp_modes[i] != mode)
+        fail($sformatf("%s: PWR_CNF carries mode %0d", what, pacp_modes[i]));
     check_pacp_tags(what);
     note($sformatf("%s: %0d requests, %0d confirms", what, requests, confirms));
   endtask
@@ -1365,6 +1499,8 @@ module padl_tb;
     wait_cycles(300);
     power_change(2'd2, PACP_PWR_CNF, "mode change with a lost confirm");
     wait_cycles(300);
+    power_change(2'd3, PACP_PWR_REQ, "mode change to 3");
+    wait_cycles(300);
     hibernate(0, "hibernate left by register");
     wait_link_up(10000);
     wait_cycles(300);
@@ -1372,7 +1508,7 @@ module padl_tb;
     wait_link_up(10000);
     wait_cycles(500);
     final_checks();
-    if (phy_pwr_mode != 2) fail("phy_pwr_mode lost its value");
+    if (phy_pwr_mode != 3) fail("phy_pwr_mode lost its value");
     if (u_phy.rules.size() != 0) fail("an error injection did not find its target");
   endtask
 
@@ -1429,6 +1565,17 @@ module padl_tb;
     @(posedge aclk);
     axi_write(address, 32'h1234_5678, 4'b0101, 0, response);
     expect_reg(address, 32'hFFFF_FFFF, {8'hA5, 8'h34, 8'h5A, 8'h78} & mask);
+
+    // each byte lane alone
+    for (int lane = 0; lane < 4; lane++) begin
+      bit [31:0] expected;
+      read_reg(address, data);
+      expected = data;
+      expected[8 * lane +: 8] = ~data[8 * lane +: 8];
+      @(posedge aclk);
+      axi_write(address, ~data, 4'b0001 << lane, 0, response);
+      expect_reg(address, 32'hFFFF_FFFF, expected & mask);
+    end
     write_reg(address, reset_value);
   endtask
 
@@ -1558,10 +1705,147 @@ module padl_tb;
       return;
     end
     limit = cycle + 4000;
-    while (!(line_rss > rss && nac_count > nacs) && cycle < limit) @(posedge core_clk);
+    while (!(line_rss > rss && nac_count > nacs) && cycle < limit) begin
+      // one invalid header is far from the 8 in a row that lose lock
+      if (header) begin
+        bit [31:0] status;
+        read_reg(REG_STATUS, status);
+        if ((status & (STATUS_LOCKED0 | STATUS_LOCKED1 | STATUS_ALIGNED)) != (STATUS_LOCKED0 | STATUS_LOCKED1 | STATUS_ALIGNED))
+          fail($sformatf("%s: STATUS %h, lock or alignment lost for one invalid header", what, status));
+      end else @(posedge core_clk);
+    end
     if (line_rss == rss || nac_count == nacs) fail({what, ": no NAC and replay"});
     else note({what, ": NAC and replay"});
     wait_cycles(400);
+  endtask
+
+  // a lost first AFC is repaired by the credit poll: a NAC, then an RSS with an empty replay and
+  // AFCs of both classes
+  task automatic first_afc_lost(input bit [1:0] classes, input int poll);
+    longint lost_cycle;
+    longint nacs;
+    longint rss;
+    longint replayed;
+    longint accepts[2];
+    int lost = (classes == 2'b11) ? 2 : 1;
+
+    limit = cycle + 12000;
+    while (afc_corrupted < lost && cycle < limit) @(posedge core_clk);
+    if (afc_corrupted < lost) begin
+      fail("no first AFC to lose at link start");
+      return;
+    end
+    lost_cycle = afc_last_cycle;
+    for (int tc = 0; tc < 2; tc++)
+      if (classes[tc] && afc_since_start[tc]) fail($sformatf("an AFC of tc %0d came before the one lost", tc));
+    limit = cycle + 3000;
+    while (nac_corrupted == 0 && cycle < limit) @(posedge core_clk);
+    if (nac_corrupted == 0) fail("the lost AFC drew no NAC");
+
+    nacs = nac_count;
+    limit = lost_cycle + poll + 100;
+    while (nac_count == nacs && cycle < limit) @(posedge core_clk);
+    if (nac_count == nacs) begin
+      fail("no NAC within CREDIT_POLL + 100 cycles of the lost first AFC");
+      return;
+    end
+    note($sformatf("credit poll NAC %0d cycles after the lost first AFC", nac_last_cycle - lost_cycle));
+
+    rss = line_rss;
+    replayed = line_replayed_frames;
+    accepts = tx_class_accepts;
+    limit = cycle + 1000;
+    while (!(line_rss > rss && (afc_since_start[0] || !classes[0]) && (afc_since_start[1] || !classes[1])) && cycle < limit)
+      @(posedge core_clk);
+    if (line_rss == rss) fail("no RSS after the credit poll NAC");
+    for (int tc = 0; tc < 2; tc++)
+      if (classes[tc] && !afc_since_start[tc]) fail($sformatf("no AFC of tc %0d after the credit poll NAC", tc));
+    if (line_replayed_frames != replayed) fail("frames replayed after a credit poll NAC with nothing unacknowledged");
+
+    // net_tx takes frames of the starved classes
+    limit = cycle + 2000;
+    while (!((tx_class_accepts[0] > accepts[0] || !classes[0]) && (tx_class_accepts[1] > accepts[1] || !classes[1]))
+           && cycle < limit) @(posedge core_clk);
+    for (int tc = 0; tc < 2; tc++)
+      if (classes[tc] && tx_class_accepts[tc] == accepts[tc]) fail($sformatf("net_tx takes no frame of tc %0d after the credit poll", tc));
+  endtask
+
+  // an AFC is corrupted and so is the NAC that answers it, so the receiver discards until the next
+  // SOS, and then a sequence gap draws a NAC that gets through
+  task automatic lost_nac_after_afc(input int sos_interval, input int replay_timeout);
+    longint lost_cycle;
+    longint sos_cycle = -1;
+    longint sos;
+    longint nacs;
+    longint rss;
+    longint afcs = afc_corrupted;
+    longint corrupted = nac_corrupted;
+    longint accepts = tx_class_accepts[0] + tx_class_accepts[1];
+
+    u_phy.add_rule(ROLE_TOKEN, TYPE_AFC, -1, -1, -1, 30, 0, 0, 0);
+    u_phy.add_rule(ROLE_TOKEN, TYPE_NAC, -1, -1, -1, 41, 0, 0, 0);
+    limit = cycle + 4000;
+    while (afc_corrupted == afcs && cycle < limit) @(posedge core_clk);
+    sos = line_sos;
+    limit = cycle + 2000;
+    while (nac_corrupted == corrupted && cycle < limit) begin
+      if (sos_cycle < 0 && line_sos > sos) sos_cycle = cycle;
+      @(posedge core_clk);
+    end
+    if (afc_corrupted == afcs || nac_corrupted == corrupted) begin
+      fail("DR-4: no AFC and NAC to corrupt");
+      u_phy.clear_rules();
+      return;
+    end
+    lost_cycle = nac_last_cycle;
+    nacs = nac_count;
+    rss = line_rss;
+
+    // the first SOS behind the lost AFC ends the discard state
+    limit = cycle + 6 * sos_interval + 200;
+    while (sos_cycle < 0 && cycle < limit) begin
+      if (line_sos > sos) sos_cycle = cycle;
+      @(posedge core_clk);
+    end
+    if (sos_cycle < 0) begin
+      fail("DR-4: no SOS after the lost AFC");
+      return;
+    end
+    limit = (sos_cycle + 600 > cycle) ? sos_cycle + 600 : cycle + 1;
+    while (!(nac_count > nacs && line_rss > rss) && cycle < limit) @(posedge core_clk);
+    if (nac_count == nacs || line_rss == rss) fail("DR-4: no NAC and replay after the SOS that ends the discard state");
+    else note($sformatf("DR-4: NAC %0d cycles after the SOS, RSS %0d cycles after the lost NAC",
+                        nac_last_cycle - sos_cycle, rss_last_cycle - lost_cycle));
+    limit = lost_cycle + replay_timeout + 6 * sos_interval;
+    while (tx_class_accepts[0] + tx_class_accepts[1] == accepts && cycle < limit) @(posedge core_clk);
+    if (tx_class_accepts[0] + tx_class_accepts[1] == accepts) fail("DR-4: net_tx takes no frame after the lost NAC");
+    wait_cycles(500);
+  endtask
+
+  // an EOB stripe in place of a stripe inside a frame: the receiver drops the partial frame and hunts
+  // again, and the frames come back by replay once it has relocked, at worst after the replay timer
+  task automatic eob_in_frame(input int replay_timeout);
+    int forged = u_phy.forge_count;
+    longint rss = line_rss;
+    longint forged_cycle;
+    start_traffic(2, 20, MAX_LEN, 0, -1);
+    u_phy.forge_mode = u_phy.FORGE_EOB_IN_FRAME;
+    limit = cycle + 3000;
+    while (u_phy.forge_count == forged && cycle < limit) @(posedge core_clk);
+    if (u_phy.forge_count == forged) begin
+      fail("no stripe inside a frame to replace with an EOB");
+      u_phy.forge_mode = u_phy.FORGE_NONE;
+      return;
+    end
+
+    // the burst may end and start again with a full preamble before the replay timer expires
+    forged_cycle = cycle;
+    limit = cycle + 2 * 2854 + replay_timeout;
+    while (line_rss == rss && cycle < limit) @(posedge core_clk);
+    if (line_rss == rss) fail("no replay after an EOB inside a frame");
+    else note($sformatf("EOB inside a frame: replay %0d cycles later", rss_last_cycle - forged_cycle));
+    start_traffic(2, 1, MAX_LEN, 10, -1);
+    wait_cycles(500);
   endtask
 
   task automatic test_errors();
@@ -1569,15 +1853,27 @@ module padl_tb;
     longint rss;
     bit [31:0] errors;
 
-    // the first INIT_REQ of the link start is lost
+    // the first INIT_REQ of the link start is lost, and so are the first AFC of tc 0 and the NAC
+    // that its loss draws, while frames wait from the first cycle after the reset
     u_phy.offset_bits = 0;
     u_phy.skew_bits = '{0, 5};
     u_phy.add_rule(ROLE_TOKEN, TYPE_INIT, -1, -1, -1, 50, 0, 0, 0);
+    u_phy.add_rule(ROLE_TOKEN, TYPE_AFC, -1, 0, -1, 27, 0, 0, 0);
+    u_phy.add_rule(ROLE_TOKEN, TYPE_NAC, -1, -1, -1, 45, 0, 0, 0);
+    last_tc = 1;
+    alternate_tc = 1;
+    start_traffic(2, 1, MAX_LEN, 10, 12);
     apply_reset();
+    write_reg(REG_CREDIT_POLL, 600);
+    write_reg(REG_BURST_IDLE, 3000);
     wait_link_up(9000);
-    if (u_phy.rules.size() != 0) fail("no INIT token at link start");
+    first_afc_lost(1, 600);
+    if (u_phy.rules.size() != 0) fail("no INIT token, first AFC or NAC at link start");
+    wait_delivered(6000, "frames offered at link start");
+    alternate_tc = 0;
+    write_reg(REG_BURST_IDLE, 64);
     write_reg(REG_REPLAY_TIMEOUT, 1500);
-    write_reg(REG_SOS_INTERVAL, 64);
+    write_reg(REG_SOS_INTERVAL, 61);
     start_traffic(2, 1, MAX_LEN, 10, -1);
     hole_percent = 10;
     sink_mode = SINK_RANDOM;
@@ -1603,6 +1899,9 @@ module padl_tb;
     if (line_rss == rss) fail("no replay after an error whose NAC was lost");
     else note($sformatf("lost NAC: replay after %0d NAC on the line", nac_count - nacs));
     wait_cycles(500);
+
+    lost_nac_after_afc(61, 1500);
+    eob_in_frame(1500);
 
     hole_percent = 0;
     final_checks();
