@@ -71,3 +71,30 @@ output_ns = [0.0, 1.000]
 name = "phy_*"
 modes = ["shift"]
 output_ns = [0.0, 0.400]
+
+# power of the workload window, fed where the chip's horizontal M8 straps (each rail
+# every 49.2 um) would cross the block's M7 straps
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [
+  ["M7", 9.18, 12.3], ["M7", 19.98, 12.3], ["M7", 30.78, 12.3], ["M7", 41.58, 12.3], ["M7", 52.38, 12.3],
+  ["M7", 63.18, 12.3], ["M7", 73.98, 12.3], ["M7", 84.78, 12.3], ["M7", 95.58, 12.3], ["M7", 106.38, 12.3],
+  ["M7", 9.18, 61.5], ["M7", 19.98, 61.5], ["M7", 30.78, 61.5], ["M7", 41.58, 61.5], ["M7", 52.38, 61.5],
+  ["M7", 63.18, 61.5], ["M7", 73.98, 61.5], ["M7", 84.78, 61.5], ["M7", 95.58, 61.5], ["M7", 106.38, 61.5],
+  ["M7", 9.18, 110.7], ["M7", 19.98, 110.7], ["M7", 30.78, 110.7], ["M7", 41.58, 110.7], ["M7", 52.38, 110.7],
+  ["M7", 63.18, 110.7], ["M7", 73.98, 110.7], ["M7", 84.78, 110.7], ["M7", 95.58, 110.7], ["M7", 106.38, 110.7],
+  ["M7", 9.18, 159.9], ["M7", 19.98, 159.9], ["M7", 30.78, 159.9], ["M7", 41.58, 159.9], ["M7", 52.38, 159.9],
+  ["M7", 63.18, 159.9], ["M7", 73.98, 159.9], ["M7", 84.78, 159.9], ["M7", 95.58, 159.9], ["M7", 106.38, 159.9],
+]
+sources.VSS = [
+  ["M7", 3.78, 36.9], ["M7", 14.58, 36.9], ["M7", 25.38, 36.9], ["M7", 36.18, 36.9], ["M7", 46.98, 36.9],
+  ["M7", 57.78, 36.9], ["M7", 68.58, 36.9], ["M7", 79.38, 36.9], ["M7", 90.18, 36.9], ["M7", 100.98, 36.9],
+  ["M7", 3.78, 86.1], ["M7", 14.58, 86.1], ["M7", 25.38, 86.1], ["M7", 36.18, 86.1], ["M7", 46.98, 86.1],
+  ["M7", 57.78, 86.1], ["M7", 68.58, 86.1], ["M7", 79.38, 86.1], ["M7", 90.18, 86.1], ["M7", 100.98, 86.1],
+  ["M7", 3.78, 135.3], ["M7", 14.58, 135.3], ["M7", 25.38, 135.3], ["M7", 36.18, 135.3], ["M7", 46.98, 135.3],
+  ["M7", 57.78, 135.3], ["M7", 68.58, 135.3], ["M7", 79.38, 135.3], ["M7", 90.18, 135.3], ["M7", 100.98, 135.3],
+  ["M7", 3.78, 184.5], ["M7", 14.58, 184.5], ["M7", 25.38, 184.5], ["M7", 36.18, 184.5], ["M7", 46.98, 184.5],
+  ["M7", 57.78, 184.5], ["M7", 68.58, 184.5], ["M7", 79.38, 184.5], ["M7", 90.18, 184.5], ["M7", 100.98, 184.5],
+]
