@@ -18,6 +18,10 @@ synth floorplan place cts route:
 final:
 	$(ORFS) finish
 
+# one stage without the dependency check, for work on a copied database
+do-%:
+	$(ORFS) $@
+
 # the checks read the legalized placement, since keep-outs and supply pins
 # mean little before the cells sit in rows
 ci-place: place
@@ -35,8 +39,38 @@ check-place:
 model:
 	$(MAKE) -C model/murphi
 
+# sign-off, then the own checks; every one runs, and any failure fails the target
 signoff: final
-	signoff run signoff/padl.toml
+	status=0; \
+	signoff run signoff/padl.toml || status=1; \
+	for check in clock-report scan-shift power-ratio xcheck; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK)
+
+# own checks of the targets that sign-off does not measure; each reads the
+# flow's results under build/ and fails when they are missing
+.PHONY: clock-report scan-shift power-ratio xcheck
+
+clock-report:
+	openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl
+
+scan-shift:
+	python3 -B scripts/scan_shift.py
+
+power-ratio:
+	python3 -B scripts/power_ratio.py
+
+xcheck:
+	scripts/xcheck.sh
+
+# continuous integration: sign-off of the sources, then the flow through
+# placement with its own checks and the early sign-off of the placed block
+.PHONY: ci ci-sources
+ci: ci-sources ci-place
+
+ci-sources:
+	signoff run signoff/padl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-sources
