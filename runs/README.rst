@@ -29,3 +29,53 @@ its 10% derate and is an estimate on the macro paths.
      - not run
      - 6,953 std cells, 3,371 macros
      - `place-01 <place-01.rst>`_
+   * - cts-01
+     - as place-01
+     - clock tree, stock, no repair
+     - not read
+     - 
+     - forwarded clock -233 (hold)
+     - 
+     - 
+     - 
+     - see cts-02
+   * - cts-02
+     - as place-01
+     - clock tree and balancing, repair stopped (RSZ-0060)
+     - no violation
+     - 0
+     - -22.1 after 10,883 buffers
+     - 
+     - 
+     - 
+     - `cts-02 <cts-02.rst>`_
+   * - cts-03
+     - as place-01
+     - clock tree, balancing and repair
+     - no violation
+     - 0
+     - +5.0 (4,299 hold buffers)
+     - 
+     - 
+     - 8,814 std cells, 3,371 macros
+     - `cts-03 <cts-03.rst>`_
+   * - grt-01
+     - as place-01
+     - global route and repair
+     - +2.4
+     - 0
+     - +4.9
+     - 0
+     - 
+     - 8,833 std cells, 3,371 macros
+     - `grt-01 <grt-01.rst>`_
+   * - drt-01
+     - as place-01
+     - detailed route, first pass, then stopped
+     - not read
+     - 
+     - 
+     - 
+     - 14,929 router markers after pass 1
+     - 8,833 std cells, 3,371 macros
+     - `drt-01 <drt-01.rst>`_
