@@ -109,7 +109,9 @@ Transmit, in core_clk
    * - frame mux
      - ``padl_tx_link``
      - Chooses the next word by the priority in `Transmitter`_. SOF and EOF words are built from the
-       descriptor, so the stream does not wait for a header write.
+       descriptor, so the stream does not wait for a header write. A frame starts only once its first
+       payload word has been read, because the stripe stage cannot fill a stall inside a frame. The
+       first replayed SOF is the exception and goes at once, covered by the RSS ahead of it.
    * - stripe
      - ``padl_tx_stripe``
      - Packs words into stripes, fills a partly written stripe with IDLE, and inserts SOS, RSS and EOB.

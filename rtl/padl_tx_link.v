@@ -280,7 +280,12 @@ module padl_tx_link (
   // tokens wait while a rewind has replays still to pick, so the first replayed SOF follows the RSS
   wire token_offer = token_valid & !hold & !replay_pending;
   wire at_boundary = load_state == LOAD_BOUNDARY;
-  wire load_sof = m_free & at_boundary & queue_ready & (head_replay | !token_offer) & !flush;
+  // an sof waits until its first payload word is in the fifo, because the stripe stage cannot
+  // fill a stall inside a frame and a run of short frames would drain the lane buffers. the
+  // first replayed sof goes at once to hold the replay latency, and the rss ahead of it covers
+  // the wait for its payload.
+  wire payload_ready = (fifo_count != 3'd0) | head_first;
+  wire load_sof = m_free & at_boundary & queue_ready & (head_replay | !token_offer) & payload_ready & !flush;
   wire load_token = m_free & at_boundary & token_offer & !(queue_ready & head_replay) & !flush;
   wire load_payload = m_free & (load_state == LOAD_PAYLOAD) & (fifo_count != 3'd0) & !flush;
   wire load_eof = m_free & (load_state == LOAD_EOF) & !flush;

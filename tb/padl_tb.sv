@@ -232,6 +232,16 @@ module padl_tb;
     else aclk_sync <= {aclk_sync[0], 1'b1};
   end
 
+  // a netlist starts from random flop states, and a reset that is low from time zero only
+  // clears them at the first clock edge, so port handshakes are judged once both resets
+  // have seen two edges of their clocks
+  int core_reset_edges = 0;
+  int aclk_reset_edges = 0;
+  wire resets_acted = core_reset_edges >= 2 && aclk_reset_edges >= 2;
+
+  always @(posedge core_clk) if (!core_rst_n && core_reset_edges < 2) core_reset_edges <= core_reset_edges + 1;
+  always @(posedge aclk) if (!aresetn && aclk_reset_edges < 2) aclk_reset_edges <= aclk_reset_edges + 1;
+
   // network transmit stream
   bit traffic_on = 0;
   int traffic_tc = 0;
@@ -290,7 +300,7 @@ module padl_tb;
 
   always @(posedge core_clk) begin
     if (net_tx_valid && net_tx_ready) begin
-      if (!core_rst_n || core_sync[1] == 1'b0) fail("net_tx accepted a word while core_clk logic is in reset");
+      if (resets_acted && (!core_rst_n || core_sync[1] == 1'b0)) fail("net_tx accepted a word while core_clk logic is in reset");
       if (!afc_since_start[frame_tc])
         fail($sformatf("net_tx accepted a word of tc %0d before the first AFC of the class since link start", frame_tc));
       if (frame_index == 0) tx_class_accepts[frame_tc]++;
@@ -349,7 +359,7 @@ module padl_tb;
   always @(posedge core_clk) begin
     if (net_rx_valid && net_rx_ready) begin
       string message;
-      if (!core_rst_n || core_sync[1] == 1'b0) fail("net_rx delivered a word while core_clk logic is in reset");
+      if (resets_acted && (!core_rst_n || core_sync[1] == 1'b0)) fail("net_rx delivered a word while core_clk logic is in reset");
       message = scoreboard.receive(net_rx_tc, net_rx_data, net_rx_sof, net_rx_eof);
       if (message != "") fail({"net_rx: ", message});
       rx_words++;
@@ -583,9 +593,9 @@ module padl_tb;
 
   always @(posedge aclk) begin
     bit handshake = (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready);
-    if (handshake && (!aresetn || aclk_sync[1] == 1'b0)) fail("AXI transfer accepted while aresetn logic is in reset");
-    if (handshake && (!core_rst_n || core_sync[1] == 1'b0)) fail("AXI transfer accepted while core_clk logic is in reset");
-    if ((s_axi_bvalid || s_axi_rvalid) && (!aresetn || aclk_sync[1] == 1'b0)) fail("AXI response during aresetn");
+    if (resets_acted && handshake && (!aresetn || aclk_sync[1] == 1'b0)) fail("AXI transfer accepted while aresetn logic is in reset");
+    if (resets_acted && handshake && (!core_rst_n || core_sync[1] == 1'b0)) fail("AXI transfer accepted while core_clk logic is in reset");
+    if (resets_acted && (s_axi_bvalid || s_axi_rvalid) && (!aresetn || aclk_sync[1] == 1'b0)) fail("AXI response during aresetn");
   end
 
   always @(posedge aclk) begin
