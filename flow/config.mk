@@ -47,10 +47,12 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_post.tcl
 
 # clock tree
-export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# a hold margin of 15 ps took over 10,000 buffers, most of them on scan shift
+# paths that sat just inside it
+export HOLD_SLACK_MARGIN = 5
 
 # routing; M1 holds the cell pins and rails, so signals start on M2
 export MIN_ROUTING_LAYER = M2

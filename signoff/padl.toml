@@ -56,6 +56,16 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [0.150, 0.600]
+
+[[timing.port]]
+name = "tx_data*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
 name = "net_*"
 modes = ["shift"]
 input_ns = [0.0, 0.400]

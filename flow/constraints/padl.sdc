@@ -86,20 +86,43 @@ source /opt/signoff/sdc.tcl
 
 # lane receive data, launched by the PHY on the rising edge of rx_clkN and
 # captured here on the falling edge
-set_input_delay -clock rx_clk0 -min 150 [get_ports {rx_data0[*]}]
-set_input_delay -clock rx_clk0 -max 600 [get_ports {rx_data0[*]}]
-set_input_delay -clock rx_clk1 -min 150 [get_ports {rx_data1[*]}]
-set_input_delay -clock rx_clk1 -max 600 [get_ports {rx_data1[*]}]
+# shift mode shifts through the scan inputs, so the lane data ports take the same
+# window against the mean arrival there, as every other port does
+if {$mode eq "shift"} {
+  set rx0_reference [at_mean_arrival rx_clk0]
+  set rx1_reference [at_mean_arrival rx_clk1]
+} else {
+  set rx0_reference {-clock rx_clk0}
+  set rx1_reference {-clock rx_clk1}
+}
+set_input_delay {*}$rx0_reference -min 150 [get_ports {rx_data0[*]}]
+set_input_delay {*}$rx0_reference -max 600 [get_ports {rx_data0[*]}]
+set_input_delay {*}$rx1_reference -min 150 [get_ports {rx_data1[*]}]
+set_input_delay {*}$rx1_reference -max 600 [get_ports {rx_data1[*]}]
 
 # lane transmit data against the forwarded clock at the pins
 # data and clock leave on the same tx_clk edge, so the window of 60 ps either
 # side is checked on that one edge: setup on the same edge, hold on the same edge
-set_output_delay -clock tx_fwd_clk0 -max -60 [get_ports {tx_data0[*]}]
-set_output_delay -clock tx_fwd_clk0 -min 60 [get_ports {tx_data0[*]}]
-set_output_delay -clock tx_fwd_clk1 -max -60 [get_ports {tx_data1[*]}]
-set_output_delay -clock tx_fwd_clk1 -min 60 [get_ports {tx_data1[*]}]
-set_multicycle_path -setup 0 -to [get_ports {tx_data0[*] tx_data1[*]}]
-set_multicycle_path -hold -1 -to [get_ports {tx_data0[*] tx_data1[*]}]
+# (the proof is in the specification, section Transmit window)
+if {$mode eq "shift"} {
+  set tx_outside [at_mean_arrival tx_clk]
+  set_output_delay {*}$tx_outside -min 0 [get_ports {tx_data0[*] tx_data1[*]}]
+  set_output_delay {*}$tx_outside -max 2000 [get_ports {tx_data0[*] tx_data1[*]}]
+} else {
+  set_output_delay -clock tx_fwd_clk0 -max -60 [get_ports {tx_data0[*]}]
+  set_output_delay -clock tx_fwd_clk0 -min 60 [get_ports {tx_data0[*]}]
+  set_output_delay -clock tx_fwd_clk1 -max -60 [get_ports {tx_data1[*]}]
+  set_output_delay -clock tx_fwd_clk1 -min 60 [get_ports {tx_data1[*]}]
+  set_multicycle_path -setup 0 -to [get_ports {tx_data0[*] tx_data1[*]}]
+  set_multicycle_path -hold -1 -to [get_ports {tx_data0[*] tx_data1[*]}]
+}
+
+# the flow leaves these ports out of repair: the forwarded clocks are balanced
+# by hand after the tree, since with both corners loaded a generated clock's
+# latency mixes them and hold repair chases the ports without end
+if {$mode eq "impl"} {
+  set_false_path -to [get_ports {tx_data0[*] tx_data1[*]}]
+}
 
 # network-layer streams
 set core_outside [at_mean_arrival core_clk]

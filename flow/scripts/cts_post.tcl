@@ -1,51 +1,260 @@
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# each register file clock pin joins the leaf net of its own branch whose
-# nearest flop is closest to it, so that it is clocked with its registers
-foreach entry $::padl_macro_clocks {
-  lassign $entry inst_name term root_name
-  set inst [$block findInst $inst_name]
-  lassign [[$inst findITerm $term] getAvgXY] found x y
-  if {!$found} {
-    set box [$inst getBBox]
-    set x [$box xMin]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set waiting [list [$block findNet $root_name]]
-  set best NULL
-  set best_distance ""
-  while {[llength $waiting]} {
-    set waiting [lassign $waiting net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {[string match clk* [$load getName]] && [llength [$load getITerms]] <= 4} {
-        foreach output [$load getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend waiting [$output getNet]
-          }
-        }
-        continue
-      }
-      lassign [$iterm getAvgXY] found px py
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+proc padl_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
     }
   }
-  if {$best eq "NULL"} {
-    set best [$block findNet $root_name]
-  }
-  [$inst findITerm $term] connect $best
+  return NULL
 }
 
-# port budgets count from the built tree
+proc padl_place_near {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# a clock buffer left without loads is removed, and so is its driver if that
+# then drives nothing
+proc padl_prune {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [padl_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# one delay cell between a net's driver and all of its loads
+proc padl_delay_net {net master name} {
+  set block [ord::get_db_block]
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set iterm
+  }]
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  padl_place_near $inst $x $y
+  return $out
+}
+
+# the rise arrival of a clock at a pin, midway between early and late, at
+# one corner; for a data pin, of the data launched by that clock
+proc padl_arrival {pin corner clock} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        if {[lindex $tag 1] eq $corner && [lindex $tag 3] eq $clock && [lindex $tag 4] eq "^"} {
+          lappend times [$path arrival]
+        }
+      }
+      $paths finish
+    }
+  }
+  if {![llength $times]} {
+    error "no arrival of $clock at [sta::get_full_name $pin]"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}]
+}
+
+# measure with the tree as built
 set ::clock_tree_built 1
 source $::env(PADL_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+sta::worst_slack_cmd max
+set corners [dict keys [lindex [::clock_arrival::measure core_clk] 2]]
+set first_corner [expr {"slow" in $corners ? "slow" : [lindex $corners 0]}]
+
+# register file clocks
+# the tree builder drives six register files from one buffer at up to 450 ps
+# of slew, so each macro gets its own buffer beside its clock pins
+set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set mem_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set rclk [$inst findITerm rclk]
+  set net [$rclk getNet]
+  set name clkbuf_mem_[llength $mem_buffers]
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set out [odb::dbNet_create $block clknet_mem_[llength $mem_buffers]]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  foreach term {rclk wclk} {
+    set iterm [$inst findITerm $term]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  lassign [$rclk getAvgXY] found x y
+  set box [$inst getBBox]
+  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  padl_place_near $buffer [expr {$x + $side * 3 * $dbu}] $y
+  lappend mem_buffers $buffer
+}
+estimate_parasitics -placement
+
+# clk_mem is delayed at its root until the register files are clocked about
+# 50 ps ahead of the core_clk registers. Every register file input needs 50 ps
+# of hold, and with equal arrivals that took some five hold buffers a pin,
+# while the read data (218 ps clock to output) and the short paths from the
+# registers beside the macros have setup to spare.
+set clk_mem_gate [$block findInst u_clock_reset.u_gate_mem.u_icg]
+set mem_root [[$clk_mem_gate findITerm GCLK] getNet]
+set core_mean [mean_clock_arrival core_clk $first_corner]
+set count 0
+while {1} {
+  set macro_times {}
+  foreach buffer $mem_buffers {
+    set pin [sta::find_pin [$buffer getName]/Y]
+    lappend macro_times [padl_arrival $pin $first_corner core_clk]
+  }
+  set macro_mean [expr {[tcl::mathop::+ {*}$macro_times] / [llength $macro_times]}]
+  if {$core_mean - $macro_mean < 80 || $count >= 12} {
+    break
+  }
+  padl_delay_net $mem_root $delay_cell clkdelay_mem_$count
+  incr count
+  estimate_parasitics -placement
+}
+utl::info FLW 950 [format "clk_mem: %d delay cells, register files at %.1f ps against %.1f ps" $count $macro_mean $core_mean]
+
+# forwarded clocks
+# each lane's 32 launch flops and its forwarded-clock gate move to one new leaf
+# net on the parent of the leaves that served most of them, so that data and
+# forwarded clock start from one clock edge
+foreach lane {0 1} {
+  set gate [$block findInst u_tx_lane$lane.u_forward_gate.u_icg]
+  set sinks [list [$gate findITerm CLK]]
+  foreach inst [$block getInsts] {
+    if {[string match "u_tx_lane$lane.launch*" [$inst getName]]} {
+      lappend sinks [$inst findITerm CLK]
+    }
+  }
+  if {[llength $sinks] != 33} {
+    error "lane $lane: [expr {[llength $sinks] - 1}] launch flops found"
+  }
+  set parents {}
+  set old_nets {}
+  foreach iterm [lrange $sinks 1 end] {
+    set leaf [$iterm getNet]
+    lappend old_nets $leaf
+    dict incr parents [[[[padl_driver $leaf] getInst] findITerm A] getNet]
+  }
+  set parent [lindex [lsort -stride 2 -index 1 -integer -decreasing $parents] 0]
+  lappend old_nets [[$gate findITerm CLK] getNet]
+
+  set buffer [odb::dbInst_create $block $clock_buffer clkbuf_tx_launch$lane]
+  set leaf [odb::dbNet_create $block clknet_tx_launch$lane]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach net [lsort -unique $old_nets] {
+    padl_prune $net
+  }
+  set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  padl_place_near $buffer $mean_x $mean_y
+
+  # the gate and the port buffer sit at the lane's clock pin, beside the data
+  set pin_box [[$block findBTerm tx_clk_out$lane] getBBox]
+  set port_buffer [[padl_driver [[$block findBTerm tx_clk_out$lane] getNet]] getInst]
+  padl_place_near $gate [expr {$mean_x + 2 * $dbu}] [$pin_box yMin]
+  padl_place_near $port_buffer [expr {[$pin_box xMax] + 1 * $dbu}] [$pin_box yMin]
+}
+estimate_parasitics -placement
+
+# the forwarded clock is delayed until the data leads it by about 15 ps at
+# the pins, which centres the data in the window of the output delays. Both
+# are read as tx_clk at the inputs of the port buffers, which are alike, since
+# with both corners loaded the generated clock's own latency mixes them.
+foreach lane {0 1} {
+  set port_buffer [[padl_driver [[$block findBTerm tx_clk_out$lane] getNet]] getInst]
+  set clock_pin [sta::find_pin [$port_buffer getName]/A]
+  set data_pins {}
+  foreach bit [$block getBTerms] {
+    if {[string match "tx_data$lane\\\[*" [$bit getName]]} {
+      lappend data_pins [sta::find_pin [[[padl_driver [$bit getNet]] getInst] getName]/A]
+    }
+  }
+  set count 0
+  set step 30
+  while {1} {
+    set data_times [lmap pin $data_pins {padl_arrival $pin $first_corner tx_clk}]
+    set data_mean [expr {[tcl::mathop::+ {*}$data_times] / [llength $data_times]}]
+    set lead [expr {[padl_arrival $clock_pin $first_corner tx_clk] - $data_mean}]
+    if {$count} {
+      set step [expr {$lead - $last_lead}]
+    }
+    if {$lead >= 15 - $step / 2 || $count >= 6} {
+      break
+    }
+    set last_lead $lead
+    padl_delay_net [[$port_buffer findITerm A] getNet] $delay_cell clkdelay_tx_fwd${lane}_$count
+    incr count
+    estimate_parasitics -placement
+  }
+  utl::info FLW 951 [format "tx_clk_out%d: %d delay cells for %d data pins, data leads the clock by %.1f ps, data spread %.1f ps" \
+    $lane $count [llength $data_pins] $lead [expr {[tcl::mathfunc::max {*}$data_times] - [tcl::mathfunc::min {*}$data_times]}]]
+}
+
+# aclk
+# aclk and core_clk are timed together, so the short aclk tree is delayed at
+# its root to within 25 ps of the core_clk mean, in coarse steps and then
+# fine ones, to keep the insertion under 350 ps
+set aclk_net [[$block findBTerm aclk] getNet]
+set count 0
+foreach {cell gap} [list $delay_cell 75 [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L] 25] {
+  while {1} {
+    set aclk_mean [mean_clock_arrival aclk $first_corner]
+    if {$core_mean - $aclk_mean < $gap || $count >= 12} {
+      break
+    }
+    set aclk_net [padl_delay_net $aclk_net $cell clkdelay_aclk_$count]
+    incr count
+    estimate_parasitics -placement
+  }
+}
+utl::info FLW 952 [format "aclk: %d delay cells, mean arrival %.1f ps against %.1f ps" $count $aclk_mean $core_mean]
+
+# port budgets count from the built tree
+source $::env(PADL_SDC)
+estimate_parasitics -placement
+repair_timing_helper -max_buffer_percent 25
 detailed_placement
