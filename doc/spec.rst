@@ -1209,63 +1209,84 @@ standard-cell area, the core is (A + 3,371) / 0.54, its width W = sqrt((A + 3,37
 height 1.8 W. The plan expects A of about 7,000 um2, which gives 19,200 um2, or 103 by 186 um. The outline
 is fixed from the measured area at RTL freeze.
 
-.. list-table:: First synthesis
+.. list-table:: First synthesis and the frozen RTL
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - figure
      - planned
-     - first synthesis
+     - first synthesis (place-01)
+     - frozen RTL (main-01)
    * - ``DESKEW_DEPTH``
      - 4
-     - to be measured
-   * - standard cells
-     - about 50,000
-     - to be measured
-   * - standard-cell area
+     - 4
+     - 4
+   * - cells, with the 12 macros
+     - about 50,000 with repair and tree
+     - 48,151
+     - 48,432
+   * - cells without buffers and ties
+     -
+     -
+     - 45,051
+   * - standard-cell area, synthesis
      - about 7,000 um2
-     - to be measured
-   * - core outline
-     - 103 x 186 um
-     - to be measured
+     - 6,953 um2
+     - 7,001 um2
+   * - standard-cell area with scan flops
+     -
+     -
+     - 7,961 um2
    * - flip-flops
-     - 
-     - to be measured
+     -
+     - 12,147
+     - 12,221 (scan flops) and 12 reset-synchronizer flops
+   * - core
+     - 103 x 186 um
+     - 107.2 x 194.7 um
+     - 107.5 x 195.2 um
+   * - die
+     -
+     - 109.4 x 196.8 um
+     - 109.7 x 197.4 um
 
-.. list-table:: Cells per unit
+The outline follows from the standard-cell area with scan flops, because scan replacement comes after
+synthesis and before the floorplan is sized: (7,961 + 3,371) / 0.54 = 20,985 um2 of core.
+
+Flat synthesis leaves only the flip-flops with names of their units, so the size per unit is given in
+flip-flops. The receive core at ``DESKEW_DEPTH`` = 4 is larger than planned, because the deskew FIFOs alone
+hold 1,048 flip-flops with their enables.
+
+.. list-table:: Flip-flops per unit (frozen RTL)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 60 40
 
    * - unit
-     - planned
-     - first synthesis
+     - flip-flops
    * - receive lanes, two
-     - 10,000
-     - to be measured
-   * - deskew and merge, ``DESKEW_DEPTH`` = 4
-     - 3,000
-     - to be measured
-   * - receive link and buffer control
-     - 4,000
-     - to be measured
-   * - transmit link, descriptors and replay control
-     - 7,000
-     - to be measured
-   * - stripe and lane buffers
-     - 4,000
-     - to be measured
-   * - transmit lanes, two
-     - 8,000
-     - to be measured
-   * - PACP, registers, synchronizers
-     - 4,000
-     - to be measured
-   * - repair and clock-tree cells
-     - 9,500
-     - to be measured
+     - 2,874
+   * - deskew
+     - 1,090
+   * - merge, receive link, receive buffer control and stream out
+     - 1,584
+   * - transmit link, stream in, stripe and replay buffer control
+     - 2,827
+   * - transmit lanes with their lane buffers, two
+     - 3,451
+   * - PACP, registers, AXI slave, clock and reset control
+     - 413
+
+Synthesis puts 48,432 cells against the planned 50,000 with repair and tree cells included, and the
+clock tree and hold repair add about 4,600 more (cts-03), so the block ends near 53,000 cells. Each step
+of ``DESKEW_DEPTH`` moves the receive core by about 1,300 cells. Depth 4 is the nearest to 50,000 at the
+first synthesis count, which is the figure the depth was chosen on, so it stays at 4. The size is
+reached by the function alone: no logic was added or removed to meet it.
 
 ``DESKEW_DEPTH`` moves the size the most. It may be set from 3 to 6 after the first synthesis, to come
 nearest 50,000 cells.
+
+The RTL is frozen at commit 83c6519. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 Placement
 ---------

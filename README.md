@@ -15,24 +15,38 @@ and the runs in [runs/](runs/README.rst).
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, protocol models, constraints and the flow through
-placement are complete; the clock tree, routing, GDS and a whole sign-off run are the next work.
+The block is **not signed off**. The RTL is frozen at commit 83c6519: every later RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The RTL, testbench, protocol
+models, constraints and the flow through placement are complete, and the flow reaches global routing
+with no overflow and every slack positive. Detailed routing, the GDS and a whole sign-off run are the
+open work.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, stream ports (`words_per_cycle`) | at least 1.0 word per cycle | 1.000 | testbench workload, d56021b |
-| sustained payload rate (`line_words_per_cycle`) | within the derived line capacity | 0.618 | testbench workload, d56021b |
-| replay latency (`replay_latency_cycles`) | at most 9 core cycles | 7 | testbench replay, d56021b |
-| size | about 50,000 cells (ceiling 100,000) | 48,151 at synthesis with `DESKEW_DEPTH` = 4 | place-01 |
-| starting utilization, aspect ratio | 54%, 1.8 | 54.2%, 1.80 (109.4 x 196.8 um die) | place-01 |
-| setup at SS, 5% OCV, before the tree | within 5% of each period | core_clk +45 ps; lane capture and forwarded clocks wait for the tree | place-01 |
-| SLVT share | at most 28% of cells | 7.3% after placement | place-01 |
-| clock insertion and skew | 350 ps, 80 ps | not measured yet | |
-| transmit skew per lane at the pins | 60 ps | not measured yet | |
-| receive capture skew per lane | 80 ps | not measured yet | |
-| idle standard-cell power | at most 15% of full load | not measured yet | |
+| throughput, stream ports (`words_per_cycle`) | at least 1.0 word per cycle | 1.000 | testbench workload, 83c6519 |
+| sustained payload rate (`line_words_per_cycle`) | within the derived line capacity | 0.618 | testbench workload, 83c6519 |
+| replay latency (`replay_latency_cycles`) | at most 9 core cycles | 7 | testbench replay, 83c6519 |
+| testbench runs | all pass | 11 of 11 | sign-off bench, 83c6519 |
+| coverage | 90% of lines and branches | passes | sign-off coverage, d56021b |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, ed4b6ea |
+| size | about 50,000 cells (ceiling 100,000) | 48,432 at synthesis with `DESKEW_DEPTH` = 4 (45,051 without buffers and ties) | main-01 synthesis, 22d5dcb |
+| starting utilization, aspect ratio | 54%, 1.8 | 54.0%, 1.80 (109.7 x 197.4 um die) | main-01 floorplan, 22d5dcb |
+| setup at SS, 5% OCV, at placement | within 5% of each period | core_clk +45 ps, ideal clocks | place-01 |
+| setup and hold at global route | positive | setup +2.4 ps, hold +4.9 ps | grt-01 (RTL of place-01) |
+| core_clk insertion, skew | 350 ps, 80 ps | 415 ps, 111 ps (open) | cts-03 (RTL of place-01) |
+| lane clock insertion, skew | 350 ps, 80 ps | 196 to 230 ps, 31 to 39 ps | own clock report on a tree of 22d5dcb |
+| aclk insertion | 350 ps | 384 ps (open) | own clock report on a tree of 22d5dcb |
+| receive capture skew per lane | 80 ps | 7.5 and 2.7 ps | own clock report on a tree of 22d5dcb |
+| transmit skew per lane at the pins | 60 ps | 39.6 and 56.7 ps | own clock report on a tree of 22d5dcb |
+| SLVT share | at most 28% of cells | 6.4% | own clock report on a tree of 22d5dcb |
+| idle standard-cell power | at most 15% of full load | 31.1% (open, see below) | own power script on a tree of 22d5dcb |
 | static IR drop | at most 3% per rail | not measured yet | |
-| sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | lock, design and bench pass; layout groups not run | |
+| sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | lock, design, bench, coverage and the early checks pass; layout groups not run | |
+
+The clock-tree figures come from placement parasitics and the register files have a typical view only,
+so every timing figure through them is an estimate. The idle power ratio needs a second look: an RTL
+simulation of the idle run shows all three root clock gates of core_clk closed for the whole idle window,
+while the gate-level figure still carries most of the core_clk tree and flop clock power.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 
