@@ -56,7 +56,7 @@ clean:
 .PHONY: clock-report scan-shift power-ratio xcheck
 
 clock-report:
-	openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl
+	PADL_RESULTS=$(RESULTS) openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl
 
 scan-shift:
 	python3 -B scripts/scan_shift.py

@@ -1,4 +1,7 @@
 set results build/padl/results/asap7/padl/base
+if {[info exists ::env(PADL_RESULTS)]} {
+  set results $::env(PADL_RESULTS)
+}
 set failed 0
 
 proc check {label value limit unit} {
