@@ -79,3 +79,23 @@ its 10% derate and is an estimate on the macro paths.
      - 14,929 router markers after pass 1
      - 8,833 std cells, 3,371 macros
      - `drt-01 <drt-01.rst>`_
+   * - main-01
+     - 22d5dcb
+     - detailed route, second pass running
+     - +1.4 at global route
+     - 0
+     - +5.0
+     - 0
+     - 14,969 router markers after pass 1
+     - 7,001 std cells at synthesis, 3,371 macros
+     - `main-01 <main-01.rst>`_
+   * - frz-01
+     - 83c6519 (frozen)
+     - detailed route, first pass running
+     - +4.5 at global route
+     - 0
+     - +5.0
+     - 0
+     - not read
+     - 7,001 std cells at synthesis, 3,371 macros
+     - `main-01 <main-01.rst>`_
