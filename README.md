@@ -7,7 +7,13 @@ the power-mode and hibernate handshakes behind an AXI4-Lite register port. It is
 on ASAP7 at a 1.0 GHz core clock, with twelve `fakeregfile_128x64` macros for the replay and receive
 buffers.
 
-![placed layout](runs/place-01.png)
+![cells after global route](runs/grt-01.png)
+
+Cells after global route (run grt-01), coloured by unit: receive lane 0 red and lane 1 orange at the
+north and south ends of the west edge, transmit lanes 0 and 1 blue and light blue between them, the
+receive core yellow, the transmit core green in the replay channel, PACP, registers and AXI slave purple
+along the north edge, buffers and clock-tree cells grey. The black columns are, from west to east, the
+receive buffer and the two replay columns.
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
@@ -27,19 +33,19 @@ open work.
 | sustained payload rate (`line_words_per_cycle`) | within the derived line capacity | 0.618 | testbench workload, 83c6519 |
 | replay latency (`replay_latency_cycles`) | at most 9 core cycles | 7 | testbench replay, 83c6519 |
 | testbench runs | all pass | 11 of 11 | sign-off bench, 83c6519 |
-| coverage | 90% of lines and branches | passes | sign-off coverage, d56021b |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, ed4b6ea |
+| coverage | 90% of lines and branches | passes | sign-off coverage, 83c6519 |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, 83c6519 |
 | size | about 50,000 cells (ceiling 100,000) | 48,432 at synthesis with `DESKEW_DEPTH` = 4 (45,051 without buffers and ties) | main-01 synthesis, 22d5dcb |
 | starting utilization, aspect ratio | 54%, 1.8 | 54.0%, 1.80 (109.7 x 197.4 um die) | main-01 floorplan, 22d5dcb |
 | setup at SS, 5% OCV, at placement | within 5% of each period | core_clk +45 ps, ideal clocks | place-01 |
-| setup and hold at global route | positive | setup +2.4 ps, hold +4.9 ps | grt-01 (RTL of place-01) |
-| core_clk insertion, skew | 350 ps, 80 ps | 415 ps, 111 ps (open) | cts-03 (RTL of place-01) |
-| lane clock insertion, skew | 350 ps, 80 ps | 196 to 230 ps, 31 to 39 ps | own clock report on a tree of 22d5dcb |
-| aclk insertion | 350 ps | 384 ps (open) | own clock report on a tree of 22d5dcb |
-| receive capture skew per lane | 80 ps | 7.5 and 2.7 ps | own clock report on a tree of 22d5dcb |
-| transmit skew per lane at the pins | 60 ps | 39.6 and 56.7 ps | own clock report on a tree of 22d5dcb |
-| SLVT share | at most 28% of cells | 6.4% | own clock report on a tree of 22d5dcb |
-| idle standard-cell power | at most 15% of full load | 31.1% (open, see below) | own power script on a tree of 22d5dcb |
+| setup and hold at global route | positive | setup +4.5 ps, hold +5.0 ps | frz-01, 83c6519 |
+| core_clk insertion, skew | 350 ps, 80 ps | 411 ps, 87.5 ps (open) | own clock report, frz-01 tree, 83c6519 |
+| lane clock insertion, skew | 350 ps, 80 ps | 192 to 221 ps, 26 to 32 ps | own clock report, frz-01 tree, 83c6519 |
+| aclk insertion | 350 ps | 376 ps (open) | own clock report, frz-01 tree, 83c6519 |
+| receive capture skew per lane | 80 ps | 6.5 and 2.9 ps | own clock report, frz-01 tree, 83c6519 |
+| transmit skew per lane at the pins | 60 ps | -9.4 and 63.6 ps (lane 1 open) | own clock report, frz-01 tree, 83c6519 |
+| SLVT share | at most 28% of cells | 6.4% | own clock report, frz-01 tree, 83c6519 |
+| idle standard-cell power | at most 15% of full load | 31.1% (open, see below) | own power script on a clock tree of 22d5dcb |
 | static IR drop | at most 3% per rail | not measured yet | |
 | sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | lock, design, bench, coverage and the early checks pass; layout groups not run | |
 
