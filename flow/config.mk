@@ -55,6 +55,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 
 # routing; M1 holds the cell pins and rails, so signals start on M2
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -99,3 +99,13 @@ its 10% derate and is an estimate on the macro paths.
      - not read
      - 7,001 std cells at synthesis, 3,371 macros
      - `main-01 <main-01.rst>`_
+   * - grt-02
+     - 83c6519 (frozen)
+     - global route of frz-01 with M2 and M3 adjustments
+     - +5.8
+     - 0
+     - repair running
+     - 0
+     - not run
+     - as frz-01
+     - `grt-02 <grt-02.rst>`_
