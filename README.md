@@ -24,7 +24,8 @@ and the runs in [runs/](runs/README.rst).
 The block is **not signed off**. The RTL is frozen at commit 83c6519: every later RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The RTL, testbench, protocol
 models, constraints and the flow through placement are complete, and the flow reaches global routing
-with no overflow and every slack positive. Detailed routing, the GDS and a whole sign-off run are the
+with no overflow and every slack positive. The next detailed route runs with more tracks kept free on M2
+and M3 (grt-02). Detailed routing, the GDS and a whole sign-off run are the
 open work.
 
 | target | limit | measured | run, commit |
@@ -35,8 +36,8 @@ open work.
 | testbench runs | all pass | 11 of 11 | sign-off bench, 83c6519 |
 | coverage | 90% of lines and branches | passes | sign-off coverage, 83c6519 |
 | mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, 83c6519 |
-| size | about 50,000 cells (ceiling 100,000) | 48,432 at synthesis with `DESKEW_DEPTH` = 4 (45,051 without buffers and ties) | main-01 synthesis, 22d5dcb |
-| starting utilization, aspect ratio | 54%, 1.8 | 54.0%, 1.80 (109.7 x 197.4 um die) | main-01 floorplan, 22d5dcb |
+| size | about 50,000 cells (ceiling 100,000) | 48,429 at synthesis with `DESKEW_DEPTH` = 4, 7,003 um2 of standard cells | frz-01 synthesis, 83c6519 |
+| starting utilization, aspect ratio | 54%, 1.8 | 54.2% with scan flops and taps, 1.80 (109.7 x 197.4 um die) | frz-01 placement check, 83c6519 |
 | setup at SS, 5% OCV, at placement | within 5% of each period | core_clk +45 ps, ideal clocks | place-01 |
 | setup and hold at global route | positive | setup +4.5 ps, hold +5.0 ps | frz-01, 83c6519 |
 | core_clk insertion, skew | 350 ps, 80 ps | 411 ps, 87.5 ps (open) | own clock report, frz-01 tree, 83c6519 |
@@ -65,10 +66,12 @@ Debian package `rumur`.
 ## Use
 
 ```
-make ci          # the test command: sign-off of lock, design and bench, then the flow through placement
+make ci          # the test command: sign-off of lock, design, bench, coverage and mutants, then the flow
+                 # through placement with the floorplan and scan check and the early sign-off
 make place       # synthesis, floorplan and placement under build/padl
 make final       # through routing and GDS
-make signoff     # the whole flow, then signoff run signoff/padl.toml
+make signoff     # the whole flow, then signoff run signoff/padl.toml and the own checks
+make clock-report scan-shift power-ratio xcheck   # the own checks one by one
 make model       # the Murphi models of the data link
 ```
 
