@@ -51,9 +51,10 @@ open work.
 | sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | lock, design, bench, coverage and the early checks pass; layout groups not run | |
 
 The clock-tree figures come from placement parasitics and the register files have a typical view only,
-so every timing figure through them is an estimate. The idle power ratio needs a second look: an RTL
-simulation of the idle run shows all three root clock gates of core_clk closed for the whole idle window,
-while the gate-level figure still carries most of the core_clk tree and flop clock power.
+so every timing figure through them is an estimate. The idle power ratio needs a second look: the
+three root clock gates of core_clk are closed for the whole idle window and the flops behind them read zero
+power, while the idle figure carries the lane clock trees and the always-on tree although the dump records
+the clock ports toggling only once or twice, so the script's clock activity is in doubt.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 
