@@ -32,12 +32,14 @@ proc padl_prune {net} {
 }
 
 # one delay cell between a net's driver and all of its loads
-proc padl_delay_net {net master name} {
+proc padl_delay_net {net master name {loads {}}} {
   set block [ord::get_db_block]
-  set loads [lmap iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set iterm
-  }]
+  if {![llength $loads]} {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set iterm
+    }]
+  }
   set inst [odb::dbInst_create $block $master $name]
   set out [odb::dbNet_create $block ${name}_net]
   $out setSigType CLOCK
@@ -78,6 +80,82 @@ proc padl_arrival {pin corner clock} {
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}]
 }
 
+# the clock pins of registers and macros below a net, through buffers,
+# inverters and clock gates
+proc padl_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match "*DFF*" $name] || [string match "SDF*" $name]} {
+      lappend sinks $iterm
+    } elseif {[regexp {^(BUF|INV|HB|ICG|CKINV)} $name]} {
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend sinks {*}[padl_sinks [$out getNet]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc padl_mean_arrival {iterms corner clock} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [padl_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner $clock]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# root gates
+# the tree builder hangs the root gates two buffers deep in the core_clk
+# tree; they sit beside the clock pin, so the port drives them directly
+set port_net [[$block findBTerm core_clk] getNet]
+set root_gates {}
+foreach branch {rx tx mem} {
+  set gate [$block findInst u_clock_reset.u_gate_$branch.u_icg]
+  lappend root_gates $gate
+  set clock_pin [$gate findITerm CLK]
+  set leaf [$clock_pin getNet]
+  if {$leaf ne $port_net} {
+    $clock_pin disconnect
+    $clock_pin connect $port_net
+    padl_prune $leaf
+  }
+}
+
+# the tree builder delayed the always-on registers to meet gates that sat
+# deep in the tree; those delay buffers go, and the branch is balanced again
+# below
+set bypassed 0
+while {1} {
+  set found ""
+  foreach iterm [$port_net getITerms] {
+    if {[string match "delaybuf_*_core_clk" [[$iterm getInst] getName]]} {
+      set found [$iterm getInst]
+      break
+    }
+  }
+  if {$found eq ""} break
+  set input [[$found findITerm A] getNet]
+  set output [[$found findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $found} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $found
+  odb::dbNet_destroy $output
+  incr bypassed
+}
+utl::info FLW 954 "always-on core_clk: $bypassed delay buffers of the tree builder removed"
+
 # measure with the tree as built
 set ::clock_tree_built 1
 source $::env(PADL_SDC)
@@ -86,11 +164,57 @@ sta::worst_slack_cmd max
 set corners [dict keys [lindex [::clock_arrival::measure core_clk] 2]]
 set first_corner [expr {"slow" in $corners ? "slow" : [lindex $corners 0]}]
 
+# always-on branch
+# the registers left on the port's own tree are delayed at its root until
+# they meet the gated branches' mean
+set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set gated_sinks {}
+foreach gate $root_gates {
+  lappend gated_sinks {*}[padl_sinks [[$gate findITerm GCLK] getNet]]
+}
+set gated_sinks [lmap iterm $gated_sinks {
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set iterm
+}]
+set aon_roots [lmap iterm [$port_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT" || [$iterm getInst] in $root_gates} continue
+  set iterm
+}]
+set aon_sinks {}
+foreach iterm $aon_roots {
+  if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    lappend aon_sinks {*}[padl_sinks [[[$iterm getInst] findITerm Y] getNet]]
+  } else {
+    lappend aon_sinks $iterm
+  }
+}
+set gated_mean [padl_mean_arrival $gated_sinks $first_corner core_clk]
+set count 0
+set aon_net $port_net
+# clock buffers make the steps here, since a delay cell on this long root net
+# moved the branch by over 100 ps at once
+foreach {cell gap} [list $clock_buffer 15] {
+  while {1} {
+    set aon_mean [padl_mean_arrival $aon_sinks $first_corner core_clk]
+    if {$gated_mean - $aon_mean < $gap || $count >= 12} {
+      break
+    }
+    set aon_net [padl_delay_net $aon_net $cell clkdelay_aon_$count $aon_roots]
+    set aon_roots [lmap iterm [$aon_net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set iterm
+    }]
+    incr count
+    estimate_parasitics -placement
+  }
+}
+utl::info FLW 953 [format "always-on core_clk: %d delay cells, %d registers at %.1f ps against %d gated at %.1f ps" \
+  $count [llength $aon_sinks] $aon_mean [llength $gated_sinks] $gated_mean]
+
 # register file clocks
 # the tree builder drives six register files from one buffer at up to 450 ps
 # of slew, so each macro gets its own buffer beside its clock pins
-set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set mem_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
