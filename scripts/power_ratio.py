@@ -13,6 +13,8 @@ WORK = "build/power_ratio"
 WRAPPER = "tests/power/padl_power_top.sv"
 LIMIT_PCT = 15.0
 MIN_ANNOTATED_PCT = 90.0
+RATE_TOLERANCE_PCT = 5.0
+ALWAYS_RUNNING = ["core_clk", "aclk"]
 WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "workload": ("workload_start_ns", "workload_end_ns")}
 
 
@@ -50,21 +52,81 @@ def figures(text):
     return {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) ([-\d.]+)", text, re.M)}
 
 
-def dut_scope(vcd):
-    # the path of the block in the dump, as the simulator named its scopes
+def read_dump(vcd, clock_ports):
+    # the block's scope as the simulator named it, and the transitions of its
+    # clock ports over the dump
     scopes = []
+    scope = None
+    identifiers = {}
+    scale_ns = None
+    words = []
     with open(vcd) as handle:
         for line in handle:
-            words = line.split()
+            words += line.split()
+            if words[-1:] != ["$end"] and words[:1] != ["$enddefinitions"]:
+                continue
             if words[:1] == ["$scope"] and len(words) > 2:
                 scopes.append(words[2])
-                if scopes[-2:] == ["tb", "dut"]:
-                    return "/".join(scopes)
+                if scope is None and scopes[-2:] == ["tb", "dut"]:
+                    scope = "/".join(scopes)
             elif words[:1] == ["$upscope"]:
                 scopes.pop()
+            elif words[:1] == ["$timescale"]:
+                found = re.fullmatch(r"(\d+)([munpf]?s)", "".join(words[1:-1]))
+                if found:
+                    scale_ns = int(found.group(1)) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3,
+                                                      "fs": 1e-6}[found.group(2)]
+            elif words[:1] == ["$var"] and "/".join(scopes) == scope and words[4] in clock_ports:
+                identifiers[words[3]] = words[4]
             elif words[:1] == ["$enddefinitions"]:
                 break
-    return None
+            words = []
+
+        values = {}
+        transitions = dict.fromkeys(clock_ports, 0)
+        first = last = None
+        for line in handle:
+            if line[0] == "#":
+                last = int(line[1:])
+                if first is None:
+                    first = last
+            elif line[0] in "01xzXZ":
+                name = identifiers.get(line[1:].rstrip())
+                if name is None:
+                    continue
+                if name in values and values[name] != line[0]:
+                    transitions[name] += 1
+                values[name] = line[0]
+    if scope is None or scale_ns is None or first is None or last == first:
+        return scope, None, 0.0
+    if set(identifiers.values()) != set(clock_ports):
+        return scope, None, 0.0
+    return scope, transitions, (last - first) * scale_ns
+
+
+def window_power(window, text):
+    if f"WINDOW {window}\n" not in text:
+        fail(f"no report for the {window} window")
+    annotated = re.search(r"^vcd\s+(\d+)", text, re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    if annotated is None or unannotated is None:
+        fail(f"no activity annotation for the {window} window")
+    coverage = 100.0 * int(annotated.group(1)) / (int(annotated.group(1)) + int(unannotated.group(1)))
+    total = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)
+    groups = {name: float(value) for name, value in re.findall(r"^GROUP (\w+) (\S+)$", text, re.M)}
+    if total is None or set(groups) != {"sequential", "combinational", "clock", "macro"}:
+        fail(f"no power report for the {window} window")
+
+    # report_power adds up its total in single precision, so the groups meet
+    # it only to about one part in 10,000
+    if abs(sum(groups.values()) - float(total.group(1))) > 1e-3 * float(total.group(1)):
+        fail(f"the cell groups do not add up to report_power's total in the {window} window")
+    origins = dict(re.findall(r"^ORIGIN (\w+) (\d+)$", text, re.M))
+    if not origins or int(origins.get("clock", 0)) > 0:
+        fail(f"pins still at the clock rate in the {window} window: {origins.get('clock', 'no origin count')}")
+    trees = {clock: (int(count), float(value))
+             for clock, count, value in re.findall(r"^TREE (\S+) (\d+) (\S+)$", text, re.M)}
+    return groups, coverage, trees
 
 
 def main():
@@ -101,7 +163,7 @@ def main():
     program = os.path.join(objects, "Vpadl_power_top")
 
     # each run once to find its window, then again to dump it
-    vcds = []
+    vcds = {}
     failing = []
     for test, (start, end) in WINDOWS.items():
         log_path = os.path.join(WORK, f"{test}.log")
@@ -121,53 +183,74 @@ def main():
         if not os.path.exists(vcd) or os.path.getsize(vcd) == 0:
             fail(f"the {test} run wrote no activity")
         print(f"power ratio: {test} window {found[start]:g} to {found[end]:g} ns")
-        vcds += [test, vcd]
+        vcds[test] = vcd
+
+    # clock ports in each dump against their full rate
+    periods = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
+    scopes = {}
+    rates = {}
+    for window, vcd in vcds.items():
+        scope, transitions, span_ns = read_dump(vcd, periods)
+        if scope is None:
+            fail(f"no scope tb.dut in {vcd}")
+        if transitions is None:
+            fail(f"the clock ports or the time span are missing from {vcd}")
+        scopes[window] = scope
+        rates[window] = {port: (count, 100.0 * count * periods[port] / (2.0 * span_ns))
+                         for port, count in transitions.items()}
+    print(f"{'clock':<10}" + "".join(f" {window:>18}" for window in vcds))
+    for port in periods:
+        print(f"{port:<10}" + "".join(f" {rates[window][port][0]:>10} {rates[window][port][1]:>6.1f}%"
+                                      for window in vcds))
+    print("transitions of each clock port in the dumped window, and the share of its full rate")
+    stalled = [f"{port} in {window}" for window in vcds for port in periods
+               if (window == "workload" or port in ALWAYS_RUNNING)
+               and abs(rates[window][port][1] - 100.0) > RATE_TOLERANCE_PCT]
+    running = [port for port in periods if port not in ALWAYS_RUNNING and rates["idle"][port][1] > RATE_TOLERANCE_PCT]
+    if stalled:
+        print("power ratio: a clock is not at its full rate: " + ", ".join(stalled))
+    if running:
+        print("power ratio: a lane clock runs in the idle window: " + ", ".join(running))
 
     # power of each window
-    scope = dut_scope(vcds[1])
-    if scope is None:
-        fail(f"no scope tb.dut in {vcds[1]}")
-    environment = dict(os.environ, POWER_ODB=odb, POWER_SPEF=spef, POWER_WINDOWS=" ".join(vcds),
-                       POWER_SCOPE=scope)
-    report_log = os.path.join(WORK, "power.log")
-    if run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", "scripts/power_report.tcl"],
-           report_log, env=environment) != 0:
-        fail(f"report_power did not run (see {report_log})")
-    with open(report_log) as handle:
-        text = handle.read()
-
     power = {}
     coverage = {}
-    for window, body in re.findall(r"^WINDOW (\w+)\n(.*?)(?=^WINDOW |\Z)", text, re.M | re.S):
-        annotated = re.search(r"^vcd\s+(\d+)", body, re.M)
-        unannotated = re.search(r"^unannotated\s+(\d+)", body, re.M)
-        if annotated is None or unannotated is None:
-            fail(f"no activity annotation for the {window} window")
-        coverage[window] = 100.0 * int(annotated.group(1)) / (int(annotated.group(1)) + int(unannotated.group(1)))
-        groups = {name: float(total) for name, total in
-                  re.findall(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)", body, re.M)}
-        if "Total" not in groups:
-            fail(f"no power report for the {window} window")
-        power[window] = groups
-    if set(power) != set(WINDOWS):
-        fail("a window is missing from the power report")
+    trees = {}
+    for window, vcd in vcds.items():
+        report_log = os.path.join(WORK, f"power_{window}.log")
+        environment = dict(os.environ, POWER_ODB=odb, POWER_SPEF=spef, POWER_WINDOW=window, POWER_VCD=vcd,
+                           POWER_SCOPE=scopes[window])
+        if run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", "scripts/power_report.tcl"],
+               report_log, env=environment) != 0:
+            fail(f"report_power did not run (see {report_log})")
+        with open(report_log) as handle:
+            power[window], coverage[window], trees[window] = window_power(window, handle.read())
 
     print(f"{'window':<10} {'sequential':>11} {'combinational':>13} {'clock':>9} {'macro':>9} {'cells':>9}"
           f" {'annotated':>10}")
     cell_power = {}
     for window, groups in power.items():
-        cell_power[window] = groups["Total"] - groups.get("Macro", 0.0) - groups.get("Pad", 0.0)
-        print(f"{window:<10} {groups.get('Sequential', 0) * 1e3:>11.3f} {groups.get('Combinational', 0) * 1e3:>13.3f} "
-              f"{groups.get('Clock', 0) * 1e3:>9.3f} {groups.get('Macro', 0) * 1e3:>9.3f} {cell_power[window] * 1e3:>9.3f}"
+        cell_power[window] = groups["sequential"] + groups["combinational"] + groups["clock"]
+        print(f"{window:<10} {groups['sequential'] * 1e3:>11.3f} {groups['combinational'] * 1e3:>13.3f} "
+              f"{groups['clock'] * 1e3:>9.3f} {groups['macro'] * 1e3:>9.3f} {cell_power[window] * 1e3:>9.3f}"
               f" {coverage[window]:>9.1f}%")
     print("power in mW at the slow corner, annotated pins from the simulation in percent")
+    print("clock holds the buffers, inverters and gates of the clock trees, with their activity from the dump")
+    clocks = sorted(set().union(*(tree.keys() for tree in trees.values())))
+    print(f"{'tree':<12} {'cells':>6}" + "".join(f" {window:>9}" for window in power))
+    for clock in clocks:
+        count = max(trees[window].get(clock, (0, 0.0))[0] for window in power)
+        print(f"{clock:<12} {count:>6}" + "".join(f" {trees[window].get(clock, (0, 0.0))[1] * 1e3:>9.3f}"
+                                                  for window in power))
+    print("clock tree power by clock in mW")
+
     sparse = [window for window in power if coverage[window] < MIN_ANNOTATED_PCT]
     for window in sparse:
         print(f"power ratio: the {window} activity covers fewer than {MIN_ANNOTATED_PCT:g}% of the pins")
     if cell_power["workload"] <= 0:
         fail("no standard-cell power in the workload window")
     ratio = 100.0 * cell_power["idle"] / cell_power["workload"]
-    verdict = "PASS" if ratio <= LIMIT_PCT and not failing and not sparse else "FAIL"
+    verdict = "PASS" if ratio <= LIMIT_PCT and not (failing or sparse or stalled or running) else "FAIL"
     print(f"power ratio: idle over full standard-cell power {ratio:.1f}% (limit {LIMIT_PCT:g}%)  {verdict}")
     sys.exit(0 if verdict == "PASS" else 1)
 

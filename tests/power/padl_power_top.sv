@@ -7,6 +7,12 @@ module padl_power_top;
   real from_ns;
   real to_ns;
 
+  // the code that Verilator 5.046 makes of the bench's clock loop marks no
+  // trace activity after the falling edge of core_clk, so the dump would miss
+  // every falling edge of core_clk and of the always-on tree with it; writing
+  // the same value again from here records the edge and changes nothing else
+  always @(negedge tb.core_clk) tb.core_clk = 1'b0;
+
   // activity over one window of the run
   initial begin
     if ($value$plusargs("dump_file=%s", dump_file)
