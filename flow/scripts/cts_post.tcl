@@ -168,7 +168,7 @@ set first_corner [expr {"slow" in $corners ? "slow" : [lindex $corners 0]}]
 # the registers left on the port's own tree are delayed at its root until
 # they meet the gated branches' mean
 set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set clock_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set gated_sinks {}
 foreach gate $root_gates {
   lappend gated_sinks {*}[padl_sinks [[$gate findITerm GCLK] getNet]]
