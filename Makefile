@@ -59,10 +59,10 @@ clock-report:
 	PADL_RESULTS=$(RESULTS) openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl
 
 scan-shift:
-	python3 -B scripts/scan_shift.py
+	PADL_RESULTS=$(RESULTS) python3 -B scripts/scan_shift.py
 
 power-ratio:
-	python3 -B scripts/power_ratio.py
+	PADL_RESULTS=$(RESULTS) python3 -B scripts/power_ratio.py
 
 xcheck:
 	scripts/xcheck.sh

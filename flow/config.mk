@@ -49,7 +49,8 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_post.tcl
 # clock tree
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# the tree and its gates in SLVT: in LVT the core_clk tree needed about 390 ps
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # leaves of at most 20 um keep the last wire of the tree short
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1

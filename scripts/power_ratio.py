@@ -8,7 +8,7 @@ import sys
 
 from kit_models import write_models
 
-RESULTS = "build/padl/results/asap7/padl/base"
+RESULTS = os.environ.get("PADL_RESULTS", "build/padl/results/asap7/padl/base")
 WORK = "build/power_ratio"
 WRAPPER = "tests/power/padl_power_top.sv"
 LIMIT_PCT = 15.0

@@ -9,7 +9,7 @@ import sys
 
 from kit_models import write_models
 
-RESULTS = "build/padl/results/asap7/padl/base"
+RESULTS = os.environ.get("PADL_RESULTS", "build/padl/results/asap7/padl/base")
 WORK = "build/scan_shift"
 CHAINS = 8
 PERIOD_NS = 10.0

@@ -156,6 +156,36 @@ while {1} {
 }
 utl::info FLW 954 "always-on core_clk: $bypassed delay buffers of the tree builder removed"
 
+# clock gates in the tree's flavour
+# the gates sit in series with the tree's buffers, so they take the same
+# threshold voltage
+regexp {_ASAP7_75t_(\w+)$} [lindex $::env(CTS_BUF_LIST) 0] -> tree_flavour
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICGx\d+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> gate_cell flavour] && $flavour ne $tree_flavour} {
+    $inst swapMaster [[ord::get_db] findMaster ${gate_cell}_ASAP7_75t_$tree_flavour]
+  }
+}
+
+# clock entry
+# the port reaches the three gates and the always-on root across some 40 um,
+# so a clock buffer at the pin drives that net
+set entry_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] clkbuf_core_clk_entry]
+set entry_net [odb::dbNet_create $block clknet_core_clk_entry]
+$entry_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    $iterm disconnect
+    $iterm connect $entry_net
+  }
+}
+[$entry_buffer findITerm A] connect $port_net
+[$entry_buffer findITerm Y] connect $entry_net
+[$entry_buffer findITerm VDD] connect [$block findNet VDD]
+[$entry_buffer findITerm VSS] connect [$block findNet VSS]
+set pin_box [[$block findBTerm core_clk] getBBox]
+padl_place_near $entry_buffer [expr {[[$block getCoreArea] xMax] - [[$entry_buffer getMaster] getWidth] - $dbu}] [$pin_box yMin]
+set port_net $entry_net
+
 # measure with the tree as built
 set ::clock_tree_built 1
 source $::env(PADL_SDC)
@@ -324,6 +354,28 @@ foreach lane {0 1} {
 }
 estimate_parasitics -placement
 
+proc padl_undo_delay {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc padl_lead {clock_pin data_pins corner} {
+  set ::padl_data_times [lmap pin $data_pins {padl_arrival $pin $corner tx_clk}]
+  set data_mean [expr {[tcl::mathop::+ {*}$::padl_data_times] / [llength $::padl_data_times]}]
+  return [expr {[padl_arrival $clock_pin $corner tx_clk] - $data_mean}]
+}
+
+# each step takes the delay cell that brings the lead nearest its aim
+set forward_cells [lmap name {HB4xp67 HB3xp67 HB2xp67 HB1xp67} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+
 # the forwarded clock is delayed until the data leads it by about 15 ps at
 # the pins, which centres the data in the window of the output delays. Both
 # are read as tx_clk at the inputs of the port buffers, which are alike, since
@@ -338,22 +390,30 @@ foreach lane {0 1} {
     }
   }
   set count 0
-  set step 30
-  while {1} {
-    set data_times [lmap pin $data_pins {padl_arrival $pin $first_corner tx_clk}]
-    set data_mean [expr {[tcl::mathop::+ {*}$data_times] / [llength $data_times]}]
-    set lead [expr {[padl_arrival $clock_pin $first_corner tx_clk] - $data_mean}]
-    if {$count} {
-      set step [expr {$lead - $last_lead}]
+  set lead [padl_lead $clock_pin $data_pins $first_corner]
+  while {$count < 8} {
+    set best ""
+    foreach cell $forward_cells {
+      set net [padl_delay_net [[$port_buffer findITerm A] getNet] $cell clkdelay_tx_fwd${lane}_$count]
+      estimate_parasitics -placement
+      set trial [padl_lead $clock_pin $data_pins $first_corner]
+      if {$best eq "" || abs($trial - 15) < abs($best_lead - 15)} {
+        set best $cell
+        set best_lead $trial
+      }
+      padl_undo_delay [[padl_driver $net] getInst]
     }
-    if {$lead >= 15 - $step / 2 || $count >= 6} {
+    if {abs($best_lead - 15) >= abs($lead - 15)} {
       break
     }
-    set last_lead $lead
-    padl_delay_net [[$port_buffer findITerm A] getNet] $delay_cell clkdelay_tx_fwd${lane}_$count
-    incr count
+    padl_delay_net [[$port_buffer findITerm A] getNet] $best clkdelay_tx_fwd${lane}_$count
     estimate_parasitics -placement
+    set lead [padl_lead $clock_pin $data_pins $first_corner]
+    incr count
   }
+  estimate_parasitics -placement
+  set lead [padl_lead $clock_pin $data_pins $first_corner]
+  set data_times $::padl_data_times
   utl::info FLW 951 [format "tx_clk_out%d: %d delay cells for %d data pins, data leads the clock by %.1f ps, data spread %.1f ps" \
     $lane $count [llength $data_pins] $lead [expr {[tcl::mathfunc::max {*}$data_times] - [tcl::mathfunc::min {*}$data_times]}]]
 }
