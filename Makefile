@@ -10,13 +10,24 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route final ci-place check-place model signoff clean
+.PHONY: synth floorplan place cts route final eco ci-place check-place model signoff clean
 
 synth floorplan place cts route:
 	$(ORFS) $@
 
 final:
 	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
+
+# the last repairs on the routed block, from the routed database that the
+# flow saved before the first round
+ECO_HOLD_PINS ?= flow/eco/hold_pins.txt
+
+eco:
+	test -f $(RESULTS)/5_route_base.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_base.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_PINS=$(CURDIR)/$(ECO_HOLD_PINS)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # one stage without the dependency check, for work on a copied database
 do-%:

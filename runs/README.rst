@@ -109,3 +109,43 @@ its 10% derate and is an estimate on the macro paths.
      - not run
      - as frz-01
      - `grt-02 <grt-02.rst>`_
+   * - frz-02
+     - 83c6519 (frozen), flow between ccf3a29 and 3c42533
+     - GDS and a whole sign-off run
+     - -78 at sign-off (``tx_data1`` output setup); +5.0 at global route
+     - -450 (output setup at SS)
+     - -2.3 (sign-off, FF, 7 endpoints)
+     - 0
+     - 0 after 4 passes; sign-off DRC clean
+     - 7,001 std cells at synthesis, 3,371 macros
+     - `frz-02 <frz-02.rst>`_
+   * - frz-03
+     - 83c6519 (frozen), 3c42533
+     - clock tree and global route, stopped in detailed route
+     - not read
+     - 
+     - 
+     - 0
+     - not run
+     - as frz-02
+     - `cts-04 <cts-04.rst>`_
+   * - cts-04 to cts-07
+     - 83c6519 (frozen), working trees before 1f3fe4f
+     - clock tree from the frz-02 placement
+     - not read
+     - 
+     - 
+     - 
+     - 
+     - as frz-02
+     - `cts-04 <cts-04.rst>`_
+   * - frz-04
+     - 83c6519 (frozen), 1f3fe4f
+     - detailed route running
+     - +5.7 at global route
+     - 0 at global route
+     - +5.0 at global route
+     - 0
+     - 1,140 after pass 1
+     - as frz-02
+     - `cts-04 <cts-04.rst>`_

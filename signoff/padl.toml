@@ -36,6 +36,43 @@ scheme = "synchroniser"
 from = ["phy_wake"]
 reason = "PHY wake-up request, an outside pin with no clock"
 
+# crossings inside the block, each through padl_sync or a FIFO behind one
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_rx_lane*.u_block_sync.locked",
+  "u_rx_lane*.u_elastic_buffer.u_fifo.rd_acknowledge", "u_rx_lane*.u_elastic_buffer.u_fifo.rd_gray",
+  "u_rx_lane*.u_elastic_buffer.u_fifo.rd_request", "u_rx_lane*.u_elastic_buffer.u_fifo.wr_acknowledge",
+  "u_rx_lane*.u_elastic_buffer.u_fifo.wr_gray", "u_rx_lane*.u_elastic_buffer.u_fifo.wr_request",
+  "u_tx_lane*.eob_toggle",
+  "u_tx_lane*.u_lane_buffer.u_fifo.rd_acknowledge", "u_tx_lane*.u_lane_buffer.u_fifo.rd_gray",
+  "u_tx_lane*.u_lane_buffer.u_fifo.rd_request", "u_tx_lane*.u_lane_buffer.u_fifo.wr_acknowledge",
+  "u_tx_lane*.u_lane_buffer.u_fifo.wr_gray", "u_tx_lane*.u_lane_buffer.u_fifo.wr_request",
+]
+reason = "Gray pointers, reset request and acknowledge toggles, the EOB toggle and the block lock, each into padl_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_tx_reset.reset_out"]
+modes = ["func"]
+reason = "the transmit reset, released in tx_clk, passes into core_clk through padl_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_lane*.u_elastic_buffer.u_fifo.storage", "u_tx_lane*.u_lane_buffer.u_fifo.storage"]
+reason = "FIFO words, read only behind the synchronised Gray write pointer"
+
+# AXI4-Lite registers are whole words and every access is answered OKAY
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp*", "s_axi_rresp*"]
+reason = "every access gets an OKAY response"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset is ignored"
+
 # budgets the specification gives no figure for: the PHY control outputs and the
 # scan ports take the stream budget in func and a fifth of the 10 ns shift period
 [[timing.port]]
