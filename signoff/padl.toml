@@ -24,6 +24,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+# synthesis recodes the transmit link's word-kind register, which has no
+# reset, to one-hot, so no start state of the netlist matches the RTL's
+[[retimed]]
+registers = ["u_tx_core.u_tx_link.m_kind"]
+reason = "Yosys recodes m_kind, a state register without reset, to one-hot; it is loaded before it is read after every reset"
+
 # asynchronous inputs of the block
 [[crossing]]
 scheme = "reset"

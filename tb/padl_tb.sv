@@ -498,11 +498,24 @@ module padl_tb;
   // both reports have crossed into core_clk, about 30 ns in all
   localparam real EOB_DRAIN_LIMIT_NS = 60.0;
 
+  // each lane reports a fixed number of lane cycles after its EOB and the report crosses on two
+  // flops, so the delay may differ between bursts by one core cycle of crossing phase and no more
+  real drain_low_ns = 0;
+  real drain_high_ns = 0;
+  longint drain_count = 0;
+
   function automatic void check_burst_end();
     real drain_ns = ($realtime - u_phy.eob_time) / 1ns;
-    if (verbose) note($sformatf("phy_tx_burst fell %0.1f ns after the EOB stripe left both lanes", drain_ns));
+    if (verbose) note($sformatf("phy_tx_burst fell %0.3f ns after the EOB stripe left both lanes", drain_ns));
     if (drain_ns > EOB_DRAIN_LIMIT_NS)
       fail($sformatf("phy_tx_burst fell %0.1f ns after the EOB stripe left both lanes", drain_ns));
+
+    if (drain_count == 0 || drain_ns < drain_low_ns) drain_low_ns = drain_ns;
+    if (drain_count == 0 || drain_ns > drain_high_ns) drain_high_ns = drain_ns;
+    drain_count++;
+    if (drain_high_ns - drain_low_ns > core_period_ns + 0.01)
+      fail($sformatf("burst end %0d: phy_tx_burst falls %0.3f to %0.3f ns after the EOB stripe, more than one core cycle apart",
+                     drain_count, drain_low_ns, drain_high_ns));
     for (int lane = 0; lane < 2; lane++) begin
       if (32 * u_phy.tx_cycles < u_phy.eob_end[lane] + 16 * 32)
         fail($sformatf("phy_tx_burst fell %0d bits after the EOB on lane %0d, before 16 lane cycles of zeros",
@@ -592,7 +605,7 @@ module padl_tb;
   bit [1:0] read_response = 0;
 
   always @(posedge aclk) begin
-    bit handshake = (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready);
+    automatic bit handshake = (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready);
     if (resets_acted && handshake && (!aresetn || aclk_sync[1] == 1'b0)) fail("AXI transfer accepted while aresetn logic is in reset");
     if (resets_acted && handshake && (!core_rst_n || core_sync[1] == 1'b0)) fail("AXI transfer accepted while core_clk logic is in reset");
     if (resets_acted && (s_axi_bvalid || s_axi_rvalid) && (!aresetn || aclk_sync[1] == 1'b0)) fail("AXI response during aresetn");
