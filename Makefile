@@ -17,10 +17,10 @@ synth floorplan place cts route:
 
 final:
 	$(ORFS) finish
-	$(MAKE) --no-print-directory eco
 
 # the last repairs on the routed block, from the routed database that the
-# flow saved before the first round
+# flow saved before the first round; its detailed route takes about as long
+# as the flow's own, so it is not yet part of final
 ECO_HOLD_PINS ?= flow/eco/hold_pins.txt
 
 eco:
