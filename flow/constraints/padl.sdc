@@ -66,6 +66,10 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_mode]
 } else {
   set_case_analysis 0 [get_ports scan_mode]
+
+  # the register files missed sign-off hold by a few ps where the flow saw
+  # 5 ps to spare, so the flow keeps 10 ps more at their clock pins
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + 10}] [get_pins -quiet {*u_macro/rclk *u_macro/wclk}]
 }
 
 # derating

@@ -200,4 +200,44 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $net
   }
 }
+# scan port buffers
+# ports are buffered ahead of global placement, before the chains exist, so
+# a scan port that the RTL left unread or tied low meets its flop directly
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![string match "scan_in*" [$bterm getName]] && ![string match "scan_out*" [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
+  set inner [odb::dbNet_create $block ${name}_inner]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [$port_buffer getWidth]))}]
+  set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$port_buffer getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+utl::info FLW 935 "scan stitch: $buffered scan ports buffered"
+
 utl::info FLW 934 "scan stitch: $stitched flops on [llength [concat {*}[dict values $chains_of]]] chains"
