@@ -141,11 +141,11 @@ its 10% derate and is an estimate on the macro paths.
      - `cts-04 <cts-04.rst>`_
    * - frz-04
      - 83c6519 (frozen), 1f3fe4f
-     - detailed route running
-     - +5.7 at global route
-     - 0 at global route
-     - +5.0 at global route
+     - GDS and a whole, recorded sign-off run
+     - -24.5 at sign-off (``tx_data1`` output setup); +5.7 at global route
+     - -54 (output setup at SS)
+     - -5.5 (sign-off, FF, 4 endpoints)
      - 0
-     - 1,140 after pass 1
-     - as frz-02
-     - `cts-04 <cts-04.rst>`_
+     - 0 after 6 passes; sign-off DRC clean
+     - 8,591 std cells, 3,371 macros (routed)
+     - `frz-04 <frz-04.rst>`_

@@ -7,11 +7,11 @@ the power-mode and hibernate handshakes behind an AXI4-Lite register port. It is
 on ASAP7 at a 1.0 GHz core clock, with twelve `fakeregfile_128x64` macros for the replay and receive
 buffers.
 
-![routed block, M2 to M7](runs/frz-02.png)
+![routed block, M2 to M7](runs/frz-04.png)
 
-The routed block of run frz-02 (frozen RTL), M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7
+The routed block of run frz-04 (frozen RTL), M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7
 grey, drawn from its GDS by `scripts/layout_picture.py`. The two open columns are the replay register
-files, under their M5 and M6 straps; the receive buffer's column lies under the dense wiring to the west.
+files under their M5 and M6 straps; the receive buffer's column lies under the dense wiring to the west.
 The placement by unit is shown in [runs/grt-01.png](runs/grt-01.png).
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
@@ -22,43 +22,52 @@ and the runs in [runs/](runs/README.rst).
 
 The block is **not signed off**. The RTL is frozen at commit 83c6519: every later RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The flow runs from a clean checkout
-to GDS (`make final`), and run frz-02 took the frozen RTL to a routed block with no detailed-routing
-violation and through a whole `signoff run`. DRC and LVS pass on its GDS, as do antenna, placement, the
-power grid, routing, equivalence, the corners, the constraints and the testbench with coverage. What
-failed there stands in [signoff/pending](signoff/pending) with its figure and the class of fix, and the
-run is described in [runs/frz-02.rst](runs/frz-02.rst). Run frz-04 rebuilds the clock trees in SLVT around
-the root gates (see [runs/cts-04.rst](runs/cts-04.rst)) and was in detailed routing when these figures
-were written; `flow/scripts/eco.tcl` (`make eco`, part of `make final`) then mends the slew, scan-port and
-hold items on the routed database.
+to GDS (`make final`). Run frz-04 (flow of commit 1f3fe4f) is the reference layout: routed with no
+detailed-routing violation, it passes DRC, LVS, routing, placement, the power grid, equivalence with the
+synthesized netlist, the corners, the constraints, power and the project's clock report, and its whole
+`signoff run` (recorded in [runs/signoff.csv](runs/signoff.csv)) gave SIGNOFF FAIL: beyond its four open items,
+the only failures were pending rows for checks that now pass (rtl, structure, crossings, clocks, record),
+which were removed after the run. What fails stands in [signoff/pending](signoff/pending) with its
+figure and the class of fix. The runs are described in [runs/](runs/README.rst): frz-02 was the first
+whole sign-off, cts-04 records the clock-tree work, frz-04 the reference layout.
+
+Two flow changes came after frz-04 and are checked only through placement (commit 0bcc084): the scan
+ports get buffers when the chains are stitched, and the flow keeps 10 ps more hold margin at the register
+files. `make eco` (`flow/scripts/eco.tcl`) puts delay cells ahead of the hold endpoints that sign-off
+reports and repairs the slew behind `scan_mode` on a routed database, but its detailed route took about as
+long as a full one in a trial on frz-02 and was stopped, so it has not produced a layout yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | throughput, stream ports (`words_per_cycle`) | at least 1.0 word per cycle | 1.000 | testbench workload, 83c6519 |
 | sustained payload rate (`line_words_per_cycle`) | within the derived line capacity | 0.618 | testbench workload, 83c6519 |
 | replay latency (`replay_latency_cycles`) | at most 9 core cycles | 7 | testbench replay, 83c6519 |
-| testbench runs | all pass | 11 of 11 on RTL | sign-off bench, frz-02 |
-| gate-level runs | all pass | fail (open, bench defect found) | sign-off gatesim, frz-02 |
-| coverage | 90% of lines and branches | passes | sign-off coverage, frz-02 |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, frz-02 |
-| size | about 50,000 cells (ceiling 100,000) | 48,429 at synthesis with `DESKEW_DEPTH` = 4, 7,003 um2 of standard cells | frz-02 synthesis, 83c6519 |
-| starting utilization, aspect ratio | 54%, 1.8 | 54.2% with scan flops and taps, 1.80 (109.7 x 197.4 um die) | frz-01 placement check, 83c6519 |
-| setup and hold, every mode and corner | positive | -78 ps output setup on `tx_data1`, -2.3 ps hold on 7 endpoints (open) | sign-off slack, frz-02 |
-| DRC, LVS, antenna | clean | clean | sign-off, frz-02 |
-| core_clk insertion, skew | 350 ps, 80 ps | 408.7 ps, 123.9 ps routed (open); 310.5 ps, 61.3 ps at the tree | own clock report, frz-02 routed, frz-04 tree |
-| lane clock insertion, skew | 350 ps, 80 ps | 181 to 205 ps, 28 to 31 ps routed | own clock report, frz-02 |
-| aclk insertion | 350 ps | 337.2 ps routed; 278.0 ps at the tree | own clock report, frz-02, frz-04 |
-| receive capture skew per lane | 80 ps | 8.7 and 3.2 ps routed | own clock report, frz-02 |
-| transmit skew per lane at the pins | 60 ps | 11.2 and 77.8 ps routed (lane 1 open); -27.2 and -26.5 ps at the tree | own clock report, frz-02, frz-04 |
-| SLVT share | at most 28% of cells | 6.4% routed; 9.1% at the tree | own clock report, frz-02, frz-04 |
-| idle standard-cell power | at most 15% of full load | 8.7% with placement parasitics | own power script, frz-02 tree |
-| static IR drop | at most 3% per rail | 3.86% VDD, 4.02% VSS (open) | sign-off ir, frz-02 |
-| scan shift, every chain | no mismatch | 8 chains, 12,221 flops, no mismatch | own scan shift, frz-02 final netlist |
-| no unknown control output after reset | none | none in 2,000 cycles | own four-state check (RTL) |
-| sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | not reached (open items listed) | frz-02 |
+| testbench runs | all pass | 11 of 11 on RTL | sign-off bench, frz-04 |
+| gate-level runs | all pass | 18 of 22: errors and pacp fail from some start states on both netlists (open) | sign-off gatesim, frz-04 |
+| coverage | 90% of lines and branches | passes | sign-off coverage, frz-04 |
+| mutants | 85% of 30, 70% of 20 in control | passes | sign-off mutants, frz-04 |
+| size | about 50,000 cells (ceiling 100,000) | 48,429 at synthesis with `DESKEW_DEPTH` = 4 (7,001 um2); 53,143 cells and 8,591 um2 routed, 3,371 um2 of macros | frz-04 |
+| starting utilization, aspect ratio | 54%, 1.8 | 54.2% with scan flops and taps, 1.80 (109.674 x 197.37 um die); 57.6% routed | frz-01 placement check, frz-04 |
+| setup and hold, every mode and corner | positive | `tx_data1` output setup -24.5 ps at SS; hold -5.5 ps at FF on 4 scan-path endpoints (open) | sign-off slack, frz-04 |
+| slew | 0.32 ns | 0.40 ns on the `scan_mode` net (open) | sign-off electrical, frz-04 |
+| DRC, LVS | clean | clean | sign-off, frz-04 |
+| core_clk insertion, skew | 350 ps, 80 ps | 296.7 ps, 57.0 ps | own clock report, frz-04 routed |
+| lane clock insertion, skew | 350 ps, 80 ps | 154 to 183 ps, 21 to 35 ps | own clock report, frz-04 routed |
+| aclk insertion, skew | 350 ps, 80 ps | 268.4 ps, 6.7 ps | own clock report, frz-04 routed |
+| receive capture skew per lane | 80 ps | 5.3 and 12.9 ps | own clock report, frz-04 routed |
+| transmit skew per lane at the pins | 60 ps | -27.0 and -27.5 ps (see below) | own clock report, frz-04 routed |
+| SLVT share | at most 28% of cells | 9.0% | own clock report, frz-04 routed |
+| idle standard-cell power | at most 15% of full load | 11.7% (2.09 of 17.91 mW) | own power script, frz-04 routed with extracted parasitics |
+| static IR drop | at most 3% per rail | 3.85% VDD, 4.01% VSS (open) | sign-off ir, frz-04 |
+| scan shift, every chain | no mismatch | 8 chains, 12,221 flops, no mismatch | own scan shift, frz-04 final netlist |
+| no unknown control output after reset | none | none in 2,000 cycles | own four-state check, RTL of 83c6519 |
+| sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | not signed off: slack, electrical, ir and gatesim open | frz-04 |
 
 The register files have a typical view only, so every timing figure through them is an estimate. The
-clock-tree figures "at the tree" use placement parasitics. The IR-drop feed points assume chip M8 straps
-every 49.2 um per rail, which the plan does not give.
+IR-drop feed points assume chip M8 straps every 49.2 um per rail, which the plan does not give. The
+project's transmit-skew figure compares late arrivals without on-chip variation and reads the forwarded
+clock at 328.8 ps at the lane-1 pin, where sign-off's early clock arrives at 283.5 ps and its late data
+at 350.5 ps; sign-off's `tx_data1` setup miss is the figure that counts until the two are reconciled.
 
 ## Tools
 
