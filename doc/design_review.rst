@@ -92,8 +92,9 @@ stated in the specification, section Protocol models.
        launch skew below 30 ps, and the clock path is delayed so that data leads by about 15 ps. The
        locked limits stay as they are, because 3% applies to the period of each clock.
      - sign-off timing of ``tx_data*`` in func, and the per-lane transmit skew script; run frz-02 failed
-       both on lane 1 (output setup -78 ps, transmit skew 77.8 ps), and the tree of run frz-04 reads
-       -27.2 and -26.5 ps of transmit skew
+       both on lane 1 (output setup -78 ps, transmit skew 77.8 ps); on the routed run frz-04 the script
+       reads -27.0 and -27.5 ps while sign-off still misses lane 1's output setup by 24.5 ps at SS, so the
+       item stays open
    * - DR-10
      - The channel between the two replay columns, 11.6 by 134 um, would be 76% full with the transmit
        link, the descriptors and the replay registers, before hold buffers and 1,680 macro pins.
@@ -128,8 +129,8 @@ stated in the specification, section Protocol models.
      - medium
      - Each receive chain starts with its lane's 32 falling-edge capture flops, ahead of the rising-edge
        flops, stitched by a script of the project.
-     - scan shift simulation through every chain; passed on the final netlist of run frz-02, both
-       receive chains starting with their 32 falling-edge capture flops
+     - scan shift simulation through every chain; passed on the final netlists of runs frz-02 and
+       frz-04, both receive chains starting with their 32 falling-edge capture flops
    * - DR-15
      - A reset of the core_clk domain alone leaves the peer with its old sequence numbers. The reset end
        expects 0, so the peer's next frames are taken as duplicates, dropped and acknowledged, and are
