@@ -149,3 +149,23 @@ its 10% derate and is an estimate on the macro paths.
      - 0 after 6 passes; sign-off DRC clean
      - 8,591 std cells, 3,371 macros (routed)
      - `frz-04 <frz-04.rst>`_
+   * - eco-01
+     - 83c6519 (frozen), make eco of ac96fc8 and later
+     - ECO on the routed frz-02, stopped in detailed route
+     - not read
+     - 
+     - 
+     - 
+     - not finished (10% of the first pass in 10 minutes)
+     - 17 cells added
+     - `frz-02 <frz-02.rst>`_
+   * - place-02
+     - 83c6519 (frozen), 0bcc084
+     - placement, placement check and signoff --early
+     - not read
+     - 
+     - 
+     - 
+     - not run
+     - 16 scan-port buffers added
+     - this table

@@ -86,3 +86,14 @@ chains each starting with their 32 falling-edge capture flops, and no mismatch o
 
 Not run on frz-02: the power ratio and the four-state check on its netlist. Its clock tree was superseded
 by frz-04 before they were due.
+
+ECO trial
+---------
+
+``make eco`` was tried on this routed database (eco-01). It buffered nine scan ports, repaired the slew
+behind ``scan_mode`` with three buffers in one net and put five delay cells ahead of the hold endpoints
+above. A first attempt that let ``repair_timing -hold`` choose the endpoints with both corners loaded
+found 740 of them, against the seven that sign-off reports, so the list now comes from sign-off's
+reports. With the other cells locked, 32 nets were routed again globally. The detailed route then worked
+through the whole block at about the pace of the flow's own first pass (10% in 10 minutes) and was
+stopped, so the ECO stage is not part of ``make final`` yet.
