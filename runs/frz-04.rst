@@ -50,8 +50,13 @@ Sign-off
 routing, placement, grid, macros, size, design, bench, coverage, mutants, equiv, parasitics, corners,
 sdc, constrained, exceptions and power. The rtl check now passes with the transmit link's ``m_kind``
 under ``[[retimed]]``: synthesis recodes that state register, which has no reset, to one-hot. Structure,
-crossings, clocks, rtl and record failed only because their pending rows from frz-02 still stood, and
-the rows were removed after the run. What stays open:
+crossings, clocks, rtl and record failed only because their pending rows from frz-02 still stood. With
+those rows removed, a second whole run on the same database ended::
+
+   SIGNOFF OPEN padl (not signed off): 25 passed; open: gatesim, ir, slack, electrical; not applicable:
+   frozen, antenna, rebuilt, levels, faults
+
+What stays open:
 
 .. list-table::
    :header-rows: 1

@@ -25,9 +25,8 @@ reason from a report, a review or a failing test, named in its commit. The flow 
 to GDS (`make final`). Run frz-04 (flow of commit 1f3fe4f) is the reference layout: routed with no
 detailed-routing violation, it passes DRC, LVS, routing, placement, the power grid, equivalence with the
 synthesized netlist, the corners, the constraints, power and the project's clock report, and its whole
-`signoff run` (recorded in [runs/signoff.csv](runs/signoff.csv)) gave SIGNOFF FAIL: beyond its four open items,
-the only failures were pending rows for checks that now pass (rtl, structure, crossings, clocks, record),
-which were removed after the run. What fails stands in [signoff/pending](signoff/pending) with its
+`signoff run` (recorded in [runs/signoff.csv](runs/signoff.csv)) ends in SIGNOFF OPEN: 25 checks pass
+and four stay open (slack, electrical, ir, gatesim). What fails stands in [signoff/pending](signoff/pending) with its
 figure and the class of fix. The runs are described in [runs/](runs/README.rst): frz-02 was the first
 whole sign-off, cts-04 records the clock-tree work, frz-04 the reference layout.
 
@@ -61,7 +60,7 @@ long as a full one in a trial on frz-02 and was stopped, so it has not produced 
 | static IR drop | at most 3% per rail | 3.85% VDD, 4.01% VSS (open) | sign-off ir, frz-04 |
 | scan shift, every chain | no mismatch | 8 chains, 12,221 flops, no mismatch | own scan shift, frz-04 final netlist |
 | no unknown control output after reset | none | none in 2,000 cycles | own four-state check, RTL of 83c6519 |
-| sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | not signed off: slack, electrical, ir and gatesim open | frz-04 |
+| sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; slack, electrical, ir and gatesim open | frz-04, second whole run |
 
 The register files have a typical view only, so every timing figure through them is an estimate. The
 IR-drop feed points assume chip M8 straps every 49.2 um per rail, which the plan does not give. The
