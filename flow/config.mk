@@ -61,7 +61,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 # a hold margin of 15 ps took over 10,000 buffers, most of them on scan shift
-# paths that sat just inside it
+# paths that sat just inside it; the global-route stage raises it to 8
+# (grt_pre.tcl)
 export HOLD_SLACK_MARGIN = 5
 
 # routing; M1 holds the cell pins and rails, so signals start on M2

@@ -161,10 +161,15 @@ set_output_delay {*}$aclk_outside -max 1000 $axi_outputs
 
 # scan chains: 0 to 3 on core_clk, 4 aclk, 5 rx_clk0, 6 rx_clk1, 7 tx_clk
 set scan_budget [expr {$mode eq "shift" ? 2000 : 400}]
+# the flow's own mode asks 15 ps more hold of the scan inputs: in rel-01 the
+# path from scan_in[7] left the global-route stage inside the 5 ps margin and
+# ended 0.2 ps short at FF once routed, since the reference register and its
+# arrival differ a little between the flow's view and sign-off's
+set scan_in_min [expr {$mode eq "impl" ? -15 : 0}]
 foreach {bits clock} {{0 1 2 3} core_clk 4 aclk 5 rx_clk0 6 rx_clk1 7 tx_clk} {
   set outside [at_mean_arrival $clock]
   foreach bit $bits {
-    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$bit\]"]
+    set_input_delay {*}$outside -min $scan_in_min [get_ports "scan_in\[$bit\]"]
     set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$bit\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$bit\]"]
     set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$bit\]"]
