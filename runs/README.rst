@@ -229,3 +229,13 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router and sign-off)
      - 8,672 std cells, 3,371 macros
      - `rel-01 <rel-01.rst>`_
+   * - grt-04
+     - 8a3a3b9, flow of 01fa259
+     - global-route stage on a copy of rel-01's tree database, leaf split and hold margin 5 or 8
+     - -3.2 and -11.2 (single-corner check at global route)
+     -
+     - -3.3 and +0.96 (single-corner check at FF)
+     - 0
+     - not run
+     - 509 and 1,993 hold buffers at global route
+     - `grt-04 <grt-04.rst>`_
