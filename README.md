@@ -42,7 +42,10 @@ below come from rel-01 and commit 8a3a3b9 unless a row says otherwise.
 
 The RTL was frozen at commit 83c6519. Two changes followed, each with its reason in its commit: the
 link-start mode search (review findings DR-26 and DR-29) and the lane-buffer reset that the gate-level
-runs failed on. Commits after 8a3a3b9 change documents, records and the hold ECO only.
+runs failed on. Commit 01fa259 changes the flow against both misses (run grt-04): clock leaves whose
+register pins read over 52 ps at SS after a first global route are split before the stage repairs, the
+flow's own mode asks 15 ps more hold of the scan inputs, and the global-route stage repairs hold to 8 ps.
+No whole run of that flow has been judged yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
