@@ -91,3 +91,46 @@ load logic to ``u_tx_core.u_tx_link.m_word_q[16]``. The trial with margin 8 read
 it. It was taken because the hold misses are the nearer risk. rel-01 had hold endpoints within
 0.1 ps of failing and 15.7 ps of setup on that path. The trial databases were not routed in detail, and the
 figures after detailed routing come from the next release run.
+
+rel-02 at global route, and a second trial
+------------------------------------------
+
+The release run rel-02 (commit 01fa259) took the same split at the start of its global-route stage (7
+buffers on 4 nets). Read afterwards on its ``5_1_grt.odb`` in the same single-corner session, five pins of
+the leaf ``clknet_1_0__leaf__44691_`` (``desc_start_mem[30]`` and ``desc_crc_mem[30]``) had 58.2 to
+59.1 ps at TT. That leaf read 50.6 ps at SS on the first global route, under the 52 ps bound, and its
+sinks did not move. The stage's repairs and the incremental routes that follow them routed the net again
+along another path. On rel-01, the same reading after global route and sign-off's figure after detailed
+routing differed by -10.3 to +1.4 ps over the 40 slowest clock pins, so rel-02 keeps some risk on this
+leaf.
+
+A second version of the split was tried on a copy of rel-02's tree database at two threads (trial grtC).
+It splits at 44 ps before the repairs, so that a leaf near the bound has room for a new route, and
+checks again at 52 ps after the repairs, splitting and routing the changed nets incrementally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rel-02 (global route)
+     - grtC
+   * - leaf buffers added before the repairs
+     - 7 on 4 nets
+     - 25 on 19 nets
+   * - register clock pins over 52 ps at SS after the repairs
+     - not read in the stage
+     - 5, then 0 after 2 more buffers
+   * - worst register clock pin slew at TT, single-corner check
+     - 59.1 ps
+     - 45.0 ps
+   * - hold buffers added by the stage
+     - 1,995
+     - 1,936
+   * - worst hold at FF, single-corner check
+     - +0.72 ps
+     - +1.01 ps
+   * - worst setup at SS, single-corner check
+     - -9.8 ps
+     - +0.7 ps
+
+The second version is not in rel-02 and has not been routed in detail.
