@@ -111,7 +111,8 @@
       "+test=idle",
       "+test=axi",
       "+test=errors",
-      "+test=offsets"
+      "+test=offsets",
+      "+test=search"
     ]
   },
   "spec": "doc/spec.rst",

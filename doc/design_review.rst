@@ -263,5 +263,6 @@ DR-29 was found while testing the fix of DR-26 against a separate peer.
      - medium
      - Fixed. After each round of the four modes an end stays in mode 0 for five timeouts, so two
        searches overlap in mode 0 for at least 10,208 cycles of every round.
-     - no testbench case, because a round lasts 78 us. A two-end harness outside the testbench
-       released the resets 9,000 to 89,000 cycles apart in 21 runs, and every link came up in mode 0.
+     - testbench run search: one full round against a silent far end, with the stay in mode 0 bounded
+       to five timeouts in one burst. A two-end harness outside the testbench released the resets 9,000
+       to 89,000 cycles apart in 21 runs, and every link came up in mode 0.

@@ -1650,7 +1650,15 @@ frames that a core reset loses.
    * - idle
      - the link up in burst-off with the lane clocks stopped while the registers are polled, then traffic
        again
-     - the activity for the idle power ratio, and bursts that end and restart
+     - the activity for the idle power ratio, bursts that end and restart, ``net_tx_ready`` low while the
+       transmit side is idle, and the wake-up timing of the interface document's Transmit stream section
+       (ready high from cycle n + 2)
+   * - search
+     - a far end that delivers no burst after the reset, so that no INIT answer arrives, and that answers
+       once the search has left mode 0 again
+     - one round of the mode search (one mode up per step, each held for one timeout plus at most one
+       preamble), the stay in mode 0 for five timeouts in one burst after the round, and the link up in
+       mode 1 once the far end answers
    * - axi
      - every register after reset, each byte lane alone, unmapped addresses, and the AXI cases of the
        interface document's table of requests that meet

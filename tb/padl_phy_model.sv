@@ -45,6 +45,9 @@ module padl_phy_model (
   real skew_fraction[2] = '{default: 0};
   int offset_bits = 0;
 
+  // a far end that answers nothing, as a peer in hibernate
+  bit far_silent = 0;
+
   int delay_bits[2] = '{default: 0};
   bit [31:0] line_words[2][$];
   longint tx_cycles = 0;
@@ -532,7 +535,7 @@ module padl_phy_model (
       #(DATA_DELAY_NS * 1ns);
 
       // the PHY delivers a burst only between ends in the same power mode
-      rx_delivered[lane] = (tx_mode == rx_mode);
+      rx_delivered[lane] = (tx_mode == rx_mode) && !far_silent;
       if (lane == 0) rx_data0 = rx_delivered[0] ? stream_bits(0, read_position) : 32'h0;
       else rx_data1 = rx_delivered[1] ? stream_bits(1, read_position) : 32'h0;
       if (eob_end[lane] >= 0 && read_position + 32 >= eob_end[lane]) rx_in_burst[lane] = 1'b0;

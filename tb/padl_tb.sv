@@ -720,6 +720,55 @@ module padl_tb;
     previous_rx_burst = rx_burst_seen;
   end
 
+  // link start at the defaults, in core cycles
+  localparam int LINK_START_TIMEOUT = 8192;
+  localparam int PREAMBLE_CYCLES = 2854 + 20;
+  localparam int STEP_CYCLES = LINK_START_TIMEOUT + 150 + 64 + PREAMBLE_CYCLES;
+  localparam int LINK_START_CYCLES = PREAMBLE_CYCLES + 3 * STEP_CYCLES + PREAMBLE_CYCLES + 200;
+  localparam int STAY_CYCLES = 5 * LINK_START_TIMEOUT + 150 + 64 + PREAMBLE_CYCLES;
+
+  // mode steps of the link start: one mode up, only after 32 cycles of burst-off both ways
+  bit searching = 0;
+  int search_steps = 0;
+  longint search_step_cycles[$];
+  int burst_off_cycles = 0;
+  bit [1:0] search_mode = 0;
+
+  always @(posedge core_clk) begin
+    if (searching && core_sync[1] && phy_pwr_mode != search_mode) begin
+      if (phy_pwr_mode != search_mode + 2'd1)
+        fail($sformatf("link start stepped from mode %0d to %0d", search_mode, phy_pwr_mode));
+      if (burst_off_cycles < 32)
+        fail($sformatf("link start stepped to mode %0d after %0d cycles of burst-off", phy_pwr_mode, burst_off_cycles));
+      note($sformatf("link start steps to mode %0d", phy_pwr_mode));
+      search_steps++;
+      search_step_cycles.push_back(cycle);
+    end
+    search_mode = phy_pwr_mode;
+    burst_off_cycles = (phy_tx_burst || rx_burst_seen != 2'b00) ? 0 : burst_off_cycles + 1;
+  end
+
+  // transmit wake-up from idle
+  bit wake_watch = 0;
+  int wake_age = -1;
+
+  always @(posedge core_clk) begin
+    if (wake_watch) begin
+      if (wake_age < 0 && net_tx_valid) wake_age = 0;
+      if (wake_age < 0) begin
+        if (net_tx_ready) fail("net_tx_ready is high while the transmit side is idle");
+      end else begin
+        if (wake_age < 2 && net_tx_ready)
+          fail($sformatf("net_tx_ready is high in cycle n + %0d after a word offered in idle in cycle n", wake_age));
+        if (wake_age == 2) begin
+          if (!net_tx_ready) fail("net_tx_ready is low in cycle n + 2 after a word offered in idle in cycle n");
+          wake_watch = 0;
+        end
+        wake_age++;
+      end
+    end else wake_age = -1;
+  end
+
   // a transmit reset holds the lane outputs at 0 once it has reached the lane flops
   int tx_reset_cycles = 0;
 
@@ -925,6 +974,8 @@ module padl_tb;
   endtask
 
   // resets and start
+  longint release_cycle = 0;
+
   task automatic apply_reset();
     core_rst_n = 1'b0;
     aresetn = 1'b0;
@@ -939,6 +990,7 @@ module padl_tb;
     tx_rst_n = 1'b1;
     aresetn = 1'b1;
     core_rst_n = 1'b1;
+    release_cycle = cycle;
     wait_cycles(4);
     sink_mode = SINK_READY;
   endtask
@@ -1020,6 +1072,7 @@ module padl_tb;
       "axi": test_axi();
       "errors": test_errors();
       "offsets": test_offsets();
+      "search": test_search();
       "peer": test_peer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1777,6 +1830,7 @@ module padl_tb;
     rx_edges0 = u_phy.rx_clock_edges[0];
     rx_edges1 = u_phy.rx_clock_edges[1];
     rises = burst_rises;
+    wake_watch = 1;
     idle_end = $realtime + 3000ns;
     while ($realtime < idle_end) begin
       expect_reg(REG_STATUS, STATUS_LINK_UP | STATUS_TX_BURST | STATUS_HIBERN8, STATUS_LINK_UP);
@@ -1793,6 +1847,8 @@ module padl_tb;
 
     // a frame wakes the link
     send_frames(2, 1, MAX_LEN, 1);
+    if (wake_watch) fail("net_tx took no word after idle");
+    wake_watch = 0;
     wait_delivered(8000, "after idle");
     final_checks();
   endtask
@@ -2175,12 +2231,65 @@ module padl_tb;
     final_checks();
   endtask
 
-`ifdef PADL_PEER
-  // link start bound of the mode search at the defaults, in core cycles
-  localparam int PREAMBLE_CYCLES = 2854 + 20;
-  localparam int STEP_CYCLES = 8192 + 150 + 64 + PREAMBLE_CYCLES;
-  localparam int LINK_START_CYCLES = PREAMBLE_CYCLES + 3 * STEP_CYCLES + PREAMBLE_CYCLES + 200;
+  // mode search against a silent far end
+  task automatic test_search();
+    longint interval;
+    longint rises;
+    bit [31:0] status;
 
+    u_phy.offset_bits = 47;
+    u_phy.skew_bits = '{19, 0};
+    u_phy.far_silent = 1;
+    search_steps = 0;
+    search_step_cycles.delete();
+    searching = 1;
+    apply_reset();
+
+    // one round, back to mode 0
+    limit = release_cycle + 4 * STEP_CYCLES + 400;
+    while (search_steps < 4 && cycle < limit) @(posedge core_clk);
+    if (search_steps < 4) begin
+      fail($sformatf("%0d mode steps in %0d cycles of link start with no answer", search_steps, 4 * STEP_CYCLES + 400));
+      return;
+    end
+    if (search_step_cycles[0] - release_cycle > STEP_CYCLES + 200)
+      fail($sformatf("first mode step %0d cycles after the reset, bound %0d", search_step_cycles[0] - release_cycle,
+                     STEP_CYCLES + 200));
+    for (int k = 1; k < 4; k++) begin
+      interval = search_step_cycles[k] - search_step_cycles[k - 1];
+      if (interval < LINK_START_TIMEOUT + 64 || interval > STEP_CYCLES)
+        fail($sformatf("mode %0d held for %0d cycles, expected %0d to %0d", k, interval, LINK_START_TIMEOUT + 64,
+                       STEP_CYCLES));
+    end
+
+    // the stay in mode 0, then one step more
+    rises = burst_rises;
+    limit = cycle + STAY_CYCLES + 400;
+    while (search_steps < 5 && cycle < limit) @(posedge core_clk);
+    if (search_steps < 5) begin
+      fail($sformatf("no mode step within %0d cycles of the return to mode 0", STAY_CYCLES + 400));
+      return;
+    end
+    interval = search_step_cycles[4] - search_step_cycles[3];
+    note($sformatf("mode 0 held for %0d cycles after the round", interval));
+    if (interval < 5 * LINK_START_TIMEOUT + 64 || interval > STAY_CYCLES)
+      fail($sformatf("mode 0 held for %0d cycles after the round, expected %0d to %0d", interval,
+                     5 * LINK_START_TIMEOUT + 64, STAY_CYCLES));
+    if (burst_rises - rises != 1) fail($sformatf("%0d bursts in mode 0 after the round, expected one", burst_rises - rises));
+
+    // in loopback the far end answers in whatever mode the block is in, here mode 1
+    u_phy.far_silent = 0;
+    wait_link_up(8000);
+    searching = 0;
+    read_reg(REG_STATUS, status);
+    if (status[7:6] != 2'd1 || phy_pwr_mode != 2'd1 || search_steps != 5)
+      fail($sformatf("link up in mode %0d (phy_pwr_mode %0d) after %0d steps, expected mode 1 after 5", status[7:6],
+                     phy_pwr_mode, search_steps));
+    send_frames(2, 1, MAX_LEN, 6);
+    final_checks();
+  endtask
+
+`ifdef PADL_PEER
   // frames of the peer, and the frames that a core reset of the block may lose: direction 0 runs
   // from the block to the peer, direction 1 back
   padl_scoreboard scoreboard_back;
@@ -2295,25 +2404,6 @@ module padl_tb;
 
   always @(posedge core_clk) begin
     while (u_phy_back.decoder.events.size() > 0) peer_line_event(u_phy_back.decoder.events.pop_front());
-  end
-
-  // mode steps of the link start: one mode up, only after 32 cycles of burst-off both ways
-  bit searching = 0;
-  int search_steps = 0;
-  int burst_off_cycles = 0;
-  bit [1:0] search_mode = 0;
-
-  always @(posedge core_clk) begin
-    if (searching && core_sync[1] && phy_pwr_mode != search_mode) begin
-      if (phy_pwr_mode != search_mode + 2'd1)
-        fail($sformatf("link start stepped from mode %0d to %0d", search_mode, phy_pwr_mode));
-      if (burst_off_cycles < 32)
-        fail($sformatf("link start stepped to mode %0d after %0d cycles of burst-off", phy_pwr_mode, burst_off_cycles));
-      note($sformatf("link start steps to mode %0d", phy_pwr_mode));
-      search_steps++;
-    end
-    search_mode = phy_pwr_mode;
-    burst_off_cycles = (phy_tx_burst || rx_burst_seen != 2'b00) ? 0 : burst_off_cycles + 1;
   end
 
   // the peer's streams, saturated both ways

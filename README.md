@@ -91,8 +91,12 @@ cut pin access from minutes to seconds, but not the first pass's count, so its c
   buffer. In the peer run, the peer's last frame after a power-mode confirm loses its last stripe and
   is recovered by a NAC and a replay in the next burst. The specification's Burst end section and its
   Block sync and Deskew sections disagree on whether this is allowed, and it has not been reviewed.
-- No testbench case covers the DR-29 dwell in mode 0 (a round lasts 78 us). Mutant 106 (the reset of
-  the search round by `link_up`) survives for that reason; a harness outside the testbench covered it.
+- Four mutants of sign-off's draw survive the testbench, and no run can catch them at the ports or
+  registers: the receive side's busy term held high (25 and 99) keeps its clock branches running with no
+  other effect, the first stage of lane 0's reset synchronizer without a reset (27) only moves the lane's
+  relock by one lane cycle, and a replay register file read enabled in every cycle (28) only costs power.
+  Mutant 97 (a bit of the transmit reset hold count inverted) is caught by the idle run's wake-up check
+  only because of where the wake falls in its three-cycle pattern.
 - The peer run accepts any in-order subset of the block's frames at the peer after a reset, where the
   specification says a prefix.
 - The hold ECO's own timing sees no hold check on most scan inputs in shift mode, which sign-off times,
