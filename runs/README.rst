@@ -239,3 +239,13 @@ its 10% derate and is an estimate on the macro paths.
      - not run
      - 509 and 1,993 hold buffers at global route
      - `grt-04 <grt-04.rst>`_
+   * - rel-02
+     - 01fa259 (layout); release run at 963095e
+     - sign-off; SIGNOFF FAIL on the two stale pending rows only, then SIGNOFF PASS with the release bars
+     - +10.1
+     -
+     - +0.74
+     - 0
+     - 0 (router and sign-off)
+     - 8,784 std cells, 3,371 macros
+     - `rel-02 <rel-02.rst>`_

@@ -125,3 +125,23 @@ layout picture (runs/rel-02-units.png).
 The checkout was moved from 01fa259 to 963095e while these checks ran, after sign-off had ended. The
 commits between change the testbench, the documents and the records only, and the own checks read none
 of them. doc/margins.rst was then written again with the run's own commit in its text.
+
+Release run
+-----------
+
+``signoff run signoff/padl.toml --release --out build/signoff/release`` ran at commit 963095e (the pending
+list cleared, the recorded figures taken, the testbench's search run and wake-up check added) on rel-02's
+build, and ended::
+
+   PASS  bench        19 of 19 items passed, 182 s
+   PASS  slack        42 of 42 items passed, 300 s
+   PASS  clocks       34 of 34 items passed, 904 s
+   PASS  mutants      2 of 2 items passed, 1316 s
+   PASS  gatesim      24 of 24 items passed, 1817 s
+   PASS  rtl          7 of 7 items passed, 2480 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS padl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Coverage read 99.0% of lines and 98.3% of branches and the mutants 90.0% of the draw and 95.0% of the
+control draw, against 98.8%, 98.1%, 86.7% and 85.0% with the testbench of 01fa259 in rel-02's own run.
+Four mutants survive (25, 27, 28 and 99), which the README lists with their reasons.

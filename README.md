@@ -7,9 +7,9 @@ the power-mode and hibernate handshakes behind an AXI4-Lite register port. It is
 on ASAP7 at a 1.0 GHz core clock, with twelve `fakeregfile_128x64` macros for the replay and receive
 buffers.
 
-![routed block by unit](runs/rel-01-units.png)
+![routed block by unit](runs/rel-02-units.png)
 
-The routed block of the release run rel-01, drawn by `make picture`: each cell is coloured by the unit
+The routed block of the release run rel-02, drawn by `make picture`: each cell is coloured by the unit
 it serves (cells without a unit's name take the unit of most of their neighbours), with the twelve
 register files as hatched boxes and the pin groups labelled at their edges. The lanes sit on the west
 edge next to their pins, the receive link and its buffer column in the middle, and the transmit link
@@ -17,72 +17,64 @@ with the replay columns to the east, next to the network-layer streams.
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the integration manual in [doc/integration.rst](doc/integration.rst),
-the per-lane margins of rel-01 in [doc/margins.rst](doc/margins.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
+the per-lane margins of rel-02 in [doc/margins.rst](doc/margins.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
 and the runs in [runs/](runs/README.rst).
 
 ## Status
 
-The block is **not signed off**. The release run rel-01 is `make signoff RUN=rel-01` from a clean
-checkout of commit 8a3a3b9 with an empty build folder ([runs/rel-01.rst](runs/rel-01.rst)). It routed
-with no violation after six detailed passes in 2 h 28 min, and its whole `signoff run` ended **SIGNOFF
-FAIL with 26 checks passed and two failed**:
+The block is **signed off, release 1.0**: `signoff run signoff/padl.toml --release`, run at commit
+963095e on the build of the release run rel-02, ended **SIGNOFF PASS padl: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults** with the release bars. Nothing is on the pending list.
 
-- slack: one endpoint, `scan_in[7]` to the scan input of `u_tx_lane1.u_gearbox.buffer[34]`, is 0.2 ps
-  short of hold at FF in func and shift. Every other hold endpoint, all setup, and the transmit window
-  pass. `make eco`, which mended 25 such endpoints on frz-04 (run eco-03), was run on a copy of rel-01's
-  database after the run and failed: 4 DRC violations stayed at its routed nets after its last round.
-- clocks: 8 clock pins on one stretched leaf net (`u_rx_core.u_rx_buffer.wr_addr` and its neighbours,
-  one BUFx12 driving sinks 38 by 65 um apart) have 69.2 ps of slew at TT against 60.
+The release run rel-02 is `make signoff RUN=rel-02` from a clean checkout of commit 01fa259 with an empty
+build folder ([runs/rel-02.rst](runs/rel-02.rst)). It routed with no violation after five detailed passes
+in 1 h 56 min. Its `signoff run --record` passed every timing, layout, simulation and power item, and
+ended SIGNOFF FAIL only because slack and clocks found nothing left under the two rows that rel-01 had
+put on the pending list. Commit 963095e clears the list and takes the run's recorded figures. It changes
+nothing under flow/, rtl/, scripts/ or the Makefile; the commits between 01fa259 and 963095e add the
+testbench's search run and wake-up check (which catch three more mutants), documents and records. The
+release run at 963095e judged rel-02's build.
 
-Both stand in [signoff/pending](signoff/pending). Everything else passed: DRC, LVS, routing, placement,
-grid, IR drop (2.01% VDD, 2.24% VSS), macros, size, design, bench, coverage, mutants, gate-level
-simulation (22 of 22, every test from every start state on both netlists), equivalence, rtl, structure,
-crossings, parasitics, corners, electrical, sdc, constrained, exceptions, power and goals. The figures
-below come from rel-01 and commit 8a3a3b9 unless a row says otherwise.
-
-The RTL was frozen at commit 83c6519. Two changes followed, each with its reason in its commit: the
-link-start mode search (review findings DR-26 and DR-29) and the lane-buffer reset that the gate-level
-runs failed on. Commit 01fa259 changes the flow against both misses (run grt-04): clock leaves whose
-register pins read over 52 ps at SS after a first global route are split before the stage repairs, the
-flow's own mode asks 15 ps more hold of the scan inputs, and the global-route stage repairs hold to 8 ps.
-No whole run of that flow has been judged yet.
+The figures below come from rel-02 (layout at 01fa259) unless a row says otherwise. The RTL was frozen at
+commit 83c6519. Two changes followed, each with its reason in its commit: the link-start mode search
+(review findings DR-26 and DR-29) and the lane-buffer reset that the gate-level runs failed on.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, stream ports (`words_per_cycle`) | at least 1.0 word per cycle | 1.000 | rel-01 bench, 8a3a3b9 |
-| sustained payload rate (`line_words_per_cycle`) | within the derived line capacity | 0.618 | rel-01 bench, 8a3a3b9 |
-| replay latency (`replay_latency_cycles`) | at most 9 core cycles | 7 | rel-01 bench, 8a3a3b9 |
-| testbench runs | all pass | 11 of 11, and the two-block peer run | sign-off bench and coverage, rel-01 |
-| gate-level runs | all pass | 22 of 22, from seed1 to seed3 and all ones | sign-off gatesim, rel-01 |
-| coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | sign-off coverage, rel-01 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 85.0% | sign-off mutants, rel-01 |
-| size | about 50,000 cells (ceiling 100,000) | 48,434 at synthesis (`DESKEW_DEPTH` = 4); 54,069 cells and 8,672 um2 routed, 3,371 um2 of macros | rel-01 |
-| outline | at most 21,700 um2, 54% starting utilization, 1.8:1 | 109.674 x 197.37 um (21,646 um2), 54.0% starting, 58.0% routed | rel-01 |
-| setup, every mode and corner | positive | +11.4 ps (func, SS) | sign-off slack, rel-01 |
-| hold, every mode and corner | positive | -0.2 ps at FF on one scan-input endpoint (open) | sign-off slack, rel-01 |
-| transmit window per lane | data within 60 ps of the forwarded clock | margins 8.9 to 11.7 ps at SS, 20.0 to 25.7 ps at FF | own transmit skew and sign-off, rel-01 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass (the `scan_mode` net repaired) | sign-off electrical, rel-01 |
-| clock-pin slew | 60 ps at TT | 69.2 ps on 8 pins (open) | sign-off clocks, rel-01 |
-| DRC, LVS | clean | clean | sign-off, rel-01 |
-| core_clk insertion, skew | 350 ps, 80 ps | 334.9 ps, 71.0 ps | own clock report, rel-01 routed |
-| lane clock insertion, skew | 350 ps, 80 ps | 177 to 183 ps, 16 to 28 ps | own clock report, rel-01 routed |
-| aclk insertion, skew | 350 ps, 80 ps | 302.9 ps, 8.6 ps | own clock report, rel-01 routed |
-| receive capture skew per lane | 80 ps | 3.8 and 4.5 ps | own clock report, rel-01 routed |
-| SLVT share | at most 28% of cells | 9.0% | own clock report, rel-01 routed |
-| static IR drop | at most 3% per rail | 2.01% VDD, 2.24% VSS | sign-off ir, rel-01 |
-| power at the workload | reported | 105.5 mW at TT, of which about 84 mW in the register files' typical-only Liberty | sign-off power, rel-01 |
-| idle standard-cell power | at most 15% of full load | 11.7% (2.17 of 18.61 mW at SS) | own power script, rel-01 routed with extracted parasitics |
-| scan shift, every chain | no mismatch | 8 chains, 12,241 flops, no mismatch | own scan shift, rel-01 final netlist |
-| no unknown control output after reset | none | none in 2,000 cycles, RTL and synthesized netlist | own four-state check, rel-01 |
-| sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | SIGNOFF FAIL, 26 passed, slack and clocks failed | rel-01 |
+| throughput, stream ports (`words_per_cycle`) | at least 1.0 word per cycle | 1.000 | rel-02 sign-off bench |
+| sustained payload rate (`line_words_per_cycle`) | within the derived line capacity | 0.618 | rel-02 sign-off bench |
+| replay latency (`replay_latency_cycles`) | at most 9 core cycles | 7 | rel-02 sign-off bench |
+| testbench runs | all pass | 12 of 12, and the two-block peer run | release run, 963095e |
+| gate-level runs | all pass | 24 of 24, every test from seed1 to seed3 and all ones on both netlists | release run, 963095e |
+| coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | release run, 963095e |
+| mutants | 85% of 30, 70% of 20 in control | 90.0%, 95.0% | release run, 963095e |
+| size | about 50,000 cells (ceiling 100,000) | 48,434 at synthesis (`DESKEW_DEPTH` = 4); 55,594 cells and 8,784 um2 routed, 3,371 um2 of macros | rel-02 |
+| outline | at most 21,700 um2, 54% starting utilization, 1.8:1 | 109.674 x 197.37 um (21,646 um2), 54.0% starting, 58.5% routed | rel-02 |
+| setup, every mode and corner | positive | +10.1 ps (func, SS, lane 1 transmit window); +22.5 ps on register paths | sign-off slack, rel-02 |
+| hold, every mode and corner | positive | +0.74 ps (FF, one scan shift endpoint; the next at +2.1 ps) | sign-off slack, rel-02 |
+| transmit window per lane | data within 60 ps of the forwarded clock | margins 9.2 to 11.6 ps at SS, 18.3 to 27.6 ps at FF | own transmit skew and sign-off, rel-02 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off electrical, rel-02 |
+| clock-pin slew | 60 ps at TT | 48.2 ps | sign-off clocks, rel-02 |
+| DRC, LVS | clean | clean | sign-off, rel-02 |
+| core_clk insertion, skew | 350 ps, 80 ps | 334.2 ps, 70.1 ps | own clock report, rel-02 routed |
+| lane clock insertion, skew | 350 ps, 80 ps | 178 to 184 ps, 16 to 28 ps | own clock report, rel-02 routed |
+| aclk insertion, skew | 350 ps, 80 ps | 302.5 ps, 8.4 ps | own clock report, rel-02 routed |
+| receive capture skew per lane | 80 ps | 3.5 and 5.0 ps | own clock report, rel-02 routed |
+| SLVT share | at most 28% of cells | 8.8% | own clock report, rel-02 routed |
+| static IR drop | at most 3% per rail | 2.01% VDD, 2.24% VSS | sign-off ir, rel-02 |
+| power at the workload | reported | 105.6 mW at TT, of which 84.2 mW in the register files' typical-only Liberty | sign-off power, rel-02 |
+| idle standard-cell power | at most 15% of full load | 11.6% (2.17 of 18.68 mW at SS) | own power script, rel-02 routed with extracted parasitics |
+| scan shift, every chain | no mismatch | 8 chains, 12,241 flops, no mismatch | own scan shift, rel-02 final netlist |
+| no unknown control output after reset | none | none in 2,000 cycles, RTL and synthesized netlist | own four-state check, rel-02 |
+| sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 passed; rel-02's own `--record` run ended SIGNOFF FAIL on its two stale pending rows only | rel-02 and the release run |
 
 The register files have a typical view only, so every timing and power figure through them is an
 estimate. The IR-drop feed points assume chip M8 straps every 49.2 um per rail, which the specification
 and the integration manual state as a requirement on the chip's grid.
 
-Detailed routing still starts from about 14,000 violations. Cell padding removed the crowded bins and
-cut pin access from minutes to seconds, but not the first pass's count, so its cause is not found
-(runs grt-03 and rel-01).
+Detailed routing still starts from about 14,000 violations (13,763 in rel-02). Cell padding removed the
+crowded bins and cut pin access from minutes to seconds, but not the first pass's count, so its cause is
+not found (runs grt-03, rel-01 and rel-02).
 
 ## Known weaknesses
 
@@ -108,10 +100,12 @@ cut pin access from minutes to seconds, but not the first pass's count, so its c
 
 ## Release
 
-Release 1.0 is not made. It needs SIGNOFF PASS from one `make signoff` at one commit, followed by
-`signoff run signoff/padl.toml --release`; rel-01 at commit 8a3a3b9 gave SIGNOFF FAIL on the two items
-above, so the release bars were not run. The hand-off views of rel-01 (`make handoff`, checked by `make
-model-check`) exist in its build folder only and are not signed off.
+Release 1.0 is commit 963095e. Its layout is that of rel-02, `make signoff RUN=rel-02` from a clean
+checkout of 01fa259 with an empty build folder, and the flow, RTL, scripts and Makefile are the same at
+both commits. `signoff run signoff/padl.toml --release` at 963095e on that build gave SIGNOFF PASS with
+the release bars, the recorded figures of runs/signoff.csv included. The hand-off views (`make handoff`, checked by `make
+model-check`) are rebuilt from the routed block and are not committed: GDS, LEF, Liberty at SS and FF,
+netlist, SPEF and the SDC of each mode, as the integration manual describes.
 
 ## Tools
 
