@@ -96,8 +96,9 @@ DR-29 was found while testing the fix of DR-26 against a separate peer.
        them. The locked limits stay as they are, because 3% applies to the period of each clock.
      - sign-off timing of ``tx_data*`` in func, and the per-lane transmit-skew script, which equals
        sign-off's slack to 0.1 ps on frz-04 (run tx-01). frz-04 missed lane 1's setup by 24.5 ps at
-       SS, through the scan wire on the launch flops' outputs. The release run rel-01 passes on both
-       lanes with 8.9 to 11.7 ps of margin at SS and 20.0 to 25.7 ps at FF
+       SS, through the scan wire on the launch flops' outputs. The release runs pass on both lanes,
+       rel-01 with 8.9 to 11.7 ps of margin at SS and 20.0 to 25.7 ps at FF, rel-02 with 9.2 to 11.6
+       ps at SS and 18.3 to 27.6 ps at FF
    * - DR-10
      - The channel between the two replay columns, 11.6 by 134 um, would be 76% full with the transmit
        link, the descriptors and the replay registers, before hold buffers and 1,680 macro pins.
