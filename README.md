@@ -78,6 +78,11 @@ not found (runs grt-03, rel-01 and rel-02).
 
 ## Known weaknesses
 
+- Hold closes with little to spare: +0.74 ps on one scan shift endpoint at FF and +2.1 ps on the next.
+  The global-route stage's own reroutes can also move a clock leaf's slew by about 12 ps after the leaf
+  split (run grt-04); in rel-02 such a leaf read 59.1 ps at TT after global route and no pin came out
+  over 48.2 ps after detailed routing. A split both before and after the stage's repairs was tried on a
+  copy (trial grtC) and is not in the released flow.
 - The stripe before an end of burst can be lost at the receiver. The deskew unit flushes a lane as soon
   as its synchronized lock flag falls, which reaches core_clk before the last blocks leave the elastic
   buffer. In the peer run, the peer's last frame after a power-mode confirm loses its last stripe and
