@@ -136,10 +136,12 @@ make eco         # the hold ECO on the routed block
 make model       # the Murphi models of the data link
 ```
 
-`.ci/run` installs what it needs and calls `make ci`. The two halves of CI run side by side. At commit
-eec7ed6, on this machine loaded with a routing run and other work, CI took 1,386 s (23 minutes), of which the sources'
-sign-off took about 13 minutes (mutants 6.3, coverage 1.8, bench 1.6) and the flow through placement with its checks
-the rest. The peer run, which joined coverage and mutants after that commit, adds to both. Before, the two halves ran one after the other and CI took 1,582 s on its own machine.
+`.ci/run` installs what it needs and calls `make ci`. The two halves of CI run side by side: the sources'
+sign-off (lock, design, bench, coverage, mutants) and the flow through placement with its floorplan and
+scan check and the early sign-off. At commit d9a4f11, from a fresh clone with an empty build folder and an
+empty HOME on this machine with no other run, `.ci/run` passed and `make ci` took 880 s (14.7 minutes), of
+which the sources' sign-off took about 9 minutes. Earlier figures were 1,386 s at eec7ed6 on a loaded
+machine and 1,582 s with the two halves one after the other.
 
 The views that `make handoff` writes (none is committed) are the GDS, a LEF abstract with the M7 supply
 straps, Liberty models at the slow and the fast corner, the final netlist, SPEF for each corner and the
