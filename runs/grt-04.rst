@@ -46,7 +46,7 @@ Trial on rel-01's tree database
 
 The global-route stage was run on a copy of rel-01's ``4_cts.odb`` at four threads, with the scan-input
 delays of its ``4_cts.sdc`` changed as above, once with each hold margin. The slew and slack figures come
-from a separate OpenROAD session on each stage database, with one corner loaded, the flow's layer
+from a separate OpenROAD run on each stage database, with one corner loaded, the flow's layer
 adjustments, a new global route and its parasitics. The setup figure there is pessimistic: rel-01's worst
 core_clk path read -3.2 ps at this point and +15.7 ps at sign-off.
 
@@ -96,7 +96,7 @@ rel-02 at global route, and a second trial
 ------------------------------------------
 
 The release run rel-02 (commit 01fa259) took the same split at the start of its global-route stage (7
-buffers on 4 nets). Read afterwards on its ``5_1_grt.odb`` in the same single-corner session, five pins of
+buffers on 4 nets). Read afterwards on its ``5_1_grt.odb`` in the same single-corner check, five pins of
 the leaf ``clknet_1_0__leaf__44691_`` (``desc_start_mem[30]`` and ``desc_crc_mem[30]``) had 58.2 to
 59.1 ps at TT. That leaf read 50.6 ps at SS on the first global route, under the 52 ps bound, and its
 sinks did not move. The stage's repairs and the incremental routes that follow them routed the net again

@@ -118,7 +118,7 @@ and the transmit window::
 After sign-off, ``make signoff`` ran the rest of the project's own checks, which all passed: the scan
 shift through all eight chains (12,241 flops, no mismatch), the idle power ratio (11.6%, 2.173 of 18.683
 mW at SS), and the four-state check on the RTL and on the synthesized netlist. ``make handoff`` wrote the
-GDS, LEF, both Liberty models (each corner in a session of its own), the netlist, SPEF and both SDC
+GDS, LEF, both Liberty models (each corner in a run of its own), the netlist, SPEF and both SDC
 files, and ``make model-check`` passed. ``make margins`` wrote doc/margins.rst and ``make picture`` the
 layout picture (runs/rel-02-units.png).
 
