@@ -159,3 +159,10 @@ files = ["sim/fakeregfile_128x64.v", "model/padl_ref_pkg.sv", "tb/padl_phy_model
 defines = ["PADL_PEER"]
 timescale = "1ns/1ps"
 plusargs = ["+test=peer"]
+
+# the bench check takes twelve runs at most, so the burst-end case runs beside the peer run
+[[extra_bench]]
+top = "padl_tb"
+files = ["sim/fakeregfile_128x64.v", "model/padl_ref_pkg.sv", "tb/padl_phy_model.sv", "tb/padl_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=burst_end"]

@@ -45,6 +45,9 @@ module padl_phy_model (
   real skew_fraction[2] = '{default: 0};
   int offset_bits = 0;
 
+  // first rising edge of each receive clock after the burst start, which itself follows a core_clk edge
+  real rx_phase_ns[2] = '{0.310, 0.830};
+
   // a far end that answers nothing, as a peer in hibernate
   bit far_silent = 0;
 
@@ -89,6 +92,7 @@ module padl_phy_model (
     skew_bits = '{0, 0};
     skew_fraction = '{0.0, 0.0};
     offset_bits = 0;
+    rx_phase_ns = '{0.310, 0.830};
     rx_in_burst = '{0, 0};
     rx_running = '{0, 0};
   end
@@ -579,8 +583,8 @@ module padl_phy_model (
 
       fork
         run_tx();
-        run_rx(0, 0.310 + skew_fraction[0] * LANE_PERIOD_NS / 32.0);
-        run_rx(1, 0.830 + skew_fraction[1] * LANE_PERIOD_NS / 32.0);
+        run_rx(0, rx_phase_ns[0] + skew_fraction[0] * LANE_PERIOD_NS / 32.0);
+        run_rx(1, rx_phase_ns[1] + skew_fraction[1] * LANE_PERIOD_NS / 32.0);
       join
     end
   end

@@ -545,6 +545,18 @@ module padl_tb;
   bit [7:0] pacp_tags[$];
   bit [1:0] pacp_modes[$];
 
+  // the last frame on the line ahead of each EOB
+  longint line_eobs = 0;
+  bit eof_in_burst = 0;
+  longint eof_stripe = 0;
+  int eof_word = 0;
+  bit eof_tc = 0;
+  int eof_index = -1;
+  longint eob_gap = -1;
+  bit eob_tc = 0;
+  int eob_index = -1;
+  int eob_word = 0;
+
   bit verbose = 0;
 
   function automatic void trace_event(string line, padl_line_event item);
@@ -584,6 +596,13 @@ module padl_tb;
           replay_head_first = first;
           replay_head_seq = item.seq;
         end
+
+        // frames are packed without gaps, so the EOF stripe follows from the SOF stripe and length
+        eof_in_burst = 1;
+        eof_stripe = item.stripe + (item.position + item.len + 1) / 4;
+        eof_word = (item.position + item.len + 1) % 4;
+        eof_tc = item.tc;
+        eof_index = first ? scoreboard.line_next[item.tc] - 1 : -1;
       end
       EV_TOKEN: begin
         line_tokens[item.token_type]++;
@@ -627,8 +646,19 @@ module padl_tb;
         line_sos++;
         sos_last_cycle = cycle;
       end
-      EV_EOB: eob_in_burst = 1;
-      EV_PREAMBLE_DONE: line_preambles++;
+      EV_EOB: begin
+        eob_in_burst = 1;
+        line_eobs++;
+        eob_gap = eof_in_burst ? item.stripe - eof_stripe : -1;
+        eob_tc = eof_tc;
+        eob_index = eof_index;
+        eob_word = eof_word;
+        eof_in_burst = 0;
+      end
+      EV_PREAMBLE_DONE: begin
+        line_preambles++;
+        eof_in_burst = 0;
+      end
       default: ;
     endcase
   endfunction
@@ -1073,6 +1103,7 @@ module padl_tb;
       "errors": test_errors();
       "offsets": test_offsets();
       "search": test_search();
+      "burst_end": test_burst_end();
       "peer": test_peer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2286,6 +2317,150 @@ module padl_tb;
       fail($sformatf("link up in mode %0d (phy_pwr_mode %0d) after %0d steps, expected mode 1 after 5", status[7:6],
                      phy_pwr_mode, search_steps));
     send_frames(2, 1, MAX_LEN, 6);
+    final_checks();
+  endtask
+
+  // a frame that ends in the last stripe before an EOB must leave net_rx from that same burst
+  localparam int BURST_END_TRIES = 4;
+  localparam int BURST_END_DELIVERY_CYCLES = 1000;
+
+  string end_close[$];
+  int end_skew0[$];
+  int end_skew1[$];
+  real end_phase0[$];
+  real end_phase1[$];
+
+  task automatic read_burst_end_cases(input string path);
+    int file;
+    int line_number = 0;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"cannot read the burst-end cases from ", path});
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      string close;
+      int skew0;
+      int skew1;
+      real phase0;
+      real phase1;
+      line_number++;
+      if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
+      if ($sscanf(line, "%s", close) < 1 || close[0] == "#") continue;
+      if ($sscanf(line, "%s %d %d %f %f", close, skew0, skew1, phase0, phase1) != 5 || (close != "idle" && close != "pacp")
+          || skew0 < 0 || skew1 < 0 || skew0 >= DESKEW_DEPTH || skew1 >= DESKEW_DEPTH || phase0 < 0.0 || phase1 < 0.0) begin
+        fail($sformatf("%s line %0d is not a burst-end case: %s", path, line_number, line));
+        continue;
+      end
+      end_close.push_back(close);
+      end_skew0.push_back(skew0);
+      end_skew1.push_back(skew1);
+      end_phase0.push_back(phase0);
+      end_phase1.push_back(phase1);
+    end
+    $fclose(file);
+    if (end_close.size() == 0) fail({"no burst-end case in ", path});
+  endtask
+
+  task automatic burst_end_case(input int number, input string close, input int skew0, input int skew1, input real phase0,
+                                input real phase1);
+    string what = $sformatf("case %0d (%s close, skew %0d and %0d blocks, rx_clk phases %0.2f and %0.2f ns)", number, close,
+                            skew0, skew1, phase0, phase1);
+    bit reached = 0;
+
+    for (int attempt = 0; attempt < BURST_END_TRIES && !reached; attempt++) begin
+      longint eobs;
+      longint nacs;
+      longint rss;
+      longint preambles;
+      longint eob_cycle;
+      bit [1:0] mode;
+      bit tc;
+      int index;
+
+      stop_traffic();
+      wait_delivered(20000, what);
+      wait_burst_off(20000, what);
+      u_phy.skew_bits = '{skew0 * 130, skew1 * 130};
+      u_phy.skew_fraction = '{0.0, 0.0};
+      u_phy.rx_phase_ns = '{phase0, phase1};
+      eobs = line_eobs;
+      nacs = nac_count;
+      rss = line_rss;
+      mode = phy_pwr_mode + 2'd1;
+
+      // one frame in a burst of its own, closed after one cycle of IDLE; each try moves its EOF one word
+      if (close == "idle") begin
+        write_reg(REG_BURST_IDLE, 1);
+        send_frames(number % 2, 19 - attempt, 19 - attempt, 1);
+      end
+
+      // saturated traffic, and a power-mode change that ends the burst behind the frame in flight
+      if (close == "pacp") begin
+        write_reg(REG_BURST_IDLE, 64);
+        preambles = line_preambles;
+        start_traffic(2, 1, MAX_LEN, 0, -1);
+        limit = cycle + 8000;
+        while (line_preambles == preambles && cycle < limit) @(posedge core_clk);
+        if (line_preambles == preambles) begin
+          fail({what, ": no burst for the traffic"});
+          return;
+        end
+        wait_cycles(100 + 53 * attempt);
+        write_reg(REG_CTRL, {26'h0, mode, 4'b0010});
+      end
+
+      limit = cycle + 20000;
+      while (line_eobs == eobs && cycle < limit) @(posedge core_clk);
+      if (line_eobs == eobs) begin
+        fail({what, ": no EOB on the line"});
+        return;
+      end
+      eob_cycle = cycle;
+      tc = eob_tc;
+      index = eob_index;
+      traffic_on = 0;
+      frames_left = 0;
+
+      // a replay must not end its own burst as closely, or a lost frame is lost again
+      if (close == "idle") write_reg(REG_BURST_IDLE, 64);
+
+      if (eob_gap == 1 && index >= 0) begin
+        reached = 1;
+        while (scoreboard.frames_delivered[tc] <= index && cycle < eob_cycle + BURST_END_DELIVERY_CYCLES) @(posedge core_clk);
+        if (scoreboard.frames_delivered[tc] > index)
+          note($sformatf("%s: tc %0d frame %0d, its EOF in word %0d of the stripe before the EOB, left net_rx %0d cycles after the EOB",
+                         what, tc, index, eob_word, cycle - eob_cycle));
+        else
+          fail($sformatf("%s: tc %0d frame %0d, its EOF in word %0d of the stripe before the EOB, not delivered within %0d cycles of the EOB",
+                         what, tc, index, eob_word, BURST_END_DELIVERY_CYCLES));
+      end else begin
+        note($sformatf("%s: the last frame ends %0d stripes ahead of the EOB, tried again", what, eob_gap));
+      end
+
+      if (close == "pacp") wait_status(32'h0C0 | STATUS_PACP_BUSY, {24'h0, mode, 6'h0}, 20000, {what, ", mode change"});
+      stop_traffic();
+      wait_delivered(20000, what);
+      wait_burst_off(20000, what);
+      if (reached && (nac_count != nacs || line_rss != rss))
+        fail($sformatf("%s: %0d NAC and %0d RSS on the line after the frame", what, nac_count - nacs, line_rss - rss));
+    end
+    if (!reached) fail($sformatf("%s: no frame ended in the stripe before the EOB in %0d tries", what, BURST_END_TRIES));
+  endtask
+
+  task automatic test_burst_end();
+    string path = "tests/cases/burst_end.txt";
+    void'($value$plusargs("cases=%s", path));
+    read_burst_end_cases(path);
+    if (error_count > 0) return;
+    u_phy.offset_bits = 37;
+    apply_reset();
+    wait_link_up(8000);
+
+    // above one preamble and the round trip, so that a lost frame comes back sooner than by default
+    write_reg(REG_REPLAY_TIMEOUT, 5000);
+    foreach (end_close[k]) burst_end_case(k, end_close[k], end_skew0[k], end_skew1[k], end_phase0[k], end_phase1[k]);
     final_checks();
   endtask
 
