@@ -313,12 +313,17 @@ While locked, lock is lost when 16 of the last 64 blocks have invalid headers. N
 lock is lost, and hunting resumes with the next invalid header. Lock is also dropped after an EOB block
 and while the lane is in reset.
 
+Block sync also keeps a lock-loss flag. It is set while the lane is in reset and when lock is lost to
+invalid headers, and it is cleared when lock is gained. Dropping lock after an EOB block leaves it clear,
+because the EOB block itself carries the end of the burst through the elastic buffer, behind every block
+written before it.
+
 Only blocks that arrive while the lane is locked are written into the elastic buffer. The block whose
 header completes the run of 64 is not written, while the block that loses lock and the EOB block are.
 Each block is written as two entries, word A and then word B, tagged by its header alone (data for
 2'b01, ordered set for 2'b10, bad otherwise). Data words are descrambled. Ordered-set and bad words are
 passed as received, and the LFSR still advances for them. The deskew unit checks the type of an ordered
-set. The lane's lock flag is synchronized into core_clk.
+set. The lane's lock flag and its lock-loss flag are each synchronized into core_clk.
 
 Deskew
 ------
@@ -334,10 +339,15 @@ ordered set on one lane only, or with two different types, loses alignment. The 
 deskew error and waits for an SOS again, and the receive link treats the stripe as a bad stripe, which
 draws a NAC. A stripe is also marked bad when either lane's block is bad or carries an unknown type.
 
-A lane that is unlocked or in reset has its FIFO flushed and its elastic buffer read and discarded, and
-alignment is lost without a NAC. The merge stops in mid-stripe, the receiver drops a partial frame, and
-framing resumes at the next SOS or RSS. After an EOB stripe the burst is over, and the deskew unit waits
-for an SOS.
+A lane whose lock-loss flag is set, or which is in reset, has its FIFO flushed and its elastic buffer
+read and discarded, and alignment is lost without a NAC. The merge stops in mid-stripe, the receiver drops
+a partial frame, and framing resumes at the next SOS or RSS.
+
+The end of a burst is not a flush. Every block written into the elastic buffer before the EOB block,
+the EOB block included, reaches the deskew FIFO and leaves it in order, so the stripes before the EOB
+stripe are delivered in the same burst. After the EOB stripe leaves the deskew unit the lanes are no
+longer aligned and the deskew unit waits for an SOS. A lane that is not aligned discards its EOB block
+from the head of its FIFO like any other block that is not an SOS.
 
 The leading lane's SOS waits at the head of its FIFO while the later blocks of that lane queue behind it,
 so alignment succeeds for a skew of up to ``DESKEW_DEPTH`` - 1 blocks. A skew of one block more fills the
@@ -799,8 +809,11 @@ tx_clk cycles.
 The receive lane pipeline from the pins to the elastic buffer (capture and retime, shift-in, two shifter
 stages, header check, descrambler and the two entry writes) is about 9 lane cycles deep, so 16 trailing
 cycles drain it with a margin of 7. The PHY must keep rx_clkN running for at least 16 cycles after the
-last bit of an EOB block. After an EOB stripe leaves the deskew unit, the burst is over, block sync hunts
-again and the deskew unit waits for an SOS.
+last bit of an EOB block. Block sync drops lock after the EOB block and hunts again, but the blocks
+already in the elastic buffer are read in core_clk and pass the deskew unit in order. Every stripe up to
+the EOB stripe is therefore delivered in the burst that carried it, and a frame that ends in the stripe
+just before the EOB stripe needs no NAC and no replay. After the EOB stripe leaves the deskew unit the
+burst is over and the deskew unit waits for an SOS.
 
 A new burst may be requested once ``phy_tx_burst`` has been low for at least one core cycle. If a lane
 buffer is empty when its gearbox needs a block, which is not expected inside a burst, the lane sends

@@ -75,6 +75,10 @@ module padl #(
   wire rx1_locked_raw;
   wire rx0_locked;
   wire rx1_locked;
+  wire rx0_lock_lost_raw;
+  wire rx1_lock_lost_raw;
+  wire rx0_lock_lost;
+  wire rx1_lock_lost;
   wire rx_busy;
   wire tx_busy;
   wire tx_wake;
@@ -216,6 +220,10 @@ module padl #(
     .rx1_locked_raw(rx1_locked_raw),
     .rx0_locked(rx0_locked),
     .rx1_locked(rx1_locked),
+    .rx0_lock_lost_raw(rx0_lock_lost_raw),
+    .rx1_lock_lost_raw(rx1_lock_lost_raw),
+    .rx0_lock_lost(rx0_lock_lost),
+    .rx1_lock_lost(rx1_lock_lost),
     .rx_busy(rx_busy),
     .tx_busy(tx_busy),
     .tx_wake(tx_wake),
@@ -232,6 +240,7 @@ module padl #(
     .rx_rst_n(rx0_rst_n_sync),
     .rx_data(rx_data0),
     .locked_raw(rx0_locked_raw),
+    .lock_lost_raw(rx0_lock_lost_raw),
     .core_clk(clk_rx),
     .core_rst_n(core_rst_n_sync),
     .eb_valid(eb0_valid),
@@ -249,6 +258,7 @@ module padl #(
     .rx_rst_n(rx1_rst_n_sync),
     .rx_data(rx_data1),
     .locked_raw(rx1_locked_raw),
+    .lock_lost_raw(rx1_lock_lost_raw),
     .core_clk(clk_rx),
     .core_rst_n(core_rst_n_sync),
     .eb_valid(eb1_valid),
@@ -316,6 +326,8 @@ module padl #(
     .eb1_in_reset(eb1_in_reset),
     .lane0_locked(rx0_locked),
     .lane1_locked(rx1_locked),
+    .lane0_lock_lost(rx0_lock_lost),
+    .lane1_lock_lost(rx1_lock_lost),
     .rl_afc_valid(rl_afc_valid),
     .rl_afc_tc(rl_afc_tc),
     .rl_afc_seq(rl_afc_seq),

@@ -5,7 +5,8 @@ module padl_block_sync (
   input  wire [1:0] header,
   input  wire       end_of_burst,
   output reg        slip,
-  output reg        locked
+  output reg        locked,
+  output reg        lock_lost
 );
 
   reg [5:0]  good_count;
@@ -22,6 +23,7 @@ module padl_block_sync (
     if (!rst_n) begin
       slip <= 1'b0;
       locked <= 1'b0;
+      lock_lost <= 1'b1;
       good_count <= 6'd0;
     end else begin
       slip <= 1'b0;
@@ -34,6 +36,7 @@ module padl_block_sync (
             good_count <= 6'd0;
           end else if (good_count == 6'd63) begin
             locked <= 1'b1;
+            lock_lost <= 1'b0;
             good_count <= 6'd0;
           end else begin
             good_count <= good_count + 6'd1;
@@ -43,6 +46,10 @@ module padl_block_sync (
           locked <= 1'b0;
         end else if (lose_lock) begin
           locked <= 1'b0;
+
+          // only this end of lock flushes the deskew lane; the EOB block
+          // ends a burst in order behind the data it follows
+          lock_lost <= 1'b1;
         end
       end
     end

@@ -21,6 +21,10 @@ module padl_clock_reset (
   input  wire rx1_locked_raw,
   output wire rx0_locked,
   output wire rx1_locked,
+  input  wire rx0_lock_lost_raw,
+  input  wire rx1_lock_lost_raw,
+  output wire rx0_lock_lost,
+  output wire rx1_lock_lost,
   input  wire rx_busy,
   input  wire tx_busy,
   input  wire tx_wake,
@@ -87,12 +91,12 @@ module padl_clock_reset (
 
   // lane state into ungated core_clk
   padl_sync #(
-    .WIDTH(2)
+    .WIDTH(4)
   ) u_lock_sync (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
-    .d({rx1_locked_raw, rx0_locked_raw}),
-    .q({rx1_locked, rx0_locked})
+    .d({rx1_lock_lost_raw, rx0_lock_lost_raw, rx1_locked_raw, rx0_locked_raw}),
+    .q({rx1_lock_lost, rx0_lock_lost, rx1_locked, rx0_locked})
   );
 
   padl_sync #(

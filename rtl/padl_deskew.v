@@ -9,14 +9,14 @@ module padl_deskew #(
   input  wire [1:0]  eb0_tag,
   input  wire        eb0_pos,
   input  wire        eb0_in_reset,
-  input  wire        lane0_locked,
+  input  wire        lane0_lock_lost,
   input  wire        eb1_valid,
   output wire        eb1_ready,
   input  wire [63:0] eb1_data,
   input  wire [1:0]  eb1_tag,
   input  wire        eb1_pos,
   input  wire        eb1_in_reset,
-  input  wire        lane1_locked,
+  input  wire        lane1_lock_lost,
   output wire        ds_valid,
   input  wire        ds_ready,
   input  wire        ds_release,
@@ -52,7 +52,7 @@ module padl_deskew #(
   wire [127:0] eb_data = {eb1_data, eb0_data};
   wire [3:0]   eb_tag = {eb1_tag, eb0_tag};
   wire [1:0]   eb_pos = {eb1_pos, eb0_pos};
-  wire [1:0]   flush = {eb1_in_reset | !lane1_locked, eb0_in_reset | !lane0_locked};
+  wire [1:0]   flush = {eb1_in_reset | lane1_lock_lost, eb0_in_reset | lane0_lock_lost};
 
   wire [1:0]   eb_ready;
   wire [1:0]   filled;

@@ -5,6 +5,7 @@ module padl_rx_lane #(
   input  wire        rx_rst_n,
   input  wire [31:0] rx_data,
   output wire        locked_raw,
+  output wire        lock_lost_raw,
   input  wire        core_clk,
   input  wire        core_rst_n,
   output wire        eb_valid,
@@ -59,7 +60,8 @@ module padl_rx_lane #(
     .header(block[1:0]),
     .end_of_burst(end_of_burst),
     .slip(slip),
-    .locked(locked_raw)
+    .locked(locked_raw),
+    .lock_lost(lock_lost_raw)
   );
 
   wire [129:0] descrambled;

@@ -46,7 +46,7 @@ reason = "PHY wake-up request, an outside pin with no clock"
 [[crossing]]
 scheme = "synchroniser"
 from = [
-  "u_rx_lane*.u_block_sync.locked",
+  "u_rx_lane*.u_block_sync.locked", "u_rx_lane*.u_block_sync.lock_lost",
   "u_rx_lane*.u_elastic_buffer.u_fifo.rd_acknowledge", "u_rx_lane*.u_elastic_buffer.u_fifo.rd_gray",
   "u_rx_lane*.u_elastic_buffer.u_fifo.rd_request", "u_rx_lane*.u_elastic_buffer.u_fifo.wr_acknowledge",
   "u_rx_lane*.u_elastic_buffer.u_fifo.wr_gray", "u_rx_lane*.u_elastic_buffer.u_fifo.wr_request",
@@ -55,7 +55,7 @@ from = [
   "u_tx_lane*.u_lane_buffer.u_fifo.rd_request", "u_tx_lane*.u_lane_buffer.u_fifo.wr_acknowledge",
   "u_tx_lane*.u_lane_buffer.u_fifo.wr_gray", "u_tx_lane*.u_lane_buffer.u_fifo.wr_request",
 ]
-reason = "Gray pointers, reset request and acknowledge toggles, the EOB toggle and the block lock, each into padl_sync"
+reason = "Gray pointers, reset request and acknowledge toggles, the EOB toggle, the block lock and its loss flag, each into padl_sync"
 
 [[crossing]]
 scheme = "reset"
