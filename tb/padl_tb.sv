@@ -2458,8 +2458,8 @@ module padl_tb;
     apply_reset();
     wait_link_up(8000);
 
-    // above one preamble and the round trip, so that a lost frame comes back sooner than by default
-    write_reg(REG_REPLAY_TIMEOUT, 5000);
+    // the default replay timeout is kept: the acknowledgement of a frame that closes a burst waits for
+    // the next burst's preamble, and a shorter timeout replays a frame that was delivered
     foreach (end_close[k]) burst_end_case(k, end_close[k], end_skew0[k], end_skew1[k], end_phase0[k], end_phase1[k]);
     final_checks();
   endtask
