@@ -10,7 +10,7 @@ from kit_models import write_models
 
 RESULTS = os.environ.get("PADL_RESULTS", "build/padl/results/asap7/padl/base")
 WORK = "build/power_ratio"
-WRAPPER = "tests/power/padl_power_top.sv"
+WRAPPER = "tests/cases/padl_power_top.sv"
 LIMIT_PCT = 15.0
 MIN_ANNOTATED_PCT = 90.0
 RATE_TOLERANCE_PCT = 5.0

@@ -42,7 +42,7 @@ judge() {
 # the bench comes first so that its timescale carries into the rtl; the
 # kit's models are a library, so only the clock gate is taken from them
 if iverilog -g2005 -o $work/padl_xcheck.vvp -s padl_xcheck_tb \
-    tests/xcheck/padl_xcheck_tb.v rtl/*.v sim/fakeregfile_128x64.v \
+    tests/cases/padl_xcheck_tb.v rtl/*.v sim/fakeregfile_128x64.v \
     -l "$cells" > $work/compile.log 2>&1; then
   vvp -n $work/padl_xcheck.vvp > $work/run.log 2>&1
   judge rtl $work/run.log $?
@@ -72,7 +72,7 @@ awk '
 ' $kit/asap7sc7p5t_*_RVT_TT_*.v > $work/cells.v
 
 if iverilog -g2005 -o $work/padl_xcheck_netlist.vvp -s padl_xcheck_tb \
-    tests/xcheck/padl_xcheck_tb.v "$netlist" sim/fakeregfile_128x64.v \
+    tests/cases/padl_xcheck_tb.v "$netlist" sim/fakeregfile_128x64.v \
     -l $work/cells.v > $work/compile_netlist.log 2>&1; then
   vvp -n $work/padl_xcheck_netlist.vvp > $work/run_netlist.log 2>&1
   judge netlist $work/run_netlist.log $?

@@ -1881,7 +1881,26 @@ module padl_tb;
     if (wake_watch) fail("net_tx took no word after idle");
     wake_watch = 0;
     wait_delivered(8000, "after idle");
+    wake_phases();
     final_checks();
+  endtask
+
+  // the wake-up again in four consecutive cycles modulo 12, which covers every phase of a pattern
+  // of two, three or four cycles inside the block
+  task automatic wake_phases();
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_burst_off(8000, "before a wake");
+      wake_watch = 1;
+      wait_cycles(100);
+      do begin
+        @(posedge core_clk);
+        post_delay();
+      end while (cycle % 12 != phase);
+      send_frames(2, 1, MAX_LEN, 1);
+      if (wake_watch) fail($sformatf("net_tx took no word after idle in wake phase %0d", phase));
+      wake_watch = 0;
+      wait_delivered(8000, "after a wake");
+    end
   endtask
 
   // register port
@@ -2487,14 +2506,17 @@ module padl_tb;
 
     // a handshake seen before the boards exist comes from random start values, ahead of any reset
     if (board == null) return "";
-    if (sof) begin
-      while (lossy[direction][tc] > 0 && board.lengths[tc].size() > 0
-             && (direction == 1 || board.words[tc][0] != data)) begin
-        drop_head(board, tc);
-        lossy[direction][tc]--;
-        lost_frames[direction]++;
+    if (sof && lossy[direction][tc] > 0) begin
+      // a frame other than the next one in flight ends the prefix, and the rest of the class is lost
+      if (direction == 0 && board.lengths[tc].size() > 0 && board.words[tc][0] == data) lossy[direction][tc]--;
+      else begin
+        while (lossy[direction][tc] > 0 && board.lengths[tc].size() > 0) begin
+          drop_head(board, tc);
+          lossy[direction][tc]--;
+          lost_frames[direction]++;
+        end
+        lossy[direction][tc] = 0;
       end
-      if (lossy[direction][tc] > 0) lossy[direction][tc]--;
     end
     return board.receive(tc, data, sof, eof);
   endfunction
@@ -2516,7 +2538,9 @@ module padl_tb;
 
   // a core reset of the block: what is in flight either way may be lost
   function automatic void lose_in_flight();
-    for (int tc = 0; tc < 2; tc++) lossy[0][tc] = scoreboard.pending(tc);
+    // a frame that the peer is delivering at the reset is finished, so it is not in flight
+    for (int tc = 0; tc < 2; tc++)
+      lossy[0][tc] = scoreboard.pending(tc) - int'(scoreboard.receiving && scoreboard.receive_tc == tc);
     restart_sequence(scoreboard);
     forget_credit(scoreboard);
     if (scoreboard_back.receiving) begin
