@@ -8,7 +8,7 @@ unless the table gives the reason for no change. DR-1 to DR-14 come from the fir
 DR-15 to DR-20 come from a second review, and their fixes are stated in the specification. DR-21 to DR-24
 are counterexamples of the Murphi protocol models, and DR-25 was found while writing them. Their rules are
 stated in the specification, section Protocol models. DR-26 to DR-28 were found in the frozen RTL, and
-DR-29 was found while testing the fix of DR-26 against a separate peer.
+DR-29 was found while testing the fix of DR-26 against a separate peer. DR-30 was found in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +267,17 @@ DR-29 was found while testing the fix of DR-26 against a separate peer.
      - testbench run search: one full round against a silent far end, with the stay in mode 0 bounded
        to five timeouts in one burst. A two-end harness outside the testbench released the resets 9,000
        to 89,000 cycles apart in 21 runs, and every link came up in mode 0.
+   * - DR-30
+     - A frame ends in the stripe just before an EOB stripe. Block sync drops lock after the EOB block,
+       and the synchronized lock flag reaches core_clk while that stripe is still in the deskew FIFOs.
+       The deskew unit flushes the lane, the frame is lost, and it comes back only by the replay timer
+       in a later burst, after a preamble and up to ``REPLAY_TIMEOUT`` cycles.
+     - medium
+     - Fixed in the RTL after release 1.0. Block sync keeps a lock-loss flag, set in reset and on a
+       loss of lock to invalid headers and cleared on lock, and only that flag or the lane reset flushes
+       a deskew lane. The EOB block ends the burst in order behind every block written before it. The
+       Block sync, Deskew and Burst end sections of the specification state the rule.
+     - testbench run burst_end (extra bench): six scenarios with the EOF in the stripe before the EOB,
+       after an idle close and after a power-mode confirm, at lane skews of 0 and 3 blocks, with the
+       receive clocks at different phases. All six failed on the release 1.0 RTL and pass on the fix,
+       with the frame out of ``net_rx`` 45 to 65 cycles after the EOB and no NAC or RSS

@@ -1665,7 +1665,7 @@ frames that a core reset loses.
        again
      - the activity for the idle power ratio, bursts that end and restart, ``net_tx_ready`` low while the
        transmit side is idle, and the wake-up timing of the interface document's Transmit stream section
-       (ready high from cycle n + 2)
+       (ready high from cycle n + 2) for words offered in four phases of the idle polling pattern
    * - search
      - a far end that delivers no burst after the reset, so that no INIT answer arrives, and that answers
        once the search has left mode 0 again
@@ -1676,11 +1676,27 @@ frames that a core reset loses.
      - every register after reset, each byte lane alone, unmapped addresses, and the AXI cases of the
        interface document's table of requests that meet
      - reset values, access types and the order of colliding transfers
+   * - burst_end
+     - bursts that end right behind a frame whose EOF falls in the stripe before the EOB stripe, after an
+       idle close (``BURST_IDLE`` = 1) and after a power-mode confirm, at lane skews of 0 and
+       ``DESKEW_DEPTH`` - 1 blocks on either lane and with rx_clk0 and rx_clk1 started at their own
+       phases to core_clk (the table tests/cases/burst_end.txt)
+     - that frame out of ``net_rx`` in the same burst, within 1,000 cycles of the EOB, with no NAC and
+       no RSS on the line, as `Burst end`_ states
 
 The peer run holds the block twice, while sign-off's bench holds the design once, so it is built with
 the define ``PADL_PEER`` as a second configuration of the testbench, which sign-off runs as an extra
 bench for coverage and mutants. The other runs test the INIT restart in loopback, where a core reset
-also resets the peer.
+also resets the peer. After a core reset of the block, the peer must deliver the block's frames that
+were in flight as a leading run of each class, followed only by frames accepted after the restart.
+
+Sign-off's bench takes twelve runs, so burst_end is a further extra bench. A third extra bench repeats
+the idle and resets runs with probes bound to the root clock gates, the register files and the reset
+synchronizers (tests/cases/padl_unit_checks.sv). It checks that every root gate enable and every
+register file enable is low in idle, that at most one register file is read and one written in each
+buffer in any cycle, and that each reset synchronizer releases its domain on the second clock edge after
+its input rises. Sign-off's mutants run on a flattened netlist in which the reset synchronizers have no
+boundary, so that last check runs only on the RTL.
 
 In every run the line monitor of the PHY model also checks the SOS spacing of `Burst start`_ and, in
 loopback, the NACs and replays that follow each cut frame, as bounded under `Transmitter`_. A cut whose
