@@ -70,5 +70,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# the stock arguments, with the router's markers written after every pass,
+# so that the first pass can be read by rule, layer and region
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+
 # reports
 export SKIP_REPORT_METRICS = 1
