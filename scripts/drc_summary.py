@@ -11,7 +11,7 @@ import collections
 import re
 import sys
 
-BBOX = re.compile(r"\s*bbox = \( ([^,]+), ([^)]+) \) - \( ([^,]+), ([^)]+) \) on Layer (\S+)")
+BBOX = re.compile(r"\s*bbox = \(\s*([^,]+),\s*([^)]+?)\s*\) - \(\s*([^,]+),\s*([^)]+?)\s*\) on Layer (\S+)")
 
 
 def source_kind(srcs):
