@@ -249,3 +249,13 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router and sign-off)
      - 8,784 std cells, 3,371 macros
      - `rel-02 <rel-02.rst>`_
+   * - eob-01
+     - 92bfc58 (burst-end fix), flow of 6357b56
+     - detailed route clean; sign-off stopped part-way with the machine
+     - -2.2 at global route (flow's own view); sign-off slack not reached
+     -
+     - not reached
+     - 0
+     - 0 (router)
+     - 55,480 cells at global route
+     - `eob-01 <eob-01.rst>`_

@@ -31,6 +31,19 @@ proc padl_prune {net} {
   }
 }
 
+proc padl_undo_delay {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # one delay cell between a net's driver and all of its loads
 proc padl_delay_net {net master name {loads {}}} {
   set block [ord::get_db_block]
@@ -102,6 +115,25 @@ proc padl_sinks {net} {
     }
   }
   return $sinks
+}
+
+# the late rise arrival of core_clk at a pin at one corner, as the clock
+# report reads it
+proc padl_late_arrival {pin corner} {
+  set late ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    if {[lindex $tag 1] eq $corner && [lindex $tag 3] eq "core_clk" && [lindex $tag 4] eq "^"} {
+      set late [expr {$late eq "" ? [$path arrival] : max($late, [$path arrival])}]
+    }
+  }
+  $paths finish
+  if {$late eq ""} {
+    error "no arrival of core_clk at [sta::get_full_name $pin]"
+  }
+  return [expr {$late * 1e12}]
 }
 
 proc padl_mean_arrival {iterms corner clock} {
@@ -242,6 +274,113 @@ foreach {cell gap} [list $clock_buffer 15] {
 utl::info FLW 953 [format "always-on core_clk: %d delay cells, %d registers at %.1f ps against %d gated at %.1f ps" \
   $count [llength $aon_sinks] $aon_mean [llength $gated_sinks] $gated_mean]
 
+# gated sub-trees
+# the tree builder balanced the gated sub-trees with whole delay buffers of 25
+# to 36 ps, which overshoot, and left some gated leaves early. The registers are
+# brought into a window around their mean: a delay buffer of the tree builder
+# goes where every register below it is late and stays inside the window
+# without it, and an early group is delayed by a clock buffer on the highest
+# net whose registers all stay inside the window. The window leaves 25 to 40 ps
+# below it for the register files, which are balanced next.
+set window_early 25
+set window_late 20
+set flop_sinks [concat $gated_sinks $aon_sinks]
+set flop_pins [lmap iterm $flop_sinks {
+  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+
+proc padl_flop_arrivals {} {
+  upvar 1 flop_sinks sinks flop_pins pins first_corner corner
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach iterm $sinks pin $pins {
+    dict set arrivals $iterm [padl_late_arrival $pin $corner]
+  }
+  return $arrivals
+}
+
+# the forwarded-clock launch leaves are balanced by cts_forward.tcl
+proc padl_keep_out {sinks} {
+  foreach iterm $sinks {
+    if {[string match "u_tx_lane*.launch*" [[$iterm getInst] getName]] || [string match "u_tx_lane*.u_forward_gate.*" [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc padl_span {arrivals sinks} {
+  set times [lmap iterm $sinks {dict get $arrivals $iterm}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+set arrivals [padl_flop_arrivals]
+lassign [padl_span $arrivals $flop_sinks] first_arrival last_arrival
+set spread_before [expr {$last_arrival - $first_arrival}]
+set removed 0
+set delayed 0
+set step_estimate 20.0
+while {$removed + $delayed < 40} {
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set low [expr {$mean - $window_early}]
+  set high [expr {$mean + $window_late}]
+  lassign [padl_span $arrivals $flop_sinks] first_arrival last_arrival
+
+  # late: the delay buffer whose registers are all latest
+  set best ""
+  if {$last_arrival > $high} {
+    foreach inst [$block getInsts] {
+      if {![string match "delaybuf_*_core_clk" [$inst getName]]} continue
+      set sinks [lmap iterm [padl_sinks [[$inst findITerm Y] getNet]] {
+        if {![dict exists $arrivals $iterm]} continue
+        set iterm
+      }]
+      if {![llength $sinks] || [padl_keep_out $sinks]} continue
+      lassign [padl_span $arrivals $sinks] earliest latest
+      set own [expr {[padl_late_arrival [sta::find_pin [$inst getName]/Y] $first_corner] - [padl_late_arrival [sta::find_pin [$inst getName]/A] $first_corner]}]
+      if {$latest > $high && $earliest - $own >= $low && ($best eq "" || $earliest > $best_earliest)} {
+        set best $inst
+        set best_earliest $earliest
+      }
+    }
+  }
+  if {$best ne ""} {
+    padl_undo_delay $best
+    incr removed
+    estimate_parasitics -placement
+    set arrivals [padl_flop_arrivals]
+    continue
+  }
+
+  # early: climb from the earliest register while every register below the
+  # parent net stays inside the window once delayed
+  if {$first_arrival >= $low} break
+  set first [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
+  set net [$first getNet]
+  set target ""
+  while {$net ne "NULL"} {
+    set sinks [lmap iterm [padl_sinks $net] {
+      if {![dict exists $arrivals $iterm]} continue
+      set iterm
+    }]
+    if {[llength [$net getBTerms]] || [padl_keep_out $sinks]} break
+    if {[lindex [padl_span $arrivals $sinks] 1] + $step_estimate > $high} break
+    set target $net
+    set driver [padl_driver $net]
+    if {$driver eq "NULL" || [$driver getInst] in $root_gates} break
+    set input [expr {[[$driver getInst] findITerm A] ne "NULL" ? [[$driver getInst] findITerm A] : [[$driver getInst] findITerm CLK]}]
+    set net [$input getNet]
+  }
+  if {$target eq ""} break
+  padl_delay_net $target $clock_buffer clkdelay_gated_$delayed
+  incr delayed
+  estimate_parasitics -placement
+  set arrivals [padl_flop_arrivals]
+}
+lassign [padl_span $arrivals $flop_sinks] first_arrival last_arrival
+utl::info FLW 955 [format "core_clk registers: %d delay buffers of the tree builder removed, %d groups delayed, spread %.1f ps, was %.1f ps" \
+  $removed $delayed [expr {$last_arrival - $first_arrival}] $spread_before]
+
 # register file clocks
 # the tree builder drives six register files from one buffer at up to 450 ps
 # of slew, so each macro gets its own buffer beside its clock pins
@@ -356,19 +495,6 @@ foreach lane {0 1} {
   padl_place_near $port_buffer [expr {[$pin_box xMax] + 1 * $dbu}] [$pin_box yMin]
 }
 estimate_parasitics -placement
-
-proc padl_undo_delay {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
 
 # aclk
 # aclk and core_clk are timed together, so the short aclk tree is delayed at
