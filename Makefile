@@ -16,10 +16,10 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth floorplan place cts route:
 	$(ORFS) $@
 
-# with HOLD_ECO = 1 the routed block goes through the hold ECO before
-# finishing: the stage reads 5_3_fillcell.odb, the router's output, and
+# the routed block goes through the hold ECO before finishing (HOLD_ECO = 0
+# leaves it out): the stage reads 5_3_fillcell.odb, the router's output, and
 # writes 5_route.odb, which the finishing stages read
-HOLD_ECO ?= 0
+HOLD_ECO ?= 1
 
 final:
 	$(ORFS) route
@@ -31,7 +31,8 @@ final:
 # again; with nothing to mend the database passes unchanged. The route runs
 # on a copy cut down to the cells near those nets, with every other wire there
 # held as special wiring, and its wires are then merged into the block and
-# checked there. The other nets of a violation join the next round's route
+# checked there. The other nets of a violation, in the route or in that
+# check, join the next round's route
 ECO_HOLD_MARGIN ?= 3
 ECO_ROUTE_HALO ?= 2
 ECO_ROUNDS ?= 3
@@ -50,7 +51,9 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS)
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  $(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
 	  test -f $@ && break; \
+	  rm -f $(RESULTS)/5_4_eco_wires.txt; \
 	  $(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$round || exit 1; \
+	  test -f $(RESULTS)/5_4_eco_wires.txt || continue; \
 	  $(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_merge.tcl RUN_LOG_NAME_STEM=5_4_eco_merge_$$round || exit 1; \
 	  test -f $@ && break; \
 	done; \

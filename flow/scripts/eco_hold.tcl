@@ -25,6 +25,48 @@ set ::clock_tree_built 1
 read_sdc $::env(PADL_SDC)
 set_propagated_clock [all_clocks]
 
+# open clock gates
+# with ENA or SE held at 1, the timer drops the kit ICG's unconditional CLK to
+# GCLK arc for a conditional one that has no rising edge, so in shift every
+# gate would leave its registers and macros without the hold checks that
+# sign-off makes. SE is held at 0 on those gates instead, all in one command,
+# since each setting propagates the constants again; the timer warns of each
+# (STA-1521)
+suppress_message STA 1521
+set enables {}
+foreach gate [get_cells -hierarchical -filter {ref_name =~ ICG*} *] {
+  set enable [get_pins [get_full_name $gate]/SE]
+  if {[sta::pin_sim_logic_value $enable] eq "1"} {
+    lappend enables $enable
+  }
+}
+if {[llength $enables]} {
+  set_case_analysis 0 $enables
+}
+
+# a gate that still passes no rising edge stops the stage
+set closed {}
+foreach gate [get_cells -hierarchical -filter {ref_name =~ ICG*} *] {
+  set name [get_full_name $gate]
+  if {[sta::pin_sim_logic_value [get_pins $name/CLK]] ne "X"} {
+    continue
+  }
+  foreach vertex [[get_pins $name/GCLK] vertices] {
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge cond] eq "" && [$edge role] eq "combinational" && [$edge is_disabled_constant]} {
+        lappend closed $name
+      }
+    }
+    $edges finish
+  }
+}
+if {[llength $closed]} {
+  utl::error FLW 983 "eco: [llength $closed] clock gates pass no rising edge in $::env(ECO_MODE), [lindex $closed 0] first"
+}
+utl::info FLW 982 "eco: [llength $enables] clock gates held open in $::env(ECO_MODE)"
+
 set margin $::env(ECO_HOLD_MARGIN)
 set found {}
 set skipped 0

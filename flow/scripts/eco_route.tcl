@@ -230,6 +230,32 @@ detailed_route {*}$route_args
 set violations [detailed_route_num_drvs]
 utl::info FLW 993 "eco: $violations routing violations"
 
+# the router never moves special wiring, so a violation against a held net
+# stays (a held M2 wire over a new cell's pin was seen): that net is routed
+# with the others in the next round, and this one writes no wire list
+if {$violations} {
+  set others {}
+  set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        set name [string range $source 4 end]
+        if {[string match net:* $source] && ![dict exists $routed $name]} {
+          dict set others $name 1
+        }
+      }
+    }
+  }
+  close $report
+  if {[dict size $others]} {
+    set list [open $::env(RESULTS_DIR)/5_4_eco_extra.txt a]
+    puts $list [join [dict keys $others] "\n"]
+    close $list
+    utl::warn FLW 987 "eco: $violations routing violations with [dict size $others] held nets, which the next round routes"
+    exit
+  }
+}
+
 # the new wires, one op a line, in the decoder's order. Every wire must keep
 # a micron inside the region, so that all it can conflict with was there
 proc inside {x y} {

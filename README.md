@@ -22,18 +22,23 @@ and the runs in [runs/](runs/README.rst).
 
 ## Status
 
-The block is **signed off, release 1.0**: `signoff run signoff/padl.toml --release`, run at commit
+Release 1.0 (commit 963095e) is **signed off**: `signoff run signoff/padl.toml --release`, run at
 963095e on the build of the release run rel-02, ended **SIGNOFF PASS padl: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults** with the release bars. Nothing is on the pending list.
+frozen, antenna, rebuilt, levels, faults** with the release bars.
+
+Release 1.1 is open: it carries the fix of review finding DR-30 (the last stripe before an end of burst
+was lost at the receiver; test case `burst_end`, commit 92bfc58), the testbench's new checks, a balancing
+step for the core_clk tree, and the hold ECO as part of `make final` and `make signoff`. Its layout
+and sign-off figures are not in yet; until they are, every layout figure below is release 1.0's.
+The trial build of the fixed RTL with the released flow (run eob-01) routed clean but failed the own
+clock report on core_clk skew (88.6 ps against 80), which the balancing step answers (run cts-05).
+Nothing is on the pending list.
 
 The release run rel-02 is `make signoff RUN=rel-02` from a clean checkout of commit 01fa259 with an empty
 build folder ([runs/rel-02.rst](runs/rel-02.rst)). It routed with no violation after five detailed passes
 in 1 h 56 min. Its `signoff run --record` passed every timing, layout, simulation and power item, and
 ended SIGNOFF FAIL only because slack and clocks found nothing left under the two rows that rel-01 had
-put on the pending list. Commit 963095e clears the list and takes the run's recorded figures. It changes
-nothing under flow/, rtl/, scripts/ or the Makefile; the commits between 01fa259 and 963095e add the
-testbench's search run and wake-up check (which catch three more mutants), documents and records. The
-release run at 963095e judged rel-02's build.
+put on the pending list. Commit 963095e clears the list and takes the run's recorded figures.
 
 The figures below come from rel-02 (layout at 01fa259) unless a row says otherwise. The RTL was frozen at
 commit 83c6519. Two changes followed, each with its reason in its commit: the link-start mode search
@@ -78,26 +83,24 @@ not found (runs grt-03, rel-01 and rel-02).
 
 ## Known weaknesses
 
-- Hold closes with little to spare: +0.74 ps on one scan shift endpoint at FF and +2.1 ps on the next.
+- Release 1.0's hold closes with little to spare: +0.74 ps on one scan shift endpoint at FF and +2.1 ps
+  on the next. The hold ECO, now part of `make final`, mends endpoints below 3 ps at FF in both modes; it
+  has not yet been through finishing, DRC and LVS on a routed block (run eco-03 stopped before them).
   The global-route stage's own reroutes can also move a clock leaf's slew by about 12 ps after the leaf
-  split (run grt-04); in rel-02 such a leaf read 59.1 ps at TT after global route and no pin came out
-  over 48.2 ps after detailed routing. A split both before and after the stage's repairs was tried on a
-  copy (trial grtC) and is not in the released flow.
-- The stripe before an end of burst can be lost at the receiver. The deskew unit flushes a lane as soon
-  as its synchronized lock flag falls, which reaches core_clk before the last blocks leave the elastic
-  buffer. In the peer run, the peer's last frame after a power-mode confirm loses its last stripe and
-  is recovered by a NAC and a replay in the next burst. The specification's Burst end section and its
-  Block sync and Deskew sections disagree on whether this is allowed, and it has not been reviewed.
-- Four mutants of sign-off's draw survive the testbench, and no run can catch them at the ports or
-  registers: the receive side's busy term held high (25 and 99) keeps its clock branches running with no
-  other effect, the first stage of lane 0's reset synchronizer without a reset (27) only moves the lane's
-  relock by one lane cycle, and a replay register file read enabled in every cycle (28) only costs power.
-  Mutant 97 (a bit of the transmit reset hold count inverted) is caught by the idle run's wake-up check
-  only because of where the wake falls in its three-cycle pattern.
-- The peer run accepts any in-order subset of the block's frames at the peer after a reset, where the
-  specification says a prefix.
-- The hold ECO's own timing sees no hold check on most scan inputs in shift mode, which sign-off times,
-  so a miss in shift alone would escape it.
+  split (run grt-04).
+- Release 1.0 can lose the stripe before an end of burst at the receiver (review finding DR-30), so a
+  frame whose end falls there is recovered only by a NAC and a replay in a later burst. Fixed in the RTL
+  for release 1.1 (commit 92bfc58; case `burst_end`).
+- Mutant 27 (the first stage of lane 0's reset synchronizer without a reset) survives the sign-off
+  mutant run. That run simulates the flattened netlist, and the testbench's synchronizer probe binds to
+  the RTL's hierarchy only; on a modified RTL copy the probe catches it. Mutants 25, 28 and 99 are caught
+  by the unit-boundary checks of `tests/cases/padl_unit_checks.sv`, in an extra bench that counts for
+  mutants and coverage only.
+- The `burst_end` scenarios end their frame in word 0 of the last stripe only; the other word positions
+  are not driven by a directed case.
+- Detailed routing starts from about 14,000 violations (13,429 in eob-01); after the first pass they
+  fall to about 1,200, mostly M2 end-of-line keep-out and M3 spacing in the transmit and replay columns.
+  The router writes no report for its first pass, so that pass's violations have not been read by type.
 - The Liberty models carry only the late clock-to-output and the late edge of the forwarded clocks; the
   integration manual lists what they leave out.
 - Adding IR feed points made the solver's VSS drop worse (run ir-01), so sign-off keeps 40 points per
@@ -124,7 +127,7 @@ Debian package `rumur`.
 make ci          # the test command: sign-off of lock, design, bench, coverage and mutants, and beside it
                  # the flow through placement with the floorplan and scan check and the early sign-off
 make place       # synthesis, floorplan and placement under build/padl
-make final       # through routing and GDS (HOLD_ECO=1 adds the hold ECO after routing)
+make final       # through routing, the hold ECO and GDS (HOLD_ECO=0 leaves the ECO out)
 make signoff     # the whole flow, signoff run signoff/padl.toml --record, the own checks, the hand-off
                  # views and their check, the margins document and the layout picture
 make clock-report scan-shift power-ratio xcheck   # the own checks one by one
