@@ -259,3 +259,23 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router)
      - 55,480 cells at global route
      - `eob-01 <eob-01.rst>`_
+   * - cts-05
+     - 92bfc58, flow of 4c58857
+     - clock tree with the balancing step and global route, on a copy of the placed block
+     - +4.5 at global route (flow's own view)
+     -
+     - 8 ps margin repaired (2,096 buffers)
+     - 0
+     - not run
+     - core_clk skew 50.6 ps at the tree
+     - `cts-05 <cts-05.rst>`_
+   * - eco-04
+     - 92bfc58, flow of c2d1bd0
+     - the hold ECO's timing sessions only, on a copy of the placed block
+     -
+     -
+     - 14,390 shift endpoints below 3 ps, against 5,341 before the fix
+     -
+     -
+     -
+     - `eco-04 <eco-04.rst>`_
