@@ -937,6 +937,21 @@ slave over the timed 2:1 paths. The aclk domain holds only the slave's channel s
 The stream ports keep their handshakes while a lane reset or ``aresetn`` is asserted alone, because the
 logic behind them is not in reset.
 
+Relock after a lane reset
+-------------------------
+
+After ``rx_rstN_n`` rises, the lane's synchronizer releases the lane on the second rising edge of rx_clkN.
+The gearbox counts bits from the word that the PHY drives after that edge, which the capture flops take
+on the following falling edge, and its first block starts with bit 0 of that word. When that bit starts a
+block and no header is invalid, block sync makes no slip and locks on the 64th block. The 64 blocks fill
+260 words, and the capture, the two shifter stages and block sync add four edges, so the lane locks on
+the 265th rising edge of rx_clkN after the reset rose. The lane's lock bit in STATUS rises on the second
+rising edge of core_clk after that edge.
+
+A read returns STATUS as it stood just before the aclk edge that comes two aclk cycles after the edge that
+accepted its address. A read sampled on a later edge than the core_clk edge on which the lock bit rises
+shows the lock, and a read sampled on that edge or an earlier one does not.
+
 
 Idle and clock gating
 =====================
@@ -1676,6 +1691,13 @@ frames that a core reset loses.
      - every register after reset, each byte lane alone, unmapped addresses, and the AXI cases of the
        interface document's table of requests that meet
      - reset values, access types and the order of colliding transfers
+   * - relock
+     - each lane's reset alone in mid-traffic, twice per lane, released 0.3 ns after the rising edge of
+       rx_clkN that makes the first word the lane takes start a block, with both lane clocks at fixed
+       phases to core_clk
+     - the relock timing of `Relock after a lane reset`_, read from STATUS on the last aclk edge that
+       must not show the lock yet (first reset of each lane) and on the first that must show it (second
+       reset)
    * - burst_end
      - bursts that end right behind a frame whose EOF falls in the stripe before the EOB stripe, after an
        idle close (``BURST_IDLE`` = 1) and after a power-mode confirm, at lane skews of 0 and
@@ -1690,13 +1712,15 @@ bench for coverage and mutants. The other runs test the INIT restart in loopback
 also resets the peer. After a core reset of the block, the peer must deliver the block's frames that
 were in flight as a leading run of each class, followed only by frames accepted after the restart.
 
-Sign-off's bench takes twelve runs, so burst_end is a further extra bench. A third extra bench repeats
-the idle and resets runs with probes bound to the root clock gates, the register files and the reset
-synchronizers (tests/cases/padl_unit_checks.sv). It checks that every root gate enable and every
-register file enable is low in idle, that at most one register file is read and one written in each
-buffer in any cycle, and that each reset synchronizer releases its domain on the second clock edge after
-its input rises. Sign-off's mutants run on a flattened netlist in which the reset synchronizers have no
-boundary, so that last check runs only on the RTL.
+Sign-off's bench takes twelve runs, so burst_end and relock run in a further extra bench. A third extra
+bench repeats the idle and resets runs with probes bound to the root clock gates, the register files and
+the reset synchronizers (tests/cases/padl_unit_checks.sv). It checks that every root gate enable and
+every register file enable is low in idle, that at most one register file is read and one written in
+each buffer in any cycle, and that each reset synchronizer releases its domain on the second clock edge
+after its input rises. Sign-off's mutants run on a flattened netlist in which the reset synchronizers
+have no boundary, so that last check runs only on the RTL. On the netlist the relock run stands in for it
+at the lane synchronizers, because a lane released one edge early takes its first block 32 bits early
+and locks only after at least 32 slips.
 
 In every run the line monitor of the PHY model also checks the SOS spacing of `Burst start`_ and, in
 loopback, the NACs and replays that follow each cut frame, as bounded under `Transmitter`_. A cut whose

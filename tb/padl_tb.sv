@@ -1097,6 +1097,7 @@ module padl_tb;
       "credit": test_credit();
       "deskew": test_deskew();
       "resets": test_resets();
+      "relock": test_relock();
       "pacp": test_pacp();
       "idle": test_idle();
       "axi": test_axi();
@@ -1720,6 +1721,148 @@ module padl_tb;
     wait_cycles(1500);
     if (scoreboard.frames_delivered[0] + scoreboard.frames_delivered[1] == 0)
       fail("no frame delivered after core_rst_n");
+    final_checks();
+  endtask
+
+  // relock after a lane reset, released where the first word that the lane takes starts a block
+  localparam int RELOCK_LANE_EDGES = 265;
+  localparam int RELOCK_CORE_EDGES = 2;
+  localparam int READ_SAMPLE_ACLK_EDGES = 2;
+
+  function automatic longint stream_mod(longint value, longint base);
+    return ((value % base) + base) % base;
+  endfunction
+
+  // edges of a clock from one known edge and its period
+  function automatic realtime edge_at_or_before(realtime reference, realtime period, realtime time_point);
+    real steps = (time_point - reference) / period;
+    longint whole = longint'($floor(steps + 1.0e-6));
+    return reference + whole * period;
+  endfunction
+
+  function automatic bit near_edge(realtime reference, realtime period, realtime time_point);
+    real steps = (time_point - reference) / period;
+    return steps - $floor(steps) < 0.002 || $ceil(steps) - steps < 0.002;
+  endfunction
+
+  task automatic lane_relock(input int lane, input bit read_after);
+    string what = $sformatf("rx_rst%0d_n relock, STATUS sampled before the lock", lane);
+    bit [31:0] locked_bit = (lane == 0) ? STATUS_LOCKED0 : STATUS_LOCKED1;
+    realtime lane_period = LANE_PERIOD_NS * 1ns;
+    realtime core_period = core_period_ns * 1ns;
+    realtime core_edge;
+    realtime aclk_edge;
+    realtime release_edge;
+    realtime lock_edge;
+    realtime status_change;
+    realtime sample;
+    realtime accepted = 0;
+    longint delay;
+    longint boundary;
+    longint edges = 0;
+    int tries = 0;
+    bit [31:0] data;
+    bit [1:0] response;
+
+    if (read_after) what = $sformatf("rx_rst%0d_n relock, STATUS sampled after the lock", lane);
+    wait_link_up(8000);
+    if (!u_phy.rx_running[lane] || u_phy.decoder.lanes[lane].hunting) begin
+      fail({what, ": no burst on the lane, the relock was not measured"});
+      return;
+    end
+
+    // reset held for 50 core cycles with the lane clock running
+    @(posedge core_clk);
+    #(0.37ns);
+    if (lane == 0) rx_rst0_n = 1'b0;
+    else rx_rst1_n = 1'b0;
+    wait_cycles(50);
+
+    // released 0.3 ns after a rising edge of rx_clkN, chosen so that the word driven after the second
+    // rising edge from here starts a block
+    delay = u_phy.delay_bits[lane];
+    boundary = u_phy.decoder.lanes[lane].window_position;
+    if (stream_mod(delay + boundary, 2) != 0) begin
+      fail($sformatf("%s: blocks start at odd bits of the lane's words (delay %0d bits), the relock was not measured", what, delay));
+      if (lane == 0) rx_rst0_n = 1'b1;
+      else rx_rst1_n = 1'b1;
+      return;
+    end
+    do begin
+      if (lane == 0) @(posedge rx_clk0);
+      else @(posedge rx_clk1);
+      release_edge = $realtime;
+      #(0.3ns);
+      edges = u_phy.rx_clock_edges[lane];
+      tries++;
+    end while (stream_mod(32 * (edges + 1) - delay - boundary, 130) != 0 && tries <= 65);
+    if (lane == 0) rx_rst0_n = 1'b1;
+    else rx_rst1_n = 1'b1;
+    if (stream_mod(32 * (edges + 1) - delay - boundary, 130) != 0) begin
+      fail({what, ": no rx_clk edge puts a block start at a word start, the relock was not measured"});
+      return;
+    end
+
+    // the lock edge of the lane, then the core_clk edge on which STATUS changes, then the aclk edge
+    // on which the read samples STATUS
+    @(posedge core_clk);
+    core_edge = $realtime;
+    #(0.01ns);
+    aclk_edge = aclk ? core_edge : core_edge - core_period;
+    lock_edge = release_edge + RELOCK_LANE_EDGES * lane_period;
+    if (near_edge(core_edge, core_period, lock_edge)) begin
+      fail({what, ": the lock edge meets a core_clk edge, the relock was not measured"});
+      return;
+    end
+    status_change = edge_at_or_before(core_edge, core_period, lock_edge) + RELOCK_CORE_EDGES * core_period;
+    sample = edge_at_or_before(aclk_edge, 2 * core_period, status_change);
+    if (read_after) sample += 2 * core_period;
+
+    fork
+      begin
+        #(lock_edge - $realtime + 0.3ns);
+        if (u_phy.rx_clock_edges[lane] != edges + RELOCK_LANE_EDGES)
+          fail($sformatf("%s: rx_clk%0d gave %0d edges up to the lock edge, not %0d", what, lane,
+                         u_phy.rx_clock_edges[lane] - edges, RELOCK_LANE_EDGES));
+      end
+      begin
+        wait (read_busy && read_address_done);
+        accepted = $realtime;
+      end
+    join_none
+    #(sample - (READ_SAMPLE_ACLK_EDGES + 2) * 2 * core_period - $realtime);
+    axi_read(REG_STATUS, data, response);
+    if (accepted < sample - READ_SAMPLE_ACLK_EDGES * 2 * core_period - 0.001ns
+        || accepted > sample - READ_SAMPLE_ACLK_EDGES * 2 * core_period + 0.001ns)
+      fail($sformatf("%s: the read address was accepted at %0.3f ns, not at %0.3f ns", what, accepted / 1ns,
+                     (sample - READ_SAMPLE_ACLK_EDGES * 2 * core_period) / 1ns));
+    else if ((data & locked_bit) != (read_after ? locked_bit : 32'h0))
+      fail($sformatf("%s: STATUS reads %h at %0.3f ns, with the lock due in STATUS at %0.3f ns", what, data,
+                     sample / 1ns, status_change / 1ns));
+    else
+      note($sformatf("%s: STATUS reads %h at %0.3f ns, the lock due at %0.3f ns", what, data, sample / 1ns,
+                     status_change / 1ns));
+  endtask
+
+  task automatic test_relock();
+    u_phy.offset_bits = 0;
+    u_phy.skew_bits = '{0, 260};
+    u_phy.rx_phase_ns = '{0.310, 0.830};
+    apply_reset();
+    wait_link_up(8000);
+    write_reg(REG_REPLAY_TIMEOUT, 1500);
+    write_reg(REG_SOS_INTERVAL, 32);
+
+    // the burst must not end while a lane is unlocked, or its clock stops
+    write_reg(REG_BURST_IDLE, 8000);
+    start_traffic(2, 1, MAX_LEN, 0, -1);
+    wait_cycles(800);
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_relock(lane, 0);
+      lane_relock(lane, 1);
+    end
+    wait_link_up(8000);
+    wait_cycles(500);
     final_checks();
   endtask
 

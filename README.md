@@ -91,11 +91,12 @@ not found (runs grt-03, rel-01 and rel-02).
 - Release 1.0 can lose the stripe before an end of burst at the receiver (review finding DR-30), so a
   frame whose end falls there is recovered only by a NAC and a replay in a later burst. Fixed in the RTL
   for release 1.1 (commit 92bfc58; case `burst_end`).
-- Mutant 27 (the first stage of lane 0's reset synchronizer without a reset) survives the sign-off
-  mutant run. That run simulates the flattened netlist, and the testbench's synchronizer probe binds to
-  the RTL's hierarchy only; on a modified RTL copy the probe catches it. Mutants 25, 28 and 99 are caught
-  by the unit-boundary checks of `tests/cases/padl_unit_checks.sv`, in an extra bench that counts for
-  mutants and coverage only.
+- Mutants 25, 28 and 99 are caught only by the unit-boundary checks of `tests/cases/padl_unit_checks.sv`,
+  and mutant 27 (the first stage of lane 0's reset synchronizer without a reset) only by the `relock`
+  case, which times a lane's relock after its reset through STATUS. Both run in extra benches, which
+  count for mutants and coverage but not at a release. Release 1.0's mutant run left mutant 27 surviving,
+  because that run simulates the flattened netlist and the synchronizer probe binds to the RTL's
+  hierarchy only.
 - The `burst_end` scenarios end their frame in word 0 of the last stripe only; the other word positions
   are not driven by a directed case.
 - Detailed routing starts from about 14,000 violations (13,429 in eob-01); after the first pass they
