@@ -279,3 +279,13 @@ its 10% derate and is an estimate on the macro paths.
      -
      -
      - `eco-04 <eco-04.rst>`_
+   * - rel-03
+     - c2d1bd0 (burst-end fix, balancing step, hold ECO in make final)
+     - detailed route clean; stopped in the hold ECO's merge check, three rounds
+     - +4.5 at global route (flow's own view)
+     -
+     - -16.5 at FF before the ECO (stage's own timing)
+     - 0
+     - 0 (router)
+     - 48,504 cells at synthesis
+     - `rel-03 <rel-03.rst>`_
