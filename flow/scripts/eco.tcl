@@ -1,16 +1,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# endpoints from both modes, one delay cell a pin
-set pins {}
+# endpoints from both modes, each with its worst slack
+set slacks {}
 foreach mode {func shift} {
   set list [open $::env(ECO_HOLD_LIST).$mode]
   foreach line [split [read $list] "\n"] {
-    if {[string trim $line] ne "" && [lsearch -exact $pins [lindex $line 0]] < 0} {
-      lappend pins [lindex $line 0]
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name slack
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+      dict set slacks $name $slack
     }
   }
   close $list
 }
+set pins [dict keys $slacks]
 
 set input $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set output $::env(RESULTS_DIR)/5_4_eco
@@ -35,17 +40,24 @@ remove_fillers
 global_route -start_incremental
 
 # delay cells
+# a chain of delay cells a pin, one for each 8 ps short of the margin. One
+# cell moved sign-off's hold by 12 ps at FF, and rel-03 needed 19.5 ps at the
+# lock synchronizer's scan inputs, where a single cell left -4.4 ps
 set hold_cell HB1xp67_ASAP7_75t_R
+set cell_step 8.0
 set count 0
 foreach name $pins {
   set pin [get_pins $name]
   if {![llength $pin]} {
     utl::error FLW 972 "eco: no pin $name"
   }
-  insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
-  incr count
+  set cells [expr {max(1, int(ceil(($::env(ECO_HOLD_MARGIN) - [dict get $slacks $name]) / $cell_step)))}]
+  for {set i 0} {$i < $cells} {incr i} {
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
+    incr count
+  }
 }
-utl::info FLW 973 "eco: $count hold delay cells"
+utl::info FLW 973 "eco: $count hold delay cells at [llength $pins] endpoints"
 
 # only the new cells move
 set locked {}
