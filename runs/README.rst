@@ -289,3 +289,13 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router)
      - 48,504 cells at synthesis
      - `rel-03 <rel-03.rst>`_
+   * - eco-05
+     - c2d1bd0's build (rel-03), flow of bf2f57c and then 2c487da
+     - hold ECO, finishing, GDS; sign-off slack, drc, lvs and clocks on a copy
+     - +11.0 (sign-off)
+     -
+     - -4.4 with one cell a pin; +2.5 (SS) and +3.1 (FF) with the sized chains
+     - 0
+     - 0 (sign-off drc)
+     - 19 delay cells added, 32 nets routed
+     - `eco-05 <eco-05.rst>`_
