@@ -259,3 +259,47 @@ timing of ``padl.v`` with its SPEF:
 
 The register files have a typical view only. Every figure through them, timing and power, is an
 estimate, and the block's sign-off applies a 10% derate to them at every corner.
+
+
+Releases
+========
+
+Release 1.1 (commit 2c487da, run rel-05) keeps the ports, pins, outline, supply straps, constraints and
+register map of release 1.0 (commit 963095e, run rel-02). The top takes new views from a rebuild and
+re-balances to the new clock insertion. For the top it changes:
+
+* the receiver delivers a frame whose end falls in the stripe before an EOB stripe within the same burst.
+  In release 1.0 such a frame came back only by a NAC and a replay in a later burst, so a far end that
+  waited for it could wait for a whole replay timeout (specification, sections Burst end, Block sync and
+  Deskew)
+* the clock insertion and the port timing in the Liberty models, as the table below gives them
+* the routed block holds 19 more delay cells from the hold ECO, which the netlist and SPEF carry
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, slow corner unless stated
+     - release 1.0 (rel-02)
+     - release 1.1 (rel-05)
+   * - core_clk insertion, latest register
+     - 334.2 ps
+     - 320.5 ps
+   * - core_clk skew, registers and register files
+     - 70.1 ps
+     - 68.5 ps
+   * - aclk insertion
+     - 302.5 ps
+     - 295.0 ps
+   * - rx_clk0, rx_clk1, tx_clk insertion
+     - 178 to 184 ps
+     - 180.1, 170.5, 178.6 ps
+   * - transmit window margins
+     - 9.2 to 11.6 ps at SS, 18.3 to 27.6 ps at FF
+     - 2.5 to 16.2 ps at SS, 19.4 to 26.4 ps at FF
+   * - worst hold inside the block
+     - +0.74 ps at FF
+     - +3.12 ps at FF, +2.51 ps at SS on lane 0's transmit window
+
+Lane 0's transmit hold margin at SS (2.5 ps) is the smallest margin of release 1.1. The margins document
+gives each lane's figures at both corners.

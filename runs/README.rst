@@ -299,3 +299,23 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (sign-off drc)
      - 19 delay cells added, 32 nets routed
      - `eco-05 <eco-05.rst>`_
+   * - rel-04
+     - bf2f57c
+     - stopped by hand at global route, once eco-05 had shown the hold miss it would meet
+     -
+     -
+     -
+     -
+     -
+     -
+     - see `rel-05 <rel-05.rst>`_
+   * - rel-05
+     - 2c487da (release 1.1)
+     - sign-off, SIGNOFF PASS (28 passed) in its own record run, every own check passing
+     - +11.0
+     -
+     - +2.51 (SS, transmit window); +3.12 at FF
+     - 0
+     - 0 (router and sign-off)
+     - 8,749 std cells, 3,371 macros
+     - `rel-05 <rel-05.rst>`_
