@@ -113,6 +113,18 @@ four-state runs passed on the RTL and the synthesized netlist, the hand-off view
 model check passed, and the margins document and the layout picture were written from the run. ``make
 signoff`` ended with exit status 0 after 8,589 s (2 h 23 min).
 
+Release bars
+------------
+
+``signoff run signoff/padl.toml --release --out build/signoff/release`` in the same checkout, on the same
+build and with the renewed ``runs/signoff.csv``, ended in 1,598 s::
+
+   SIGNOFF PASS padl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the release bars the mutants count by the design's own bench alone: 90.0% of 30 and 95.0% of 20,
+with survivors 25, 27, 28 and 99, which only the extra benches catch. The record check found every one of
+the 23 recorded figures within its bound.
+
 What moved, and why
 -------------------
 

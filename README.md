@@ -28,7 +28,8 @@ not applicable: frozen, antenna, rebuilt, levels, faults, record** in its own `s
 and every own check passed in the same run: clock report, transmit window, scan shift, idle power ratio,
 four-state runs, hand-off views, model check, margins and picture ([runs/rel-05.rst](runs/rel-05.rst)).
 `signoff run signoff/padl.toml --release` at 2c487da on that build, with the run's recorded figures,
-had not ended when this was written. Nothing is on the pending list.
+ended **SIGNOFF PASS padl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. Nothing
+is on the pending list.
 
 Release 1.1 fixes review finding DR-30: the last stripe before an end of burst was lost at the receiver,
 so a frame ending there came back only by a NAC and a replay in a later burst. Lock loss now reaches the
@@ -69,7 +70,7 @@ lane-buffer reset that the gate-level runs failed on, and the burst-end fix (DR-
 | idle standard-cell power | at most 15% of full load | 11.7% (2.15 of 18.34 mW at SS) | own power script, rel-05 routed with extracted parasitics |
 | scan shift, every chain | no mismatch | 8 chains, 12,247 flops, no mismatch | own scan shift, rel-05 final netlist |
 | no unknown control output after reset | none | none in 2,000 cycles, RTL and synthesized netlist | own four-state check, rel-05 |
-| sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in rel-05's own `--record` run; the `--release` run not ended | rel-05 |
+| sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in rel-05's own `--record` run; SIGNOFF PASS with the release bars, 29 passed | rel-05 and the release run at 2c487da |
 
 The register files have a typical view only, so every timing and power figure through them is an
 estimate. The IR-drop feed points assume chip M8 straps every 49.2 um per rail, which the specification
@@ -137,12 +138,13 @@ Each release is a commit and the release run that built it; the checkout has no 
 
 - Release 1.1 is commit 2c487da. `make signoff RUN=rel-05` from a clean checkout of 2c487da with an empty
   build folder gave SIGNOFF PASS in its own `--record` run with every own check passing, and `signoff run
-  signoff/padl.toml --release` at 2c487da on that build had not ended when this was written. Run
+  signoff/padl.toml --release` at 2c487da on that build gave SIGNOFF PASS (29 passed) with the release
+  bars, the recorded figures of runs/signoff.csv included. Run
   rel-05, [runs/rel-05.rst](runs/rel-05.rst).
 - Release 1.0 is commit 963095e. Its layout is that of rel-02, `make signoff RUN=rel-02` from a clean
   checkout of 01fa259, and `signoff run signoff/padl.toml --release` at 963095e on that build gave
   SIGNOFF PASS with the release bars; the flow, RTL, scripts and Makefile are the same at both commits.
-  Run rel-02, [runs/rel-02.rst](runs/rel-02.rst). It still builds as its README says.
+  Run rel-02, [runs/rel-02.rst](runs/rel-02.rst). Release 1.1 changes nothing in that commit.
 
 The hand-off views (`make handoff`, checked by `make model-check`) are rebuilt from the routed block and
 are not committed: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode, as the
