@@ -48,7 +48,7 @@ lane-buffer reset that the gate-level runs failed on, and the burst-end fix (DR-
 | throughput, stream ports (`words_per_cycle`) | at least 1.0 word per cycle | 1.000 | rel-05 sign-off bench |
 | sustained payload rate (`line_words_per_cycle`) | within the derived line capacity | 0.618 | rel-05 sign-off bench |
 | replay latency (`replay_latency_cycles`) | at most 9 core cycles | 7 | rel-05 sign-off bench |
-| testbench runs | all pass | 12 of 12; the extra benches (peer, `burst_end` and `relock`, unit checks) pass | rel-05 sign-off bench, coverage and mutants |
+| testbench runs | all pass | 12 of 12; the extra benches (peer, `burst_end` and `relock`, unit checks) pass | rel-05 sign-off bench and coverage runs |
 | gate-level runs | all pass | 24 of 24, every test from seed1 to seed3 and all ones on both netlists | rel-05 sign-off gatesim |
 | coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | rel-05 sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 100% and 100% with the extra benches; 90.0% and 95.0% by the design's own bench alone | rel-05 sign-off mutants |
