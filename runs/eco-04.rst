@@ -51,4 +51,4 @@ What was not checked
 
 The counts are on an unrepaired placement, where most short paths miss hold, so they show what the
 session times and not what the ECO will mend. The ECO on a routed block, its finishing stages, DRC and
-LVS are judged in the release run rel-03, where ``make final`` runs it for the first time.
+LVS were judged later, in runs rel-03, eco-05 and rel-05.
