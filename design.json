@@ -105,8 +105,8 @@
       "+test=replay",
       "+test=timeout",
       "+test=credit",
-      "+test=deskew",
-      "+test=resets",
+      "+test=deskew +then=burst_end",
+      "+test=resets +then=relock",
       "+test=pacp",
       "+test=idle",
       "+test=axi",

@@ -160,13 +160,6 @@ defines = ["PADL_PEER"]
 timescale = "1ns/1ps"
 plusargs = ["+test=peer"]
 
-# the bench check takes twelve runs at most, so the burst-end and relock cases run beside the peer run
-[[extra_bench]]
-top = "padl_tb"
-files = ["sim/fakeregfile_128x64.v", "model/padl_ref_pkg.sv", "tb/padl_phy_model.sv", "tb/padl_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=burst_end", "+test=relock"]
-
 # the unit checks: root clock-gate and register-file enables and the reset synchronizers, seen at
 # their own boundaries, which the design's bench may not reach
 [[extra_bench]]
@@ -174,4 +167,4 @@ top = "padl_tb"
 files = ["sim/fakeregfile_128x64.v", "model/padl_ref_pkg.sv", "tb/padl_phy_model.sv", "tb/padl_tb.sv",
          "tests/cases/padl_unit_checks.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=idle", "+test=resets"]
+plusargs = ["+test=idle", "+test=resets +then=relock"]

@@ -283,6 +283,7 @@ module padl_tb;
 `endif
 
   string test_name;
+  string next_test = "";
   real core_period_ns = 0;
   longint cycle = 0;
   longint limit = 0;
@@ -1057,15 +1058,21 @@ module padl_tb;
     length_max = MAX_LEN;
     scoreboard = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("then=%s", next_test));
     verbose = $test$plusargs("verbose");
     u_phy.verbose = verbose;
   end
 
-  // watchdog
+  // watchdog, over both tests of a run that names a second one with +then
+  function automatic int test_limit_us(input string name);
+    return (name == "offsets") ? 700 : 150;
+  endfunction
+
   initial begin
     int limit_us;
     #(1ns);
-    limit_us = (test_name == "offsets") ? 700 : 150;
+    limit_us = test_limit_us(test_name);
+    if (next_test != "") limit_us += test_limit_us(next_test);
     #(limit_us * 1us);
     fail($sformatf("watchdog: test did not finish within %0d us", limit_us));
     finish_run();
@@ -1083,14 +1090,8 @@ module padl_tb;
                    line_replayed_frames, nac_count, line_rss, burst_rises));
   endtask
 
-  initial begin
-    wait (scoreboard != null);
-    #(1ns);
-    begin
-      string message = check_values();
-      if (message != "") fail({"reference model disagrees with the specification's check values: ", message});
-    end
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "replay": test_replay();
       "timeout": test_timeout();
@@ -1106,8 +1107,36 @@ module padl_tb;
       "search": test_search();
       "burst_end": test_burst_end();
       "peer": test_peer();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    wait (scoreboard != null);
+    #(1ns);
+    begin
+      string message = check_values();
+      if (message != "") fail({"reference model disagrees with the specification's check values: ", message});
+    end
+    run_test(test_name);
+    // sign-off's bench takes twelve runs, so a run may go on with a second test: the first has
+    // delivered every frame by then, and the second starts from its own reset of the whole block
+    if (next_test != "" && error_count == 0) begin
+      note($sformatf("test %s done, test %s follows", test_name, next_test));
+      stop_traffic();
+      wait_burst_off(20000, {"end of test ", test_name});
+      drain_line_events();
+      u_phy.clear_rules();
+      // a new scoreboard as at time zero: its frame counts index the line's frames from the reset
+      scoreboard = new();
+      // the line monitor starts again at a whole preamble with the reset values
+      burst_abort_expected = 1;
+      u_phy.decoder.abandon();
+      u_phy.decoder.preamble_len = 512;
+      u_phy.decoder.set_sos_interval(256);
+      test_name = {test_name, "+", next_test};
+      run_test(next_test);
+    end
     finish_run();
   end
 
