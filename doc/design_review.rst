@@ -277,7 +277,9 @@ DR-29 was found while testing the fix of DR-26 against a separate peer. DR-30 wa
        loss of lock to invalid headers and cleared on lock, and only that flag or the lane reset flushes
        a deskew lane. The EOB block ends the burst in order behind every block written before it. The
        Block sync, Deskew and Burst end sections of the specification state the rule.
-     - testbench run burst_end (extra bench): six scenarios with the EOF in the stripe before the EOB,
-       after an idle close and after a power-mode confirm, at lane skews of 0 and 3 blocks, with the
-       receive clocks at different phases. All six failed on the release 1.0 RTL and pass on the fix,
-       with the frame out of ``net_rx`` 45 to 65 cycles after the EOB and no NAC or RSS
+     - testbench case burst_end: six scenarios with the EOF in the stripe before the EOB, after an
+       idle close and after a power-mode confirm, at lane skews of 0 and 3 blocks, with the receive
+       clocks at different phases. All six failed on the release 1.0 RTL (run burst-end-01) and pass on
+       the fix, with the frame out of ``net_rx`` 45 to 65 cycles after the EOB and no NAC or RSS. It ran
+       in an extra bench up to release 1.1 and runs in the design's own bench behind the deskew case
+       from commit ee0594c

@@ -1712,9 +1712,13 @@ bench for coverage and mutants. The other runs test the INIT restart in loopback
 also resets the peer. After a core reset of the block, the peer must deliver the block's frames that
 were in flight as a leading run of each class, followed only by frames accepted after the restart.
 
-Sign-off's bench takes twelve runs, so burst_end and relock run in a further extra bench. A third extra
-bench repeats the idle and resets runs with probes bound to the root clock gates, the register files and
-the reset synchronizers (tests/cases/padl_unit_checks.sv). It checks that every root gate enable and
+Sign-off's bench takes twelve runs, so a run may name a second test with ``+then=NAME``: burst_end
+runs behind deskew and relock behind resets. Once the first test has delivered every frame and the
+line is idle, the bench starts a new scoreboard, resets its line monitor to wait for a whole preamble
+with the reset values of ``PREAMBLE_LEN`` and ``SOS_INTERVAL``, and runs the second test, which starts
+with its own reset of the whole block. A second extra bench repeats the idle and resets runs with
+probes bound to the root clock gates, the register files and the reset synchronizers
+(tests/cases/padl_unit_checks.sv), since sign-off's bench may not reach inside the design. It checks that every root gate enable and
 every register file enable is low in idle, that at most one register file is read and one written in
 each buffer in any cycle, and that each reset synchronizer releases its domain on the second clock edge
 after its input rises. Sign-off's mutants run on a flattened netlist in which the reset synchronizers
