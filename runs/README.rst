@@ -319,3 +319,15 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router and sign-off)
      - 8,749 std cells, 3,371 macros
      - `rel-05 <rel-05.rst>`_
+
+Testbench runs
+--------------
+
+Runs of the testbench alone, outside the flow:
+
+- `relock-01 <relock-01.rst>`_: the relock case against mutant 27, in an extra bench (working tree
+  after a380073).
+- `burst-end-01 <burst-end-01.rst>`_: the burst_end case on the release 1.0 RTL, failing all six
+  scenarios (RTL of 963095e, bench of c26be6d).
+- `tb-01 <tb-01.rst>`_: burst_end and relock in the design's own bench (ee0594c), with gate-level runs
+  on rel-05's netlists; mutants by the design's own bench 93.3% and 95.0%.
