@@ -39,6 +39,11 @@ failed all six scenarios on the release 1.0 RTL). The flow adds a balancing step
 sub-trees (run cts-05) and runs the hold ECO in `make final` and `make signoff`; the ECO now times shift
 mode through held clock gates (eco-04) and sizes its delay to each endpoint (rel-03, eco-05).
 
+After release 1.1, commit ee0594c runs the `burst_end` and `relock` cases in the design's own bench
+rather than in an extra bench, so that they count at a release and run on both netlists: on rel-05's
+netlists every gate-level run passed with them, and the design's own bench caught 93.3% and 95.0% of
+the mutants (run tb-01). The same case on the release 1.0 RTL fails all six scenarios (burst-end-01).
+
 Every figure below comes from rel-05 (commit 2c487da). The RTL was frozen at commit 83c6519; three
 changes followed, each with its reason in its commit: the link-start mode search (DR-26, DR-29), the
 lane-buffer reset that the gate-level runs failed on, and the burst-end fix (DR-30).
@@ -121,10 +126,15 @@ over the whole core, with no hot spot that global routing could relieve, so the 
 - The hold ECO's merge check leaves out router markers with a single net as source, because the router's
   checker reports such markers on untouched routed wires when it reads a block afresh. Sign-off's DRC
   judges those shapes; the cause inside the checker was not found.
-- Mutants 25, 27, 28 and 99 are caught only by extra benches (unit checks and `relock`), which count for
-  coverage and mutants but not at a release, where the design's own bench alone gives 90.0% and 95.0%.
-- The `burst_end` scenarios end their frame in word 0 of the last stripe only; the other word positions
-  are not driven by a directed case.
+- Mutants 25, 28 and 99 are caught only by the unit-check extra bench, which counts for coverage and
+  mutants but not at a release: each holds a clock-gate or register-file enable high in idle, which no
+  run of the design's own bench shows at the ports, and sign-off's bench may not reach inside the
+  design. From commit ee0594c the design's own bench catches mutant 27 (`relock` now runs in it) and
+  gives 93.3% and 95.0% (run tb-01); at release 1.1 it gave 90.0% and 95.0%.
+- The `burst_end` scenarios do not choose the word of the stripe in which their frame ends: the
+  idle-close scenarios end it in word 0, and the power-mode ones landed in words 3, 2 and 0 in rel-05
+  (2, 3 and 0 in tb-01). Word 1 is not reached with the fix; the release 1.0 RTL lost frames ending in
+  words 0 and 1 (burst-end-01).
 - Detailed routing's first pass starts from about 14,000 markers spread over the core (drt-02); no
   pin-access or layer setting was tried against it.
 - The Liberty models carry only the late clock-to-output and the late edge of the forwarded clocks; the
