@@ -303,3 +303,7 @@ re-balances to the new clock insertion. For the top it changes:
 
 Lane 0's transmit hold margin at SS (2.5 ps) is the smallest margin of release 1.1. The margins document
 gives each lane's figures at both corners.
+
+Commit db4b1af changes only the testbench and its run list after release 1.1. Run rel-06 rebuilt it from
+a fresh clone and gave the same final database and netlist (the same SHA-256) and the same sign-off
+figures, so the top keeps release 1.1's views.

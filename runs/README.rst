@@ -319,6 +319,17 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router and sign-off)
      - 8,749 std cells, 3,371 macros
      - `rel-05 <rel-05.rst>`_
+   * - rel-06
+     - db4b1af (release 1.1's block; burst_end and relock in the design's own bench)
+     - sign-off, SIGNOFF PASS (28 passed) in its own record run and 29 in the release run; every own
+       check passing; final database and netlist equal to rel-05's
+     - +11.0
+     -
+     - +2.51 (SS, transmit window); +3.12 at FF
+     - 0
+     - 0 (router and sign-off)
+     - 8,749 std cells, 3,371 macros
+     - `rel-06 <rel-06.rst>`_
 
 Testbench runs
 --------------

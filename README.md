@@ -9,7 +9,8 @@ buffers.
 
 ![routed block by unit](runs/rel-05-units.png)
 
-The routed block of the release run rel-05 (release 1.1), drawn by `make picture`: each cell is coloured by the unit
+The routed block of the release run rel-05 (release 1.1), drawn by `make picture`; rel-06 drew the same
+picture byte for byte: each cell is coloured by the unit
 it serves (cells without a unit's name take the unit of most of their neighbours), with the twelve
 register files as hatched boxes and the pin groups labelled at their edges. The lanes sit on the west
 edge next to their pins, the receive link and its buffer column in the middle, and the transmit link
@@ -17,7 +18,7 @@ with the replay columns to the east, next to the network-layer streams.
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the integration manual in [doc/integration.rst](doc/integration.rst),
-the per-lane margins of rel-05 in [doc/margins.rst](doc/margins.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
+the per-lane margins of rel-06 (the same as rel-05's) in [doc/margins.rst](doc/margins.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
 and the runs in [runs/](runs/README.rst).
 
 ## Status
@@ -31,6 +32,14 @@ four-state runs, hand-off views, model check, margins and picture ([runs/rel-05.
 ended **SIGNOFF PASS padl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. Nothing
 is on the pending list.
 
+The later commit db4b1af carries the same block with a stronger bench, and is signed off as well: `make
+signoff RUN=rel-06` from a fresh clone of db4b1af with an empty build folder, on ten threads in 2 h 06 min,
+ended **SIGNOFF PASS padl: 28 passed** in its own `--record` run with every own check passing, and
+`signoff run signoff/padl.toml --release` at db4b1af on that build ended **SIGNOFF PASS padl: 29
+passed** ([runs/rel-06.rst](runs/rel-06.rst)). Its synthesized netlist, placement, tree, routed and final
+databases and final netlist have the same SHA-256 as rel-05's, and every figure of its report equals
+rel-05's but the bench's simulation time. Commits after db4b1af change documents and records only.
+
 Release 1.1 fixes review finding DR-30: the last stripe before an end of burst was lost at the receiver,
 so a frame ending there came back only by a NAC and a replay in a later burst. Lock loss now reaches the
 deskew unit only through a flag that block sync sets on a real loss of lock, so the EOB block ends the
@@ -40,11 +49,14 @@ sub-trees (run cts-05) and runs the hold ECO in `make final` and `make signoff`;
 mode through held clock gates (eco-04) and sizes its delay to each endpoint (rel-03, eco-05).
 
 After release 1.1, commit ee0594c runs the `burst_end` and `relock` cases in the design's own bench
-rather than in an extra bench, so that they count at a release and run on both netlists: on rel-05's
-netlists every gate-level run passed with them, and the design's own bench caught 93.3% and 95.0% of
-the mutants (run tb-01). The same case on the release 1.0 RTL fails all six scenarios (burst-end-01).
+rather than in an extra bench, so that they count at a release and run on both netlists; up to release
+1.1 the gate-level runs did not include them. Every gate-level run passed with them, on rel-05's
+netlists (run tb-01) and in rel-06, and the design's own bench caught 93.3% and 95.0% of the mutants
+(90.0% and 95.0% at release 1.1). The same case on the release 1.0 RTL fails all six scenarios
+(burst-end-01).
 
-Every figure below comes from rel-05 (commit 2c487da). The RTL was frozen at commit 83c6519; three
+Every figure below comes from rel-05 (commit 2c487da), and rel-06 (commit db4b1af) gave each of them
+again; the rows of the bench, gate-level runs, coverage and mutants are rel-06's. The RTL was frozen at commit 83c6519; three
 changes followed, each with its reason in its commit: the link-start mode search (DR-26, DR-29), the
 lane-buffer reset that the gate-level runs failed on, and the burst-end fix (DR-30).
 
@@ -53,10 +65,10 @@ lane-buffer reset that the gate-level runs failed on, and the burst-end fix (DR-
 | throughput, stream ports (`words_per_cycle`) | at least 1.0 word per cycle | 1.000 | rel-05 sign-off bench |
 | sustained payload rate (`line_words_per_cycle`) | within the derived line capacity | 0.618 | rel-05 sign-off bench |
 | replay latency (`replay_latency_cycles`) | at most 9 core cycles | 7 | rel-05 sign-off bench |
-| testbench runs | all pass | 12 of 12; the extra benches (peer, `burst_end` and `relock`, unit checks) pass | rel-05 sign-off bench and coverage runs |
-| gate-level runs | all pass | 24 of 24, every test from seed1 to seed3 and all ones on both netlists | rel-05 sign-off gatesim |
-| coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | rel-05 sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 100% with the extra benches; 90.0% and 95.0% by the design's own bench alone | rel-05 sign-off mutants |
+| testbench runs | all pass | 12 of 12, `burst_end` behind `deskew` and `relock` behind `resets`; the extra benches (peer, unit checks) pass | rel-06 sign-off bench and coverage runs |
+| gate-level runs | all pass | 24 of 24, every run from seed1 to seed3 and all ones on both netlists, `burst_end` and `relock` included | rel-06 sign-off gatesim |
+| coverage | 90% of lines and branches | 99.2% lines, 98.5% branches, also by the design's own bench alone | rel-06 sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 100% with the extra benches; 93.3% and 95.0% by the design's own bench alone, which binds at a release | rel-06 sign-off mutants and release run |
 | size | about 50,000 cells (ceiling 100,000) | 48,492 at synthesis (`DESKEW_DEPTH` = 4); 55,082 cells and 8,749 um2 routed, 3,371 um2 of macros | rel-05 |
 | outline | at most 21,700 um2, 54% starting utilization, 1.8:1 | 109.674 x 197.37 um (21,646 um2), 54.0% starting, 58.4% routed | rel-05 |
 | setup, every mode and corner | positive | +11.0 ps (func, SS, lane 1 transmit window); +27.0 ps on register paths | sign-off slack, rel-05 |
@@ -75,7 +87,7 @@ lane-buffer reset that the gate-level runs failed on, and the burst-end fix (DR-
 | idle standard-cell power | at most 15% of full load | 11.7% (2.15 of 18.34 mW at SS) | own power script, rel-05 routed with extracted parasitics |
 | scan shift, every chain | no mismatch | 8 chains, 12,247 flops, no mismatch | own scan shift, rel-05 final netlist |
 | no unknown control output after reset | none | none in 2,000 cycles, RTL and synthesized netlist | own four-state check, rel-05 |
-| sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in rel-05's own `--record` run; SIGNOFF PASS with the release bars, 29 passed | rel-05 and the release run at 2c487da |
+| sign-off (`signoff run signoff/padl.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in rel-05's own `--record` run; SIGNOFF PASS with the release bars, 29 passed; the same in rel-06 | rel-05 and the release run at 2c487da; rel-06 and the release run at db4b1af |
 
 The register files have a typical view only, so every timing and power figure through them is an
 estimate. The IR-drop feed points assume chip M8 straps every 49.2 um per rail, which the specification
@@ -130,10 +142,10 @@ over the whole core, with no hot spot that global routing could relieve, so the 
   mutants but not at a release: each holds a clock-gate or register-file enable high in idle, which no
   run of the design's own bench shows at the ports, and sign-off's bench may not reach inside the
   design. From commit ee0594c the design's own bench catches mutant 27 (`relock` now runs in it) and
-  gives 93.3% and 95.0% (run tb-01); at release 1.1 it gave 90.0% and 95.0%.
+  gives 93.3% and 95.0% (runs tb-01 and rel-06); at release 1.1 it gave 90.0% and 95.0%.
 - The `burst_end` scenarios do not choose the word of the stripe in which their frame ends: the
   idle-close scenarios end it in word 0, and the power-mode ones landed in words 3, 2 and 0 in rel-05
-  (2, 3 and 0 in tb-01). Word 1 is not reached with the fix; the release 1.0 RTL lost frames ending in
+  (2, 3 and 0 behind the deskew case in tb-01 and rel-06). Word 1 is not reached with the fix; the release 1.0 RTL lost frames ending in
   words 0 and 1 (burst-end-01).
 - Detailed routing's first pass starts from about 14,000 markers spread over the core (drt-02); no
   pin-access or layer setting was tried against it.
@@ -151,6 +163,12 @@ Each release is a commit and the release run that built it; the checkout has no 
   signoff/padl.toml --release` at 2c487da on that build gave SIGNOFF PASS (29 passed) with the release
   bars, the recorded figures of runs/signoff.csv included. Run
   rel-05, [runs/rel-05.rst](runs/rel-05.rst).
+- Commit db4b1af is release 1.1's block with the stronger bench: the same RTL, constraints, flow and
+  scripts, with `burst_end` and `relock` in the design's own bench. `make signoff RUN=rel-06` from a
+  fresh clone of db4b1af with an empty build folder gave SIGNOFF PASS in its own `--record` run with
+  every own check passing, and `signoff run signoff/padl.toml --release` at db4b1af on that build gave
+  SIGNOFF PASS (29 passed). Its final database and netlist are release 1.1's byte for byte, so the views
+  of release 1.1 stand. Run rel-06, [runs/rel-06.rst](runs/rel-06.rst).
 - Release 1.0 is commit 963095e. Its layout is that of rel-02, `make signoff RUN=rel-02` from a clean
   checkout of 01fa259, and `signoff run signoff/padl.toml --release` at 963095e on that build gave
   SIGNOFF PASS with the release bars; the flow, RTL, scripts and Makefile are the same at both commits.
