@@ -206,8 +206,8 @@ make model       # the Murphi models of the data link
 sign-off (lock, design, bench, coverage, mutants) and the flow through placement with its floorplan and
 scan check and the early sign-off. At commit bf5e9dd, from a fresh clone with an empty build folder, an
 empty HOME and only PATH, FLOW_HOME and PYTHON_EXE in the environment, on this machine with no other
-run, `.ci/run` passed and `make ci` took 746 s (12.4 minutes); in the sources' half, coverage took 457 s
-and mutants 742 s of it. Earlier figures were 880 s at d9a4f11, 1,386 s at eec7ed6 on a loaded machine
+run, `.ci/run` passed and `make ci` took 746 s (12.4 minutes); the sources' half ended with its mutant
+check, 742 s after its start. Earlier figures were 880 s at d9a4f11, 1,386 s at eec7ed6 on a loaded machine
 and 1,582 s with the two halves one after the other.
 
 The views that `make handoff` writes (none is committed) are the GDS, a LEF abstract with the M7 supply
