@@ -76,6 +76,12 @@ ECO_RF_GATE_CELL = ICGx5_ASAP7_75t_SL
 # 95 and 8 markers left in a first trial, so the stage allows six
 ECO_RF_ROUTE_PASSES = 12
 ECO_RF_ROUNDS = 6
+# ECO_RF_ROUTE (eco_rf_gates.tcl): block routes the changed nets with the
+# router on the whole block, in one session, every other wire kept where no
+# violation is; fresh routes every signal net again; cut is the cut-down copy
+# in rounds above
+ECO_RF_ROUTE ?= block
+ECO_RF_BLOCK_PASSES = 20
 ECO_RF_SCRIPTS = $(addprefix flow/scripts/,eco_rf_gates.tcl eco_route.tcl eco_merge.tcl)
 
 .PHONY: eco-src eco-synth eco-gates eco-swap eco-final
@@ -100,11 +106,16 @@ $(ECO_RESULTS)/1_2_yosys_eco.v: build/eco/design.json scripts/eco_synth_names.py
 # round's violations routed too (as in the hold ECO)
 eco-gates: $(ECO_RESULTS)/5_4_eco.odb
 
-$(ECO_RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(ECO_RF_SCRIPTS)
+$(ECO_RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/route.guide $(ECO_RF_SCRIPTS)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $@ $(addprefix $(ECO_RESULTS)/5_4_eco,_edit.odb _nets.txt _wires.txt _extra.txt _removed.txt .sdc)
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_start.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
+ifneq ($(ECO_RF_ROUTE),cut)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_rf_gates.tcl RUN_LOG_NAME_STEM=5_4_eco_gates \
+	  ECO_RF_GATE_CELL=$(ECO_RF_GATE_CELL) ECO_RF_ROUTE=$(ECO_RF_ROUTE) \
+	  ECO_RF_GUIDES=$(abspath $(BASE_RESULTS))/route.guide DETAILED_ROUTE_END_ITERATION=$(ECO_RF_BLOCK_PASSES)
+else
 	for round in $$(seq $(ECO_RF_ROUNDS)); do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_rf_gates.tcl RUN_LOG_NAME_STEM=5_4_eco_gates_$$round \
 	    ECO_RF_GATE_CELL=$(ECO_RF_GATE_CELL) || exit 1; \
@@ -114,7 +125,8 @@ $(ECO_RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(ECO_RF_SCRIPTS)
 	  test -f $(ECO_RESULTS)/5_4_eco_wires.txt || continue; \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_merge.tcl RUN_LOG_NAME_STEM=5_4_eco_merge_$$round || exit 1; \
 	  test -f $@ && break; \
-	done; \
+	done
+endif
 	test -f $@
 
 # stage 2: a threshold-voltage swap on the routed stage 1. It moves no cell and

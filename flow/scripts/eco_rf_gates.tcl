@@ -73,6 +73,30 @@ foreach net [$block getNets] {
 
 remove_fillers
 
+# how the changed nets are routed (ECO_RF_ROUTE): block, the router on the
+# whole block, where the incremental global route gives guides to the changed
+# nets and every other wire stays; fresh, every signal net routed again along
+# a new global route; cut, the hold ECO's cut-down copy (eco_route.tcl and
+# eco_merge.tcl)
+set route_mode [expr {[env_var_exists_and_non_empty ECO_RF_ROUTE] ? $::env(ECO_RF_ROUTE) : "cut"}]
+if {$route_mode ni {block fresh cut}} {
+  utl::error FLW 966 "eco: ECO_RF_ROUTE must be block, fresh or cut, not $route_mode"
+}
+if {$route_mode ne "cut"} {
+  # the global-route stage's adjustments (grt_pre.tcl)
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.45
+  set_global_routing_layer_adjustment M4-M7 0.20
+}
+if {$route_mode eq "block"} {
+  # the final database keeps no guides (the hold ECO's merge clears them), so
+  # the route stage's own guides are read back: every wire of the release lies
+  # inside them, and the router keeps a wire that does, where it finds no
+  # violation. The nets that the hold ECO changed get guides below
+  read_guides $::env(ECO_RF_GUIDES)
+  global_route -start_incremental
+}
+
 # port gates
 # each port's clock pin gets its own gate, enabled by the net that drives the
 # port's enable pin, beside the clock pin on the macro's pin edge. The test
@@ -241,12 +265,81 @@ dict for {name net} $nets {
 
 utl::info FLW 964 "eco: [llength $changed] cells placed, [dict size $nets] nets routed again"
 
-# the start database keeps no global-route guides, and the incremental global
-# route gave them only to the nets whose pins changed, not to those of an
-# earlier round's violations, so the whole block is routed globally
-global_route
+if {$route_mode eq "cut"} {
+  # the start database keeps no global-route guides, and the incremental
+  # global route gave them only to the nets whose pins changed, not to those
+  # of an earlier round's violations, so the whole block is routed globally
+  global_route
 
-# the cut-down route routes a net only along its guides
+  # the cut-down route routes a net only along its guides
+  set unguided [lmap {name net} $nets {
+    if {[llength [$net getGuides]]} continue
+    set name
+  }]
+  if {[llength $unguided]} {
+    utl::error FLW 965 "eco: no global route for [join $unguided {, }]"
+  }
+
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+  set list [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
+  puts $list [join [dict keys $nets] "\n"]
+  close $list
+  exit
+}
+
+if {$route_mode eq "block"} {
+  # nets that the incremental global route routes again: the changed ones,
+  # and every net whose guides miss one of its pins or that has none (those
+  # that the hold ECO cut or made). One whose pins did not change (a net under
+  # a new gate, a net of the hold ECO) is not dirty to the global route: a pin
+  # taken off and put back marks it. The hold ECO's nets keep their wires
+  set stale 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    if {[llength $pins] < 2} {
+      continue
+    }
+    set covered 1
+    foreach pin $pins {
+      set inside 0
+      foreach box $boxes {
+        if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax] && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        set covered 0
+        break
+      }
+    }
+    if {!$covered} {
+      dict set nets [$net getName] $net
+      incr stale
+    }
+  }
+  utl::info FLW 970 "eco: $stale nets whose guides miss a pin get a new global route with their wires kept"
+  dict for {name net} $nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental
+} else {
+  global_route
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 set unguided [lmap {name net} $nets {
   if {[llength [$net getGuides]]} continue
   set name
@@ -254,8 +347,33 @@ set unguided [lmap {name net} $nets {
 if {[llength $unguided]} {
   utl::error FLW 965 "eco: no global route for [join $unguided {, }]"
 }
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+utl::info FLW 967 "eco: $guided nets with guides, route mode $route_mode"
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
-set list [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
-puts $list [join [dict keys $nets] "\n"]
-close $list
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+if {[catch {detailed_route {*}$route_args} message]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+  utl::error FLW 968 "eco: detailed route stopped: $message"
+}
+set violations [detailed_route_num_drvs]
+if {$violations} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+  utl::error FLW 969 "eco: $violations routing violations left"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+foreach net [$block getNets] {
+  $net clearGuides
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
