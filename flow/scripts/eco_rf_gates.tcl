@@ -292,8 +292,12 @@ if {$route_mode eq "block"} {
   # and every net whose guides miss one of its pins or that has none (those
   # that the hold ECO cut or made). One whose pins did not change (a net under
   # a new gate, a net of the hold ECO) is not dirty to the global route: a pin
-  # taken off and put back marks it. The hold ECO's nets keep their wires
-  set stale 0
+  # taken off and put back marks it. The global route knows only the nets of
+  # the guides that it read and those made since: 19 nets of the hold ECO got
+  # no guide so in a trial on rel-06's rebuild. Each net whose guides miss a
+  # pin is therefore made anew under its own name, without its wire, and
+  # routed again
+  set stale_nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
       continue
@@ -318,11 +322,28 @@ if {$route_mode eq "block"} {
       }
     }
     if {!$covered} {
-      dict set nets [$net getName] $net
-      incr stale
+      lappend stale_nets $net
     }
   }
-  utl::info FLW 970 "eco: $stale nets whose guides miss a pin get a new global route with their wires kept"
+  set stale 0
+  foreach net $stale_nets {
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block ${name}__eco]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    dict set nets $name $fresh
+    incr stale
+  }
+  utl::info FLW 970 "eco: $stale nets whose guides miss a pin routed again"
   dict for {name net} $nets {
     set iterm [lindex [$net getITerms] 0]
     if {$iterm ne ""} {
