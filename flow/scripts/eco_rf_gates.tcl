@@ -353,13 +353,15 @@ if {$route_mode eq "block"} {
   }
   global_route -end_incremental
 } else {
-  global_route
+  # the global route passes over every net that keeps a wire (a trial gave
+  # guides to the 78 changed nets alone), so the wires go first
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {![$net isSpecial] && $wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
+  global_route
 }
 set unguided [lmap {name net} $nets {
   if {[llength [$net getGuides]]} continue
