@@ -378,6 +378,55 @@ foreach net [$block getNets] {
 }
 utl::info FLW 967 "eco: $guided nets with guides, route mode $route_mode"
 
+if {$route_mode eq "block"} {
+  # pin access from scratch, as in the hold ECO's cut-down route: with the
+  # release's access points kept for the start cells and new ones for the
+  # gates, the router marked about 1,100 M1 and M2 spacing faults at pins in
+  # its first pass that it did not mend, and stopped in the second with
+  # DRT-1231 on an untouched flop's SE pin (rel-07)
+  set masters {}
+  foreach inst [$block getInsts] {
+    $inst setPinAccessIdx -1
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < 16} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  pin_access
+  # a cell pin without an access point stops the router (DRT-1231): its net
+  # loses its wire and is routed again. The register files' pins keep their
+  # access apart from this list, so they are not read here
+  set blocked {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock] && ![llength [$iterm getPrefAccessPoints]]} {
+        lappend blocked "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        break
+      }
+    }
+  }
+  utl::info FLW 971 "eco: [llength $blocked] nets with a pin that has no access point: [join [lrange $blocked 0 19] {, }]"
+  if {[llength $blocked] > 200} {
+    utl::error FLW 972 "eco: [llength $blocked] pins without access points, more than a pin-access fault can explain"
+  }
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
