@@ -79,8 +79,10 @@ ECO_RF_ROUNDS = 6
 # ECO_RF_ROUTE (eco_rf_gates.tcl): block routes the changed nets with the
 # router on the whole block, in one session, every other wire kept where no
 # violation is; fresh routes every signal net again; cut is the cut-down copy
-# in rounds above
-ECO_RF_ROUTE ?= block
+# in rounds above. Only fresh closed (rel-07's record): block left about 1,100
+# M1 and M2 spacing markers at cell pins that no pass mended, and cut left
+# corner-spacing markers against held wires (pwr-01)
+ECO_RF_ROUTE ?= fresh
 ECO_RF_BLOCK_PASSES = 20
 ECO_RF_SCRIPTS = $(addprefix flow/scripts/,eco_rf_gates.tcl eco_route.tcl eco_merge.tcl)
 

@@ -296,3 +296,9 @@ The development run pwr-01 met the power targets (46.2 mW at the workload agains
 33% lower in both windows, idle ratio 9.6%) with release 1.1's worst setup and hold, and failed routing,
 DRC and LVS at the gates' routing, which does not yet close. Its record gives the figures and what is
 open.
+
+The release run rel-07 (ba5dd6d) rebuilt release 1.1's layout exactly and stopped in the gates'
+routing, now run by the router on the whole block with release 1.1's guides read back (DRT-1231 on an
+untouched pin in the second pass, about 1,100 spacing markers at cell pins after the first). Its record
+gives the trials beside it: a full reroute of the block after the edit, and the whole-block route with
+every access point made anew.

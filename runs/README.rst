@@ -342,6 +342,18 @@ its 10% derate and is an estimate on the macro paths.
      - 10 router markers (8 corner spacing, 2 shorts); 1 in the sampled sign-off DRC
      - 8,756 std cells, 3,371 macros
      - `pwr-01 <pwr-01.rst>`_
+   * - rel-07
+     - ba5dd6d (release 1.2's ECO, stage 1 on the whole block), from a fresh clone; trials beside it at
+       c080f40 and a09631a on a rebuild of release 1.1
+     - release 1.1's layout rebuilt (same SHA-256 as a second rebuild, picture equal to rel-05's);
+       stopped in the ECO's stage 1 by DRT-1231 in the router's second pass; no sign-off
+     - not read
+     -
+     - not read
+     - 
+     - 1,120 router markers after the first pass (stopped)
+     - 
+     - `rel-07 <rel-07.rst>`_
 
 Testbench runs
 --------------

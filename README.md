@@ -41,8 +41,15 @@ and a threshold-voltage swap of 15,320 data cells and flops (`flow/scripts/eco_v
 own sign-off configuration `signoff/padl_eco.toml`. A development run on a copy of rel-06's build
 ([pwr-01](runs/pwr-01.rst), commit 0600b8a) met every power target and kept every timing
 margin, but ended SIGNOFF FAIL: the gates' routing left 8 corner-spacing markers and 2 shorts (routing,
-DRC and LVS fail), and equiv stands open as a tool row. Release 1.2 is not made, and no `make signoff`
-of it has run from a clean checkout.
+DRC and LVS fail), and equiv stands open as a tool row.
+
+The release run [rel-07](runs/rel-07.rst) (`make signoff` from a fresh clone of ba5dd6d) rebuilt
+release 1.1's layout with the same SHA-256 as a second rebuild and a picture byte for byte equal to
+rel-05's, then stopped in the gates' routing, which now runs the router on the whole block: the router
+marked about 1,100 spacing faults at cell pins and stopped on a pin without an access point. Making
+every access point anew (commit a09631a) left the same markers. A full reroute of the block after the
+edit (`ECO_RF_ROUTE=fresh`, now the default) routed clean in seven passes on a development rebuild;
+its sign-off is in rel-07's record. Release 1.2 is not made, and no `make signoff` of it has passed.
 
 | figure, run pwr-01 (development, not signed off) | release 1.1 | target | pwr-01 |
 |---|---|---|---|
@@ -98,12 +105,13 @@ state.
 
 Release 1.2 (run pwr-01) leaves these open:
 
-- The gates' routing does not close. The changed nets are routed on the hold ECO's cut-down copy, which
-  holds every other wire as special wiring, and the router applies no corner spacing against special
-  wiring, so each round's merge check finds new corner-spacing markers beside held wires (20, 8 and 9
-  in rounds two to four). Double spacing on the routed nets and the router's own ECO mode on the whole
-  block were tried and stopped (52 violations left; 1,920 and 1,567 after a first pass over the whole
-  block, with and without guides for the unchanged nets).
+- The gates' routing does not close. pwr-01's rounds on the hold ECO's cut-down copy left
+  corner-spacing markers against held wires (20, 8 and 9 in rounds two to four). The router on the
+  whole block, with release 1.1's guides read back, stopped in rel-07 with DRT-1231 on an untouched
+  flop's pin and about 1,100 M1 and M2 spacing markers at cell pins after its first pass; making every
+  access point anew left the same markers, whose cause is not found. The full reroute closes the
+  routing but changes every signal wire of release 1.1, where the ECO asks for the changed nets alone;
+  see [rel-07](runs/rel-07.rst) for its sign-off on a development rebuild.
 - `signoff/pending` holds one tool row: sign-off's equiv leaves 12 CRC registers of `u_rx_core.u_link`
   undecided at its fixed limit of 50,000 conflicts, because the resynthesised netlist maps their XOR
   trees differently from the released one. `scripts/equiv_rest.sh` proves the leftover miter with a
