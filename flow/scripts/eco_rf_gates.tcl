@@ -265,13 +265,9 @@ dict for {name net} $nets {
 
 utl::info FLW 964 "eco: [llength $changed] cells placed, [dict size $nets] nets routed again"
 
-if {$route_mode eq "cut"} {
-  # the start database keeps no global-route guides, and the incremental
-  # global route gave them only to the nets whose pins changed, not to those
-  # of an earlier round's violations, so the whole block is routed globally
-  global_route
-
-  # the cut-down route routes a net only along its guides
+# every net that is routed again needs a guide: the router routes a net only
+# along its guides
+proc eco_check_guides {nets} {
   set unguided [lmap {name net} $nets {
     if {[llength [$net getGuides]]} continue
     set name
@@ -279,6 +275,14 @@ if {$route_mode eq "cut"} {
   if {[llength $unguided]} {
     utl::error FLW 965 "eco: no global route for [join $unguided {, }]"
   }
+}
+
+if {$route_mode eq "cut"} {
+  # the start database keeps no global-route guides, and the incremental
+  # global route gave them only to the nets whose pins changed, not to those
+  # of an earlier round's violations, so the whole block is routed globally
+  global_route
+  eco_check_guides $nets
 
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
   set list [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
@@ -363,13 +367,7 @@ if {$route_mode eq "block"} {
   }
   global_route
 }
-set unguided [lmap {name net} $nets {
-  if {[llength [$net getGuides]]} continue
-  set name
-}]
-if {[llength $unguided]} {
-  utl::error FLW 965 "eco: no global route for [join $unguided {, }]"
-}
+eco_check_guides $nets
 set guided 0
 foreach net [$block getNets] {
   if {[llength [$net getGuides]]} {
