@@ -106,12 +106,41 @@ wires (1,577, 1,120 and 1,595 after the first pass, at five and ten threads), an
 Their cause is not found. The full reroute is the only whole-block mode that closed, so ``make
 eco-gates`` now runs ``ECO_RF_ROUTE=fresh`` unless told otherwise.
 
+Sign-off of the full reroute (development)
+------------------------------------------
+
+On the fresh trial's database, ``make eco-final NUM_CORES=4`` (the swap, 16,965 cells, its frozen
+check passing, then finishing and GDS) and ``signoff run signoff/padl_eco.toml`` (no ``--record``, 53
+min) ended::
+
+   SIGNOFF FAIL padl-eco (not signed off): 26 passed; failed: electrical, goals, record; open: equiv;
+   not applicable: antenna, rebuilt, levels, faults
+
+Routing, DRC (44 of 220 windows, as sign-off samples them) and LVS pass, where pwr-01's hand-merged
+route failed all three. The rest:
+
+* goals: ``hold_slack_ns`` 0.002118 against at least 0.00251. The worst hold is lane 0's transmit
+  window, ``u_tx_lane0.launch[13]`` to ``tx_data0[13]`` at SS in func, +2.12 ps against release 1.1's
+  +2.51: the full reroute moved lane 0's output wiring. Setup +11.16 ps (goal 11.0) and power 46.1 mW
+  at TT (goal 60) pass. Hold on register paths reads +6.03 ps at FF (release 1.1: +3.12).
+* electrical: slew 0.3247 ns at ``_60512_/D`` and 0.3215 ns at ``_60511_/Y`` against 0.32, in both modes
+  at SS.
+* equiv: open on the pending tool row, the same 12 CRC registers undecided (retried, as the notice
+  asked; signoff 1.6d gives the same). ``scripts/equiv_rest.sh`` was not run on this miter.
+* record: not a ``--record`` run.
+* Static IR drop 1.14%, leakage 1.65 mW at TT in sign-off's own figure; the own checks (clock report,
+  scan shift, power ratio, xcheck, views, margins, picture, rf-clocks) were not run on this database.
+
+So the full reroute closes the layout but spends 0.39 ps of the transmit hold margin that the ECO may
+not spend, and two slews. Keeping lane 0's transmit wires (or the whole lane) out of the reroute, and a
+size-up of ``_60511_``, are the fixes to try next; neither was tried.
+
 What failed or went unchecked
 -----------------------------
 
 * rel-07 ended in stage 1, so the ECO's swap, finishing, sign-off and own checks did not run in it, and
   release 1.2 is not made.
-* The counts of the block mode's first passes are the router's own; no sign-off DRC ran on any of the
-  trials' databases.
+* The counts of the block mode's first passes are the router's own; sign-off ran only on the fresh
+  trial's database.
 * The second block trial and rel-07 differ in threads only, yet their first passes ended at 1,577 and
   1,120; the router's result depends on the thread count, so each figure belongs to its own run.

@@ -48,8 +48,10 @@ release 1.1's layout with the same SHA-256 as a second rebuild and a picture byt
 rel-05's, then stopped in the gates' routing, which now runs the router on the whole block: the router
 marked about 1,100 spacing faults at cell pins and stopped on a pin without an access point. Making
 every access point anew (commit a09631a) left the same markers. A full reroute of the block after the
-edit (`ECO_RF_ROUTE=fresh`, now the default) routed clean in seven passes on a development rebuild;
-its sign-off is in rel-07's record. Release 1.2 is not made, and no `make signoff` of it has passed.
+edit (`ECO_RF_ROUTE=fresh`, now the default) routed clean in seven passes on a development rebuild,
+and its sign-off (not recorded) passed routing, DRC and LVS but ended SIGNOFF FAIL on the hold goal
+(+2.12 ps on lane 0's transmit window against release 1.1's +2.51) and two slews 4.7 ps over 0.32 ns,
+with equiv open on its tool row. Release 1.2 is not made, and no `make signoff` of it has passed.
 
 | figure, run pwr-01 (development, not signed off) | release 1.1 | target | pwr-01 |
 |---|---|---|---|
@@ -110,8 +112,9 @@ Release 1.2 (run pwr-01) leaves these open:
   whole block, with release 1.1's guides read back, stopped in rel-07 with DRT-1231 on an untouched
   flop's pin and about 1,100 M1 and M2 spacing markers at cell pins after its first pass; making every
   access point anew left the same markers, whose cause is not found. The full reroute closes the
-  routing but changes every signal wire of release 1.1, where the ECO asks for the changed nets alone;
-  see [rel-07](runs/rel-07.rst) for its sign-off on a development rebuild.
+  routing but changes every signal wire of release 1.1, where the ECO asks for the changed nets alone,
+  and takes lane 0's transmit hold from +2.51 to +2.12 ps (goal failed) and two slews over their limit
+  ([rel-07](runs/rel-07.rst)).
 - `signoff/pending` holds one tool row: sign-off's equiv leaves 12 CRC registers of `u_rx_core.u_link`
   undecided at its fixed limit of 50,000 conflicts, because the resynthesised netlist maps their XOR
   trees differently from the released one. `scripts/equiv_rest.sh` proves the leftover miter with a
