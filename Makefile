@@ -78,11 +78,14 @@ ECO_RF_ROUTE_PASSES = 12
 ECO_RF_ROUNDS = 6
 # ECO_RF_ROUTE (eco_rf_gates.tcl): block routes the changed nets with the
 # router on the whole block, in one session, every other wire kept where no
-# violation is; fresh routes every signal net again; cut is the cut-down copy
-# in rounds above. Only fresh closed (rel-07's record): block left about 1,100
-# M1 and M2 spacing markers at cell pins that no pass mended, and cut left
-# corner-spacing markers against held wires (pwr-01)
-ECO_RF_ROUTE ?= fresh
+# violation is; guided routes every signal net again inside release 1.1's
+# guides, with new guides for the changed nets; fresh routes every signal net
+# again along a new global route; cut is the cut-down copy in rounds above.
+# block left about 1,100 M1 and M2 spacing markers at cell pins that no pass
+# mended, cut left corner-spacing markers against held wires (pwr-01), and
+# fresh closed but took lane 0's transmit hold at SS from +2.51 to +2.12 ps
+# (rel-07's record)
+ECO_RF_ROUTE ?= guided
 ECO_RF_BLOCK_PASSES = 20
 ECO_RF_SCRIPTS = $(addprefix flow/scripts/,eco_rf_gates.tcl eco_route.tcl eco_merge.tcl)
 
@@ -142,9 +145,17 @@ ECO_SWAP_STEM = $(abspath $(ECO_RESULTS))/5_5_swap
 ECO_SWAP = $(ECO_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap.tcl ECO_SWAP_CLOCK=0 \
 	ECO_SWAP_INPUT=$(abspath $(ECO_RESULTS))/5_4_eco.odb ECO_SWAP_SPEF=$(ECO_SWAP_STEM).spef ECO_SWAP_REPORT=$(ECO_SWAP_STEM).txt
 
+# then the forwarded clocks' delay cells and the data pins' buffers take the
+# flavour that widens each lane's narrower transmit margin (eco_tx_window.tcl),
+# chosen at SS and judged at each corner in a session of its own. A delay cell
+# or buffer swapped here may go to a lower threshold
+ECO_TXW = $(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_tx_window.tcl \
+	ECO_TXW_INPUT=$(ECO_SWAP_STEM)_judged.odb ECO_TXW_OUTPUT=$(ECO_SWAP_STEM)_tx.odb ECO_TXW_SPEF=$(ECO_SWAP_STEM).spef
+
 eco-swap: $(ECO_RESULTS)/5_5_swap.odb
 
-$(ECO_RESULTS)/5_5_swap.odb: $(ECO_RESULTS)/5_4_eco.odb flow/scripts/eco_vt_swap.tcl flow/scripts/eco_vt_swap_check.tcl
+$(ECO_RESULTS)/5_5_swap.odb: $(ECO_RESULTS)/5_4_eco.odb flow/scripts/eco_vt_swap.tcl flow/scripts/eco_vt_swap_check.tcl \
+		flow/scripts/eco_tx_window.tcl
 	rm -f $(ECO_SWAP_STEM).* $(ECO_SWAP_STEM)_*
 	$(ECO_SWAP) RUN_LOG_NAME_STEM=5_5_swap_func ECO_SWAP_MODE=func ECO_SWAP_LIST= ECO_SWAP_OUTPUT=$(ECO_SWAP_STEM)_func.odb
 	$(ECO_SWAP) RUN_LOG_NAME_STEM=5_5_swap_shift ECO_SWAP_MODE=shift ECO_SWAP_LIST=$(ECO_SWAP_STEM)_func.odb.swaps \
@@ -157,11 +168,18 @@ $(ECO_RESULTS)/5_5_swap.odb: $(ECO_RESULTS)/5_4_eco.odb flow/scripts/eco_vt_swap
 	    ECO_SWAP_OUTPUT=$(ECO_SWAP_STEM)_judged.odb; \
 	fi
 	test -s $(ECO_SWAP_STEM)_judged.odb
+	$(ECO_TXW) RUN_LOG_NAME_STEM=5_5_swap_tx_choose ECO_TXW_STEP=choose ECO_TXW_CORNER=slow \
+		ECO_TXW_REPORT=$(ECO_SWAP_STEM).txt
+	for corner in slow typical fast; do \
+	  $(ECO_TXW) RUN_LOG_NAME_STEM=5_5_swap_tx_$$corner ECO_TXW_STEP=judge ECO_TXW_CORNER=$$corner \
+	    ECO_TXW_REPORT=$(ECO_SWAP_STEM).txt || exit 1; \
+	  test -f $(ECO_SWAP_STEM)_tx.odb.$$corner || exit 1; \
+	done
 	$(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap_check.tcl RUN_LOG_NAME_STEM=5_5_swap_frozen \
-		ECO_SWAP_INPUT=$(abspath $(ECO_RESULTS))/5_4_eco.odb ECO_SWAP_OUTPUT=$(ECO_SWAP_STEM)_judged.odb \
+		ECO_SWAP_INPUT=$(abspath $(ECO_RESULTS))/5_4_eco.odb ECO_SWAP_OUTPUT=$(ECO_SWAP_STEM)_tx.odb \
 		ECO_SWAP_FROZEN=$(ECO_SWAP_STEM)_frozen.txt
 	grep -q '^frozen: PASS' $(ECO_SWAP_STEM)_frozen.txt
-	cp $(ECO_SWAP_STEM)_judged.odb $@
+	cp $(ECO_SWAP_STEM)_tx.odb $@
 
 # the flow's finishing stages on the swapped block
 eco-final: $(ECO_RESULTS)/6_final.gds

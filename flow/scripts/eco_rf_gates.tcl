@@ -75,12 +75,13 @@ remove_fillers
 
 # how the changed nets are routed (ECO_RF_ROUTE): block, the router on the
 # whole block, where the incremental global route gives guides to the changed
-# nets and every other wire stays; fresh, every signal net routed again along
-# a new global route; cut, the hold ECO's cut-down copy (eco_route.tcl and
-# eco_merge.tcl)
+# nets and every other wire stays; guided, the same guides, but every signal
+# wire goes and the router lays each net again inside the release's guides;
+# fresh, every signal net routed again along a new global route; cut, the
+# hold ECO's cut-down copy (eco_route.tcl and eco_merge.tcl)
 set route_mode [expr {[env_var_exists_and_non_empty ECO_RF_ROUTE] ? $::env(ECO_RF_ROUTE) : "cut"}]
-if {$route_mode ni {block fresh cut}} {
-  utl::error FLW 966 "eco: ECO_RF_ROUTE must be block, fresh or cut, not $route_mode"
+if {$route_mode ni {block guided fresh cut}} {
+  utl::error FLW 966 "eco: ECO_RF_ROUTE must be block, guided, fresh or cut, not $route_mode"
 }
 if {$route_mode ne "cut"} {
   # the global-route stage's adjustments (grt_pre.tcl)
@@ -88,7 +89,7 @@ if {$route_mode ne "cut"} {
   set_global_routing_layer_adjustment M3 0.45
   set_global_routing_layer_adjustment M4-M7 0.20
 }
-if {$route_mode eq "block"} {
+if {$route_mode in {block guided}} {
   # the final database keeps no guides (the hold ECO's merge clears them), so
   # the route stage's own guides are read back: every wire of the release lies
   # inside them, and the router keeps a wire that does, where it finds no
@@ -291,7 +292,7 @@ if {$route_mode eq "cut"} {
   exit
 }
 
-if {$route_mode eq "block"} {
+if {$route_mode in {block guided}} {
   # nets that the incremental global route routes again: the changed ones,
   # and every net whose guides miss one of its pins or that has none (those
   # that the hold ECO cut or made). One whose pins did not change (a net under
@@ -356,6 +357,21 @@ if {$route_mode eq "block"} {
     }
   }
   global_route -end_incremental
+  if {$route_mode eq "guided"} {
+    # every signal wire goes after the global route, which passes over a net
+    # that keeps one: the router then lays the whole block again along the
+    # release's guides, as its own route stage did, so the nets away from the
+    # gates come back close to the release's wiring. The full reroute along a
+    # new global route (fresh) took lane 0's transmit hold at SS from +2.51 to
+    # +2.12 ps, and keeping the release's wires (block) left pin spacing
+    # markers that no pass mended
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
 } else {
   # the global route passes over every net that keeps a wire (a trial gave
   # guides to the 78 changed nets alone), so the wires go first
