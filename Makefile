@@ -145,10 +145,10 @@ ECO_SWAP_STEM = $(abspath $(ECO_RESULTS))/5_5_swap
 ECO_SWAP = $(ECO_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap.tcl ECO_SWAP_CLOCK=0 \
 	ECO_SWAP_INPUT=$(abspath $(ECO_RESULTS))/5_4_eco.odb ECO_SWAP_SPEF=$(ECO_SWAP_STEM).spef ECO_SWAP_REPORT=$(ECO_SWAP_STEM).txt
 
-# then the forwarded clocks' delay cells and the data pins' buffers take the
+# then the forwarded clocks' delay cells and the data pins' path cells take the
 # flavour that widens each lane's narrower transmit margin (eco_tx_window.tcl),
 # chosen at SS and judged at each corner in a session of its own. A delay cell
-# or buffer swapped here may go to a lower threshold
+# or path cell swapped here may go to a lower threshold
 ECO_TXW = $(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_tx_window.tcl \
 	ECO_TXW_INPUT=$(ECO_SWAP_STEM)_judged.odb ECO_TXW_OUTPUT=$(ECO_SWAP_STEM)_tx.odb ECO_TXW_SPEF=$(ECO_SWAP_STEM).spef
 

@@ -1,8 +1,8 @@
 # transmit window of the power ECO: the flavour of the forwarded clocks' delay
-# cells and of the data pins' buffers, after the threshold-voltage swap. Each
+# cells and of the data pins' paths, after the threshold-voltage swap. Each
 # lane's data leave on the same tx_clk edge as its forwarded clock, so a delay
 # cell of the forwarded clock moves the lane's hold and setup margins at the
-# pins against each other, and a pin's buffer moves that pin's. The cells are
+# pins against each other, and a cell on a pin's path moves that pin's. The cells are
 # chosen at SS (ECO_TXW_STEP=choose) and the result is judged at
 # each corner in a session of its own (ECO_TXW_STEP=judge), because with
 # several corners loaded a generated clock's latency mixes them. No cell moves
@@ -86,15 +86,19 @@ proc chain {lane} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
 }
 
-# the buffer that drives a data pin
-proc port_driver {port_name} {
-  global block
-  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return [$iterm getInst]
+# the cells of a data pin's path: its launch flop, inverter and port buffer
+proc pin_cells {port_name} {
+  set cells {}
+  foreach cell [get_fanin -flat -only_cells -to [get_ports $port_name]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} {
+      lappend cells $inst
     }
   }
-  utl::error FLW 987 "tx window: no driver of $port_name"
+  if {![llength $cells]} {
+    utl::error FLW 987 "tx window: no cells on the path to $port_name"
+  }
+  return $cells
 }
 
 proc flavours {master_name} {
@@ -121,14 +125,16 @@ if {$step eq "choose"} {
     # best first: each round takes the one swap that widens the lane's
     # narrower margin most, or else its wider one, and keeps both at or above
     # their floors. A delay cell of the forwarded clock moves every pin of the
-    # lane; the buffer of the pin with the worst hold or setup moves that pin
+    # lane; a cell on the path of the pin with the worst hold or setup moves
+    # that pin. A port buffer alone moved lane 1's worst setup pin by 6 to 8
+    # ps, more than its hold could give, so the flop and inverter are tried too
     while {1} {
       set low [expr {min($hold, $setup)}]
       set high [expr {max($hold, $setup)}]
       set best ""
       set candidates [chain $lane]
       foreach pin [lsort -unique [list $hold_pin $setup_pin]] {
-        lappend candidates [port_driver $pin]
+        lappend candidates {*}[pin_cells $pin]
       }
       foreach inst $candidates {
         set from [[$inst getMaster] getName]
