@@ -354,6 +354,29 @@ its 10% derate and is an estimate on the macro paths.
      - 1,120 router markers after the first pass (stopped)
      - 
      - `rel-07 <rel-07.rst>`_
+   * - rel-08
+     - 63404ce, from a fresh clone; trials beside it at 2d81acd and 63404ce on a rebuild of release 1.1
+     - release 1.1's layout rebuilt (same SHA-256 as rel-07's), stage 1 and the swap done; stopped in
+       the transmit window step by a stop of the machine, which ended every run; no sign-off
+     - not read
+     -
+     - not read
+     -
+     -
+     -
+     - `rel-09 <rel-09.rst>`_ (same record)
+   * - rel-09
+     - 63404ce (release 1.2's ECO: stage 1 routed inside release 1.1's guides, slew guard, transmit
+       window step), from a fresh clone on a new machine
+     - release 1.1's layout rebuilt, the ECO through finishing and ``make signoff``: SIGNOFF OPEN, 27 passed, equiv open on its tool row;
+       ``--release``: SIGNOFF FAIL on equiv (not signed off)
+     - +12.1 (setup, lane 1 transmit window)
+     -
+     - +7.4 (SS, transmit window); +5.34 at FF
+     - 0
+     - 0 (router and sign-off)
+     - 8,756 std cells, 3,371 macros
+     - `rel-09 <rel-09.rst>`_
 
 Testbench runs
 --------------
@@ -381,6 +404,10 @@ beside the flow through placement with its floorplan and scan check and the earl
    * - commit
      - conditions
      - ``make ci``
+   * - 63404ce
+     - a fresh clone with an empty build folder, an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE
+       in the environment, at nice 19 beside rel-08's detailed routing on ten threads
+     - 1,694 s. ``.ci/run`` passed; the sources' mutant check ended last
    * - 6351e09
      - a fresh clone with an empty build folder, an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE
        in the environment; a routing trial shared the machine for the first minute
