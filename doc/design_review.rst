@@ -297,8 +297,8 @@ PR-1 to PR-4 come from a review, by reading, of the plan for the power recovery 
        The ECO measures the register files' mean arrival against the core_clk registers before and
        after the gates, and takes ``clk_mem`` root delay cells out until the lead is back within 2 ps
        (one cell: 259.7 ps before, 282.2 ps with the gates, 261.7 ps after, against 265.1 ps).
-     - run pwr-01: paths into and out of the macros at SS and FF in func and shift before and after,
-       sign-off slack, and the own clock report
+     - runs pwr-01 and rel-09: paths into and out of the macros at SS and FF in func and shift before
+       and after (``scripts/macro_paths.tcl``), sign-off slack, and the own clock report
    * - PR-2
      - ICGx2 RVT into a 26 fF clock pin gives about 110 ps of rise transition at TT against the 60 ps
        clock-pin limit, so all 24 new clock pins would fail sign-off's clocks check. A swap of clock
@@ -308,7 +308,9 @@ PR-1 to PR-4 come from a review, by reading, of the plan for the power recovery 
      - A strong SLVT gate (ICGx5, about 40 ps into that load) in a wrapper of its own, so that the
        released root gates do not change. The swap leaves every cell that drives a clock net in its
        flavour, because a trial that swapped clock cells moved the port budgets' reference register.
-     - sign-off clocks check on the ECO's database (run pwr-01)
+     - sign-off clocks and electrical checks on the ECO's database (runs pwr-01 and rel-09). The swap
+       judges clock-pin slew at TT itself, and from rel-09 also a 300 ps slew guard on every swapped
+       cell's pins, which took back the OAI22x1 that sign-off had read at 321.5 ps (rel-09's record)
    * - PR-3
      - The start database is filled. The ECO removes fillers to place the gates, and [frozen] placement
        counts every removed cell, root delay cells included.
@@ -316,19 +318,24 @@ PR-1 to PR-4 come from a review, by reading, of the plan for the power recovery 
      - The removed delay cell, the buffer it fed, the new gates and the macros whose clock pins they
        drive stand under ``frozen.except`` in ``signoff/padl_eco.toml``. The check does not count fillers
        and decaps (a trial that listed them failed on names matching nothing).
-     - sign-off frozen check on the ECO configuration (run pwr-01)
+     - sign-off frozen check on the ECO configuration (runs pwr-01 and rel-09)
    * - PR-4
      - A fault of the locked bench listed as pending ends the run SIGNOFF OPEN, and ``--release``
        accepts nothing open, so the release could never be made.
      - low
      - With a pending row the release goes on from the ECO's best routed database as SIGNOFF OPEN, the
        README says that release 1.2 is not signed off and why, and no ``--release`` pass is claimed.
-     - the release record of release 1.2
+     - the release record of release 1.2 (rel-09), whose run ends on the equiv tool row
 
 The ECO's new parts are covered as follows. The 24 port gates (``padl_sram_clock_gate`` under each
-``padl_sram_128x64``) are covered by ``make rf-clocks`` (every port's clock edges against its accesses,
-on the patched RTL and on the ECO's final netlist), by the gate unit checks extra bench
+``padl_sram_128x64``) are covered by ``make rf-clocks`` (tests/cases/padl_rf_clocks.sv: every port's
+clock edges against its accesses, in the workload and idle, on the patched RTL and on the ECO's final
+netlist, seen to fail with one gate held open), by the gate unit checks extra bench
 (tests/cases/padl_rf_gate_checks.sv) and by sign-off's equiv, rtl and gatesim on the ECO
-configuration. The threshold-voltage swap is covered by ``flow/scripts/eco_vt_swap_check.tcl`` (no cell
-moved and no wire changed, seen to fail on a moved cell), by the frozen check of
-``signoff/padl_eco_swap.toml`` and by sign-off's slack and clocks checks. Run pwr-01 gives the figures.
+configuration. The threshold-voltage swap (``flow/scripts/eco_vt_swap.tcl``) is covered by
+``flow/scripts/eco_vt_swap_check.tcl`` (no cell moved and no wire changed, seen to fail on a moved
+cell), by the frozen check of ``signoff/padl_eco_swap.toml``, by its slew guard (seen to take back a
+cell that sign-off had read over the limit) and by sign-off's slack, electrical and clocks checks. The
+transmit window step (``flow/scripts/eco_tx_window.tcl``) is covered by its judges at SS, TT and FF
+alone (seen to fail on a list that moved lane 0's forwarded clock the wrong way) and by sign-off's
+slack and the own transmit skew check. Runs pwr-01 and rel-09 give the figures.

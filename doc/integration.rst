@@ -308,10 +308,51 @@ Commit db4b1af changes only the testbench and its run list after release 1.1. Ru
 a fresh clone and gave the same final database and netlist (the same SHA-256) and the same sign-off
 figures, so the top keeps release 1.1's views.
 
-Release 1.2, a power recovery ECO on release 1.1's final database, is in progress and not made. It keeps
-the ports, pins, outline, supply straps, constraints and register map, and the placement of every cell
-of release 1.1. It adds a clock gate at each register-file port and moves 15,320 data cells and flops to
-a higher threshold voltage. Its development run pwr-01 gave 46.2 mW at the workload (TT) against
-105.2 mW, standard-cell leakage at SS a third lower, core_clk insertion and skew of 314.7 and 60.9 ps,
-and release 1.1's transmit window margins; these are not release figures, and the top keeps release
-1.1's views until release 1.2 is signed off.
+Release 1.2 (commit 63404ce, run rel-09) is a power recovery ECO on release 1.1's final database.
+It is not signed off: its run ended SIGNOFF OPEN on one tool row (sign-off's equivalence check leaves
+12 CRC registers undecided, proved by the project's own check), so the top keeps release 1.1's views
+unless the chip's owner accepts that row. It keeps the ports, pins, pin order, outline, supply straps,
+constraints and register map, and the placement of every cell of release 1.1 but one root delay cell of ``clk_mem``, which it takes
+out. For the top it changes:
+
+* each register-file port's clock runs only in cycles with an access to that port, through 24 new clock
+  gates (``padl_sram_clock_gate``); ``scan_en`` opens them, as it opens the root gates
+* 16,886 cells take a higher threshold voltage, and four transmit-path cells a lower one; no cell moves
+* every signal net is routed again inside release 1.1's global-route guides, so the netlist, SPEF and
+  Liberty models are new and the top takes new views from the release build
+* the figures in the table below
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, slow corner unless stated
+     - release 1.1 (rel-05)
+     - release 1.2 (rel-09)
+   * - power at the workload, TT (sign-off)
+     - 105.2 mW
+     - 46.1 mW
+   * - standard-cell leakage at SS, idle
+     - 1.395 mW
+     - 0.898 mW
+   * - core_clk insertion, latest register
+     - 320.5 ps
+     - 317.9 ps
+   * - core_clk skew, registers and register files
+     - 68.5 ps
+     - 63.7 ps
+   * - aclk insertion
+     - 295.0 ps
+     - 294.9 ps
+   * - rx_clk0, rx_clk1, tx_clk insertion
+     - 180.1, 170.5, 178.6 ps
+     - 180.1, 169.9, 178.8 ps
+   * - transmit window margins (hold, setup)
+     - lane 0 2.5, 16.2 ps; lane 1 9.9, 11.0 ps at SS
+     - lane 0 7.4, 14.0 ps; lane 1 9.9, 12.1 ps at SS; 20.0 to 26.4 ps at FF
+   * - worst hold inside the block
+     - +3.12 ps at FF
+     - +5.34 ps at FF (a scan input)
+
+The register-file power figures rest on the kit's typical-only model, which charges every clock edge, and
+are estimates.

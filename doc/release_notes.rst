@@ -28,10 +28,17 @@ figures of runs/signoff.csv.
      - db4b1af
      - run `rel-06 <../runs/rel-06.rst>`_, ``make signoff RUN=rel-06`` from a fresh clone
      - SIGNOFF PASS, 28 passed with ``--record`` and 29 with ``--release``
+   * - 1.2 (not signed off)
+     - 63404ce
+     - run `rel-09 <../runs/rel-09.rst>`_, ``make signoff RUN=rel-09`` from a fresh clone, configuration
+       ``signoff/padl_eco.toml``
+     - SIGNOFF OPEN, 27 passed, equiv open on a tool row, with ``--record``; SIGNOFF FAIL on equiv with
+       ``--release``
 
-The release runs are rel-01 to rel-06. rel-01 (8a3a3b9) and rel-02 led to release 1.0. rel-03 (c2d1bd0)
+The release runs are rel-01 to rel-09. rel-01 (8a3a3b9) and rel-02 led to release 1.0. rel-03 (c2d1bd0)
 and rel-04 (bf2f57c) were stopped before sign-off, and rel-05 is release 1.1. rel-06 rebuilt release
-1.1's block at db4b1af. Every other run is listed in the `runs table <../runs/README.rst>`_.
+1.1's block at db4b1af. rel-07 (ba5dd6d) stopped in release 1.2's routing, rel-08 (63404ce) was
+ended by a stop of the machine, and rel-09 built release 1.2. Every other run is listed in the `runs table <../runs/README.rst>`_.
 
 
 Release 1.0
@@ -226,6 +233,36 @@ read by rule, layer and region in run drt-02. They follow the density of cell pi
 with no hot spot that global routing could relieve, so the count stays as understood.
 
 
+Known weaknesses
+----------------
+
+Release 1.1 keeps these weaknesses, and release 1.2 inherits them where it does not say otherwise:
+
+* Hold margins are thin. The hold ECO mends to 3 ps at FF, and lane 0's transmit window holds by +2.51 ps
+  at SS because its forwarded-clock chain is chosen before routing, which moved the lane's data by
+  about 10 ps. The top must check these paths in its flat timing.
+* core_clk skew has 11.5 ps left, because routing adds about 18 ps to the tree's estimate. The first
+  suspect is the always-on branch's long trunk net, balanced on the M5 wire estimate but read at 42 ps
+  of wire delay at FF routed (rel-03).
+* The same net makes the lock synchronizer's scan inputs miss hold before the ECO. The global-route
+  repair leaves them above its 8 ps margin with its estimate of that net, so the release relies on the
+  hold ECO's routed timing.
+* The hold ECO's merge check skips router markers with a single net as source, because the checker
+  reports such markers on untouched wires of a block read afresh. Sign-off's DRC judges those shapes.
+  The cause inside the checker is not found.
+* Mutants 25, 28 and 99 are caught only by the unit-check extra bench, which does not count at a
+  release. Each holds a clock-gate or register-file enable high in idle, which no port shows, and
+  sign-off's bench may not reach inside the design.
+* The ``burst_end`` scenarios do not choose the word in which their frame ends, so word 1 is not reached
+  with the fix. The release 1.0 RTL lost frames ending in words 0 and 1 (burst-end-01).
+* Detailed routing's first pass starts from about 14,000 markers spread over the core (drt-02). They
+  follow the density of cell pins with no hot spot, so no pin-access or layer setting was tried.
+* The Liberty models carry only the late clock-to-output and the late edge of the forwarded clocks, so
+  hold from the outputs reads optimistic in them. The integration manual lists what they leave out.
+* Extra IR feed points made the solver's VSS drop worse (ir-01), so sign-off keeps 40 points per rail.
+  The cause is not found.
+
+
 Release 1.1 with the stronger bench
 ===================================
 
@@ -274,31 +311,67 @@ Coverage by the design's own bench alone reads 99.2% of lines and 98.5% of branc
 benches. The idle-close scenarios of ``burst_end`` still end their frame in word 0.
 
 
-Release 1.2, in progress
-========================
+Release 1.2
+===========
 
-Release 1.2 is a power recovery ECO on release 1.1's final database. It is not made yet.
+Release 1.2 is a power recovery ECO on release 1.1's final database, built by ``make signoff`` at commit
+63404ce in run `rel-09 <../runs/rel-09.rst>`_. It is **not signed off**: the run ended ``SIGNOFF OPEN
+padl-eco: 27 passed; open: equiv``, the open item being the tool row ``padl-eco:equiv:registers`` (12
+CRC registers that sign-off's equivalence check leaves undecided at its fixed conflict limit, proved by
+``scripts/equiv_rest.sh``). Every other sign-off check and every own check passed. Release 1.1
+(2c487da) stays the signed-off release.
+
+What changed
+------------
 
 * ``eco/rf_clock_gates.patch`` gates each register-file port's clock with its own enable through
   ``padl_sram_clock_gate`` (ICGx5 SLVT, test enable ``scan_en``). Make applies the patch to a copy of
-  ``rtl/`` under ``build/eco/src`` and resynthesises it for the equivalence check.
-* ``flow/scripts/eco_rf_gates.tcl`` places the 24 gates beside the macros' clock pins with every start
-  cell locked, takes one ``clk_mem`` root delay cell out to keep the register files' lead, and routes
-  the changed nets. ``flow/scripts/eco_vt_swap.tcl`` then moves data cells and flops to a higher
-  threshold where every endpoint keeps its guard, and ``eco_vt_swap_check.tcl`` shows that no cell moved
-  and no wire changed.
+  ``rtl/`` under ``build/eco/src`` and resynthesises it for the equivalence check. Release 1.1's
+  ``rtl/`` is unchanged.
+* Stage 1, ``flow/scripts/eco_rf_gates.tcl``, starts from release 1.1's final database (after its hold
+  ECO), places the 24 gates beside the macros' clock pins with every start cell locked, takes one
+  ``clk_mem`` root delay cell out to keep the register files' lead, and routes the block again inside
+  release 1.1's global-route guides, with new guides for the 78 changed nets and the 23 nets whose
+  guides miss a pin (``ECO_RF_ROUTE=guided``). Every signal net is routed again; the guides keep most of
+  them where they were.
+* Stage 2, ``flow/scripts/eco_vt_swap.tcl``, moves data cells and flops to a higher threshold where
+  every endpoint keeps its guard in both modes at SS and FF, no cell's pins exceed a 300 ps slew guard,
+  and the clock limits hold. Clock cells keep their flavour. ``flow/scripts/eco_tx_window.tcl`` then
+  swaps a forwarded-clock delay cell and cells on the paths of the worst transmit pins to widen each
+  lane's narrower transmit margin, chosen at SS and judged at SS, TT and FF alone.
+  ``eco_vt_swap_check.tcl`` shows that no cell moved and no wire changed in stage 2.
 * ``signoff/padl_eco.toml`` is the ECO's configuration, with a [frozen] table against release 1.1's final
-  database and the goals of release 1.2, and ``signoff/padl_eco_swap.toml`` judges the swap alone.
-  ``make signoff`` now builds release 1.1's layout and runs the ECO; ``make signoff-base`` gives
-  release 1.1's sign-off.
+  database and the goals of release 1.2, and ``signoff/padl_eco_swap.toml`` judges stage 2 alone.
+  ``make signoff`` builds release 1.1's layout and runs the ECO; ``make signoff-base`` gives release
+  1.1's sign-off.
+* ``make rf-clocks`` (tests/cases) checks each register-file port's clock edges against its accesses on
+  the patched RTL and the ECO's final netlist, and the gate unit checks bench covers the gates' mutants.
 
-The development run pwr-01 met the power targets (46.2 mW at the workload against 105.2, leakage at SS
-33% lower in both windows, idle ratio 9.6%) with release 1.1's worst setup and hold, and failed routing,
-DRC and LVS at the gates' routing, which does not yet close. Its record gives the figures and what is
-open.
+Figures
+-------
 
-The release run rel-07 (ba5dd6d) rebuilt release 1.1's layout exactly and stopped in the gates'
-routing, now run by the router on the whole block with release 1.1's guides read back (DRT-1231 on an
-untouched pin in the second pass, about 1,100 spacing markers at cell pins after the first). Its record
-gives the trials beside it: a full reroute of the block after the edit, and the whole-block route with
-every access point made anew.
+From rel-09 against release 1.1 (rel-05); the record gives the whole table and the tool's lines.
+
+* sign-off power at the workload (TT) 46.1 mW against 105.2, of which 25.9 mW against 84.2 is the
+  register files' typical-only Liberty, an estimate
+* standard-cell leakage at SS, 100 C: 0.898 mW idle and 0.721 mW in the workload, against 1.395 and
+  1.128 (35.6% and 36.1% lower); by group, idle: sequential 0.052, combinational 0.125, clock 0.721 mW
+  (release 1.1: 0.302, 0.379, 0.714)
+* idle standard-cell power at SS 1.623 mW, 9.5% of 17.03 mW at full load (2.145 mW, 11.7% of 18.34)
+* worst setup +12.10 ps (lane 1 transmit window, SS) and worst hold +5.34 ps (a scan input at FF),
+  against +11.0 and +2.51; lane 0's transmit hold at SS +7.44 ps against +2.51
+* static IR drop 1.14% (VDD), against 2.16% (VSS); SLVT share 4.0% against 8.3%
+* core_clk insertion 317.9 ps and skew 63.7 ps, against 320.5 and 68.5; clock-pin slew at TT 52.3 ps
+* 55,105 cells (24 gates added, one root delay cell removed), 16,890 of them with another threshold
+  flavour, none moved; 16,394 nets' wires differ from release 1.1's
+
+Runs
+----
+
+The development run pwr-01 met the power targets with release 1.1's worst setup and hold, and failed
+routing, DRC and LVS at the gates' routing, which did not close on the hold ECO's cut-down copy. The
+release run rel-07 (ba5dd6d) rebuilt release 1.1's layout exactly and stopped in the gates' routing on
+the whole block with release 1.1's wires kept (DRT-1231, about 1,100 spacing markers at cell pins); a
+full reroute along a new global route closed the routing but took lane 0's transmit hold to +2.12 ps
+and two slews over their limit. rel-09 routes inside release 1.1's guides, guards slews in the swap and
+re-centres the transmit windows; its record gives the trials that led there.
