@@ -40,7 +40,8 @@ Stages
    * - sign-off (28 minutes), equiv rest, swap frozen, own checks
      - 49 minutes
 
-The swap's own report (func; the shift run judged the same list with the same figures)::
+The swap's own report in func (the shift run judged the same list: the same hold figures, setup over
+2.5 ns, no swap taken back)::
 
    corner   check      before      after  endpoint
    slow     setup       28.63      29.17  u_rx_core.u_merge.w_data[17]$_DFF_P_/D
@@ -90,7 +91,7 @@ Sign-off
 ``signoff run signoff/padl_eco.toml --record`` (signoff 1.6d), the tool's own lines::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside the clone, so nothing was compared; the tool's path is left out here)
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 22 s
    PASS  size         2 of 2 items passed, 32 s
