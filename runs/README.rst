@@ -404,6 +404,10 @@ beside the flow through placement with its floorplan and scan check and the earl
    * - commit
      - conditions
      - ``make ci``
+   * - d2c96b6
+     - a fresh clone with an empty build folder, an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE
+       in the environment, on an otherwise idle machine after rel-09
+     - 560 s. ``.ci/run`` passed; the sources' part (mutants) ended last
    * - 63404ce
      - a fresh clone with an empty build folder, an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE
        in the environment, at nice 19 beside rel-08's detailed routing on ten threads

@@ -96,8 +96,8 @@ is an estimate.
   for every cell it swaps.
 - The swap lets an endpoint read 0.05 ps below its guard, because one batch went back whole over a
   0.01 ps shortfall whose cause is not found.
-- CI took 1,694 s at 63404ce beside a routing run (915 s unloaded at 6351e09); the target is about
-  20 minutes.
+- CI (`make ci`) took 560 s at d2c96b6 on an idle machine, within the 20 minutes asked, but 1,694 s at
+  63404ce beside a routing run: on a loaded machine it can miss that time.
 
 Release 1.1's known weaknesses, which release 1.2 keeps, are listed in the
 [release notes](doc/release_notes.rst).
