@@ -341,7 +341,11 @@ What failed or went unchecked
 
 * equiv stays open on its tool row: the same 12 registers of ``u_rx_core.u_link`` undecided at equiv's
   fixed 50,000 conflicts (retried in this run, signoff 1.6d). ``scripts/equiv_rest.sh`` proved the
-  leftover miter. The run therefore ends SIGNOFF OPEN, and release 1.2 is not signed off.
+  leftover miter. The run therefore ends SIGNOFF OPEN, and release 1.2 is not signed off. A trial after
+  the run, in a scratch copy of the run's clone and build, resynthesised the patched RTL with
+  ``SYNTH_HIERARCHICAL=1`` (six modules kept, the receive link not among them) and ran ``signoff run
+  signoff/padl_eco.toml --only equiv`` against rel-09's final database: 14 registers undecided, the
+  same ones and two more, so keeping hierarchy does not settle them. Nothing of the trial is committed.
 * Stage 1 routes every signal net again inside release 1.1's guides, where the ECO asks for the changed
   nets alone; 16,394 nets' wires differ from release 1.1's. Routing only the changed nets failed three
   ways (pwr-01's cut-down copy, rel-07's whole block with the wires kept, and that with access points

@@ -78,7 +78,8 @@ is an estimate.
 - **Equivalence (tool row `padl-eco:equiv:registers`).** Sign-off's equiv leaves 12 registers of
   `u_rx_core.u_link` (`second_error`, `second_sof`, `second_term`) undecided: its ABC run stops at a
   fixed 50,000 conflicts whatever the patience, and the resynthesis maps their CRC-16 XOR trees
-  differently from the released netlist. Retried with signoff 1.6d in rel-09, with the same result.
+  differently from the released netlist. Retried with signoff 1.6d in rel-09, with the same result; a
+  resynthesis that keeps hierarchy left 14 undecided (rel-09's record).
   `scripts/equiv_rest.sh` proves the leftover miter (a sweep at a million conflicts, then `iprove`:
   unsatisfiable), and sign-off's rtl check passes on the patched RTL. While the row stands, release 1.2
   ends SIGNOFF OPEN and its release bars cannot pass.
