@@ -339,13 +339,38 @@ slack if lower) left every cell on the path and the endpoint flop in their flavo
 What failed or went unchecked
 -----------------------------
 
-* equiv stays open on its tool row: the same 12 registers of ``u_rx_core.u_link`` undecided at equiv's
-  fixed 50,000 conflicts (retried in this run, signoff 1.6d). ``scripts/equiv_rest.sh`` proved the
-  leftover miter. The run therefore ends SIGNOFF OPEN, and release 1.2 is not signed off. A trial after
-  the run, in a scratch copy of the run's clone and build, resynthesised the patched RTL with
+* equiv stays open on its tool row: 12 registers undecided at equiv's fixed 50,000 conflicts (retried
+  in this run, signoff 1.6d): ``second_error``, ``second_sof`` and ``second_term[6]``, ``[7]``, ``[8]`` of
+  ``u_rx_core.u_link``, and ``nac_valid[0]``, ``[2]``, ``token_crc_ok[0]``, ``[2]``, ``[3]`` and
+  ``token_good[0]``, ``[2]`` of ``u_rx_core.u_merge`` (equiv/points.txt; earlier versions of this record
+  and of the README named all twelve as the link's). ``scripts/equiv_rest.sh`` proved the leftover
+  miter. The run therefore ends SIGNOFF OPEN, and release 1.2 is not signed off. A trial after the run,
+  in a scratch copy of the run's clone and build, resynthesised the patched RTL with
   ``SYNTH_HIERARCHICAL=1`` (six modules kept, the receive link not among them) and ran ``signoff run
-  signoff/padl_eco.toml --only equiv`` against rel-09's final database: 14 registers undecided, the
-  same ones and two more, so keeping hierarchy does not settle them. Nothing of the trial is committed.
+  signoff/padl_eco.toml --only equiv`` against rel-09's final database: 14 registers undecided, a
+  different set (``second_term[10]`` and ``[11]`` in place of ``[6]`` and ``[7]``, and nine of the merge's
+  bits), so keeping hierarchy does not settle them. Nothing of the trial is committed.
+* Why they stay undecided, read from rel-09's two netlists with ``scripts/equiv_cones.py
+  build/padl/results/asap7/padl/base/1_2_yosys.v build/padl/results/asap7/padl/eco/1_2_yosys_eco.v
+  build/signoff/padl-eco/equiv/points.txt``: each link register sums a parity of 34 to 79 registers
+  (``u_rx_core.u_merge.w_data``), built of XOR2 and XNOR2 cells in both netlists, but of the 18 to 92
+  partial sums of three or more registers in each released tree only 1 or 2 appear in the resynthesised
+  one, so the sweep merges almost nothing and is left with a single wide parity. The other 13 bits of
+  ``second_term`` (parities of 22 to 35 registers) share as little and were decided, so the width
+  decides. The merge's bits hold the tokens' CRC-16 behind word selects (258 registers in the cone),
+  which the script does not break down. The script reads these figures; it proves nothing.
+
+::
+
+   register | registers in its cone | XOR2 cells summing registers, released / resynthesised | sums of three or more registers in both
+   u_rx_core.u_link.second_error | 79 | 151 / 161 | 2 of 92
+   u_rx_core.u_link.second_sof | 74 | 151 / 161 | 2 of 92
+   u_rx_core.u_link.second_term[6] | 35 | 34 / 34 | 1 of 20
+   u_rx_core.u_link.second_term[7] | 35 | 34 / 34 | 1 of 20
+   u_rx_core.u_link.second_term[8] | 34 | 33 / 33 | 1 of 18
+   u_rx_core.u_merge.nac_valid[0] | 258 | 0 / 0 | 0 of 0
+   (the other merge bits read the same)
+
 * Stage 1 routes every signal net again inside release 1.1's guides, where the ECO asks for the changed
   nets alone; 16,394 nets' wires differ from release 1.1's. Routing only the changed nets failed three
   ways (pwr-01's cut-down copy, rel-07's whole block with the wires kept, and that with access points

@@ -75,14 +75,18 @@ is an estimate.
 
 ## Open items
 
-- **Equivalence (tool row `padl-eco:equiv:registers`).** Sign-off's equiv leaves 12 registers of
-  `u_rx_core.u_link` (`second_error`, `second_sof`, `second_term`) undecided: its ABC run stops at a
-  fixed 50,000 conflicts whatever the patience, and the resynthesis maps their CRC-16 XOR trees
-  differently from the released netlist. Retried with signoff 1.6d in rel-09, with the same result; a
-  resynthesis that keeps hierarchy left 14 undecided (rel-09's record).
-  `scripts/equiv_rest.sh` proves the leftover miter (a sweep at a million conflicts, then `iprove`:
-  unsatisfiable), and sign-off's rtl check passes on the patched RTL. While the row stands, release 1.2
-  ends SIGNOFF OPEN and its release bars cannot pass.
+- **Equivalence (tool row `padl-eco:equiv:registers`).** Sign-off's equiv leaves 12 registers of the
+  receive core undecided: `second_error`, `second_sof` and `second_term[6]`, `[7]`, `[8]` of
+  `u_rx_core.u_link`, and `nac_valid`, `token_crc_ok` and `token_good` bits of `u_rx_core.u_merge`.
+  Its ABC run stops at a fixed 50,000 conflicts whatever the patience. Each register holds a CRC parity
+  (over 34 to 79 registers in the link, over the four words' 258 registers behind their selects in the
+  merge), and the resynthesis groups these parities differently from the released netlist: of the
+  18 to 92 partial sums of three or more registers in each link tree, 1 or 2 are in both
+  (`scripts/equiv_cones.py`), so the sweep is left with one wide parity to decide. Retried with signoff
+  1.6d in rel-09 and once more on rel-09's build afterwards, with the same 12; a resynthesis that keeps
+  hierarchy left 14 undecided, a different set (rel-09's record). `scripts/equiv_rest.sh` proves the leftover miter (a
+  sweep at a million conflicts, then `iprove`: unsatisfiable), and sign-off's rtl check passes on the
+  patched RTL. While the row stands, release 1.2 ends SIGNOFF OPEN and its release bars cannot pass.
 - **Stage 1 reroutes every signal net**, inside release 1.1's global-route guides (16,394 nets' wires
   differ), where the ECO asks for the changed nets alone. Three ways of routing only the changed nets
   failed: on the hold ECO's cut-down copy (corner-spacing markers against held wires, pwr-01), on the
