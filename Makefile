@@ -102,8 +102,26 @@ build/eco/design.json: design.json $(wildcard rtl/*.v) $(wildcard eco/*.patch)
 
 eco-synth: $(ECO_RESULTS)/1_2_yosys_eco.v
 
-$(ECO_RESULTS)/1_2_yosys_eco.v: build/eco/design.json scripts/eco_synth_names.py
-	$(ECO_ORFS) VERILOG_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" do-yosys-canonicalize do-yosys
+# ABC's result follows the order of its input, which any change to the design
+# shuffles; the wide CRC parities of the receive core then came out grouped
+# otherwise than in release 1.1's netlist, and sign-off's equiv left 12 of them
+# undecided at its conflict limit. The patch adds only clock gates and wiring,
+# so the patched synthesis hands ABC its logic in the order of release 1.1's:
+# a reference synthesis of release 1.1's RTL (its own variant) keeps ABC's
+# input, and scripts/abc_order.py lists the patched design's logic in that
+# order, or stops if the logic differs from it (flow/scripts/synth.tcl)
+ECO_ORDER = $(abspath $(ECO_RESULTS))/abc_order_ref
+
+$(ECO_RESULTS)/abc_order_ref.blif: $(sort $(wildcard rtl/*.v)) flow/config.mk flow/scripts/synth.tcl scripts/abc_order.py
+	mkdir -p $(ECO_RESULTS)
+	rm -f $@ $(ECO_ORDER).json
+	ABC_ORDER_SAVE=$(ECO_ORDER) $(ORFS) FLOW_VARIANT=eco_ref do-yosys-canonicalize do-yosys
+	test -s $@ && test -s $(ECO_ORDER).json
+
+$(ECO_RESULTS)/1_2_yosys_eco.v: build/eco/design.json scripts/eco_synth_names.py $(ECO_RESULTS)/abc_order_ref.blif
+	rm -f $(WORK)/objects/asap7/padl/eco/abc_order.json*
+	ABC_ORDER_REF=$(ECO_ORDER) $(ECO_ORFS) VERILOG_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" do-yosys-canonicalize do-yosys
+	cat $(WORK)/objects/asap7/padl/eco/abc_order.json.order
 	python3 -B scripts/eco_synth_names.py $(ECO_RESULTS)/1_2_yosys.v $@
 
 # stage 1: a clock gate at each register-file port, on the final database. The
