@@ -117,7 +117,7 @@ proc flavours {master_name} {
 set report [open $::env(ECO_TXW_REPORT) a]
 if {$step eq "choose"} {
   set moves {}
-  puts $report "transmit window, delay cells of the forwarded clocks chosen at SS in func (floor $floor ps)"
+  puts $report "transmit window, forwarded-clock delay cells and the worst pins' flops, inverters and port buffers, chosen at SS in func (floor $floor ps)"
   puts $report [format "%-5s %-32s %-22s %-22s %9s %9s" lane cell from to hold setup]
   foreach lane {0 1} {
     lassign [lane_margins $lane] hold hold_pin setup setup_pin
@@ -177,7 +177,7 @@ if {$step eq "choose"} {
   }
   close $list
   write_db $::env(ECO_TXW_OUTPUT)
-  utl::info FLW 984 "tx window: [llength $moves] delay cells swapped"
+  utl::info FLW 984 "tx window: [llength $moves] cells swapped"
 } else {
   # the chosen database against the swap's, at one corner: no lane margin
   # falls below the lower of its own before and the floor
@@ -200,7 +200,7 @@ if {$step eq "choose"} {
     swap_to $inst $from
   }
   set failed 0
-  puts $report "transmit window at $::env(ECO_TXW_CORNER) in func, before and after the delay cells' swap (floor $floor ps)"
+  puts $report "transmit window at $::env(ECO_TXW_CORNER) in func, before and after the swap (floor $floor ps)"
   puts $report [format "%-5s %9s %9s %9s %9s  %s" lane "hold" "" "setup" "" verdict]
   foreach lane {0 1} {
     lassign [lane_margins $lane] hold - setup -
