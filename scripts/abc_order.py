@@ -75,6 +75,34 @@ def parse_blif(path):
     return inputs, outputs, names, gates, consts
 
 
+def parse_text(text):
+    path = os.environ["ABC_ORDER_JSON"] + ".ordered.blif"
+    with open(path, "w") as handle:
+        handle.write(text)
+    return parse_blif(path)
+
+
+def check_same_logic(cur, new):
+    def gates(blif):
+        found = {}
+        for ins, out, table in blif[3]:
+            key = sorted(ins) if table_symmetric(table, len(ins)) else list(ins)
+            found[out] = (table, tuple(key))
+        return found
+    problems = []
+    if sorted(cur[0]) != sorted(new[0]):
+        problems.append("inputs")
+    if sorted(cur[1]) != sorted(new[1]):
+        problems.append("outputs")
+    if sorted(cur[4]) != sorted(new[4]):
+        problems.append("constants")
+    if gates(cur) != gates(new):
+        problems.append("gates")
+    if problems:
+        sys.exit("abc order: the reordered input.blif differs from this design's in its "
+                 + ", ".join(problems))
+
+
 def drivers(json_path):
     """A stable name for every wire bit driven outside ABC's logic, and the
     cells with automatic names that drive such bits."""
@@ -240,6 +268,10 @@ def main():
                 sys.exit(f"abc order: {unmatched[0]} of the reference has no match")
             lines.append(re.sub(r"\bys__n\d+\b", lambda m: mapping[m.group(0)], line))
         text = "\n".join(lines)
+        # the file written must list this design's own logic: the same inputs,
+        # outputs and constants, and each signal driven by the same gate of the
+        # same signals (inputs of a symmetric gate in either order)
+        check_same_logic(cur_blif, parse_text(text))
         with open(path, "w") as handle:
             handle.write(text)
         summary = (f"abc order: input.blif written in the reference's order, {len(mapping)} signals "
