@@ -378,6 +378,15 @@ its 10% derate and is an estimate on the macro paths.
      - 8,756 std cells, 3,371 macros
      - `rel-09 <rel-09.rst>`_
 
+Probes
+------
+
+Runs that change no layout and answer one question:
+
+- `drt-03 <drt-03.rst>`_: the router on release 1.1's routed databases with nothing changed
+  (``scripts/drt_reload_probe.tcl``, rel-09's rebuild of release 1.1): 1,101 metal-spacing markers in
+  its first pass on the final database, 1,453 on the route stage's own output.
+
 Testbench runs
 --------------
 
@@ -404,6 +413,10 @@ beside the flow through placement with its floorplan and scan check and the earl
    * - commit
      - conditions
      - ``make ci``
+   * - 34f0761
+     - a fresh clone with an empty build folder, an empty HOME and only PATH, FLOW_HOME, PYTHON_EXE and
+       PDK_ROOT in the environment, at nice 19 beside rel-10's placement and routing on ten threads
+     - 599 s. ``.ci/run`` passed
    * - d2c96b6
      - a fresh clone with an empty build folder, an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE
        in the environment, on an otherwise idle machine after rel-09

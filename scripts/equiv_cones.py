@@ -10,9 +10,14 @@ a SAT sweep proves them equal node by node; trees that share few of them
 leave the sweep one wide parity to decide at the end.
 
     equiv_cones.py RELEASED.v RESYNTHESISED.v POINTS.txt
+    equiv_cones.py RELEASED.v RESYNTHESISED.v --all
 
 Prints one line a register and exits non-zero if a register is not found.
+With --all it counts instead the registers of both netlists whose whole
+next-state cone is built alike: the same cells, by type and drive, wired
+alike from the same registers, ports and macro pins (buffers aside).
 """
+import hashlib
 import re
 import sys
 
@@ -75,7 +80,42 @@ def parities(netlist, register):
     return found, len(leaves)
 
 
+def cone_hashes(netlist):
+    drivers, flops, assigns = netlist
+    memo = {}
+
+    def walk(net):
+        while net in assigns:
+            net = assigns[net]
+        if net in memo:
+            return memo[net]
+        memo[net] = "loop"
+        cell = drivers.get(net)
+        if cell is None:
+            value = "input " + net
+        else:
+            master, name, pins = cell
+            if master.startswith(("DFF", "SDF", "ICG")) or "fake" in master:
+                value = "register " + name.lstrip("\\").split("$")[0]
+            elif master.startswith("BUF"):
+                value = walk([n for p, n in pins.items() if p not in OUTPUT_PINS][0])
+            else:
+                inputs = [p + "=" + walk(n) for p, n in sorted(pins.items()) if p not in OUTPUT_PINS]
+                value = hashlib.sha1((master.split("_ASAP7")[0] + "(" + ",".join(inputs) + ")").encode()).hexdigest()
+        memo[net] = value
+        return value
+
+    return {name: walk(pins["D"]) for name, pins in flops.items() if "D" in pins}
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[3] == "--all":
+        old, new = cone_hashes(load(sys.argv[1])), cone_hashes(load(sys.argv[2]))
+        both = set(old) & set(new)
+        same = sum(old[r] == new[r] for r in both)
+        print(f"registers in both netlists: {len(both)}, in one only: {len(set(old) ^ set(new))}; "
+              f"next-state cones built alike: {same}")
+        return
     if len(sys.argv) != 4:
         sys.exit(__doc__)
     released, resynthesised = load(sys.argv[1]), load(sys.argv[2])
