@@ -38,6 +38,6 @@ padl-eco,multicycles,-1
 padl-eco,period_ns,1
 padl-eco,power_mw,46.1311
 padl-eco,setup_slack_ns,0.012102
-padl-eco,synth_cells,48512
+padl-eco,synth_cells,48516
 padl-eco,timed_endpoints,51649
 padl-eco,wire_length_um,339599

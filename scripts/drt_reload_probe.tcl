@@ -15,5 +15,5 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "drt reload probe: $guided nets with guides"
-detailed_route -output_drc $::env(OUT)/drc.rpt -verbose 1 -droute_end_iter 1
+detailed_route -output_drc $::env(OUT)/drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter 1
 puts "drt reload probe: [detailed_route_num_drvs] violations"
