@@ -325,7 +325,8 @@ PR-1 to PR-4 come from a review, by reading, of the plan for the power recovery 
      - low
      - With a pending row the release goes on from the ECO's best routed database as SIGNOFF OPEN, the
        README says that release 1.2 is not signed off and why, and no ``--release`` pass is claimed.
-     - the release record of release 1.2 (rel-09), whose run ends on the equiv tool row
+     - rel-09's record, whose run ended SIGNOFF OPEN on the equiv tool row and claimed no release; rel-10,
+       with the ordered resynthesis, ended SIGNOFF PASS with no pending row
 
 The ECO's new parts are covered as follows. The 24 port gates (``padl_sram_clock_gate`` under each
 ``padl_sram_128x64``) are covered by ``make rf-clocks`` (tests/cases/padl_rf_clocks.sv: every port's
@@ -338,4 +339,8 @@ cell), by the frozen check of ``signoff/padl_eco_swap.toml``, by its slew guard 
 cell that sign-off had read over the limit) and by sign-off's slack, electrical and clocks checks. The
 transmit window step (``flow/scripts/eco_tx_window.tcl``) is covered by its judges at SS, TT and FF
 alone (seen to fail on a list that moved lane 0's forwarded clock the wrong way) and by sign-off's
-slack and the own transmit skew check. Runs pwr-01 and rel-09 give the figures.
+slack and the own transmit skew check. Runs pwr-01, rel-09 and rel-10 give the figures. The
+resynthesis of the patched RTL for the equivalence check (``make eco-synth``, ``scripts/abc_order.py``)
+is covered by sign-off's equiv and size on the ECO configuration (rel-10) and by the wrapper's own
+checks, each seen to fail once: on a reference with one gate changed (signals left unmatched) and on a
+written file with one gate's inputs swapped (rel-10's record).

@@ -308,10 +308,9 @@ Commit db4b1af changes only the testbench and its run list after release 1.1. Ru
 a fresh clone and gave the same final database and netlist (the same SHA-256) and the same sign-off
 figures, so the top keeps release 1.1's views.
 
-Release 1.2 (commit 63404ce, run rel-09) is a power recovery ECO on release 1.1's final database.
-It is not signed off: its run ended SIGNOFF OPEN on one tool row (sign-off's equivalence check leaves
-12 CRC registers undecided, proved by the project's own check), so the top keeps release 1.1's views
-unless the chip's owner accepts that row. It keeps the ports, pins, pin order, outline, supply straps,
+Release 1.2 (commit 34f0761, run rel-10) is a power recovery ECO on release 1.1's final database, and
+it is signed off (SIGNOFF PASS with ``--record`` and SIGNOFF PASS with ``--release``). rel-09 at 63404ce
+gave the same layout and views; the top takes release 1.2's views from the release build. It keeps the ports, pins, pin order, outline, supply straps,
 constraints and register map, and the placement of every cell of release 1.1 but one root delay cell of ``clk_mem``, which it takes
 out. For the top it changes:
 
@@ -328,7 +327,7 @@ out. For the top it changes:
 
    * - figure, slow corner unless stated
      - release 1.1 (rel-05)
-     - release 1.2 (rel-09)
+     - release 1.2 (rel-10, as rel-09)
    * - power at the workload, TT (sign-off)
      - 105.2 mW
      - 46.1 mW

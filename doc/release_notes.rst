@@ -28,17 +28,22 @@ figures of runs/signoff.csv.
      - db4b1af
      - run `rel-06 <../runs/rel-06.rst>`_, ``make signoff RUN=rel-06`` from a fresh clone
      - SIGNOFF PASS, 28 passed with ``--record`` and 29 with ``--release``
-   * - 1.2 (not signed off)
+   * - 1.2
+     - 34f0761
+     - run `rel-10 <../runs/rel-10.rst>`_, ``make signoff RUN=rel-10`` from a fresh clone, configuration
+       ``signoff/padl_eco.toml``; e60fa76 adds the run's recorded figures
+     - SIGNOFF PASS, 28 passed, with ``--record``; SIGNOFF PASS, 30 passed with ``--release``
+   * - 1.2, first build (not signed off)
      - 63404ce
-     - run `rel-09 <../runs/rel-09.rst>`_, ``make signoff RUN=rel-09`` from a fresh clone, configuration
-       ``signoff/padl_eco.toml``
+     - run `rel-09 <../runs/rel-09.rst>`_, the same layout
      - SIGNOFF OPEN, 27 passed, equiv open on a tool row, with ``--record``; SIGNOFF FAIL on equiv with
        ``--release``
 
-The release runs are rel-01 to rel-09. rel-01 (8a3a3b9) and rel-02 led to release 1.0. rel-03 (c2d1bd0)
+The release runs are rel-01 to rel-10. rel-01 (8a3a3b9) and rel-02 led to release 1.0. rel-03 (c2d1bd0)
 and rel-04 (bf2f57c) were stopped before sign-off, and rel-05 is release 1.1. rel-06 rebuilt release
 1.1's block at db4b1af. rel-07 (ba5dd6d) stopped in release 1.2's routing, rel-08 (63404ce) was
-ended by a stop of the machine, and rel-09 built release 1.2. Every other run is listed in the `runs table <../runs/README.rst>`_.
+ended by a stop of the machine, rel-09 built release 1.2's layout and ended SIGNOFF OPEN on equiv, and
+rel-10 built it again and signed it off. Every other run is listed in the `runs table <../runs/README.rst>`_.
 
 
 Release 1.0
@@ -315,11 +320,15 @@ Release 1.2
 ===========
 
 Release 1.2 is a power recovery ECO on release 1.1's final database, built by ``make signoff`` at commit
-63404ce in run `rel-09 <../runs/rel-09.rst>`_. It is **not signed off**: the run ended ``SIGNOFF OPEN
-padl-eco: 27 passed; open: equiv``, the open item being the tool row ``padl-eco:equiv:registers`` (12
-CRC registers that sign-off's equivalence check leaves undecided at its fixed conflict limit, proved by
-``scripts/equiv_rest.sh``). Every other sign-off check and every own check passed. Release 1.1
-(2c487da) stays the signed-off release.
+34f0761 in run `rel-10 <../runs/rel-10.rst>`_, which ended ``SIGNOFF PASS padl-eco: 28 passed`` with
+every own check passing; ``--release`` on that build: SIGNOFF PASS, 30 passed. Release 1.2 is signed off.
+Its first build, rel-09 at 63404ce, gave the same layout (the same SHA-256 at every stage) and ended
+``SIGNOFF OPEN padl-eco: 27 passed; open: equiv`` on the tool row ``padl-eco:equiv:registers``: 12 CRC
+registers that sign-off's equivalence check left undecided at its fixed conflict limit, which
+``scripts/equiv_rest.sh`` proved. The resynthesis of the patched RTL had grouped their XOR trees
+otherwise than release 1.1's netlist, because ABC's result follows the order of its input and the patch
+reordered it. From 34f0761 the resynthesis lists the patched logic to ABC in release 1.1's order
+(``scripts/abc_order.py``), and equiv proves every register.
 
 What changed
 ------------
@@ -346,11 +355,17 @@ What changed
   1.1's sign-off.
 * ``make rf-clocks`` (tests/cases) checks each register-file port's clock edges against its accesses on
   the patched RTL and the ECO's final netlist, and the gate unit checks bench covers the gates' mutants.
+* ``make eco-synth`` first synthesises release 1.1's RTL again (variant ``eco_ref``) and keeps ABC's
+  input; the patched synthesis then calls ABC through ``scripts/abc_order.py``, which matches every
+  signal of its input to the reference's, lists them in the reference's order, checks that the file
+  lists the patched design's own logic, and stops otherwise (``flow/scripts/synth.tcl``). Release 1.1's
+  synthesis, which sets neither variable, is unchanged (the same SHA-256).
 
 Figures
 -------
 
-From rel-09 against release 1.1 (rel-05); the record gives the whole table and the tool's lines.
+From rel-10 against release 1.1 (rel-05); rel-09's record gives the whole table and the tool's lines,
+and rel-10's figures equal rel-09's (rel-10's record).
 
 * sign-off power at the workload (TT) 46.1 mW against 105.2, of which 25.9 mW against 84.2 is the
   register files' typical-only Liberty, an estimate
@@ -374,4 +389,6 @@ release run rel-07 (ba5dd6d) rebuilt release 1.1's layout exactly and stopped in
 the whole block with release 1.1's wires kept (DRT-1231, about 1,100 spacing markers at cell pins); a
 full reroute along a new global route closed the routing but took lane 0's transmit hold to +2.12 ps
 and two slews over their limit. rel-09 routes inside release 1.1's guides, guards slews in the swap and
-re-centres the transmit windows; its record gives the trials that led there.
+re-centres the transmit windows; its record gives the trials that led there. rel-10 rebuilt rel-09's
+layout at 34f0761 with the ordered resynthesis and passed; probe drt-03 found that the router marks the
+same spacing faults on release 1.1's final database with no edit at all.

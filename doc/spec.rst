@@ -986,7 +986,7 @@ every clock edge whatever the enables, so before release 1.2 all twelve macros d
 
 Release 1.2 also moves data cells and flops to a higher threshold where every path keeps its margin
 (16,886 cells, 11,778 of them flops; four transmit-path cells go the other way, below), which leaves 4.0% of the cells SLVT, most of them in the clock
-trees. In run rel-09 the sign-off power at the workload (TT) is 46.1 mW against 105.2 mW in release
+trees. In run rel-10 (as in rel-09) the sign-off power at the workload (TT) is 46.1 mW against 105.2 mW in release
 1.1, of which 25.9 mW is the register files' Liberty estimate. At SS and 100 C standard-cell leakage is
 0.898 mW in the idle window and 0.721 mW in the workload window (1.395 and 1.128 mW in release 1.1),
 0.721 mW of the idle figure in the clock trees, whose cells keep their flavour. Idle standard-cell power
@@ -1087,7 +1087,7 @@ The register files' clock pins lead the core_clk registers by 25 to 40 ps, becau
 input needs about 50 ps of hold: the tree stage delays ``clk_mem`` at its root until they do. Release
 1.2's port gates delay each macro pin by about 22 ps, so the ECO takes one root delay cell of
 ``clk_mem`` out, which brings the register files' mean arrival at SS back from 282.2 to 261.7 ps against
-265.1 ps for the core_clk registers (259.7 ps before the gates). In release 1.2 (run rel-09) core_clk
+265.1 ps for the core_clk registers (259.7 ps before the gates). In release 1.2 (runs rel-09 and rel-10) core_clk
 reaches its latest sink at 317.9 ps with 63.7 ps of skew, against 320.5 and 68.5 ps in release 1.1.
 
 Transmit window
@@ -1163,7 +1163,7 @@ each lane once more (``flow/scripts/eco_tx_window.tcl``). With the slow corner a
 one cell at a time, a delay cell of the lane's forwarded clock or a cell on the path of the lane's worst
 pin to the flavour that widens the lane's narrower margin, or else its wider one, by at least 0.5 ps,
 with neither margin below the lower of its own and 12 ps. Each of SS, TT and FF is then judged alone. In
-run rel-09 it moved lane 0's forwarded clock earlier by one delay cell (``clkdelay_tx_fwd0_1``, LVT to
+runs rel-09 and rel-10 it moved lane 0's forwarded clock earlier by one delay cell (``clkdelay_tx_fwd0_1``, LVT to
 SLVT) and one pin's inverter, and two of lane 1's inverters, which gave margins of 7.4 ps (hold) and
 14.0 ps (setup) on lane 0 and 9.9 and 12.1 ps on lane 1 at SS, against 2.5 and 16.2, and 9.9 and 11.0,
 in release 1.1.
@@ -1563,7 +1563,7 @@ only. The limit is 3% of the supply on each rail (21 mV at 0.7 V). It is the blo
 budget, because the drops of the levels add.
 
 Release 1.2 keeps the grid and its 40 feed points per rail. Its register-file port gates take the
-sign-off power at the workload to 46.1 mW in run rel-09 (25.9 mW of it the register files' estimate),
+sign-off power at the workload to 46.1 mW in run rel-10 (25.9 mW of it the register files' estimate),
 and the static drop falls with it, to 1.14% on VDD (7.96 mV) and 0.99% on VSS (6.9 mV), against 2.12%
 and 2.16% in release 1.1 (rel-05).
 

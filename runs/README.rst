@@ -377,6 +377,18 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router and sign-off)
      - 8,756 std cells, 3,371 macros
      - `rel-09 <rel-09.rst>`_
+   * - rel-10
+     - 34f0761 (rel-09's ECO with the patched RTL resynthesised in release 1.1's ABC order), from a
+       fresh clone
+     - release 1.1's layout and the ECO rebuilt with rel-09's SHA-256 at every stage, ``make signoff``:
+       SIGNOFF PASS, 28 passed; ``--release``: SIGNOFF PASS, 30 passed (signed off)
+     - +12.1 (setup, lane 1 transmit window)
+     -
+     - +7.4 (SS, transmit window); +5.34 at FF
+     - 0
+     - 0 (router and sign-off)
+     - 8,756 std cells, 3,371 macros
+     - `rel-10 <rel-10.rst>`_
 
 Probes
 ------

@@ -9,8 +9,8 @@ mended them. This probe asks whether the gates cause them.
 ``scripts/drt_reload_probe.tcl`` loads a routed database, reads release 1.1's ``route.guide`` (55,359
 nets with guides), optionally takes the fillers out as stage 1 does, and runs ``detailed_route`` with no
 edit. The databases are rel-09's rebuild of release 1.1 (``build/padl/results/asap7/padl/base``, whose
-SHA-256 equal rel-07's and rel-08's), three runs side by side on five threads each, 2026-12-23 from
-05:58 UTC, OpenROAD 26Q2 of this machine::
+SHA-256 equal rel-07's and rel-08's), three runs side by side on five threads each, 2026-12-23 shortly after
+06:00 UTC, OpenROAD 26Q2 of this machine::
 
    T=5 DB=<database> GUIDE=<base>/route.guide RMFILL=<0|1> OUT=<folder> openroad -exit -no_init scripts/drt_reload_probe.tcl
 
@@ -32,10 +32,29 @@ SHA-256 equal rel-07's and rel-08's), three runs side by side on five threads ea
      - kept
      - not finished: at 10% of the first pass after about 35 minutes, stopped to free its cores
 
-The same markers appear with no gate, no edit and no changed net, and on the router's own output of the
-route stage as well. They come from the router reading a routed database back, not from the ECO's
-gates or from the hold ECO's merge. Release 1.1's layout passes sign-off's DRC (rel-05, rel-09), so
-whether the markers stand for real spacing faults is not known; the probes were stopped in their
-second pass, so no marker file was written and their places were not read. A stage 1 that keeps
-release 1.1's wires and routes only the changed nets cannot close with this router as long as it marks
-them and cannot mend them; the guided reroute of every net stays.
+A fourth run, the first again with the marker file written after each pass (``-drc_report_iter_step 1``,
+09:00 to 09:34 beside rel-10's sign-off), read 1,101 after the first pass and 1,101 after the second:
+the router mended none. Its markers, read from ``drc.rpt`` (all metal spacing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - between
+     - markers
+   * - a ``clknet_0_*`` net and a supply rail (VDD or VSS), on M1 and M2
+     - 702
+   * - another net and a supply rail, on M1 and M2
+     - 283
+   * - two signal nets (48 of them with a ``clknet_0_*`` net)
+     - 116
+
+The ``clknet_0_*`` nets are the clock trees' first-level nets. Release 1.1's final database holds 320
+nets with a non-default rule (the tree's double spacing), 154 of them ``clknet_0_*`` (read from
+``6_final.odb`` with ``getNonDefaultRule``). The same markers appear with no gate, no edit and no
+changed net, and on the router's own output of the route stage as well. They come from the router
+reading a routed database back, most of them at the rails beside the wires that carry the tree's
+spacing rule, and not from the ECO's gates or from the hold ECO's merge. Release 1.1's layout passes
+sign-off's DRC (rel-05, rel-09, rel-10), so whether the markers stand for real spacing faults is not
+known. A stage 1 that keeps release 1.1's wires and routes only the changed nets cannot close with this
+router as long as it marks them and cannot mend them; the guided reroute of every net stays. Not tried:
+taking the non-default rule off those nets before the ECO's route, which would change their spacing.

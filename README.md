@@ -7,9 +7,9 @@ the power-mode and hibernate handshakes behind an AXI4-Lite register port. It is
 on ASAP7 at a 1.0 GHz core clock, with twelve `fakeregfile_128x64` macros for the replay and receive
 buffers.
 
-![routed block by unit](runs/rel-09-units.png)
+![routed block by unit](runs/rel-10-units.png)
 
-Release 1.2's routed block (run rel-09), each cell coloured by the unit it serves or else by the unit
+Release 1.2's routed block (run rel-10), each cell coloured by the unit it serves or else by the unit
 of most of its neighbours; the register files are hatched and the pin groups labelled. The lanes sit on
 the west edge by their pins, the receive link and its buffer column in the middle, and the transmit link
 with the replay columns to the east by the network-layer streams.
@@ -21,20 +21,22 @@ changes, known weaknesses and moved figures) and the [runs](runs/README.rst) wit
 
 ## Status
 
-**Release 1.2 is built but not signed off.** It is a power recovery ECO on release 1.1's final
-database: a clock gate at each of the 24 register-file ports, placed by each macro's clock pin, and a
-threshold-voltage swap that moves 16,886 cells to a higher threshold and four transmit-path cells to a
-lower one, with no cell moved (`eco/`, `flow/scripts/eco_*.tcl`,
-configuration `signoff/padl_eco.toml`). `make signoff RUN=rel-09` from a fresh clone of commit
-**63404ce** with an empty build folder (run [rel-09](runs/rel-09.rst), 3 h 06 min on ten threads)
-rebuilt release 1.1's layout with its SHA-256, ran the ECO and ended
-**SIGNOFF OPEN padl-eco: 27 passed; open: equiv** in its own `signoff run --record`, with every own check
-passing on the ECO's database. The one open item is a tool row: sign-off's equivalence check leaves 12
-CRC registers undecided at its fixed conflict limit, and `scripts/equiv_rest.sh` proves the rest
-(see Open items). `signoff run signoff/padl_eco.toml --release` on that build ended
-**SIGNOFF FAIL padl-eco: 28 passed; failed: equiv**, since the release bars accept nothing open. Every
-other target in the table below is met, but release 1.2 is not signed off and no release pass is
-claimed.
+**Release 1.2 is signed off.** It is a power recovery ECO on release 1.1's final database: a clock
+gate at each of the 24 register-file ports, placed by each macro's clock pin, and a threshold-voltage
+swap that moves 16,886 cells to a higher threshold and four transmit-path cells to a lower one, with no
+cell moved (`eco/`, `flow/scripts/eco_*.tcl`, configuration `signoff/padl_eco.toml`).
+`make signoff RUN=rel-10` from a fresh clone of commit **34f0761** with an empty build folder (run
+[rel-10](runs/rel-10.rst), 2 h 45 min on ten threads) rebuilt release 1.1's layout with its SHA-256,
+ran the ECO and ended **SIGNOFF PASS padl-eco: 28 passed** in its own `signoff run --record`, with every
+own check passing on the ECO's database. `signoff run signoff/padl_eco.toml --release` on that build
+ended **SIGNOFF PASS padl-eco: 30 passed** (lock and record judged), from a clone of e60fa76, which adds
+the run's recorded figures and picture to 34f0761's code. Release 1.2 is signed off.
+
+rel-09 (63404ce) had built the same layout and ended SIGNOFF OPEN: sign-off's equivalence check left 12
+CRC registers undecided at its conflict limit, because the resynthesis of the patched RTL had grouped
+their XOR trees otherwise than release 1.1's netlist. From 34f0761 `make eco-synth` hands ABC the
+patched design's logic in release 1.1's order (`scripts/abc_order.py`), so the unchanged logic maps as
+before and equiv proves every register (rel-10's record).
 
 **Release 1.1** (commit 2c487da, run [rel-05](runs/rel-05.rst)) is signed off: `make signoff RUN=rel-05`
 from a clean checkout ended SIGNOFF PASS (28 passed) in its own `signoff run --record`, and
@@ -43,11 +45,12 @@ bench (run [rel-06](runs/rel-06.rst), the same verdicts and the same SHA-256).
 
 ## Targets and results
 
-Release 1.1 figures are rel-05's; release 1.2 figures are rel-09's at 63404ce. The register files have a
+Release 1.1 figures are rel-05's; release 1.2 figures are rel-10's at 34f0761 (equal to rel-09's but for
+equivalence and the verdict). The register files have a
 typical view only, and the kit's model charges every clock edge, so every power figure that holds them
 is an estimate.
 
-| target | limit | release 1.1 (rel-05) | release 1.2 (rel-09) |
+| target | limit | release 1.1 (rel-05) | release 1.2 (rel-10) |
 |---|---|---|---|
 | sign-off power at the workload, TT | at most 60 mW | 105.2 mW | 46.1 mW (register files' estimate 25.9) |
 | standard-cell leakage at SS, idle and workload | 30% below release 1.1 | 1.395, 1.128 mW | 0.898, 0.721 mW (35.6%, 36.1% lower) |
@@ -70,39 +73,34 @@ is an estimate.
 | DRC, LVS, routing | clean | clean | clean |
 | register-file port clocks against accesses | edges only with an access | (no gates) | pass, RTL and final netlist |
 | scan shift, four-state after reset | no mismatch, no unknown | pass | pass (8 chains, 12,247 flops) |
-| equivalence with the synthesised RTL | proved | pass | open: 12 registers undecided (tool row) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 27 passed, equiv open |
+| equivalence with the synthesised RTL | proved | pass | pass (6 of 6 items, every register) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed; --release PASS, 30 passed |
 
 ## Open items
 
-- **Equivalence (tool row `padl-eco:equiv:registers`).** Sign-off's equiv leaves 12 registers of the
-  receive core undecided: `second_error`, `second_sof` and `second_term[6]`, `[7]`, `[8]` of
-  `u_rx_core.u_link`, and `nac_valid`, `token_crc_ok` and `token_good` bits of `u_rx_core.u_merge`.
-  Its ABC run stops at a fixed 50,000 conflicts whatever the patience. Each register holds a CRC parity
-  (over 34 to 79 registers in the link, over the four words' 258 registers behind their selects in the
-  merge), and the resynthesis groups these parities differently from the released netlist: of the
-  18 to 92 partial sums of three or more registers in each link tree, 1 or 2 are in both
-  (`scripts/equiv_cones.py`), so the sweep is left with one wide parity to decide. Retried with signoff
-  1.6d in rel-09 and once more on rel-09's build afterwards, with the same 12; a resynthesis that keeps
-  hierarchy left 14 undecided, a different set (rel-09's record). `scripts/equiv_rest.sh` proves the leftover miter (a
-  sweep at a million conflicts, then `iprove`: unsatisfiable), and sign-off's rtl check passes on the
-  patched RTL. While the row stands, release 1.2 ends SIGNOFF OPEN and its release bars cannot pass.
 - **Stage 1 reroutes every signal net**, inside release 1.1's global-route guides (16,394 nets' wires
   differ), where the ECO asks for the changed nets alone. Three ways of routing only the changed nets
   failed: on the hold ECO's cut-down copy (corner-spacing markers against held wires, pwr-01), on the
   whole block with release 1.1's wires kept (about 1,100 pin spacing markers and DRT-1231, rel-07), and
-  that with every access point made anew. The markers' cause is not found.
+  that with every access point made anew. Probe [drt-03](runs/drt-03.rst) found the markers' source:
+  the router, run again on release 1.1's final database with no edit at all, marks the same 1,101
+  metal-spacing faults (702 of them between the clock trees' first-level nets, which carry the tree's
+  non-default rule, and the rails) and mends none, while sign-off's DRC passes that layout. Not tried:
+  taking the non-default rule off those nets for the ECO's route.
 - **Clock cells keep their flavour.** Swapping them cut leakage by 48% in a trial but moved the port
   budgets' reference register and cost an input-port path 5 ps, so 0.721 of the 0.898 mW idle leakage
   stays in the clock trees.
 - The transmit window step takes four cells to a lower threshold (`clkdelay_tx_fwd0_1` LVT to SLVT and
   `_54233_` RVT to SLVT on lane 0, `_48980_` and `_48975_` RVT to LVT on lane 1) to widen lane 0's hold
-  from 2.50 to 7.44 ps and lane 1's setup from 10.21 to 12.10 ps; its messages still say "delay cells"
-  for every cell it swaps.
+  from 2.50 to 7.44 ps and lane 1's setup from 10.21 to 12.10 ps, against the swap's direction.
 - The swap lets an endpoint read 0.05 ps below its guard, because one batch went back whole over a
   0.01 ps shortfall whose cause is not found.
-- CI (`make ci`) took 560 s at d2c96b6 on an idle machine, within the 20 minutes asked, but 1,694 s at
-  63404ce beside a routing run: on a loaded machine it can miss that time.
+- CI (`make ci`) took 560 s at d2c96b6 on an idle machine and 599 s at 34f0761 at nice 19 beside a
+  release run's placement and routing, but 1,694 s at 63404ce beside a detailed route: on a loaded
+  machine it can miss the 20 minutes asked.
+- The resynthesis takes release 1.1's order over only where the patched logic equals release 1.1's, as
+  it does for this patch (clock gates and wiring only); a patch that changes logic stops
+  `make eco-synth` with the wrapper's error.
 
 Release 1.1's known weaknesses, which release 1.2 keeps, are listed in the
 [release notes](doc/release_notes.rst).
@@ -132,8 +130,9 @@ make place       # synthesis, floorplan and placement under build/padl
 make model       # the Murphi models of the data link
 ```
 
-Release 1.2 is rebuilt by `make signoff RUN=rel-09` in a clean checkout of 63404ce with an empty build
-folder (3 h 06 min on ten threads in rel-09). Release 1.1 is rebuilt by `make signoff RUN=rel-05` in a
+Release 1.2 is rebuilt by `make signoff RUN=rel-10` in a clean checkout of 34f0761 (or e60fa76) with an
+empty build folder (2 h 45 min on ten threads in rel-10), then `signoff run signoff/padl_eco.toml
+--release`. Release 1.1 is rebuilt by `make signoff RUN=rel-05` in a
 clean checkout of 2c487da, then `signoff run signoff/padl.toml --release`; at later commits
 `make signoff-base` gives its sign-off on the same layout. The hand-off views (GDS, LEF, Liberty at
 the slow and fast corner, netlist, SPEF per corner, SDC per mode) are built from the final database and
