@@ -104,6 +104,100 @@ paths and tables of rel-09's record stand for rel-10: power 46.1 mW at the workl
 0.898 mW idle and 0.721 mW in the workload, idle power 1.623 mW (9.5% of 17.034 mW), worst setup
 +12.10 ps, worst hold +5.34 ps, lane 0's transmit hold +7.44 ps at SS.
 
+Before and after
+----------------
+
+Sign-off's report of rel-10 against rel-09's, item by item: beside the equiv item and the verdict, only
+``synth_cells`` (48,512 to 48,516), the synthesised netlist's logic-cell count (45,174 to 45,165), the
+bench's run time, the two input files of the resynthesis and the GDS (whose header holds its date), and
+the build paths in item texts differ. The own checks' outputs equal rel-09's line for line. So the table
+of rel-09's record holds for rel-10; release 1.1's figures are rel-05's sign-off and own checks, its
+leakage the rebuilt database's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (rel-05)
+     - target of release 1.2
+     - rel-10 (as rel-09)
+   * - sign-off power at the workload, TT
+     - 105.2 mW
+     - at most 60 mW
+     - 46.13 mW
+   * - of it in the register files (Liberty, an estimate)
+     - 84.2 mW
+     -
+     - 25.90 mW
+   * - standard-cell leakage at SS, idle window
+     - 1.395 mW
+     - at least 30% lower
+     - 0.898 mW (35.6% lower)
+   * - standard-cell leakage at SS, workload window
+     - 1.128 mW
+     - at least 30% lower
+     - 0.721 mW (36.1% lower)
+   * - idle leakage: sequential, combinational, clock
+     - 0.302, 0.379, 0.714 mW
+     -
+     - 0.052, 0.125, 0.721 mW
+   * - idle standard-cell power at SS, ratio to full load
+     - 2.145 mW, 11.7%
+     - lower, ratio at most 15%
+     - 1.623 mW, 9.5%
+   * - full-load standard-cell power at SS
+     - 18.339 mW
+     -
+     - 17.034 mW
+   * - register-file power at SS, workload (own script, an estimate)
+     - 66.1 mW
+     -
+     - 7.854 mW
+   * - worst setup, every mode and corner
+     - +11.0 ps (lane 1 transmit window, SS)
+     - no lower
+     - +12.10 ps (``tx_data1[24]``, lane 1 transmit window, SS)
+   * - worst hold, every mode and corner
+     - +2.51 ps (lane 0 transmit window, SS)
+     - no lower
+     - +5.34 ps (FF, func and shift, scan input of ``frames_tx_count[12]``)
+   * - lane 0 transmit hold at SS
+     - +2.51 ps
+     - not spent
+     - +7.44 ps
+   * - transmit window margins at SS (hold / setup)
+     - lane 0 2.5 / 16.2 ps, lane 1 9.9 / 11.0 ps
+     - no lower
+     - lane 0 7.4 / 14.0 ps, lane 1 9.9 / 12.1 ps
+   * - worst register setup at SS
+     - +27.0 ps (``u_core_reset.reset_out`` to ``u_merge.w_data[17]``)
+     -
+     - +29.06 ps (``net_tx_valid`` to ``frame_count[5]``, an input port); the reset path +29.17 ps in
+       the swap's own timing
+   * - static IR drop, worst rail
+     - 2.16% (VSS)
+     - at most 3%
+     - 1.14% (VDD), 0.99% VSS
+   * - core_clk insertion, skew (own clock report)
+     - 320.5 ps, 68.5 ps
+     - 350 ps, 80 ps
+     - 317.9 ps, 63.7 ps
+   * - clock-pin slew at TT
+     - 52.4 ps
+     - 60 ps
+     - 52.3 ps
+   * - SLVT share
+     - 8.3%
+     - at most 28%
+     - 4.0%
+   * - cells, cell area
+     - 55,082, 8,749 um2
+     -
+     - 55,105, 8,756 um2
+
+rel-09's record gives the register-file paths at SS and FF in both modes and release 1.1's worst
+register path; the final database they were read from has rel-10's SHA-256.
+
 ``--release``
 -------------
 
