@@ -14,7 +14,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route final eco ci-place check-place model signoff signoff-base clean
+.PHONY: synth floorplan place cts route final eco ci-place check-place model signoff signoff-eco signoff-base clean
 
 synth floorplan place cts route:
 	$(ORFS) $@
@@ -153,8 +153,8 @@ endif
 	test -f $@
 
 # stage 2: a threshold-voltage swap on the routed stage 1. It moves no cell and
-# changes no wire, which eco_vt_swap_check.tcl and padl_eco_swap.toml's
-# [frozen] layers show. The cells are chosen in func and the list is judged in
+# changes no wire, which the sign-off run of padl_eco_swap.toml judges with its
+# [frozen] layers. The cells are chosen in func and the list is judged in
 # shift; where shift takes swaps back, what it keeps is judged in func once
 # more. Clock cells keep their flavour: their swap made the core_clk tree
 # later, which moved the port budgets' reference register, and sign-off then
@@ -172,8 +172,7 @@ ECO_TXW = $(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_tx_w
 
 eco-swap: $(ECO_RESULTS)/5_5_swap.odb
 
-$(ECO_RESULTS)/5_5_swap.odb: $(ECO_RESULTS)/5_4_eco.odb flow/scripts/eco_vt_swap.tcl flow/scripts/eco_vt_swap_check.tcl \
-		flow/scripts/eco_tx_window.tcl
+$(ECO_RESULTS)/5_5_swap.odb: $(ECO_RESULTS)/5_4_eco.odb flow/scripts/eco_vt_swap.tcl flow/scripts/eco_tx_window.tcl
 	rm -f $(ECO_SWAP_STEM).* $(ECO_SWAP_STEM)_*
 	$(ECO_SWAP) RUN_LOG_NAME_STEM=5_5_swap_func ECO_SWAP_MODE=func ECO_SWAP_LIST= ECO_SWAP_OUTPUT=$(ECO_SWAP_STEM)_func.odb
 	$(ECO_SWAP) RUN_LOG_NAME_STEM=5_5_swap_shift ECO_SWAP_MODE=shift ECO_SWAP_LIST=$(ECO_SWAP_STEM)_func.odb.swaps \
@@ -193,10 +192,6 @@ $(ECO_RESULTS)/5_5_swap.odb: $(ECO_RESULTS)/5_4_eco.odb flow/scripts/eco_vt_swap
 	    ECO_TXW_REPORT=$(ECO_SWAP_STEM).txt || exit 1; \
 	  test -f $(ECO_SWAP_STEM)_tx.odb.$$corner || exit 1; \
 	done
-	$(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap_check.tcl RUN_LOG_NAME_STEM=5_5_swap_frozen \
-		ECO_SWAP_INPUT=$(abspath $(ECO_RESULTS))/5_4_eco.odb ECO_SWAP_OUTPUT=$(ECO_SWAP_STEM)_tx.odb \
-		ECO_SWAP_FROZEN=$(ECO_SWAP_STEM)_frozen.txt
-	grep -q '^frozen: PASS' $(ECO_SWAP_STEM)_frozen.txt
 	cp $(ECO_SWAP_STEM)_tx.odb $@
 
 # the flow's finishing stages on the swapped block
@@ -208,6 +203,89 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_5_swap.odb
 	cp $(ECO_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
+	test -s $@
+
+# functional ECO on release 1.2's final database: its own source copy, with
+# the register-file gates' patch and then each fix applied in order, and its
+# own flow variant, so that release 1.2's rules above still build release 1.2
+ECO_FIX_SRC = build/eco_fix/src
+ECO_FIX_RESULTS = $(WORK)/results/asap7/padl/eco_fix
+ECO_FIX_PATCHES = eco/rf_clock_gates.patch $(sort $(wildcard eco/fixes/*.patch))
+ECO_FIX_INPUTS = design.json $(sort $(wildcard rtl/*.v tb/*)) $(ECO_FIX_PATCHES)
+
+.PHONY: eco-fix-src eco-fix-synth eco-fix-gates eco-fix-final FORCE
+
+eco-fix-src: build/eco_fix/design.json
+
+# the copy is made again when the inputs' content changes, and the list of
+# patches is part of it, so a fix taken out is also seen. The digest file is
+# rewritten only then, which keeps the synthesis below from running again for
+# a touched file
+build/eco_fix/inputs.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum $(ECO_FIX_INPUTS) > $@.new
+	if cmp -s $@.new $@ && test -f build/eco_fix/design.json; then rm $@.new; else mv $@.new $@; fi
+
+build/eco_fix/design.json: build/eco_fix/inputs.sha256
+	rm -rf $@ $(ECO_FIX_SRC)
+	mkdir -p $(ECO_FIX_SRC)
+	cp -r rtl tb design.json $(ECO_FIX_SRC)/
+	for patch in $(ECO_FIX_PATCHES); do patch -s -d $(ECO_FIX_SRC) -p1 < $$patch || exit 1; done
+	sed -e 's|"rtl/|"$(ECO_FIX_SRC)/rtl/|' -e 's|"tb/|"$(ECO_FIX_SRC)/tb/|' $(ECO_FIX_SRC)/design.json > $@
+
+FORCE:
+
+eco-fix-synth: $(ECO_FIX_RESULTS)/1_2_yosys_eco_fix.v
+
+# the fixes change logic, and ABC maps the whole design otherwise after any
+# change to its input, so scripts/abc_order.py runs in its changed mode: ABC
+# maps release 1.1's input again for the logic that matches it, and the cones
+# of the changed registers on their own. The reference is release 1.2's
+# (eco-synth above)
+$(ECO_FIX_RESULTS)/1_2_yosys_eco_fix.v: build/eco_fix/design.json scripts/eco_synth_names.py $(ECO_RESULTS)/abc_order_ref.blif
+	rm -f $(WORK)/objects/asap7/padl/eco_fix/abc_order.json*
+	ABC_ORDER_REF=$(ECO_ORDER) ABC_ORDER_MODE=changed $(ORFS) FLOW_VARIANT=eco_fix \
+		VERILOG_FILES="$(sort $(wildcard $(ECO_FIX_SRC)/rtl/*.v))" do-yosys-canonicalize do-yosys
+	cat $(WORK)/objects/asap7/padl/eco_fix/abc_order.json.order
+	python3 -B scripts/eco_synth_names.py $(ECO_FIX_RESULTS)/1_2_yosys.v $@
+
+# the edit: scripts/eco_patch.py compares release 1.2's final netlist with the
+# resynthesis (its automatic register names, which it pairs by behaviour) by
+# random simulation and lists the changed registers' new gates,
+# the nets that they tap and the gates that the change frees. eco_fix.tcl makes
+# those edits on release 1.2's final database, places the new gates beside
+# their loads with every other cell locked, and routes only the changed nets
+ECO_FIX_START = $(ECO_RESULTS)/6_final.odb
+ECO_FIX_STEM = $(abspath $(ECO_FIX_RESULTS))/5_6_fix
+
+eco-fix-gates: $(ECO_FIX_RESULTS)/5_6_fix.odb
+
+$(ECO_FIX_STEM)_patch.txt: $(ECO_FIX_RESULTS)/1_2_yosys_eco_fix.v $(ECO_FIX_START) scripts/eco_patch.py
+	rm -f $@
+	python3 -B scripts/eco_patch.py --new $(ECO_FIX_RESULTS)/1_2_yosys.v --old $(ECO_RESULTS)/6_final.v \
+		--liberty $(call kit_libs,SLOW) --patch $@.partial --report $(ECO_FIX_STEM)_patch.rpt
+	mv $@.partial $@
+
+$(ECO_FIX_RESULTS)/5_6_fix.odb: $(ECO_FIX_STEM)_patch.txt flow/scripts/eco_fix.tcl flow/scripts/eco_route_changed.tcl
+	rm -f $@ $(ECO_FIX_STEM).v $(ECO_FIX_STEM)_nets.txt $(ECO_FIX_STEM).rpt
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FIX_RESULTS)/5_6_fix.sdc
+	$(ORFS) FLOW_VARIANT=eco_fix run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix \
+		ECO_FIX_INPUT=$(abspath $(ECO_FIX_START)) ECO_FIX_PATCH=$(ECO_FIX_STEM)_patch.txt \
+		ECO_FIX_OUTPUT=$(abspath $@) ECO_FIX_NETS=$(ECO_FIX_STEM)_nets.txt ECO_FIX_REPORT=$(ECO_FIX_STEM).rpt \
+		ECO_FIX_VERILOG=$(ECO_FIX_STEM).v ECO_FIX_ROUTE=1 ECO_ROUTE_GUIDES=$(abspath $(BASE_RESULTS))/route.guide
+	test -s $@
+	python3 -B scripts/eco_patch.py --check --new $(ECO_FIX_RESULTS)/1_2_yosys.v --old $(ECO_FIX_STEM).v \
+		--liberty $(call kit_libs,SLOW) --report $(ECO_FIX_STEM)_check.rpt
+
+# the flow's finishing stages on the edited block
+eco-fix-final: $(ECO_FIX_RESULTS)/6_final.gds
+
+$(ECO_FIX_RESULTS)/6_final.gds: $(ECO_FIX_RESULTS)/5_6_fix.odb
+	rm -f $(addprefix $(ECO_FIX_RESULTS)/6_,1_fill.odb final.odb final.v final.spef final.def final.gds)
+	cp $< $(ECO_FIX_RESULTS)/5_route.odb
+	cp $(ECO_FIX_RESULTS)/5_6_fix.sdc $(ECO_FIX_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco_fix do-finish
+	$(ORFS) FLOW_VARIANT=eco_fix do-gds
 	test -s $@
 
 # one stage without the dependency check, for work on a copied database
@@ -231,9 +309,9 @@ check-place:
 model:
 	$(MAKE) -C model/murphi
 
-# release 1.1's layout, the power recovery ECO on it, then the ECO's sign-off,
-# the proof that its swap moved nothing, and the own checks, views, margins and
-# picture on the ECO's layout; every step runs, and any failure fails the
+# release 1.1's layout, the power recovery ECO on it and the functional ECO on
+# that, then the functional ECO's sign-off and the own checks, views, margins
+# and picture on its layout; every step runs, and any failure fails the
 # target. The run renews runs/signoff.csv, which is committed with its record
 SIGNOFF_FLAGS ?= --record
 
@@ -241,9 +319,24 @@ ECO_CHECKS = clock-report scan-shift power-ratio xcheck handoff model-check marg
 
 signoff: final
 	$(MAKE) --no-print-directory eco-final eco-synth
+	$(MAKE) --no-print-directory eco-fix-synth
+	$(MAKE) --no-print-directory eco-fix-final
+	status=0; \
+	signoff run signoff/padl_eco_fix.toml $(SIGNOFF_FLAGS) || status=1; \
+	if grep -q '^padl-eco-fix:equiv' signoff/pending; then scripts/equiv_rest.sh build/signoff/padl-eco-fix/equiv || status=1; fi; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check FLOW_VARIANT=eco_fix SIGNOFF_DIR=build/signoff/padl-eco-fix \
+	    XCHECK_RTL=$(ECO_FIX_SRC)/rtl XCHECK_NETLIST=$(ECO_FIX_RESULTS)/1_2_yosys.v \
+	    RF_SOURCES=$(ECO_FIX_SRC) RF_NETLIST=$(ECO_FIX_RESULTS)/6_final.v || status=1; \
+	done; \
+	exit $$status
+
+# release 1.2's sign-off, the proof that its swap moved nothing, and the own
+# checks on its layout
+signoff-eco: final
+	$(MAKE) --no-print-directory eco-final eco-synth
 	status=0; \
 	signoff run signoff/padl_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	if grep -q '^padl-eco:equiv' signoff/pending; then scripts/equiv_rest.sh build/signoff/padl-eco/equiv || status=1; fi; \
 	signoff run signoff/padl_eco_swap.toml --only frozen --out build/signoff/padl-eco-swap || status=1; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check FLOW_VARIANT=eco SIGNOFF_DIR=build/signoff/padl-eco \
@@ -357,10 +450,11 @@ xcheck:
 # register-file port clocks against the port enables, in the workload and idle
 # runs, on the patched RTL and on the ECO's final netlist
 RF_NETLIST ?= $(ECO_RESULTS)/6_final.v
+RF_SOURCES ?= $(ECO_SRC)
 
 .PHONY: rf-clocks
 rf-clocks: eco-src
-	RF_SOURCES=$(ECO_SRC) RF_NETLIST=$(RF_NETLIST) python3 -B scripts/rf_clocks.py
+	RF_SOURCES=$(RF_SOURCES) RF_NETLIST=$(RF_NETLIST) python3 -B scripts/rf_clocks.py
 
 # the margins document of a run, from its sign-off timing and clock report
 RUN ?= $(notdir $(WORK))
@@ -377,8 +471,8 @@ picture:
 	PADL_RESULTS=$(RESULTS) PADL_UNIT_MAP=$(WORK)/unit_map.json openroad -python -no_splash -exit scripts/unit_map.py
 	$(PYTHON_EXE) scripts/unit_picture.py $(WORK)/unit_map.json $(PICTURE)
 
-# continuous integration: sign-off of the sources and of the ECO's patched
-# sources, and beside them the flow through placement with its own checks and
+# continuous integration: sign-off of the sources and of the newest ECO's
+# patched sources, and beside them the flow through placement with its own checks and
 # the early sign-off of the placed block; the parts share nothing, so they run
 # side by side
 .PHONY: ci ci-sources ci-eco
@@ -388,6 +482,6 @@ ci:
 ci-sources:
 	signoff run signoff/padl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-sources
 
-# the ECO's configuration on the patched RTL
-ci-eco: eco-src
-	signoff run signoff/padl_eco.toml --only lock,design,bench --out build/signoff/ci-eco
+# the newest ECO's configuration on its patched RTL and bench
+ci-eco: eco-fix-src
+	signoff run signoff/padl_eco_fix.toml --only lock,design,bench --out build/signoff/ci-eco

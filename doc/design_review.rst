@@ -333,10 +333,9 @@ The ECO's new parts are covered as follows. The 24 port gates (``padl_sram_clock
 clock edges against its accesses, in the workload and idle, on the patched RTL and on the ECO's final
 netlist, seen to fail with one gate held open), by the gate unit checks extra bench
 (tests/cases/padl_rf_gate_checks.sv) and by sign-off's equiv, rtl and gatesim on the ECO
-configuration. The threshold-voltage swap (``flow/scripts/eco_vt_swap.tcl``) is covered by
-``flow/scripts/eco_vt_swap_check.tcl`` (no cell moved and no wire changed, seen to fail on a moved
-cell), by the frozen check of ``signoff/padl_eco_swap.toml``, by its slew guard (seen to take back a
-cell that sign-off had read over the limit) and by sign-off's slack, electrical and clocks checks. The
+configuration. The threshold-voltage swap (``flow/scripts/eco_vt_swap.tcl``) is covered by the
+frozen check of ``signoff/padl_eco_swap.toml`` (no cell moved and no wire changed), by its slew guard
+(seen to take back a cell that sign-off had read over the limit) and by sign-off's slack, electrical and clocks checks. The
 transmit window step (``flow/scripts/eco_tx_window.tcl``) is covered by its judges at SS, TT and FF
 alone (seen to fail on a list that moved lane 0's forwarded clock the wrong way) and by sign-off's
 slack and the own transmit skew check. Runs pwr-01, rel-09 and rel-10 give the figures. The
