@@ -10,7 +10,10 @@ are counterexamples of the Murphi protocol models, and DR-25 was found while wri
 stated in the specification, section Protocol models. DR-26 to DR-28 were found in the frozen RTL, and
 DR-29 was found while testing the fix of DR-26 against a separate peer. DR-30 was found in release 1.0.
 PR-1 to PR-4 come from a review, by reading, of the plan for the power recovery ECO of release 1.2
-(register-file port clock gates and a threshold-voltage swap on release 1.1's routed database).
+(register-file port clock gates and a threshold-voltage swap on release 1.1's routed database). FR-1 to
+FR-5 come from a functional review of release 1.2's RTL, by reading it against the specification and the
+interface document, and EC-1 to EC-5 from a review, by reading, of the plan for the functional ECO of
+release 1.3 that fixes them.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +330,95 @@ PR-1 to PR-4 come from a review, by reading, of the plan for the power recovery 
        README says that release 1.2 is not signed off and why, and no ``--release`` pass is claimed.
      - rel-09's record, whose run ended SIGNOFF OPEN on the equiv tool row and claimed no release; rel-10,
        with the ordered resynthesis, ended SIGNOFF PASS with no pending row
+   * - FR-1
+     - A NAC that arrives while the EOB's second half is written finds the stripe stage still in RUN, so
+       the transmit link starts the replay latency count. The burst ends, the replay follows a new
+       preamble, and REPLAY_LAT reads 0xFFFF, against the interface document (Fields), which measures no
+       NAC that arrives while the EOB drains.
+     - medium
+     - The stripe stage tells the link when the EOB's second half is written (``eob_drain``), and a
+       rewind by NAC in that cycle loads the count without starting it (``eco/fixes/rtl.patch``).
+     - bench run ``test=replay,then=eob_nac``: BURST_IDLE stepped from 48 to 40 so that the burst's idle
+       close falls just before and just after a NAC's return. It fails on release 1.2 (REPLAY_LAT from
+       0x0707 to 0xffff) and passes on the fix
+   * - FR-2
+     - An INIT_REQ that arrives while a loaded SOF still waits in the frame mux register (in the
+       preamble, for lane-buffer room or behind an SOS) finds the loader past its frame boundary, so the
+       link takes a frame as cut, sends an RSS and counts it, although nothing of the frame reached the
+       line. The specification (Link start) and the interface document (Fields) send no RSS then.
+     - medium
+     - An SOF that waits in the mux register and is not taken in that cycle does not count as a frame
+       on the line (``sof_waiting`` in ``padl_tx_link``).
+     - bench run ``test=errors,then=restart`` (INIT_REQ over a preamble with a tc 0 frame loaded): 1 RSS
+       and REPLAY_COUNT 1 on release 1.2, none on the fix. The waits for lane-buffer room and behind an
+       SOS are not reached from the ports
+   * - FR-3
+     - A write accepted while the master holds ``bready`` low clears the address and data holders, so
+       ``awready``, ``wready`` and ``arready`` rise on the next aclk edge while ``bvalid`` waits, and a
+       read or second write is accepted, against the interface document (Register access).
+     - medium
+     - No ready rises while a transfer is in progress, up to its response handshake (``busy_next`` in
+       ``padl_axi_slave``).
+     - a check of the readies in every bench run, and the run ``test=axi,then=axi_hold`` (responses held
+       back for writes and reads): it fails on release 1.2 and passes on the fix
+   * - FR-4
+     - Only ``tx_rst_n`` reached core_clk through a synchronizer. A lane reset asserted while its
+       rx_clk is stopped left STATUS reading the lane locked and the lanes aligned (0x1f 20 and 120
+       cycles after ``rx_rst0_n``), against the specification (Resets) and the integration manual
+       (Resets).
+     - medium
+     - Each lane's synchronized reset, asserted at once by its reset synchronizer, passes into core_clk
+       through ``padl_sync``. The lane's lock reads 0 while it is seen, and it flushes the deskew as an
+       elastic buffer reset does. Four new core_clk registers, made scan flops by the ECO.
+     - bench run ``test=resets,then=relock,lane_stop``: fails on release 1.2, passes on the fix
+   * - FR-5
+     - Two rewinds before the first RSS is sent get one RSS, while the interface document (Fields)
+       counted one RSS for each rewind.
+     - low
+     - No RTL change. The specification (Transmitter) asks only that a replay be preceded by an RSS, a
+       receiver discards until the next RSS, and the message model's NAC rule leaves one RSS due for
+       any number of NACs before it is sent (``make model``: no error, 1,493,614 states). The interface
+       document now counts the RSS stripes sent, a rewind before an earlier rewind's RSS sharing it.
+     - bench run ``test=timeout,then=nac_pair`` (two NACs one or two stripes apart; REPLAY_COUNT equals
+       the RSS stripes on the line). It passes on release 1.2 and on the fix, and no pair in it reached
+       the transmitter before the first RSS was sent, so the shared case itself is not exercised
+   * - EC-1
+     - Release 1.2's rule applies every ``eco/*.patch`` to its own source copy, so a second patch beside
+       the first would change release 1.2's synthesis and break its build.
+     - high
+     - Release 1.3's patches live in ``eco/fixes/`` and go to their own copy (``build/eco_fix``) with
+       its own design.json and flow variant, after the register-file gates' patch.
+     - the release build, which rebuilds release 1.2 with rel-10's SHA-256 before release 1.3
+   * - EC-2
+     - Goals rounded from release 1.2's figures would fail an unchanged block.
+     - low
+     - ``signoff/padl_eco_fix.toml`` takes setup and hold to the digit of runs/signoff.csv (0.012102 and
+       0.005336 ns), with ``nets_rerouted`` at most 2,000 and power at most 60 mW.
+     - sign-off goals on the ECO configuration
+   * - EC-3
+     - An extra bench runs neither in the bench check nor on a netlist, and counts only for coverage and
+       mutants.
+     - medium
+     - The finding tests go in a patch of the bench's copy (``eco/fixes/tb.patch``) and run as follow-on
+       tests of existing runs, so the ECO's own bench, its gate-level runs and the release bars take them.
+       The locked bench files stay as they are.
+     - sign-off bench, gatesim and mutants on the ECO configuration
+   * - EC-4
+     - A count of owed RSS stripes for FR-5 would add a register, and a plain flop added by an ECO breaks
+       full scan while the scan shift simulation, which counts only scan cells, still passes.
+     - medium
+     - FR-5 needs no register (above). A new register becomes a scan flop clocked from the leaf of its
+       nearest register of the same clock and enable and stitched into that register's chain
+       (``scripts/eco_patch.py``, ``flow/scripts/eco_fix.tcl``); FR-4's four synchronizer flops are such.
+     - the scan shift simulation on the ECO's database
+   * - EC-5
+     - The router, given a routed database, marks about 1,100 spacing faults that it cannot mend, so an
+       ECO route that keeps the other wires stalls, and the incremental global route does not change that.
+     - high
+     - The markers come from the router reading the clock tree's tapered non-default-rule wires back at
+       double spacing (drt-04). The ECO's route lifts the rule off the clock nets outside the changed set
+       for the route and puts their wires back, and routes only the changed nets.
+     - drt-04's whole-block trials and the ECO's own frozen figure ``nets_rerouted``
 
 The ECO's new parts are covered as follows. The 24 port gates (``padl_sram_clock_gate`` under each
 ``padl_sram_128x64``) are covered by ``make rf-clocks`` (tests/cases/padl_rf_clocks.sv: every port's

@@ -484,9 +484,11 @@ of the link start, and bit 4 falls and rises again at each step.
 
 ERR_COUNT[15:0] counts the receive errors found outside the discard state, each of which makes a NAC
 pending. NACs sent by the credit poll are not counted. ERR_COUNT[31:16] counts NAC tokens received with a
-good CRC, in the discard state too. REPLAY_COUNT counts the RSS stripes sent, one for each rewind by NAC,
-by the replay timer or after a dropped burst, including those with nothing to replay, and one when an
-INIT_REQ cuts a frame on the line. A link start without a frame on the line sends no RSS.
+good CRC, in the discard state too. REPLAY_COUNT counts the RSS stripes sent. Each rewind by NAC, by the
+replay timer or after a dropped burst is answered by an RSS, also with nothing to replay, and so is an
+INIT_REQ that cuts a frame on the line. A rewind that arrives before the RSS of an earlier rewind has
+been sent shares that RSS, so REPLAY_COUNT can be lower than the number of rewinds. A link start without
+a frame on the line sends no RSS.
 FRAME_COUNT[15:0] counts new frames accepted, not duplicates.
 
 REPLAY_LAT counts core cycles from the cycle in which the stripe with the NAC is at the deskew output

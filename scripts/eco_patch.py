@@ -1315,10 +1315,21 @@ def main():
                     built[net] = inverted_nets[found]
                     return built[net]
             driver = new.drivers.get(net)
-            # a port held constant in the simulation (scan_mode) still has its own net
+            # a port held constant in the simulation (scan_mode) still has its own net;
+            # the port's input buffer is tapped, not the port, whose slew is the budget's
             if driver is None and net in new_netlist.inputs and net in old_netlist.inputs:
-                matches.append((net, net, 0))
-                built[net] = odb(net)
+                tap = net
+                while len(old.loads.get(tap, [])) == 1:
+                    instance, pin = old.loads[tap][0]
+                    cell = old.library[old_netlist.masters[instance]]
+                    if len(cell.outputs) != 1 or cell.functions.get(cell.outputs[0], "").replace(pin, "A") != "A":
+                        break
+                    following = old.pins[instance].get(cell.outputs[0])
+                    if following is None:
+                        break
+                    tap = following
+                matches.append((net, tap, 0))
+                built[net] = odb(tap)
                 return built[net]
             if driver is None:
                 raise LookupError(f"synthesis net {net} reaches a port with no database net ({' <- '.join(trail[-6:])})")

@@ -15,10 +15,21 @@ gds = "build/padl/results/asap7/padl/eco_fix/6_final.gds"
 start = "build/padl/results/asap7/padl/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # the new gates
-  "eco_fix_*",
+  # the lane resets' synchronizers into core_clk, new sinks of its tree
+  "u_clock_reset.u_rx_reset_sync.*",
+  # the gates that the change frees, as scripts/eco_patch.py lists them
+  "_70005_", "_70006_", "_70008_", "_70009_", "_70010_", "_70011_", "_70012_", "_70013_", "_70014_",
+  "_70015_", "_70016_", "_70017_", "_70018_", "_70019_", "_70020_", "_70021_", "_70022_", "_70023_",
+  "_70024_", "_70025_", "_70026_", "_70027_", "_70028_", "_70029_", "_70030_", "_70031_", "_70032_",
+  "_70033_", "_70034_", "_73833_", "_73836_", "_73839_", "_73840_", "_73843_", "_73845_", "_73846_",
+  "_73847_", "_73848_", "_75846_", "_75847_", "_75849_", "_75850_", "_75851_", "_75852_", "_75853_",
+  "_75854_", "_75855_", "_75856_", "_75930_", "_75935_", "_75941_", "_76104_", "_76105_", "_77244_",
+  "_77245_", "_77865_", "_77868_", "_77869_", "_77870_", "_78251_", "_78253_", "_78254_", "_78255_",
+  "_78256_", "_78257_", "_78258_", "_78259_", "_78260_", "_78261_", "_78262_", "_78263_", "_78264_",
+  "_78265_", "_78266_", "_78267_", "_78268_", "_78269_", "place4641", "place5484", "place5486", "place5795",
+  "place5796", "place5797",
 ]
-reason = "the ECO adds gates at the changed registers' inputs and takes out the gates that the change frees; fillers and decaps, removed and placed again around the new gates, are not counted by the check"
+reason = "the ECO adds gates at the changed registers' inputs, four synchronizer flops on core_clk leaves, and takes out the gates that the change frees; fillers and decaps, removed and placed again around the new gates, are not counted by the check"
 
 # release 1.3's own targets: setup and hold no lower than release 1.2's
 [[goal]]
@@ -89,9 +100,9 @@ reason = "Gray pointers, reset request and acknowledge toggles, the EOB toggle, 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_reset.u_tx_reset.reset_out"]
+from = ["u_clock_reset.u_tx_reset.reset_out", "u_clock_reset.u_rx0_reset.reset_out", "u_clock_reset.u_rx1_reset.reset_out"]
 modes = ["func"]
-reason = "the transmit reset, released in tx_clk, passes into core_clk through padl_sync"
+reason = "the transmit and lane resets, released in their own clocks, pass into core_clk through padl_sync"
 
 [[crossing]]
 scheme = "qualified"

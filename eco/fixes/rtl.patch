@@ -1,3 +1,34 @@
+diff -ruN a/rtl/padl.v b/rtl/padl.v
+--- a/rtl/padl.v
++++ b/rtl/padl.v
+@@ -64,6 +64,8 @@
+   wire rx1_rst_n_sync;
+   wire tx_rst_n_sync;
+   wire core_in_reset_aclk;
++  wire rx0_in_reset;
++  wire rx1_in_reset;
+   wire net_rx_valid_core;
+   wire net_tx_ready_core;
+   wire axi_awready;
+@@ -216,6 +218,8 @@
+     .rx1_rst_n_sync(rx1_rst_n_sync),
+     .tx_rst_n_sync(tx_rst_n_sync),
+     .core_in_reset_aclk(core_in_reset_aclk),
++    .rx0_in_reset(rx0_in_reset),
++    .rx1_in_reset(rx1_in_reset),
+     .rx0_locked_raw(rx0_locked_raw),
+     .rx1_locked_raw(rx1_locked_raw),
+     .rx0_locked(rx0_locked),
+@@ -489,7 +493,8 @@
+     .credit_poll(credit_poll),
+     .lane0_locked(rx0_locked),
+     .lane1_locked(rx1_locked),
+-    .aligned(aligned),
++    // the lanes read as not aligned while the core side sees a lane reset
++    .aligned(aligned & !rx0_in_reset & !rx1_in_reset),
+     .link_up(link_up),
+     .tx_burst(phy_tx_burst),
+     .phy_hibern8(phy_hibern8),
 diff -ruN a/rtl/padl_axi_slave.v b/rtl/padl_axi_slave.v
 --- a/rtl/padl_axi_slave.v
 +++ b/rtl/padl_axi_slave.v
@@ -32,6 +63,57 @@ diff -ruN a/rtl/padl_axi_slave.v b/rtl/padl_axi_slave.v
          busy <= 1'b0;
        end
        if (respond & issue_write) begin
+diff -ruN a/rtl/padl_clock_reset.v b/rtl/padl_clock_reset.v
+--- a/rtl/padl_clock_reset.v
++++ b/rtl/padl_clock_reset.v
+@@ -17,6 +17,8 @@
+   output wire rx1_rst_n_sync,
+   output wire tx_rst_n_sync,
+   output wire core_in_reset_aclk,
++  output wire rx0_in_reset,
++  output wire rx1_in_reset,
+   input  wire rx0_locked_raw,
+   input  wire rx1_locked_raw,
+   output wire rx0_locked,
+@@ -35,6 +37,10 @@
+ 
+   wire core_rst_n_aclk;
+   wire tx_rst_n_core;
++  wire rx0_rst_n_core;
++  wire rx1_rst_n_core;
++  wire rx0_locked_sync;
++  wire rx1_locked_sync;
+ 
+   reg       tx_rst_n_seen;
+   reg [3:0] tx_reset_hold;
+@@ -96,9 +102,26 @@
+     .clk(core_clk),
+     .rst_n(core_rst_n_sync),
+     .d({rx1_lock_lost_raw, rx0_lock_lost_raw, rx1_locked_raw, rx0_locked_raw}),
+-    .q({rx1_lock_lost, rx0_lock_lost, rx1_locked, rx0_locked})
++    .q({rx1_lock_lost, rx0_lock_lost, rx1_locked_sync, rx0_locked_sync})
+   );
+ 
++  // a lane reset asserts its synchronizer at once, also with the lane clock
++  // stopped, so the core side takes the lane as unlocked from this copy
++  padl_sync #(
++    .WIDTH(2),
++    .RESET_VALUE(2'b11)
++  ) u_rx_reset_sync (
++    .clk(core_clk),
++    .rst_n(core_rst_n_sync),
++    .d({rx1_rst_n_sync, rx0_rst_n_sync}),
++    .q({rx1_rst_n_core, rx0_rst_n_core})
++  );
++
++  assign rx0_in_reset = ~rx0_rst_n_core;
++  assign rx1_in_reset = ~rx1_rst_n_core;
++  assign rx0_locked = rx0_locked_sync & rx0_rst_n_core;
++  assign rx1_locked = rx1_locked_sync & rx1_rst_n_core;
++
+   padl_sync #(
+     .WIDTH(1),
+     .RESET_VALUE(1)
 diff -ruN a/rtl/padl_tx_core.v b/rtl/padl_tx_core.v
 --- a/rtl/padl_tx_core.v
 +++ b/rtl/padl_tx_core.v

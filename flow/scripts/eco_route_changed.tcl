@@ -158,7 +158,30 @@ if {$violations} {
   utl::error FLW 1002 "eco: $violations routing violations left"
 }
 
+# the placer's grid still holds the fillers that were taken out after it was
+# last read, and a filler placement on it fills no site, so it is read again
+# by a detailed placement with every cell locked
 if {$fillers} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      incr placed
+    }
+  }
+  if {$placed < $fillers / 2} {
+    utl::error FLW 1005 "eco: $placed fillers placed again of $fillers taken out"
+  }
 }
