@@ -355,3 +355,22 @@ out. For the top it changes:
 
 The register-file power figures rest on the kit's typical-only model, which charges every clock edge, and
 are estimates.
+
+Release 1.3, a functional ECO on release 1.2's final database, is in work and not signed off. It keeps
+the ports, pins, pin order, outline, supply straps, constraints, register map and the placement of
+every cell of release 1.2 but the gates that it frees. For the top it changes:
+
+* the AXI4-Lite slave raises no ready from the acceptance of a transfer until its response handshake,
+  so a master that holds ``bready`` or ``rready`` low gets no new ready meanwhile, as the interface
+  document (Register access) states
+* REPLAY_LAT no longer measures a NAC that arrives while the EOB's second half is written; such a NAC
+  is answered in the next burst
+* a link start that meets a frame whose SOF has not yet reached the lane buffers sends no RSS and leaves
+  REPLAY_COUNT as it was
+* a lane reset asserted while the lane clock is stopped is seen in core_clk two cycles later: STATUS
+  then reads that lane unlocked and the lanes not aligned, and the root clock enables and the power-mode
+  logic take the lane as unlocked
+* REPLAY_COUNT counts RSS stripes sent, and a rewind that comes before an earlier rewind's RSS shares it
+  (a correction of the interface document, not of the RTL)
+* the netlist, SPEF and Liberty models are new, and the top takes new views from release 1.3's release
+  build once it is signed off

@@ -38,6 +38,11 @@ figures of runs/signoff.csv.
      - run `rel-09 <../runs/rel-09.rst>`_, the same layout
      - SIGNOFF OPEN, 27 passed, equiv open on a tool row, with ``--record``; SIGNOFF FAIL on equiv with
        ``--release``
+   * - 1.3 (in work, not signed off)
+     - none yet
+     - development runs `fix-01 <../runs/fix-01.rst>`_ and `fix-02 <../runs/fix-02.rst>`_ on rel-10's
+       databases, configuration ``signoff/padl_eco_fix.toml``
+     - fix-02: SIGNOFF FAIL, 27 passed, electrical (slew) and goals (setup, hold) failed; no release run
 
 The release runs are rel-01 to rel-10. rel-01 (8a3a3b9) and rel-02 led to release 1.0. rel-03 (c2d1bd0)
 and rel-04 (bf2f57c) were stopped before sign-off, and rel-05 is release 1.1. rel-06 rebuilt release
@@ -392,3 +397,41 @@ and two slews over their limit. rel-09 routes inside release 1.1's guides, guard
 re-centres the transmit windows; its record gives the trials that led there. rel-10 rebuilt rel-09's
 layout at 34f0761 with the ordered resynthesis and passed; probe drt-03 found that the router marks the
 same spacing faults on release 1.1's final database with no edit at all.
+
+
+Release 1.3 (in work)
+=====================
+
+Release 1.3 is a functional ECO on release 1.2's final database and is not signed off. A functional
+review of release 1.2's RTL found four faults against the specification and the interface document
+(FR-1 to FR-4) and one fault of the interface document (FR-5); the design review gives each with its
+failing case and test.
+
+Changes
+-------
+
+* ``eco/fixes/rtl.patch``: the replay latency count is not started by a NAC that meets the EOB's second
+  half (FR-1); an SOF still waiting in the frame mux register does not count as a frame on the line at a
+  link start (FR-2); the AXI4-Lite slave raises no ready while a transfer is in progress (FR-3); each
+  lane's reset passes into core_clk through ``padl_sync``, and the lane reads unlocked and the lanes not
+  aligned while it is seen (FR-4).
+* ``eco/fixes/tb.patch``: the finding runs, as follow-on tests of existing runs (``+then`` takes a list),
+  and a check of the AXI4-Lite readies in every run. FR-1 to FR-4 fail on release 1.2's RTL and pass on
+  the fix; FR-5's run passes on both.
+* ``make eco-fix-src eco-fix-synth eco-fix-gates eco-fix-final``: the patched copy, its resynthesis in
+  ``abc_order.py``'s changed mode (release 1.1's mapping kept for the logic that matches it), the
+  patch by ``scripts/eco_patch.py``, the edit, placement and route of the changed nets by
+  ``flow/scripts/eco_fix.tcl`` and ``eco_route_changed.tcl``, and the finishing stages.
+* ``flow/scripts/eco_vt_swap_check.tcl``, an own copy of sign-off's frozen check, is out of the flow;
+  the frozen run of ``signoff/padl_eco_swap.toml`` stands for release 1.2's swap. Release 1.2's
+  databases do not change.
+* ``make signoff`` ends in release 1.3's sign-off; ``make signoff-eco`` gives release 1.2's.
+
+Known weaknesses
+----------------
+
+* fix-02 missed setup (+8.93 ps) and hold (+4.42 ps) against release 1.2's figures, and 128 pins broke
+  the slew limit (fix-02's record).
+* A clock leaf that gains a new flop's clock pin is routed anew, and the router moved two more clock nets
+  around them in fix-02.
+

@@ -389,6 +389,29 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router and sign-off)
      - 8,756 std cells, 3,371 macros
      - `rel-10 <rel-10.rst>`_
+   * - fix-01
+     - 3998da0 (release 1.3's first cut, FR-1 to FR-3), on a copy of rel-10's build
+     - release 1.3's ECO on release 1.2's final database, sign-off on a copy: SIGNOFF FAIL, 25 passed
+       (crossings, frozen, lvs, electrical, record); equiv, rtl, gatesim, DRC and goals passed;
+       174 nets rerouted
+     - +12.1 (setup, lane 1 transmit window)
+     -
+     - +5.72 at FF
+     - 0
+     - 0 (router and sign-off)
+     - 8,762 std cells, 3,371 macros
+     - `fix-01 <fix-01.rst>`_
+   * - fix-02
+     - b20cc0f (FR-1 to FR-4, finding runs), on a copy of rel-10's build
+     - release 1.3's ECO, ``signoff run signoff/padl_eco_fix.toml``: SIGNOFF FAIL, 27 passed
+       (electrical: 128 slews over, goals: setup and hold); own checks passed; 634 nets rerouted
+     - +8.9 (stripe state to lane write data)
+     -
+     - +4.42 at FF (a scan input)
+     - 0
+     - 0 (router and sign-off)
+     - 8,770 std cells, 3,371 macros
+     - `fix-02 <fix-02.rst>`_
 
 Probes
 ------
@@ -398,6 +421,9 @@ Runs that change no layout and answer one question:
 - `drt-03 <drt-03.rst>`_: the router on release 1.1's routed databases with nothing changed
   (``scripts/drt_reload_probe.tcl``, rel-09's rebuild of release 1.1): 1,101 metal-spacing markers in
   its first pass on the final database, 1,453 on the route stage's own output.
+- `drt-04 <drt-04.rst>`_: the cause of those markers (tapered non-default-rule clock wires read back
+  at double spacing) and whole-block trials of routing only changed nets on release 1.2's final
+  database: 0 violations, 21 to 63 nets rerouted, no clock net moved.
 
 Testbench runs
 --------------

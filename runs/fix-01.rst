@@ -1,7 +1,7 @@
 fix-01: the functional ECO's first whole run, FR-1 to FR-3, on release 1.2's final database
 ============================================================================================
 
-The first cut of release 1.3 (commit a505b82, with ``eco/fixes/rtl.patch`` holding only the fixes of
+The first cut of release 1.3 (commit 3998da0, with ``eco/fixes/rtl.patch`` holding only the fixes of
 FR-1 to FR-3 and no bench change) ran ``make eco-fix-final NUM_CORES=5`` on a copy of rel-10's build, whose
 release 1.1 and release 1.2 databases carry rel-10's SHA-256. The ECO's final database, GDS and
 resynthesis were then copied aside and sign-off ran on them with a scratch copy of

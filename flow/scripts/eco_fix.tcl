@@ -338,10 +338,14 @@ puts $report "slack in ps through each cell's output, func, worst of slow and fa
 puts $report ""
 
 # load isolation
-# a database net below the setup margin that the new cells tap gets a buffer
-# beside its driver for them, so that their pins and wire do not load it;
-# each round's buffers change the loads, so the nets are judged again
+# a database net below the setup margin that the new cells tap, or whose slew
+# at a new cell's pin passes the guard, gets a buffer beside its driver for
+# them, so that their pins and wire do not load it; each round's buffers change
+# the loads, so the nets are judged again. Without the slew guard a tapped
+# register output far from the new gates read 718 ps at SS in sign-off
+set slew_guard [expr {[info exists ::env(ECO_FIX_SLEW_GUARD)] ? $::env(ECO_FIX_SLEW_GUARD) : 200.0}]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set strong_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set buffers {}
 for {set round 1} {$round <= 3} {incr round} {
   set added {}
@@ -358,11 +362,20 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
     set slack [get_property [get_pins $driver_name] slack_max]
-    if {$slack eq "" || $slack >= $setup_margin} {
+    set slew 0.0
+    foreach iterm $iterms {
+      set pin_slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$pin_slew ne "" && $pin_slew > $slew} {
+        set slew $pin_slew
+      }
+    }
+    set slow [expr {$slack ne "" && $slack < $setup_margin}]
+    if {!$slow && $slew <= $slew_guard} {
       continue
     }
     set index [expr {[dict size $buffers] + 1}]
-    set buffer [odb::dbInst_create $block $buffer_master eco_fix_isolate_$index]
+    set buffer [odb::dbInst_create $block [expr {$slew > $slew_guard ? $strong_master : $buffer_master}] \
+      eco_fix_isolate_$index]
     set isolated [odb::dbNet_create $block eco_fix_isolate_net_$index]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $isolated
@@ -378,7 +391,8 @@ for {set round 1} {$round <= 3} {incr round} {
     dict unset tapped $name
     dict set touched [$isolated getName] 1
     lappend new_cells $buffer
-    utl::info FLW 988 [format "eco fix: %s isolates %s, %.2f ps at %s" [$buffer getName] $name $slack $driver_name]
+    utl::info FLW 988 [format "eco fix: %s isolates %s, %s ps of slack at %s, %.1f ps of slew at the new pins" \
+      [$buffer getName] $name $slack $driver_name $slew]
   }
   if {![dict size $added]} {
     break

@@ -21,6 +21,22 @@ changes, known weaknesses and moved figures) and the [runs](runs/README.rst) wit
 
 ## Status
 
+**Release 1.3 is in work and not signed off.** It is a functional ECO on release 1.2's final database
+that fixes four faults found by reading the RTL against the specification and the interface document
+(FR-1 to FR-4 in the [design review](doc/design_review.rst)): REPLAY_LAT measured a NAC that met the
+EOB's second half, an INIT_REQ sent an RSS while a frame's SOF still waited in the mux register, the
+AXI4-Lite readies rose again while a response waited, and a lane reset with its clock stopped was not
+seen in core_clk. A fifth finding (FR-5) was a fault of the interface document, which is corrected. The
+RTL and bench changes are patches in `eco/fixes/`, applied to their own copy after release 1.2's patch;
+`scripts/eco_patch.py` finds the changed registers' new gates by random simulation against release
+1.2's netlist, `flow/scripts/eco_fix.tcl` makes the edits on release 1.2's final database, and
+`flow/scripts/eco_route_changed.tcl` routes only the changed nets (configuration
+`signoff/padl_eco_fix.toml`). The development runs on rel-10's databases ([fix-01](runs/fix-01.rst),
+[fix-02](runs/fix-02.rst)) pass equivalence, the bench with the finding runs, gate-level runs, frozen,
+DRC, LVS and the own checks, with 174 and 634 nets rerouted against release 1.2's 16,394, but fix-02
+misses the setup and hold goals (+8.93 and +4.42 ps against +12.10 and +5.34) and the slew limit on
+128 pins. No release run of release 1.3 has been made, and no figure below is release 1.3's.
+
 **Release 1.2 is signed off.** It is a power recovery ECO on release 1.1's final database: a clock
 gate at each of the 24 register-file ports, placed by each macro's clock pin, and a threshold-voltage
 swap that moves 16,886 cells to a higher threshold and four transmit-path cells to a lower one, with no
@@ -78,15 +94,24 @@ is an estimate.
 
 ## Open items
 
-- **Stage 1 reroutes every signal net**, inside release 1.1's global-route guides (16,394 nets' wires
-  differ), where the ECO asks for the changed nets alone. Three ways of routing only the changed nets
-  failed: on the hold ECO's cut-down copy (corner-spacing markers against held wires, pwr-01), on the
-  whole block with release 1.1's wires kept (about 1,100 pin spacing markers and DRT-1231, rel-07), and
-  that with every access point made anew. Probe [drt-03](runs/drt-03.rst) found the markers' source:
-  the router, run again on release 1.1's final database with no edit at all, marks the same 1,101
-  metal-spacing faults (702 of them between the clock trees' first-level nets, which carry the tree's
-  non-default rule, and the rails) and mends none, while sign-off's DRC passes that layout. Not tried:
-  taking the non-default rule off those nets for the ECO's route.
+- **Release 1.3 misses its setup and hold goals** in fix-02 (+8.93 ps against +12.10, +4.42 ps against
+  +5.34) and 128 pins over the slew limit. The slew and setup misses come from long new wires on tapped
+  nets, which the stage now isolates by slew too (run fix-03). The hold miss lies behind a clock net that
+  the router moved while routing the clock leaves that gained FR-4's synchronizers; routing a clock leaf
+  that gains a pin without moving its neighbours is not solved.
+- **Release 1.3 has no release run.** `make signoff` from a clean checkout builds release 1.1, release
+  1.2 and release 1.3 in turn and ends in release 1.3's sign-off; it has not been run.
+- FR-2's test covers an INIT_REQ during the preamble only; the waits for lane-buffer room and behind an
+  SOS are not reached from the ports. FR-5's test never brought two rewinds before one RSS in the bench,
+  so the shared RSS itself is not exercised.
+- The changed-mode resynthesis maps release 1.1's ABC input again and keeps only the cones that still
+  match, so the changed cones are mapped alone and without timing context (48,700 synthesised cells
+  against 48,516).
+- **Release 1.2's stage 1 reroutes every signal net**, inside release 1.1's global-route guides (16,394
+  nets' wires differ). Probe [drt-04](runs/drt-04.rst) found the cause of the markers that stopped every
+  route keeping the wires: the router reads the clock tree's tapered non-default-rule wires back at
+  double spacing. Release 1.3's route lifts the rule for the route and puts those wires back; release
+  1.2 stays as built.
 - **Clock cells keep their flavour.** Swapping them cut leakage by 48% in a trial but moved the port
   budgets' reference register and cost an input-port path 5 ps, so 0.721 of the 0.898 mW idle leakage
   stays in the clock trees.
@@ -98,9 +123,6 @@ is an estimate.
 - CI (`make ci`) took 560 s at d2c96b6 on an idle machine and 599 s at 34f0761 at nice 19 beside a
   release run's placement and routing, but 1,694 s at 63404ce beside a detailed route: on a loaded
   machine it can miss the 20 minutes asked.
-- The resynthesis takes release 1.1's order over only where the patched logic equals release 1.1's, as
-  it does for this patch (clock gates and wiring only); a patch that changes logic stops
-  `make eco-synth` with the wrapper's error.
 
 Release 1.1's known weaknesses, which release 1.2 keeps, are listed in the
 [release notes](doc/release_notes.rst).
@@ -114,14 +136,16 @@ the Debian package `rumur`.
 
 The test command is `make ci`. `.ci/run` installs make, python3, git and patch where missing, fails
 when `signoff`, `yosys`, `openroad`, `verilator` or `iverilog` is missing, and calls `make ci`: the
-sources' sign-off (lock, design, bench, coverage, mutants), the ECO configuration's lock, design and
-bench on the patched sources, and the flow through placement with `signoff run --early`. CI times are
+sources' sign-off (lock, design, bench, coverage, mutants), the newest ECO configuration's lock, design
+and bench on its patched sources and bench, and the flow through placement with `signoff run --early`. CI times are
 listed with the [runs](runs/README.rst).
 
 ```
 make ci          # the test command
-make signoff     # release 1.1's layout, the power recovery ECO on it, its sign-off and own checks
+make signoff     # release 1.1's layout, release 1.2's ECO, release 1.3's ECO, its sign-off and own checks
+make signoff-eco     # release 1.2's sign-off and own checks
 make signoff-base    # release 1.1's sign-off and own checks on the base layout
+make eco-fix-src eco-fix-synth eco-fix-gates eco-fix-final   # release 1.3's stages one by one
 make final       # release 1.1's layout through routing, the hold ECO and GDS
 make eco-src eco-synth eco-gates eco-swap eco-final   # the ECO's stages one by one
 make rf-clocks clock-report scan-shift power-ratio xcheck   # own checks
@@ -131,7 +155,7 @@ make model       # the Murphi models of the data link
 ```
 
 Release 1.2 is rebuilt by `make signoff RUN=rel-10` in a clean checkout of 34f0761 (or e60fa76) with an
-empty build folder (2 h 45 min on ten threads in rel-10), then `signoff run signoff/padl_eco.toml
+empty build folder (at later commits `make signoff-eco` gives its sign-off) (2 h 45 min on ten threads in rel-10), then `signoff run signoff/padl_eco.toml
 --release`. Release 1.1 is rebuilt by `make signoff RUN=rel-05` in a
 clean checkout of 2c487da, then `signoff run signoff/padl.toml --release`; at later commits
 `make signoff-base` gives its sign-off on the same layout. The hand-off views (GDS, LEF, Liberty at
