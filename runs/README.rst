@@ -412,6 +412,17 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router and sign-off)
      - 8,770 std cells, 3,371 macros
      - `fix-02 <fix-02.rst>`_
+   * - fix-03
+     - 9372bb6 (fix-02 with the slew guard on tapped nets), on a copy of rel-10's build
+     - release 1.3's ECO, ``signoff run signoff/padl_eco_fix.toml``: electrical (1 slew over) and the
+       hold goal failed; picture ``fix-03-units.png``
+     - +12.1 (setup, lane 1 transmit window)
+     -
+     - +4.43 at FF (a scan input)
+     - 0
+     - 0 (router)
+     - 3,371 macros
+     - `fix-03 <fix-03.rst>`_
 
 Probes
 ------
@@ -451,6 +462,11 @@ beside the flow through placement with its floorplan and scan check and the earl
    * - commit
      - conditions
      - ``make ci``
+   * - b20cc0f
+     - a fresh clone with an empty build folder, an empty HOME and only PATH, FLOW_HOME, PYTHON_EXE and
+       PDK_ROOT in the environment, at nice 19 beside fix-02's sign-off and fix-03's route; the ECO part
+       now runs release 1.3's configuration with the finding runs
+     - 820 s. ``.ci/run`` passed
    * - 34f0761
      - a fresh clone with an empty build folder, an empty HOME and only PATH, FLOW_HOME, PYTHON_EXE and
        PDK_ROOT in the environment, at nice 19 beside rel-10's placement and routing on ten threads

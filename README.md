@@ -32,10 +32,11 @@ RTL and bench changes are patches in `eco/fixes/`, applied to their own copy aft
 1.2's netlist, `flow/scripts/eco_fix.tcl` makes the edits on release 1.2's final database, and
 `flow/scripts/eco_route_changed.tcl` routes only the changed nets (configuration
 `signoff/padl_eco_fix.toml`). The development runs on rel-10's databases ([fix-01](runs/fix-01.rst),
-[fix-02](runs/fix-02.rst)) pass equivalence, the bench with the finding runs, gate-level runs, frozen,
-DRC, LVS and the own checks, with 174 and 634 nets rerouted against release 1.2's 16,394, but fix-02
-misses the setup and hold goals (+8.93 and +4.42 ps against +12.10 and +5.34) and the slew limit on
-128 pins. No release run of release 1.3 has been made, and no figure below is release 1.3's.
+[fix-02](runs/fix-02.rst), [fix-03](runs/fix-03.rst)) pass equivalence, the bench with the finding
+runs, gate-level runs, frozen, DRC, LVS and the own checks, with 174 to 634 nets rerouted against
+release 1.2's 16,394. fix-03 (commit 9372bb6) meets the setup goal (+12.10 ps) but misses the hold goal
+(+4.43 ps at FF against +5.34) and the slew limit on one pin (352 ps against 320). No release run of
+release 1.3 has been made, and no figure below is release 1.3's.
 
 **Release 1.2 is signed off.** It is a power recovery ECO on release 1.1's final database: a clock
 gate at each of the 24 register-file ports, placed by each macro's clock pin, and a threshold-voltage
@@ -94,11 +95,12 @@ is an estimate.
 
 ## Open items
 
-- **Release 1.3 misses its setup and hold goals** in fix-02 (+8.93 ps against +12.10, +4.42 ps against
-  +5.34) and 128 pins over the slew limit. The slew and setup misses come from long new wires on tapped
-  nets, which the stage now isolates by slew too (run fix-03). The hold miss lies behind a clock net that
-  the router moved while routing the clock leaves that gained FR-4's synchronizers; routing a clock leaf
-  that gains a pin without moving its neighbours is not solved.
+- **Release 1.3 misses its hold goal and one slew** in fix-03: +4.43 ps at FF against release 1.2's
+  +5.34, on a scan input of the receive buffer far from the edits whose capture clock arrives 4.8 ps
+  later than in rel-10 (likely coupling of changed nets routed beside clock wires whose spacing rule is
+  lifted for the route, not confirmed), and 352 ps at one new gate's input behind a load-isolation
+  buffer. fix-02 had also missed setup (+8.93 ps) and 128 slews, which the slew guard on tapped nets
+  mended. Not tried: a hold ECO on the routed database, and a better-placed isolation buffer.
 - **Release 1.3 has no release run.** `make signoff` from a clean checkout builds release 1.1, release
   1.2 and release 1.3 in turn and ends in release 1.3's sign-off; it has not been run.
 - FR-2's test covers an INIT_REQ during the preamble only; the waits for lane-buffer room and behind an
