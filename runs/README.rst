@@ -415,13 +415,13 @@ its 10% derate and is an estimate on the macro paths.
    * - fix-03
      - 9372bb6 (fix-02 with the slew guard on tapped nets), on a copy of rel-10's build
      - release 1.3's ECO, ``signoff run signoff/padl_eco_fix.toml``: electrical (1 slew over) and the
-       hold goal failed; picture ``fix-03-units.png``
+       hold goal failed, 27 passed; own checks passed; 688 nets rerouted; picture ``fix-03-units.png``
      - +12.1 (setup, lane 1 transmit window)
      -
      - +4.43 at FF (a scan input)
      - 0
-     - 0 (router)
-     - 3,371 macros
+     - 0 (router and sign-off)
+     - 8,776 std cells, 3,371 macros
      - `fix-03 <fix-03.rst>`_
 
 Probes

@@ -14,7 +14,13 @@ without ``--record`` and the own checks (20:44 to about 21:15 UTC)::
    [INFO DRT-0199]   Number of violations = 2194.   (then 54, 41, 0)
    [INFO FLW-1003] eco: 320 wires with a non-default rule kept, 0 moved by the router
 
-No clock net outside the changed set moved this time (no FLW-1004).
+No clock net outside the changed set moved this time (no FLW-1004). Sign-off ended
+``SIGNOFF FAIL padl-eco-fix: 27 passed; failed: electrical, goals, record`` (record because the run
+wrote no row): equiv (6 of 6), rtl (7 of 7), gatesim (24 of 24), the bench with the finding runs (19
+of 19), coverage, mutants, crossings, frozen, DRC, LVS, routing, power and IR passed, with
+``nets_rerouted`` 688, 291 cells added (the patch's 199 gates, 88 isolation buffers, the 4 new flops),
+83 removed, none moved, and 46.18 mW at the workload. The own checks run beside it (scan shift, the
+four-state runs, clock report and transmit skew, power ratio) passed.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +41,10 @@ No clock net outside the changed set moved this time (no FLW-1004).
      - 0
      - 128 pins
      - 1 pin, ``eco_fix_154/A`` 352 ps
+   * - ``nets_rerouted`` (at most 2,000)
+     - 16,394
+     - 634
+     - 688
 
 Hold
 ----

@@ -33,9 +33,10 @@ RTL and bench changes are patches in `eco/fixes/`, applied to their own copy aft
 `flow/scripts/eco_route_changed.tcl` routes only the changed nets (configuration
 `signoff/padl_eco_fix.toml`). The development runs on rel-10's databases ([fix-01](runs/fix-01.rst),
 [fix-02](runs/fix-02.rst), [fix-03](runs/fix-03.rst)) pass equivalence, the bench with the finding
-runs, gate-level runs, frozen, DRC, LVS and the own checks, with 174 to 634 nets rerouted against
+runs, gate-level runs, frozen, DRC, LVS and the own checks, with 174 to 688 nets rerouted against
 release 1.2's 16,394. fix-03 (commit 9372bb6) meets the setup goal (+12.10 ps) but misses the hold goal
-(+4.43 ps at FF against +5.34) and the slew limit on one pin (352 ps against 320). No release run of
+(+4.43 ps at FF against +5.34) and the slew limit on one pin (352 ps against 320), so its sign-off ended
+SIGNOFF FAIL with 27 passed. Both misses stand in `signoff/pending`. No release run of
 release 1.3 has been made, and no figure below is release 1.3's.
 
 **Release 1.2 is signed off.** It is a power recovery ECO on release 1.1's final database: a clock
