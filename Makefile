@@ -288,6 +288,21 @@ $(ECO_FIX_RESULTS)/6_final.gds: $(ECO_FIX_RESULTS)/5_6_fix.odb
 	$(ORFS) FLOW_VARIANT=eco_fix do-gds
 	test -s $@
 
+# the design's bench: a copy of the locked bench with the project's own runs
+# and checks added by tests/cases/padl_tb.patch. The copy is made again when
+# the inputs' content changes
+BENCH_INPUTS = $(sort $(wildcard tb/*)) tests/cases/padl_tb.patch
+
+.PHONY: bench-src
+
+bench-src: build/bench/inputs.sha256
+
+build/bench/inputs.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum $(BENCH_INPUTS) > $@.new
+	if cmp -s $@.new $@ && test -f build/bench/tb/padl_tb.sv; then rm $@.new; \
+	else rm -rf build/bench/tb && cp -r tb build/bench/ && patch -s -d build/bench -p1 < tests/cases/padl_tb.patch && mv $@.new $@; fi
+
 # one stage without the dependency check, for work on a copied database
 do-%:
 	$(ORFS) $@
@@ -479,7 +494,7 @@ picture:
 ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci-sources ci-eco ci-place
 
-ci-sources:
+ci-sources: bench-src
 	signoff run signoff/padl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-sources
 
 # the newest ECO's configuration on its patched RTL and bench

@@ -23,6 +23,7 @@
     "rtl/padl_rx_stream.v",
     "rtl/padl_scrambler.v",
     "rtl/padl_sram_128x64.v",
+    "rtl/padl_sram_clock_gate.v",
     "rtl/padl_sync.v",
     "rtl/padl_tx_core.v",
     "rtl/padl_tx_gearbox.v",
@@ -93,8 +94,8 @@
     "files": [
       "sim/fakeregfile_128x64.v",
       "model/padl_ref_pkg.sv",
-      "tb/padl_phy_model.sv",
-      "tb/padl_tb.sv"
+      "build/bench/tb/padl_phy_model.sv",
+      "build/bench/tb/padl_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -102,15 +103,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=replay",
-      "+test=timeout",
+      "+test=replay +then=eob_nac",
+      "+test=timeout +then=nac_pair",
       "+test=credit",
       "+test=deskew +then=burst_end",
-      "+test=resets +then=relock",
+      "+test=resets +then=relock,lane_stop",
       "+test=pacp",
       "+test=idle",
-      "+test=axi",
-      "+test=errors",
+      "+test=axi +then=axi_hold",
+      "+test=errors +then=restart",
       "+test=offsets",
       "+test=search"
     ]

@@ -64,6 +64,8 @@ module padl #(
   wire rx1_rst_n_sync;
   wire tx_rst_n_sync;
   wire core_in_reset_aclk;
+  wire rx0_in_reset;
+  wire rx1_in_reset;
   wire net_rx_valid_core;
   wire net_tx_ready_core;
   wire axi_awready;
@@ -216,6 +218,8 @@ module padl #(
     .rx1_rst_n_sync(rx1_rst_n_sync),
     .tx_rst_n_sync(tx_rst_n_sync),
     .core_in_reset_aclk(core_in_reset_aclk),
+    .rx0_in_reset(rx0_in_reset),
+    .rx1_in_reset(rx1_in_reset),
     .rx0_locked_raw(rx0_locked_raw),
     .rx1_locked_raw(rx1_locked_raw),
     .rx0_locked(rx0_locked),
@@ -311,6 +315,7 @@ module padl #(
   ) u_rx_core (
     .clk(clk_rx),
     .clk_mem(clk_mem),
+    .scan_en(scan_en),
     .rst_n(core_rst_n_sync),
     .eb0_valid(eb0_valid),
     .eb0_ready(eb0_ready),
@@ -369,6 +374,7 @@ module padl #(
   padl_tx_core u_tx_core (
     .clk(clk_tx),
     .clk_mem(clk_mem),
+    .scan_en(scan_en),
     .rst_n(core_rst_n_sync),
     .net_tx_valid(net_tx_valid),
     .net_tx_ready(net_tx_ready_core),
@@ -487,7 +493,8 @@ module padl #(
     .credit_poll(credit_poll),
     .lane0_locked(rx0_locked),
     .lane1_locked(rx1_locked),
-    .aligned(aligned),
+    // the lanes read as not aligned while the core side sees a lane reset
+    .aligned(aligned & !rx0_in_reset & !rx1_in_reset),
     .link_up(link_up),
     .tx_burst(phy_tx_burst),
     .phy_hibern8(phy_hibern8),

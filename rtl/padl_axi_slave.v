@@ -66,6 +66,8 @@ module padl_axi_slave (
   wire aw_full_next = aw_take | (aw_full & ~start_write);
   wire w_full_next = w_take | (w_full & ~start_write);
   wire ar_full_next = ar_take | (ar_full & ~start_read);
+  wire response_taken = (bvalid & s_axi_bready) | (rvalid & s_axi_rready);
+  wire busy_next = start_write | start_read | (busy & ~response_taken);
 
   // address and data holding
   always @(posedge aclk) begin
@@ -94,9 +96,9 @@ module padl_axi_slave (
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       ar_full <= ar_full_next;
-      awready <= ~core_in_reset & ~aw_full_next;
-      wready <= ~core_in_reset & ~w_full_next;
-      arready <= ~core_in_reset & ~ar_full_next;
+      awready <= ~core_in_reset & ~aw_full_next & ~busy_next;
+      wready <= ~core_in_reset & ~w_full_next & ~busy_next;
+      arready <= ~core_in_reset & ~ar_full_next & ~busy_next;
     end
   end
 
@@ -117,7 +119,7 @@ module padl_axi_slave (
       if (start_write | start_read) begin
         busy <= 1'b1;
         issue_write <= start_write;
-      end else if ((bvalid & s_axi_bready) | (rvalid & s_axi_rready)) begin
+      end else if (response_taken) begin
         busy <= 1'b0;
       end
       if (respond & issue_write) begin

@@ -17,6 +17,8 @@ module padl_clock_reset (
   output wire rx1_rst_n_sync,
   output wire tx_rst_n_sync,
   output wire core_in_reset_aclk,
+  output wire rx0_in_reset,
+  output wire rx1_in_reset,
   input  wire rx0_locked_raw,
   input  wire rx1_locked_raw,
   output wire rx0_locked,
@@ -35,6 +37,10 @@ module padl_clock_reset (
 
   wire core_rst_n_aclk;
   wire tx_rst_n_core;
+  wire rx0_rst_n_core;
+  wire rx1_rst_n_core;
+  wire rx0_locked_sync;
+  wire rx1_locked_sync;
 
   reg       tx_rst_n_seen;
   reg [3:0] tx_reset_hold;
@@ -96,8 +102,25 @@ module padl_clock_reset (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
     .d({rx1_lock_lost_raw, rx0_lock_lost_raw, rx1_locked_raw, rx0_locked_raw}),
-    .q({rx1_lock_lost, rx0_lock_lost, rx1_locked, rx0_locked})
+    .q({rx1_lock_lost, rx0_lock_lost, rx1_locked_sync, rx0_locked_sync})
   );
+
+  // a lane reset asserts its synchronizer at once, also with the lane clock
+  // stopped, so the core side takes the lane as unlocked from this copy
+  padl_sync #(
+    .WIDTH(2),
+    .RESET_VALUE(2'b11)
+  ) u_rx_reset_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n_sync),
+    .d({rx1_rst_n_sync, rx0_rst_n_sync}),
+    .q({rx1_rst_n_core, rx0_rst_n_core})
+  );
+
+  assign rx0_in_reset = ~rx0_rst_n_core;
+  assign rx1_in_reset = ~rx1_rst_n_core;
+  assign rx0_locked = rx0_locked_sync & rx0_rst_n_core;
+  assign rx1_locked = rx1_locked_sync & rx1_rst_n_core;
 
   padl_sync #(
     .WIDTH(1),

@@ -1,6 +1,7 @@
 module padl_replay_buffer (
   input  wire        clk,
   input  wire        clk_mem,
+  input  wire        test_en,
   input  wire        rst_n,
 
   input  wire        wr_en,
@@ -88,6 +89,7 @@ module padl_replay_buffer (
 
   padl_sram_128x64 u_tc0_bank0 (
     .clk(clk_mem),
+    .test_en(test_en),
     .wr_en(write_select[0]),
     .wr_addr(write_addr),
     .wr_data(write_data),
@@ -98,6 +100,7 @@ module padl_replay_buffer (
 
   padl_sram_128x64 u_tc0_bank1 (
     .clk(clk_mem),
+    .test_en(test_en),
     .wr_en(write_select[1]),
     .wr_addr(write_addr),
     .wr_data(write_data),
@@ -108,6 +111,7 @@ module padl_replay_buffer (
 
   padl_sram_128x64 u_tc0_bank2 (
     .clk(clk_mem),
+    .test_en(test_en),
     .wr_en(write_select[2]),
     .wr_addr(write_addr),
     .wr_data(write_data),
@@ -118,6 +122,7 @@ module padl_replay_buffer (
 
   padl_sram_128x64 u_tc0_bank3 (
     .clk(clk_mem),
+    .test_en(test_en),
     .wr_en(write_select[3]),
     .wr_addr(write_addr),
     .wr_data(write_data),
@@ -128,6 +133,7 @@ module padl_replay_buffer (
 
   padl_sram_128x64 u_tc1_bank0 (
     .clk(clk_mem),
+    .test_en(test_en),
     .wr_en(write_select[4]),
     .wr_addr(write_addr),
     .wr_data(write_data),
@@ -138,6 +144,7 @@ module padl_replay_buffer (
 
   padl_sram_128x64 u_tc1_bank1 (
     .clk(clk_mem),
+    .test_en(test_en),
     .wr_en(write_select[5]),
     .wr_addr(write_addr),
     .wr_data(write_data),
@@ -148,6 +155,7 @@ module padl_replay_buffer (
 
   padl_sram_128x64 u_tc1_bank2 (
     .clk(clk_mem),
+    .test_en(test_en),
     .wr_en(write_select[6]),
     .wr_addr(write_addr),
     .wr_data(write_data),
@@ -158,6 +166,7 @@ module padl_replay_buffer (
 
   padl_sram_128x64 u_tc1_bank3 (
     .clk(clk_mem),
+    .test_en(test_en),
     .wr_en(write_select[7]),
     .wr_addr(write_addr),
     .wr_data(write_data),

@@ -1,6 +1,7 @@
 module padl_rx_buffer (
   input  wire        clk,
   input  wire        clk_mem,
+  input  wire        test_en,
   input  wire        rst_n,
   input  wire        bw_start,
   input  wire        bw_tc,
@@ -191,6 +192,7 @@ module padl_rx_buffer (
 
   padl_sram_128x64 u_tc0_bank0 (
     .clk(clk_mem),
+    .test_en(test_en),
     .wr_en(wr_en[0]),
     .wr_addr(wr_addr[6:0]),
     .wr_data(wr_data),
@@ -201,6 +203,7 @@ module padl_rx_buffer (
 
   padl_sram_128x64 u_tc0_bank1 (
     .clk(clk_mem),
+    .test_en(test_en),
     .wr_en(wr_en[1]),
     .wr_addr(wr_addr[6:0]),
     .wr_data(wr_data),
@@ -211,6 +214,7 @@ module padl_rx_buffer (
 
   padl_sram_128x64 u_tc1_bank0 (
     .clk(clk_mem),
+    .test_en(test_en),
     .wr_en(wr_en[2]),
     .wr_addr(wr_addr[6:0]),
     .wr_data(wr_data),
@@ -221,6 +225,7 @@ module padl_rx_buffer (
 
   padl_sram_128x64 u_tc1_bank1 (
     .clk(clk_mem),
+    .test_en(test_en),
     .wr_en(wr_en[3]),
     .wr_addr(wr_addr[6:0]),
     .wr_data(wr_data),

@@ -3,6 +3,7 @@ module padl_rx_core #(
 ) (
   input  wire        clk,
   input  wire        clk_mem,
+  input  wire        scan_en,
   input  wire        rst_n,
   input  wire        eb0_valid,
   output wire        eb0_ready,
@@ -231,6 +232,7 @@ module padl_rx_core #(
   padl_rx_buffer u_rx_buffer (
     .clk(clk),
     .clk_mem(clk_mem),
+    .test_en(scan_en),
     .rst_n(rst_n),
     .bw_start(bw_start),
     .bw_tc(bw_tc),

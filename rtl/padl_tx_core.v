@@ -1,6 +1,7 @@
 module padl_tx_core (
   input  wire        clk,
   input  wire        clk_mem,
+  input  wire        scan_en,
   input  wire        rst_n,
 
   input  wire        net_tx_valid,
@@ -99,6 +100,7 @@ module padl_tx_core (
   wire        burst_abort;
   wire        hold;
   wire        first_written;
+  wire        eob_drain;
   wire        rss_sent;
   wire        link_cut;
   wire        link_work;
@@ -139,6 +141,7 @@ module padl_tx_core (
   padl_replay_buffer u_replay_buffer (
     .clk(clk),
     .clk_mem(clk_mem),
+    .test_en(scan_en),
     .rst_n(rst_n),
     .wr_en(wr_en),
     .wr_tc(wr_tc),
@@ -201,6 +204,7 @@ module padl_tx_core (
     .m_first(m_first),
     .take(take),
     .burst_run(burst_run),
+    .eob_drain(eob_drain),
     .burst_abort(burst_abort),
     .hold(hold),
     .first_written(first_written),
@@ -236,6 +240,7 @@ module padl_tx_core (
     .link_flight(link_flight),
     .replay_wait(replay_wait),
     .burst_run(burst_run),
+    .eob_drain(eob_drain),
     .burst_abort(burst_abort),
     .hold(hold),
     .first_written(first_written),

@@ -52,6 +52,7 @@ module padl_tx_link (
   output wire        m_first,
   input  wire        take,
   input  wire        burst_run,
+  input  wire        eob_drain,
   input  wire        burst_abort,
   input  wire        hold,
   input  wire        first_written,
@@ -680,7 +681,8 @@ module padl_tx_link (
 
   // link start
   // an init cuts only a frame already started on the line, so a link start sends no rss
-  wire frame_open = !at_boundary | (m_valid_q & (m_kind == KIND_EOF));
+  wire sof_waiting = m_valid_q & (m_kind == KIND_SOF) & !take;
+  wire frame_open = (!at_boundary & !sof_waiting) | (m_valid_q & (m_kind == KIND_EOF));
 
   // no frame is taken before the first afc of both classes, since until then a repeated
   // init request still on the line would reset a class that holds frames
@@ -759,7 +761,8 @@ module padl_tx_link (
       if (init_event || (rewind && !(nac_event && burst_run))) begin
         lat_run <= 1'b0;
       end else if (rewind) begin
-        lat_run <= 1'b1;
+        // a nac that meets the eob's second half is answered in the next burst, so it is not measured
+        lat_run <= !eob_drain;
         lat_count <= 8'd3;
       end else if (rewind_done && !replay_pending) begin
         lat_run <= 1'b0;

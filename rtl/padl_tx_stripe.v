@@ -15,6 +15,7 @@ module padl_tx_stripe (
   input  wire        link_flight,
   input  wire        replay_wait,
   output wire        burst_run,
+  output wire        eob_drain,
   output reg         burst_abort,
   output wire        hold,
   output reg         first_written,
@@ -195,6 +196,7 @@ module padl_tx_stripe (
   assign take = action == ACT_WORD;
   assign hold = end_req;
   assign burst_run = running;
+  assign eob_drain = set_half & (set_type == SET_EOB);
 
   wire set_b_done = action == ACT_SET_B;
   wire stripe_done = set_b_done

@@ -382,54 +382,69 @@ utl::info FLW 955 [format "core_clk registers: %d delay buffers of the tree buil
   $removed $delayed [expr {$last_arrival - $first_arrival}] $spread_before]
 
 # register file clocks
-# the tree builder drives six register files from one buffer at up to 450 ps
-# of slew, so each macro gets its own buffer beside its clock pins
+# each register-file port has its own clock gate (padl_sram_clock_gate). The
+# gates go beside their macro's clock pins, and one clock buffer beside them
+# drives both, since the tree builder drove six macros' gates from one buffer
+# across the buffer column
 set mem_buffers {}
+set mem_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set rclk [$inst findITerm rclk]
-  set net [$rclk getNet]
+  set box [$inst getBBox]
+  set gates {}
+  foreach term {rclk wclk} {
+    set pin [$inst findITerm $term]
+    set gate [[padl_driver [$pin getNet]] getInst]
+    if {![string match "ICG*" [[$gate getMaster] getName]]} {
+      utl::error FLW 963 "[$inst getName]/$term is not driven by a clock gate"
+    }
+    lassign [$pin getAvgXY] found x y
+    set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+    padl_place_near $gate [expr {$x + $side * 2 * $dbu}] $y
+    lappend gates $gate
+    lappend mem_pins [sta::find_pin [$inst getName]/$term]
+  }
+
   set name clkbuf_mem_[llength $mem_buffers]
   set buffer [odb::dbInst_create $block $clock_buffer $name]
   set out [odb::dbNet_create $block clknet_mem_[llength $mem_buffers]]
   $out setSigType CLOCK
+  set net [[[lindex $gates 0] findITerm CLK] getNet]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out
-  foreach term {rclk wclk} {
-    set iterm [$inst findITerm $term]
+  foreach gate $gates {
+    set iterm [$gate findITerm CLK]
+    set old [$iterm getNet]
     $iterm disconnect
     $iterm connect $out
+    if {$old ne $net} {
+      padl_prune $old
+    }
   }
   [$buffer findITerm VDD] connect [$block findNet VDD]
   [$buffer findITerm VSS] connect [$block findNet VSS]
-  lassign [$rclk getAvgXY] found x y
-  set box [$inst getBBox]
-  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-  padl_place_near $buffer [expr {$x + $side * 3 * $dbu}] $y
+  lassign [[lindex $gates 0] getLocation] x y
+  padl_place_near $buffer [expr {$x + ($x < [$box xMin] ? -2 : 2) * $dbu}] $y
   lappend mem_buffers $buffer
 }
 estimate_parasitics -placement
 
-# clk_mem is delayed at its root until the register files are clocked 25 to
-# 40 ps ahead of the core_clk registers. Every register file input needs 50 ps
-# of hold, and with equal arrivals that took some five hold buffers a pin,
-# while the read data (218 ps clock to output) and the short paths from the
-# registers beside the macros have setup to spare. A larger lead counts into
-# the core_clk skew, whose 80 ps the register files share with the flops.
-# Clock buffers make the steps, since a second delay cell here moved the
-# register files by 60 ps at once.
+# clk_mem is delayed at its root until the register files' clock pins are
+# clocked 25 to 40 ps ahead of the core_clk registers. Every register file
+# input needs 50 ps of hold, and with equal arrivals that took some five hold
+# buffers a pin, while the read data (218 ps clock to output) and the short
+# paths from the registers beside the macros have setup to spare. A larger
+# lead counts into the core_clk skew, whose 80 ps the register files share
+# with the flops. Clock buffers make the steps, since a second delay cell here
+# moved the register files by 60 ps at once.
 set clk_mem_gate [$block findInst u_clock_reset.u_gate_mem.u_icg]
 set mem_root [[$clk_mem_gate findITerm GCLK] getNet]
 set core_mean [mean_clock_arrival core_clk $first_corner]
 set count 0
 while {1} {
-  set macro_times {}
-  foreach buffer $mem_buffers {
-    set pin [sta::find_pin [$buffer getName]/Y]
-    lappend macro_times [padl_arrival $pin $first_corner core_clk]
-  }
+  set macro_times [lmap pin $mem_pins {padl_arrival $pin $first_corner core_clk}]
   set macro_mean [expr {[tcl::mathop::+ {*}$macro_times] / [llength $macro_times]}]
   if {$core_mean - $macro_mean < 40 || $count >= 12} {
     break
@@ -438,7 +453,7 @@ while {1} {
   incr count
   estimate_parasitics -placement
 }
-utl::info FLW 950 [format "clk_mem: %d delay cells, register files at %.1f ps against %.1f ps" $count $macro_mean $core_mean]
+utl::info FLW 950 [format "clk_mem: %d delay cells, register-file clock pins at %.1f ps against %.1f ps" $count $macro_mean $core_mean]
 
 # forwarded clocks
 # each lane's 32 launch flops and its forwarded-clock gate move to one new leaf
