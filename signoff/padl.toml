@@ -2,6 +2,11 @@ include = "signoff/padl.limits.toml"
 design = "design.json"
 patience = 4
 
+# the register-file port gates keep the workload's power under release 1.1's
+[[goal]]
+figure = "power_mw"
+max = 60
+
 [files]
 synth = "build/padl/results/asap7/padl/base/1_2_yosys.v"
 odb = "build/padl/results/asap7/padl/base/6_final.odb"
@@ -59,9 +64,9 @@ reason = "Gray pointers, reset request and acknowledge toggles, the EOB toggle, 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_reset.u_tx_reset.reset_out"]
+from = ["u_clock_reset.u_tx_reset.reset_out", "u_clock_reset.u_rx0_reset.reset_out", "u_clock_reset.u_rx1_reset.reset_out"]
 modes = ["func"]
-reason = "the transmit reset, released in tx_clk, passes into core_clk through padl_sync"
+reason = "the transmit and lane resets, released in their own clocks, pass into core_clk through padl_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -155,7 +160,7 @@ sources.VSS = [
 # the peer run holds a second block, while the bench holds the design once as dut
 [[extra_bench]]
 top = "padl_tb"
-files = ["sim/fakeregfile_128x64.v", "model/padl_ref_pkg.sv", "tb/padl_phy_model.sv", "tb/padl_tb.sv"]
+files = ["sim/fakeregfile_128x64.v", "model/padl_ref_pkg.sv", "build/bench/tb/padl_phy_model.sv", "build/bench/tb/padl_tb.sv"]
 defines = ["PADL_PEER"]
 timescale = "1ns/1ps"
 plusargs = ["+test=peer"]
@@ -164,7 +169,17 @@ plusargs = ["+test=peer"]
 # their own boundaries, which the design's bench may not reach
 [[extra_bench]]
 top = "padl_tb"
-files = ["sim/fakeregfile_128x64.v", "model/padl_ref_pkg.sv", "tb/padl_phy_model.sv", "tb/padl_tb.sv",
+files = ["sim/fakeregfile_128x64.v", "model/padl_ref_pkg.sv", "build/bench/tb/padl_phy_model.sv", "build/bench/tb/padl_tb.sv",
          "tests/cases/padl_unit_checks.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=idle", "+test=resets +then=relock"]
+
+# the register-file port gates, at their pins and the macros' clock pins, with
+# scan_en raised for a few cycles in the first reset; the design's bench keeps
+# it low and cannot see the gates at the ports
+[[extra_bench]]
+top = "padl_tb"
+files = ["sim/fakeregfile_128x64.v", "model/padl_ref_pkg.sv", "build/bench/tb/padl_phy_model.sv", "build/bench/tb/padl_tb.sv",
+         "tests/cases/padl_rf_gate_checks.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=idle"]
