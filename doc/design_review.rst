@@ -368,8 +368,9 @@ release 1.3 that fixes them.
        (Resets).
      - medium
      - Each lane's synchronized reset, asserted at once by its reset synchronizer, passes into core_clk
-       through ``padl_sync``. The lane's lock reads 0 while it is seen, and it flushes the deskew as an
-       elastic buffer reset does. Four new core_clk registers, made scan flops by the ECO.
+       through ``padl_sync``. While it is seen, the lane's lock and the aligned bit in STATUS read 0. The
+       deskew is flushed when the lane clock next runs. Four new core_clk registers, made scan flops by
+       the ECO.
      - bench run ``test=resets,then=relock,lane_stop``: fails on release 1.2, passes on the fix
    * - FR-5
      - Two rewinds before the first RSS is sent get one RSS, while the interface document (Fields)

@@ -361,8 +361,8 @@ the ports, pins, pin order, outline, supply straps, constraints, register map an
 every cell of release 1.2 but the gates that it frees. For the top it changes:
 
 * the AXI4-Lite slave raises no ready from the acceptance of a transfer until its response handshake,
-  so a master that holds ``bready`` or ``rready`` low gets no new ready meanwhile, as the interface
-  document (Register access) states
+  so a master that holds ``bready`` or ``rready`` low gets no new ready meanwhile, and a read accepted
+  in the same cycle as a write waits behind it, as the interface document (Register access) states
 * REPLAY_LAT no longer measures a NAC that arrives while the EOB's second half is written; such a NAC
   is answered in the next burst
 * a link start that meets a frame whose SOF has not yet reached the lane buffers sends no RSS and leaves

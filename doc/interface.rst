@@ -443,7 +443,7 @@ gets an OKAY response. ``s_axi_wstrb`` selects the bytes written in RW registers
      - ERR_COUNT
      - RO
      - 0x0000_0000
-     - [15:0] receive errors that sent a NAC, [31:16] NACs received, both saturating
+     - [15:0] receive errors that sent a NAC, [31:16] NAC events received, both saturating
    * - 0x028
      - REPLAY_COUNT
      - RO
@@ -483,13 +483,13 @@ is down requests a burst. While the link is down, ``phy_pwr_mode`` in bits [7:6]
 of the link start, and bit 4 falls and rises again at each step.
 
 ERR_COUNT[15:0] counts the receive errors found outside the discard state, each of which makes a NAC
-pending. NACs sent by the credit poll are not counted. ERR_COUNT[31:16] counts NAC tokens received with a
-good CRC, in the discard state too. REPLAY_COUNT counts the RSS stripes sent. Each rewind by NAC, by the
-replay timer or after a dropped burst is answered by an RSS, also with nothing to replay, and so is an
-INIT_REQ that cuts a frame on the line. A rewind that arrives before the RSS of an earlier rewind has
-been sent shares that RSS, so REPLAY_COUNT can be lower than the number of rewinds. A link start without
-a frame on the line sends no RSS.
-FRAME_COUNT[15:0] counts new frames accepted, not duplicates.
+pending. NACs sent by the credit poll are not counted. ERR_COUNT[31:16] counts NAC events, the stripes
+that carry a NAC taken by the receiver, in the discard state too. REPLAY_COUNT counts the RSS stripes
+sent. Each rewind by NAC, by the replay timer or after a dropped burst is answered by an RSS, also with
+nothing to replay, and so is an INIT_REQ that cuts a frame on the line. A rewind that arrives before the
+RSS of an earlier rewind has been sent shares that RSS, so REPLAY_COUNT can be lower than the number of
+rewinds. A link start without a frame on the line sends no RSS. FRAME_COUNT[15:0] counts new frames
+accepted, not duplicates.
 
 REPLAY_LAT counts core cycles from the cycle in which the stripe with the NAC is at the deskew output
 (cycle 0) to the cycle in which the first replayed SOF is written into a lane buffer. Only a NAC that
@@ -538,11 +538,12 @@ following values are supported. Smaller values are not.
 Register access
 ---------------
 
-The AXI4-Lite slave serves one transfer at a time and has no transfer outstanding beyond it. It raises no
-new ready while a response is waiting. The slave may accept AW and W in either order, or both in the same
-cycle, and may hold the first of them until the second arrives. The write is performed when both have
-been accepted, and ``bvalid`` follows. A master must not depend on the order in which ``s_axi_awready``
-and ``s_axi_wready`` rise. The response latency is not fixed.
+The AXI4-Lite slave serves one transfer at a time and has no transfer outstanding beyond it, apart from a
+read accepted in the same cycle as a write. It raises no new ready while a response is waiting. The slave
+may accept AW and W in either order, or both in the same cycle, and may hold the first of them until the
+second arrives. The write is performed when both have been accepted, and ``bvalid`` follows. A master must
+not depend on the order in which ``s_axi_awready`` and ``s_axi_wready`` rise. The response latency is not
+fixed.
 
 Each access reaches the register file in core_clk over the timed 2:1 paths, and the read data is
 registered there one core cycle later.
@@ -559,8 +560,9 @@ Where requests meet
      - outcome
    * - an AXI write (AW and W present) and a read pending in the same aclk cycle, to the same register or
        not
-     - The write is performed first. The read is accepted after it and returns the new value of a RW
-       register. A bit written as a start pulse reads 0.
+     - An idle slave may accept both in the same cycle. The write is performed first, and the read
+       returns the new value of a RW register. A read accepted with only one of AW and W is performed
+       first. A bit written as a start pulse reads 0.
    * - AW before W
      - The slave may accept AW at once or wait. The write uses that address with the W data that arrives
        later, and the order of the two ready signals is free.

@@ -264,8 +264,10 @@ The state advances by 128 steps for each block, whatever its kind, so a damaged 
 desynchronize the descrambler. The state is loaded with the lane seed for the block that follows each SOS
 block, which is itself sent in clear. The seeds are 23'h1DBFBC for lane 0 and 23'h0607BB for lane 1. The
 transmitter also returns to the seed after each EOB block, and the all-zero filler blocks sent outside a
-burst hold it there, so every burst starts from the seed. An all-zero block sent inside a burst because
-the lane buffer is empty advances the state like any other block.
+burst hold it there, so every burst that follows an EOB starts from the seed. After a burst dropped by
+``core_rst_n`` the lanes continue from their state, and the far end takes the seed at the preamble's
+first SOS. An all-zero block sent inside a burst because the lane buffer is empty advances the state
+like any other block.
 
 The receiver's state is valid from the first SOS it receives. It reseeds only after a block that it
 recognizes as an SOS, with header 2'b10 and the SOS type in both words. When the header of an SOS is
@@ -519,10 +521,11 @@ Anything else (a sequence number ahead of the expected one, or any receive error
 one NAC with the current ``ack_seq`` of both classes and enter the discard state. In the discard state all
 words are dropped until the next RSS or SOS stripe, where the receiver leaves the state and parses tokens
 again. While discarding it acts only on NACs with a good CRC-16, which it takes from any word position,
-because it does not know the framing. AFC, PACP and INIT tokens are ignored, because a payload word that
-looks like an AFC could free a frame that was never delivered. No further NAC is sent while discarding.
-When an SOS ends the discard state before the RSS arrives, the frames that follow show a sequence gap, so
-one error can draw two NACs.
+because it does not know the framing. In the stripe in which the error is found and in the next one, a NAC
+at a position that the framing gives as payload may be ignored. AFC, PACP and INIT tokens are ignored,
+because a payload word that looks like an AFC could free a frame that was never delivered. No further NAC
+is sent while discarding. When an SOS ends the discard state before the RSS arrives, the frames that
+follow show a sequence gap, so one error can draw two NACs.
 
 Outside the discard state a NAC is recognized only at a token position. Several NACs in one stripe give
 one NAC event with the fields of the last. The NAC event reaches the transmit link in cycle 2 (see
@@ -665,9 +668,10 @@ The transmit link counts these cycles from cycle 2, when ``rl_nac_valid`` arrive
 Link start
 ==========
 
-After ``core_rst_n`` and at power-up the data link is down. It requests a burst and, after the preamble,
-sends INIT_REQ in every word slot, apart from the SOS stripes, until it receives INIT_REQ or INIT_ACK.
-While down it sends no frames, accepts none, and holds ``net_tx_ready`` low.
+After ``core_rst_n`` and at power-up the data link is down. It requests a burst and sends INIT_REQ in the
+first word of every data stripe after the preamble, apart from the SOS stripes, with IDLE in the other
+words, until it receives INIT_REQ or INIT_ACK. While down it sends no frames, accepts none, and holds
+``net_tx_ready`` low.
 
 An end that receives INIT_REQ with a good CRC-16, outside the discard state, resets its receive state
 (expected sequence numbers 0, ``ack_seq`` 31 for both classes, ``credit_limit`` set to the free space of
