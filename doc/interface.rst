@@ -443,7 +443,7 @@ gets an OKAY response. ``s_axi_wstrb`` selects the bytes written in RW registers
      - ERR_COUNT
      - RO
      - 0x0000_0000
-     - [15:0] receive errors that sent a NAC, [31:16] NAC events received, both saturating
+     - [15:0] errors that made a NAC pending, [31:16] NAC events received, both saturating
    * - 0x028
      - REPLAY_COUNT
      - RO
@@ -482,8 +482,8 @@ request. The lock and alignment bits are synchronized copies and lag the lanes b
 is down requests a burst. While the link is down, ``phy_pwr_mode`` in bits [7:6] follows the mode search
 of the link start, and bit 4 falls and rises again at each step.
 
-ERR_COUNT[15:0] counts the receive errors found outside the discard state, each of which makes a NAC
-pending. NACs sent by the credit poll are not counted. ERR_COUNT[31:16] counts NAC events, the stripes
+ERR_COUNT[15:0] counts every cause of a NAC found outside the discard state, a sequence number ahead
+included. NACs sent by the credit poll are not counted. ERR_COUNT[31:16] counts NAC events, the stripes
 that carry a NAC taken by the receiver, in the discard state too. REPLAY_COUNT counts the RSS stripes
 sent. Each rewind by NAC, by the replay timer or after a dropped burst is answered by an RSS, also with
 nothing to replay, and so is an INIT_REQ that cuts a frame on the line. A rewind that arrives before the
@@ -501,8 +501,8 @@ Supported values
 ----------------
 
 A new value of BURST_IDLE or PACP_TIMEOUT applies from the next comparison. REPLAY_TIMEOUT, CREDIT_POLL
-and SOS_INTERVAL are loaded when their count next restarts, and PREAMBLE_LEN at the next burst start. The
-following values are supported. Smaller values are not.
+and SOS_INTERVAL are loaded when their count next starts or restarts, and PREAMBLE_LEN at the next burst
+start. The following values are supported. Smaller values are not.
 
 .. list-table::
    :header-rows: 1

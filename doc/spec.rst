@@ -217,8 +217,10 @@ Striping
 --------
 
 A stripe is four link words w0 to w3. The lane 0 block carries w0 as word A and w1 as word B, and the
-lane 1 block carries w2 and w3. Both lanes send the blocks of one stripe at the same block index. An
-ordered set always fills a whole stripe, so it is sent on both lanes at the same index.
+lane 1 block carries w2 and w3. Both lanes send the blocks of one stripe at the same block index. The two
+lanes start a burst within one block of each other, because each lane buffer's read side sees the first
+entries through its own synchronizer, and that block counts in the skew that the far end's deskew takes.
+An ordered set always fills a whole stripe, so it is sent on both lanes at the same index.
 
 Ordered sets
 ------------
@@ -376,8 +378,10 @@ NACs, and no misaligned data is delivered. One block lasts 130 / 23.32 Gbps = 5.
      - 5
      - 27.9
 
-``DESKEW_DEPTH`` sets the skew that the link tolerates. It does not change throughput, because once the
-lanes are aligned the FIFOs are read at the stripe rate whatever their depth.
+``DESKEW_DEPTH`` sets the skew that the link tolerates. The skew in the table is the whole skew at the
+deskew, so it includes up to one block by which the far end's lanes start a burst apart (see `Striping`_).
+It does not change throughput, because once the lanes are aligned the FIFOs are read at the stripe rate
+whatever their depth.
 
 The preamble and the SOS spacing are chosen so that only one pairing of the two lanes' SOS blocks fits.
 Two SOS blocks on one lane are at least 16 stripes apart, while the skew lies between -5 and +5 blocks at
@@ -490,10 +494,10 @@ Check values
 Receive errors
 --------------
 
-Each of the following is a receive error: a word type other than those above between frames, a token
-with a bad CRC-16, an SOF with a bad CRC-8 or a length of 0 or above 36, a new frame that needs more
-credits than its class has free, an EOF with the wrong type, class, sequence number or CRC, a bad stripe,
-and a deskew error.
+Each of the following is a receive error: a word between frames that is neither a token nor an SOF (an EOF
+included), a token with a bad CRC-16, an SOF with a bad CRC-8 or a length of 0 or above 36, a new frame
+that needs more credits than its class has free, an EOF with the wrong type, class, sequence number or
+CRC, a bad stripe, and a deskew error.
 
 
 Data link
@@ -518,14 +522,14 @@ number is a duplicate. It is dropped, and an AFC for its class becomes pending s
 learns again that it was accepted.
 
 Anything else (a sequence number ahead of the expected one, or any receive error) makes the receiver send
-one NAC with the current ``ack_seq`` of both classes and enter the discard state. In the discard state all
-words are dropped until the next RSS or SOS stripe, where the receiver leaves the state and parses tokens
-again. While discarding it acts only on NACs with a good CRC-16, which it takes from any word position,
-because it does not know the framing. In the stripe in which the error is found and in the next one, a NAC
-at a position that the framing gives as payload may be ignored. AFC, PACP and INIT tokens are ignored,
-because a payload word that looks like an AFC could free a frame that was never delivered. No further NAC
-is sent while discarding. When an SOS ends the discard state before the RSS arrives, the frames that
-follow show a sequence gap, so one error can draw two NACs.
+one NAC, which carries the ``ack_seq`` of both classes as stated under `Credits`_, and enter the discard
+state. In the discard state all words are dropped until the next RSS or SOS stripe, where the receiver
+leaves the state and parses tokens again. While discarding it acts only on NACs with a good CRC-16, which
+it takes from any word position, because it does not know the framing. In the stripe in which the error is
+found and in the next one, a NAC at a position that the framing gives as payload may be ignored. AFC, PACP
+and INIT tokens are ignored, because a payload word that looks like an AFC could free a frame that was
+never delivered. No further NAC is sent while discarding. When an SOS ends the discard state before the
+RSS arrives, the frames that follow show a sequence gap, so one error can draw two NACs.
 
 Outside the discard state a NAC is recognized only at a token position. Several NACs in one stripe give
 one NAC event with the fields of the last. The NAC event reaches the transmit link in cycle 2 (see
@@ -550,7 +554,9 @@ class were accepted or dropped, or its credits were freed, since its last AFC. A
 become pending when a NAC is received and at link start. Because an AFC carries cumulative values
 (``ack_seq`` and ``credit_limit``), a lost AFC is repaired by any later one. The transmit link also sends
 an AFC for a class whenever the receiver's ``ack_seq`` or ``credit_limit`` differs from the values in the
-last AFC sent for that class, so a change that lands while an AFC is on its way is not lost.
+last AFC sent for that class, so a change that lands while an AFC is on its way is not lost. An AFC, NAC
+or PACP token carries the values of the cycle in which it enters the frame mux register, where it can wait
+through a preamble, and a later AFC carries the current values.
 
 Transmitter
 -----------
@@ -561,12 +567,15 @@ of the credits of frames sent for the first time since link start. Replays consu
 first AFC after link start a class has no credit. The difference of the two counts lies between 0 and 64,
 so 8 bits resolve it without ambiguity.
 
-On an AFC the transmitter frees every unacknowledged frame of the class up to and including ``ack_seq``,
-and takes ``credit_limit``. On a NAC it first frees frames of both classes up to the two ``ack_seq``
-values, without a credit update, and then rewinds. Every frame still unacknowledged is sent again, oldest
-first, the frames of tc 1 before those of tc 0. A replay is always preceded by an RSS stripe, which is sent
-even when nothing is left to replay. A NAC that arrives during a frame cuts that frame short, and the RSS
-follows at once.
+A frame is unacknowledged from the cycle in which the transmit link picks it for sending, at most two
+frames before its SOF reaches the line and also while bursts are blocked, until an acknowledgement frees
+it. On an AFC the transmitter frees every unacknowledged frame of the class up to and including
+``ack_seq``, and takes ``credit_limit``. On a NAC it first frees frames of both classes up to the two
+``ack_seq`` values, without a credit update, and then rewinds. Every frame unacknowledged at the rewind is
+sent again, oldest first, the frames of tc 1 before those of tc 0, and so is one that an acknowledgement
+frees before the replay reaches it. A replay is always preceded by an RSS stripe, which is sent even when
+nothing is left to replay. A NAC that arrives during a frame cuts that frame short, and the RSS follows at
+once.
 
 An acknowledgement frees frames only when (``ack_seq`` + 1 - s) mod 32, with s the sequence number of the
 oldest unacknowledged frame of the class, is at most the number of frames of the class sent and not yet
@@ -574,9 +583,11 @@ acknowledged. Otherwise its ``ack_seq`` is stale and is ignored. A stale AFC is 
 (see `Receiver`_), and its ``credit_limit`` is still taken, because no later AFC of that class can have
 been processed before it.
 
-The descriptor of a freed frame and its space in the replay buffer are released together, and only once
-no transmission or replay of that frame is in progress. Stream in counts free descriptors from the older
-of the oldest unacknowledged frame and the frame being sent.
+The descriptor of a freed frame and its space in the replay buffer are released together, and only once no
+transmission or replay of that frame is in progress. A replay is in progress from its rewind, also while
+its RSS waits for a preamble, so a frame freed meanwhile is released once the replay has passed it, and a
+word held at ``net_tx`` for want of a descriptor waits as long. Stream in counts free descriptors from the
+older of the oldest unacknowledged frame and the frame being sent.
 
 When a frame is cut, the stripe stage closes the current stripe with IDLE words, which the receiver takes
 as payload of the cut frame. One of them can fall in the word where the receiver expects the EOF. A
@@ -606,11 +617,11 @@ Replay timer and credit poll
 ----------------------------
 
 The replay timer runs while any frame is unacknowledged. It restarts when an acknowledgement frees a frame
-and when a replay starts. When it reaches ``REPLAY_TIMEOUT`` core cycles (8192 by default), the
-transmitter cuts the frame in progress and rewinds as for a NAC, with an RSS and a replay, but frees
-nothing. An AFC may have to wait for the peer to start a burst, which takes a full preamble (2,854 cycles
-at the default length, see `Burst start`_), so the default is set above two preambles to leave room for
-the acknowledgement round trip before a replay that was not needed.
+and at each rewind, also while its RSS waits for a preamble. When it reaches ``REPLAY_TIMEOUT`` core
+cycles (8192 by default), the transmitter cuts the frame in progress and rewinds as for a NAC, with an RSS
+and a replay, but frees nothing. An AFC may have to wait for the peer to start a burst, which takes a full
+preamble (2,854 cycles at the default length, see `Burst start`_), so the default is set above two
+preambles to leave room for the acknowledgement round trip before a replay that was not needed.
 
 The credit poll runs for each traffic class on its own. When a class has waited ``CREDIT_POLL`` cycles
 (8192 by default) with no frame of that class unacknowledged, and either a frame of it short of credit or
@@ -683,7 +694,8 @@ end that receives INIT_ACK while down goes up, its state having been reset by it
 both classes become pending. INIT_ACK received while up is ignored.
 
 A link start sends no RSS. An INIT_REQ that arrives while a frame has started on the line cuts that frame,
-and an RSS follows, so that the peer drops the partial frame.
+and an RSS follows, so that the peer drops the partial frame. An RSS owed by a rewind made before the
+INIT_REQ arrived is still sent.
 
 ``net_tx`` takes no word after the link comes up until the first AFC of each class has been received.
 A link start may repeat INIT_REQ many times, and the responder resets on each one. The initiator sends
@@ -842,9 +854,9 @@ before the request leaves.
 
 The responder answers every request with the matching confirm and the same tag. It keeps the op and tag
 of the last request until the change is applied, so a repeat of that request gets the same confirm and
-is not taken as a new one. After the change has been applied, any request is new. A request that arrives
-while a confirm is still waiting to be sent is ignored. PACP tokens received while ``phy_hibern8`` is
-asserted are ignored.
+is not taken as a new one. After the change has been applied or dropped, any request is new. A request
+that arrives while a confirm is still waiting to be sent is ignored. PACP tokens received while
+``phy_hibern8`` is asserted are ignored.
 
 Power-mode change
 -----------------
@@ -931,9 +943,10 @@ slave over the timed 2:1 paths. The aclk domain holds only the slave's channel s
        SOS. The first frame after it shows a sequence gap and draws a NAC, or the peer's replay timer
        expires, so the frames lost meanwhile are replayed.
    * - ``tx_rst_n``
-     - Both lane buffers are flushed, and ``tx_data`` and ``tx_clk_outN`` are held at 0. If a burst was on,
-       ``phy_tx_burst`` falls without an EOB and stays low for at least 16 core cycles, and the peer's
-       lanes lose lock on invalid headers.
+     - Both lane buffers are flushed, and ``tx_dataN`` and ``tx_clk_outN`` are held at 0 once tx_clk has
+       run two cycles in the reset. The launch flops have no reset, so before that ``tx_dataN`` and
+       ``tx_clk_outN`` are undefined. If a burst was on, ``phy_tx_burst`` falls without an EOB and stays
+       low for at least 16 core cycles, and the peer's lanes lose lock on invalid headers.
      - If a burst was dropped, the transmitter starts a new burst with a full preamble, which also covers
        the peer's relock, and replays from the oldest unacknowledged frame after an RSS. Otherwise
        nothing is resent.
