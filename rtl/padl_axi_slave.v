@@ -58,9 +58,11 @@ module padl_axi_slave (
   reg [31:0] core_req_wdata;
   reg [3:0]  core_req_wstrb;
 
-  wire aw_take = s_axi_awvalid & awready;
-  wire w_take = s_axi_wvalid & wready;
-  wire ar_take = s_axi_arvalid & arready;
+  // the port readies fall as soon as the core reset asserts, one edge ahead of
+  // the registered ones, so the takes are gated the same way
+  wire aw_take = s_axi_awvalid & awready & ~core_in_reset;
+  wire w_take = s_axi_wvalid & wready & ~core_in_reset;
+  wire ar_take = s_axi_arvalid & arready & ~core_in_reset;
   wire start_write = ~busy & aw_full & w_full;
   wire start_read = ~busy & ~(aw_full & w_full) & ar_full;
   wire aw_full_next = aw_take | (aw_full & ~start_write);
