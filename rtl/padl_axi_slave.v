@@ -86,6 +86,8 @@ module padl_axi_slave (
   end
 
   // channel acceptance
+  // a transfer is accepted an edge before busy rises, so each ready also
+  // stays low while the holders of the other direction are full
   always @(posedge aclk) begin
     if (!aresetn) begin
       awready <= 1'b0;
@@ -98,9 +100,9 @@ module padl_axi_slave (
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       ar_full <= ar_full_next;
-      awready <= ~core_in_reset & ~aw_full_next & ~busy_next;
-      wready <= ~core_in_reset & ~w_full_next & ~busy_next;
-      arready <= ~core_in_reset & ~ar_full_next & ~busy_next;
+      awready <= ~core_in_reset & ~aw_full_next & ~ar_full_next & ~busy_next;
+      wready <= ~core_in_reset & ~w_full_next & ~ar_full_next & ~busy_next;
+      arready <= ~core_in_reset & ~ar_full_next & ~aw_full_next & ~w_full_next & ~busy_next;
     end
   end
 
