@@ -961,7 +961,8 @@ PHY, while core_clk and aclk run and software polls the registers. A phone's sto
 life in this state, and its standard-cell power must be at most 15% of that at full load.
 
 The core_clk tree has three root clock gates at the clock entry, which cost one cell delay of the
-insertion budget. The receive branch ``clk_rx`` runs while a lane is locked or the receive side is busy.
+insertion budget. The receive branch ``clk_rx`` runs while a lane is locked, for 16 cycles after the last
+lane loses lock, while the read side of an elastic buffer is in flush, and while the receive side is busy.
 The transmit branch ``clk_tx`` runs while the transmit side is busy, while ``net_tx_valid`` is high, while
 an AFC, NAC or PACP token is pending, while a burst end is requested, while a receive lane is locked, and
 for 16 cycles after the synchronized ``tx_rst_n`` changes, so that the lane buffers see the reset. The

@@ -229,6 +229,7 @@ module padl #(
     .rx0_lock_lost(rx0_lock_lost),
     .rx1_lock_lost(rx1_lock_lost),
     .rx_busy(rx_busy),
+    .rx_flushing(eb0_in_reset | eb1_in_reset),
     .tx_busy(tx_busy),
     .tx_wake(tx_wake),
     .clk_rx(clk_rx),

@@ -28,6 +28,7 @@ module padl_clock_reset (
   output wire rx0_lock_lost,
   output wire rx1_lock_lost,
   input  wire rx_busy,
+  input  wire rx_flushing,
   input  wire tx_busy,
   input  wire tx_wake,
   output wire clk_rx,
@@ -44,6 +45,7 @@ module padl_clock_reset (
 
   reg       tx_rst_n_seen;
   reg [3:0] tx_reset_hold;
+  reg [3:0] rx_lock_hold;
   reg       rx_enable;
   reg       tx_enable;
   reg       mem_enable;
@@ -148,8 +150,21 @@ module padl_clock_reset (
     end
   end
 
+  // the last words of a burst reach the elastic buffers after block sync drops
+  // lock, and rx_busy sees them only through clk_rx, so keep that branch running
+  // for 16 cycles after the last lock bit falls
+  always @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      rx_lock_hold <= 4'd0;
+    end else if (rx0_locked | rx1_locked) begin
+      rx_lock_hold <= 4'd15;
+    end else if (rx_lock_hold != 4'd0) begin
+      rx_lock_hold <= rx_lock_hold - 4'd1;
+    end
+  end
+
   // branch enables, all on during core reset
-  wire rx_enable_next = rx0_locked | rx1_locked | rx_busy;
+  wire rx_enable_next = rx0_locked | rx1_locked | (rx_lock_hold != 4'd0) | rx_flushing | rx_busy;
   wire tx_enable_next = tx_busy | tx_wake | (tx_rst_n_core != tx_rst_n_seen) | (tx_reset_hold != 4'd0);
 
   always @(posedge core_clk) begin

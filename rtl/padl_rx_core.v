@@ -285,7 +285,7 @@ module padl_rx_core #(
     .busy(stream_busy)
   );
 
-  // the clk branch stops when this and both lock flags are low
+  // one term of the clk branch enable
   reg busy_q;
 
   always @(posedge clk) begin
