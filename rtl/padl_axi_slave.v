@@ -58,9 +58,11 @@ module padl_axi_slave (
   reg [31:0] core_req_wdata;
   reg [3:0]  core_req_wstrb;
 
-  wire aw_take = s_axi_awvalid & awready;
-  wire w_take = s_axi_wvalid & wready;
-  wire ar_take = s_axi_arvalid & arready;
+  // the port readies fall as soon as the core reset asserts, one edge ahead of
+  // the registered ones, so the takes are gated the same way
+  wire aw_take = s_axi_awvalid & awready & ~core_in_reset;
+  wire w_take = s_axi_wvalid & wready & ~core_in_reset;
+  wire ar_take = s_axi_arvalid & arready & ~core_in_reset;
   wire start_write = ~busy & aw_full & w_full;
   wire start_read = ~busy & ~(aw_full & w_full) & ar_full;
   wire aw_full_next = aw_take | (aw_full & ~start_write);
@@ -84,6 +86,8 @@ module padl_axi_slave (
   end
 
   // channel acceptance
+  // a transfer is accepted an edge before busy rises, so each ready also
+  // stays low while the holders of the other direction are full
   always @(posedge aclk) begin
     if (!aresetn) begin
       awready <= 1'b0;
@@ -96,9 +100,9 @@ module padl_axi_slave (
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       ar_full <= ar_full_next;
-      awready <= ~core_in_reset & ~aw_full_next & ~busy_next;
-      wready <= ~core_in_reset & ~w_full_next & ~busy_next;
-      arready <= ~core_in_reset & ~ar_full_next & ~busy_next;
+      awready <= ~core_in_reset & ~aw_full_next & ~ar_full_next & ~busy_next;
+      wready <= ~core_in_reset & ~w_full_next & ~ar_full_next & ~busy_next;
+      arready <= ~core_in_reset & ~ar_full_next & ~aw_full_next & ~w_full_next & ~busy_next;
     end
   end
 
