@@ -153,6 +153,7 @@ module padl #(
   wire        pc_burst_block;
   wire        pacp_busy;
   wire        pacp_fail;
+  wire        pc_link_drop;
 
   // registers
   wire        req_valid;
@@ -187,7 +188,7 @@ module padl #(
   // because the lane buffers only see it on clk_tx
   // tokens from the far end arrive only while a lane is locked, so a lock keeps
   // the transmit branch running and no single-cycle AFC, NAC or INIT event is missed
-  assign tx_wake = net_tx_valid | (rl_afc_pending != 2'b00) | rl_nac_pending | pc_tx_valid | pc_burst_end | rx0_locked | rx1_locked;
+  assign tx_wake = net_tx_valid | (rl_afc_pending != 2'b00) | rl_nac_pending | pc_tx_valid | pc_burst_end | pc_link_drop | rx0_locked | rx1_locked;
 
   // the synchronized resets assert asynchronously, so a port stops accepting in the
   // cycle its reset asserts rather than one edge later when the flops clear
@@ -401,6 +402,7 @@ module padl #(
     .tl_nac_sent(tl_nac_sent),
     .link_up(link_up),
     .link_init(link_init),
+    .link_drop(pc_link_drop),
     .pc_tx_valid(pc_tx_valid),
     .pc_tx_op(pc_tx_op),
     .pc_tx_tag(pc_tx_tag),
@@ -464,6 +466,8 @@ module padl #(
     .rx_burst(rx0_locked | rx1_locked),
     .link_up(link_up),
     .burst_run(tx_burst_run),
+    .rl_init_req(rl_init_req),
+    .pc_link_drop(pc_link_drop),
     .phy_pwr_mode(phy_pwr_mode),
     .phy_hibern8(phy_hibern8),
     .busy(pacp_busy),

@@ -26,6 +26,8 @@ module padl_pacp #(
   input  wire        rx_burst,
   input  wire        link_up,
   input  wire        burst_run,
+  input  wire        rl_init_req,
+  output wire        pc_link_drop,
   output wire [1:0]  phy_pwr_mode,
   output wire        phy_hibern8,
   output wire        busy,
@@ -70,6 +72,7 @@ module padl_pacp #(
   reg        fail_q;
   reg [1:0]  pwr_mode_q;
   reg        hibern8_q;
+  reg        link_drop;
 
   // link-start mode search
   reg [SEARCH_BITS-1:0] search_count;
@@ -113,7 +116,8 @@ module padl_pacp #(
   wire       last_attempt = expire & (attempts_next >= {1'b0, retries});
   wire       req_fail = req_active & ~confirm & last_attempt;
   wire       settle_fail = ~req_active & last_attempt;
-  wire       apply = pend_any & ~req_active & ~cnf_pending & (off_cycles >= 6'd31);
+  wire       abandon = req_fail | settle_fail | rl_init_req;
+  wire       apply = pend_any & ~req_active & ~cnf_pending & ~abandon & (off_cycles >= 6'd31);
   wire       restart = start | req_taken | (cnf_taken & ~req_active) | confirm | (req_wait & expire);
 
   // a confirmed change goes first, so the search never steps over it
@@ -178,7 +182,7 @@ module padl_pacp #(
       resp_is_hib <= 1'b0;
       resp_mode <= 2'd0;
       resp_tag <= 8'd0;
-    end else if (settle_fail) begin
+    end else if (abandon) begin
       cnf_pending <= 1'b0;
       resp_valid <= 1'b0;
     end else if (accept_req) begin
@@ -204,7 +208,7 @@ module padl_pacp #(
       pwr_mode_q <= 2'd0;
       hibern8_q <= 1'b0;
     end else begin
-      if (settle_fail | apply) begin
+      if (abandon | apply) begin
         pend_mode_valid <= 1'b0;
         pend_hib <= 1'b0;
       end else begin
@@ -280,6 +284,17 @@ module padl_pacp #(
     end
   end
 
+  // a failed handshake may leave the two ends in different modes, so the link is taken down and the
+  // mode search finds the peer; the request is held until the link is seen down, because the transmit
+  // branch that acts on it may have its clock stopped
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      link_drop <= 1'b0;
+    end else begin
+      link_drop <= req_fail | settle_fail | (link_drop & link_up);
+    end
+  end
+
   // timer and attempts
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -299,7 +314,7 @@ module padl_pacp #(
       end
       if (start) begin
         fail_q <= 1'b0;
-      end else if (req_fail | settle_fail) begin
+      end else if (req_fail | settle_fail | (rl_init_req & pend_any)) begin
         fail_q <= 1'b1;
       end
     end
@@ -316,6 +331,7 @@ module padl_pacp #(
   assign pc_burst_end = (pend_any & ~req_active & ~cnf_pending) | search_step;
   assign pc_burst_block = ((pend_any | guard | hibern8_q) & ~pc_tx_valid) | search_step;
 
+  assign pc_link_drop = link_drop;
   assign phy_pwr_mode = pwr_mode_q;
   assign phy_hibern8 = hibern8_q;
   assign busy = req_active | cnf_pending | pend_any;

@@ -264,6 +264,10 @@ module padl_rx_link (
 
   wire        receive_error = live & (second_error | second_bad | sof_overflow | frame_ahead | eof_bad);
   wire        init_reset = live & second_init_req;
+  // an own link drop restarts the receive state as a received INIT_REQ does and ends a frame in
+  // progress; a stopped receive branch sees it when it next runs, ahead of any INIT token
+  wire        link_lost = link_up_seen & !link_up;
+  wire        state_reset = init_reset | link_lost;
   wire        init_seen = init_reset | link_init | (link_up & !link_up_seen);
 
   // sequence class of an sof, judged against the ack_seq that the second stage is writing now
@@ -302,7 +306,7 @@ module padl_rx_link (
     if (!rst_n) begin
       frame_active <= 1'b0;
       frame_write <= 1'b0;
-    end else if (second_sos_rss || second_eob || receive_error || eof_take) begin
+    end else if (second_sos_rss || second_eob || receive_error || eof_take || link_lost) begin
       frame_active <= 1'b0;
       frame_write <= 1'b0;
     end else if (sof_take) begin
@@ -343,7 +347,7 @@ module padl_rx_link (
 
   // acknowledged sequence numbers
   always @(posedge clk) begin
-    if (!rst_n || init_reset) begin
+    if (!rst_n || state_reset) begin
       ack_seq0 <= 5'd31;
       ack_seq1 <= 5'd31;
     end else if (frame_accept) begin
@@ -358,8 +362,8 @@ module padl_rx_link (
   // credit limits restart from the free space of the buffer
   wire [3:0] freed0 = (bf_valid && !bf_tc) ? bf_units : 4'd0;
   wire [3:0] freed1 = (bf_valid && bf_tc) ? bf_units : 4'd0;
-  wire [7:0] limit_base0 = init_reset ? {1'b0, free_credits0} : credit_limit0;
-  wire [7:0] limit_base1 = init_reset ? {1'b0, free_credits1} : credit_limit1;
+  wire [7:0] limit_base0 = state_reset ? {1'b0, free_credits0} : credit_limit0;
+  wire [7:0] limit_base1 = state_reset ? {1'b0, free_credits1} : credit_limit1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -383,7 +387,7 @@ module padl_rx_link (
       link_up_seen <= 1'b0;
     end else begin
       afc_pending <= (afc_pending & ~tl_afc_sent) | afc_set;
-      if (init_reset) begin
+      if (state_reset) begin
         nac_pending <= 1'b0;
       end else begin
         nac_pending <= (nac_pending & !tl_nac_sent) | receive_error;

@@ -30,6 +30,7 @@ module padl_tx_core (
   output wire        tl_nac_sent,
   output wire        link_up,
   output wire        link_init,
+  input  wire        link_drop,
 
   input  wire        pc_tx_valid,
   input  wire [3:0]  pc_tx_op,
@@ -109,6 +110,8 @@ module padl_tx_core (
   wire        link_busy;
   wire        stripe_busy;
 
+  wire link_reset = rl_init_req | (link_drop & link_up);
+
   padl_tx_stream u_tx_stream (
     .clk(clk),
     .rst_n(rst_n),
@@ -120,7 +123,7 @@ module padl_tx_core (
     .net_tx_tc(net_tx_tc),
     .link_up(link_up),
     .link_open(link_open),
-    .link_reset(rl_init_req),
+    .link_reset(link_reset),
     .awake(busy_next),
     .release_valid(release_valid),
     .release_len0(release_len0),
@@ -186,6 +189,7 @@ module padl_tx_core (
     .link_up(link_up),
     .link_init(link_init),
     .link_open(link_open),
+    .link_drop(link_drop),
     .pc_tx_valid(pc_tx_valid),
     .pc_tx_op(pc_tx_op),
     .pc_tx_tag(pc_tx_tag),

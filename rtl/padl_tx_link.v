@@ -31,6 +31,7 @@ module padl_tx_link (
   output reg         link_up,
   output reg         link_init,
   output wire        link_open,
+  input  wire        link_drop,
 
   input  wire        pc_tx_valid,
   input  wire [3:0]  pc_tx_op,
@@ -216,7 +217,8 @@ module padl_tx_link (
   // link events
   wire nac_event = rl_nac_valid & link_up;
   wire afc_event = rl_afc_valid & link_up;
-  wire init_event = rl_init_req;
+  wire link_lost = link_drop & link_up;
+  wire init_event = rl_init_req | link_lost;
   wire unacked0 = send_seq[0] != ack_seq[0];
   wire unacked1 = send_seq[1] != ack_seq[1];
   wire unacked = unacked0 | unacked1;
@@ -697,10 +699,14 @@ module padl_tx_link (
     end else begin
       link_init <= init_event;
       link_cut <= (init_event & frame_open) | (timer_expire & !burst_abort);
-      if (init_event || rl_init_ack) begin
+      if (link_lost) begin
+        link_up <= 1'b0;
+      end else if (rl_init_req || rl_init_ack) begin
         link_up <= 1'b1;
       end
-      if (init_event) begin
+      if (link_lost) begin
+        init_ack_pending <= 1'b0;
+      end else if (rl_init_req) begin
         init_ack_pending <= 1'b1;
       end else if (token_taken && m_token == TOKEN_INIT_ACK) begin
         init_ack_pending <= 1'b0;
