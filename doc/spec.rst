@@ -532,7 +532,8 @@ in word 0 to 2 and a NAC in a later word of the same stripe or the next).
 
 Payload words are written to the receive buffer as they arrive. They are committed when the EOF passes,
 and otherwise the write pointer is rolled back. Duplicates are not written. Frames that arrive while the
-link is down are dropped without an error, while a receive error then still makes a NAC pending.
+link is down are dropped without an error, and so is a frame in progress when the link goes down. A
+receive error while the link is down still makes a NAC pending.
 
 Credits
 -------
@@ -665,7 +666,8 @@ The transmit link counts these cycles from cycle 2, when ``rl_nac_valid`` arrive
 Link start
 ==========
 
-After ``core_rst_n`` and at power-up the data link is down. It requests a burst and, after the preamble,
+After ``core_rst_n`` and at power-up the data link is down, and an end takes it down after a failed PACP
+handshake (see `Failed handshake`_). A link that is down requests a burst and, after the preamble,
 sends INIT_REQ in every word slot, apart from the SOS stripes, until it receives INIT_REQ or INIT_ACK.
 While down it sends no frames, accepts none, and holds ``net_tx_ready`` low.
 
@@ -675,8 +677,8 @@ the receive buffer, 64 minus the credits held) and clears a pending NAC. It also
 state. All unacknowledged frames and their replay space are dropped, together with a frame still
 arriving at ``net_tx``, the sequence numbers and ``credits_consumed`` return to 0, and the classes have no
 credit until the next AFC. AFCs for both classes and an INIT_ACK become pending, and the link is up. An
-end that receives INIT_ACK while down goes up, its state having been reset by its reset, and AFCs for
-both classes become pending. INIT_ACK received while up is ignored.
+end that receives INIT_ACK while down goes up, its state having been reset by its reset or when it took
+the link down, and AFCs for both classes become pending. INIT_ACK received while up is ignored.
 
 A link start sends no RSS. An INIT_REQ that arrives while a frame has started on the line cuts that frame,
 and an RSS follows, so that the peer drops the partial frame.
@@ -696,7 +698,7 @@ Mode search
 A core reset returns ``phy_pwr_mode`` to 0, while a peer that was not reset keeps its mode. Bursts pass
 only between ends in the same mode (see `Burst start`_), so after a reset taken in a mode other than 0
 the INIT_REQ would never be answered. An end whose link is down therefore steps through the modes until
-it is answered.
+it is answered. After a failed PACP handshake the search starts in the mode that the end is in.
 
 The end counts core cycles from the end of the preamble of each burst that it sends while the link is
 down. The preamble ends when its last stripe has been written into the lane buffers. When
@@ -751,6 +753,11 @@ resets released far apart, therefore stay in mode 0 together for at least 2 x 44
 cycles of every round, more than a preamble and an answer need, and the link comes up in mode 0 within
 two rounds and a preamble of the later release, 159 us at the defaults. The first round is unchanged, so
 T_link above still holds for a reset of one end.
+
+A search after a failed handshake also reaches the peer's mode within three steps, but one that starts in
+mode 1, 2 or 3 ends its first round on the way and stays in mode 0 for four more timeouts. The link is
+then up within T_link + 4 x ``LINK_START_TIMEOUT`` cycles of the link drop, 72,556 cycles at the
+defaults.
 
 Bursts
 ======
@@ -837,8 +844,8 @@ still waits to be sent counts as an attempt, so a timeout set below the preamble
 before the request leaves.
 
 The responder answers every request with the matching confirm and the same tag. It keeps the op and tag
-of the last request until the change is applied, so a repeat of that request gets the same confirm and
-is not taken as a new one. After the change has been applied, any request is new. A request that arrives
+of the last request until the change is applied or dropped, so a repeat of that request gets the same
+confirm and is not taken as a new one. After that, any request is new. A request that arrives
 while a confirm is still waiting to be sent is ignored. PACP tokens received while ``phy_hibern8`` is
 asserted are ignored.
 
@@ -863,8 +870,34 @@ again on demand in the new mode. A confirmed change that still waits after as ma
 When the confirm is lost, the requester's burst stays open, so the responder cannot reach burst-off in
 both directions and keeps the old mode. The repeated request is answered with the same confirm, and both
 ends change only when both directions are off. When both ends request a power-mode change at once, each
-answers the other, and both apply the higher of the two requested modes. After ``pacp_fail`` the two ends
-may be in different modes until a new request completes.
+answers the other, and both apply the higher of the two requested modes.
+
+Failed handshake
+----------------
+
+A failed handshake can leave the two ends in different modes, between which no burst passes. For example,
+every confirm of a request is lost, so the requester sets ``pacp_fail`` and keeps its mode, while the
+responder applies the change once both bursts have ended. The link is therefore restarted by two rules:
+
+* A request that ends without its confirm, or a confirmed change that is dropped after its timeouts,
+  takes the link down at that end if it is up. The end drops a confirm that waits to be sent and a
+  confirmed change, resets its receive and transmit state as on a received INIT_REQ, and starts the link
+  start of `Link start`_ in the mode that it is in, with the mode search.
+* An end that receives INIT_REQ drops a confirm that waits to be sent and a confirmed change that waits
+  for burst-off, and answers in the mode that it is in. A confirmed change dropped this way sets
+  ``pacp_fail``.
+
+These rules are enough. While its link is down the end that failed sends no PACP token, so no new change
+is confirmed, and a confirm that it sent earlier reaches the peer ahead of its first INIT_REQ. The peer
+changes its mode only by applying a change in burst-off, and the first INIT_REQ that it receives leaves it
+none, so its mode is fixed from that INIT_REQ or from the change, whichever comes first. The end that
+failed comes up only on an INIT token of the peer, which passes only between ends in the same mode. After
+a failed request the requester's burst runs on into the link start, so the peer cannot reach burst-off
+and normally receives the INIT_REQ in the old mode. When both ends fail, both search, as two ends do after
+their resets.
+
+As at any link start, the unacknowledged frames of both ends and a frame arriving at ``net_tx`` are lost.
+Hibernate entry follows the same rules.
 
 Hibernate
 ---------
