@@ -787,7 +787,7 @@ module padl_tx_link (
       if (rss_sent && replay_count != 16'hffff) begin
         replay_count <= replay_count + 16'd1;
       end
-      if (pick_new && !flush) begin
+      if (pick_new) begin
         frames_tx_count <= frames_tx_count + 16'd1;
       end
     end
