@@ -147,7 +147,8 @@ module padl #(
   wire [3:0]  pc_tx_op;
   wire [7:0]  pc_tx_tag;
   wire [1:0]  pc_tx_mode;
-  wire        tl_pacp_sent;
+  wire        tl_pacp_req_sent;
+  wire        tl_pacp_cnf_sent;
   wire        pc_burst_hold;
   wire        pc_burst_end;
   wire        pc_burst_block;
@@ -405,7 +406,8 @@ module padl #(
     .pc_tx_op(pc_tx_op),
     .pc_tx_tag(pc_tx_tag),
     .pc_tx_mode(pc_tx_mode),
-    .tl_pacp_sent(tl_pacp_sent),
+    .tl_pacp_req_sent(tl_pacp_req_sent),
+    .tl_pacp_cnf_sent(tl_pacp_cnf_sent),
     .pc_burst_hold(pc_burst_hold),
     .pc_burst_end(pc_burst_end),
     .pc_burst_block(pc_burst_block),
@@ -456,7 +458,8 @@ module padl #(
     .pc_tx_op(pc_tx_op),
     .pc_tx_tag(pc_tx_tag),
     .pc_tx_mode(pc_tx_mode),
-    .tl_pacp_sent(tl_pacp_sent),
+    .tl_pacp_req_sent(tl_pacp_req_sent),
+    .tl_pacp_cnf_sent(tl_pacp_cnf_sent),
     .pc_burst_hold(pc_burst_hold),
     .pc_burst_end(pc_burst_end),
     .pc_burst_block(pc_burst_block),

@@ -18,7 +18,8 @@ module padl_pacp #(
   output wire [3:0]  pc_tx_op,
   output wire [7:0]  pc_tx_tag,
   output wire [1:0]  pc_tx_mode,
-  input  wire        tl_pacp_sent,
+  input  wire        tl_pacp_req_sent,
+  input  wire        tl_pacp_cnf_sent,
   output wire        pc_burst_hold,
   output wire        pc_burst_end,
   output wire        pc_burst_block,
@@ -97,9 +98,10 @@ module padl_pacp #(
   wire accept_req = token_req & ~cnf_pending;
   wire repeat_req = resp_valid & (resp_is_hib == token_is_hib) & (resp_tag == rl_pacp_tag);
 
-  // the confirm goes ahead of the own request on the token channel
-  wire req_taken = tl_pacp_sent & req_send & ~cnf_pending;
-  wire cnf_taken = tl_pacp_sent & cnf_pending;
+  // a confirm can become pending while the own request waits to leave, so each
+  // kind has its own sent strobe
+  wire req_taken = tl_pacp_req_sent & req_send;
+  wire cnf_taken = tl_pacp_cnf_sent & cnf_pending;
 
   wire req_active = req_send | req_wait;
   wire pend_any = pend_mode_valid | pend_hib;

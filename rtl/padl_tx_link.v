@@ -36,7 +36,8 @@ module padl_tx_link (
   input  wire [3:0]  pc_tx_op,
   input  wire [7:0]  pc_tx_tag,
   input  wire [1:0]  pc_tx_mode,
-  output reg         tl_pacp_sent,
+  output reg         tl_pacp_req_sent,
+  output reg         tl_pacp_cnf_sent,
 
   output wire        rd_en,
   output wire        rd_tc,
@@ -666,16 +667,21 @@ module padl_tx_link (
   end
 
   // sent strobes back to the receive link and PACP
+  // the op of a pacp token tells a request (odd op) from a confirm
+  wire m_request = m_word_q[56];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       tl_afc_sent <= 2'd0;
       tl_nac_sent <= 1'b0;
-      tl_pacp_sent <= 1'b0;
+      tl_pacp_req_sent <= 1'b0;
+      tl_pacp_cnf_sent <= 1'b0;
     end else begin
       tl_afc_sent[0] <= token_taken & (m_token == TOKEN_AFC0);
       tl_afc_sent[1] <= token_taken & (m_token == TOKEN_AFC1);
       tl_nac_sent <= token_taken & (m_token == TOKEN_NAC);
-      tl_pacp_sent <= token_taken & (m_token == TOKEN_PACP);
+      tl_pacp_req_sent <= token_taken & (m_token == TOKEN_PACP) & m_request;
+      tl_pacp_cnf_sent <= token_taken & (m_token == TOKEN_PACP) & !m_request;
     end
   end
 
