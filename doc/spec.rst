@@ -618,6 +618,11 @@ lost first AFC, which the replay timer does not cover, because with nothing unac
 not run. The poll is kept per class because sustained tc 1 traffic keeps a tc 1 frame unacknowledged at
 all times, so a poll that waited for no frame of either class would never repair a lost tc 0 AFC.
 
+A poll NAC is sent no sooner than 512 cycles after the last poll NAC left, and a class whose wait is
+over holds until then. The peer rewinds on every NAC and answers it a round trip later, well within 512
+cycles during a burst. Closer polls, as a small ``CREDIT_POLL`` would send, would have the peer send an
+RSS in every stripe and never its AFCs.
+
 Replay buffer size
 ------------------
 

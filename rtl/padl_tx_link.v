@@ -88,6 +88,8 @@ module padl_tx_link (
   localparam [1:0] LOAD_PAYLOAD = 2'd1;
   localparam [1:0] LOAD_EOF = 2'd2;
 
+  localparam [9:0] ANSWER_CYCLES = 10'd512;
+
   integer c;
 
   function [15:0] crc16_word;
@@ -211,6 +213,7 @@ module padl_tx_link (
   reg [15:0] replay_timer;
   reg [15:0] poll_timer0;
   reg [15:0] poll_timer1;
+  reg [9:0]  answer_wait;
   reg        lat_run;
   reg [7:0]  lat_count;
 
@@ -721,7 +724,13 @@ module padl_tx_link (
   wire poll_wait1 = link_up & !unacked1 & (credit_short[1] | !credit_valid[1]);
   wire poll_restart0 = !poll_wait0 | (afc_event & !rl_afc_tc);
   wire poll_restart1 = !poll_wait1 | (afc_event & rl_afc_tc);
-  wire poll_fire = (poll_wait0 & (poll_timer0 == 16'd0)) | (poll_wait1 & (poll_timer1 == 16'd0));
+  // a poll waits at zero until ANSWER_CYCLES after the last poll nac left, because the peer rewinds
+  // on every nac and closer polls would keep its rss in every stripe and its afcs off the line
+  wire nac_left = token_taken & (m_token == TOKEN_NAC);
+  wire answer_done = answer_wait == 10'd0;
+  wire poll_fire0 = poll_wait0 & (poll_timer0 == 16'd0) & answer_done;
+  wire poll_fire1 = poll_wait1 & (poll_timer1 == 16'd0) & answer_done;
+  wire poll_fire = poll_fire0 | poll_fire1;
 
   always @(posedge clk) begin
     if (!rst_n || init_event) begin
@@ -729,6 +738,7 @@ module padl_tx_link (
       timer_expire <= 1'b0;
       poll_timer0 <= credit_poll;
       poll_timer1 <= credit_poll;
+      answer_wait <= 10'd0;
       poll_nac <= 1'b0;
     end else begin
       timer_expire <= link_up & unacked & !rewind & (replay_timer == 16'd0);
@@ -738,20 +748,27 @@ module padl_tx_link (
         replay_timer <= replay_timer - 16'd1;
       end
 
-      if (poll_restart0 || poll_timer0 == 16'd0) begin
+      if (poll_restart0 || poll_fire0) begin
         poll_timer0 <= credit_poll;
-      end else begin
+      end else if (poll_timer0 != 16'd0) begin
         poll_timer0 <= poll_timer0 - 16'd1;
       end
-      if (poll_restart1 || poll_timer1 == 16'd0) begin
+      if (poll_restart1 || poll_fire1) begin
         poll_timer1 <= credit_poll;
-      end else begin
+      end else if (poll_timer1 != 16'd0) begin
         poll_timer1 <= poll_timer1 - 16'd1;
       end
-      if (poll_fire) begin
-        poll_nac <= 1'b1;
-      end else if (token_taken && m_token == TOKEN_NAC) begin
+
+      if (nac_left && poll_nac) begin
+        answer_wait <= ANSWER_CYCLES;
+      end else if (!answer_done) begin
+        answer_wait <= answer_wait - 10'd1;
+      end
+      // the nac leaving now answers a poll that fires in the same cycle
+      if (nac_left) begin
         poll_nac <= 1'b0;
+      end else if (poll_fire) begin
+        poll_nac <= 1'b1;
       end
     end
   end
