@@ -37,7 +37,8 @@ module padl_tx_link (
   input  wire [3:0]  pc_tx_op,
   input  wire [7:0]  pc_tx_tag,
   input  wire [1:0]  pc_tx_mode,
-  output reg         tl_pacp_sent,
+  output reg         tl_pacp_req_sent,
+  output reg         tl_pacp_cnf_sent,
 
   output wire        rd_en,
   output wire        rd_tc,
@@ -87,6 +88,8 @@ module padl_tx_link (
   localparam [1:0] LOAD_BOUNDARY = 2'd0;
   localparam [1:0] LOAD_PAYLOAD = 2'd1;
   localparam [1:0] LOAD_EOF = 2'd2;
+
+  localparam [9:0] ANSWER_CYCLES = 10'd512;
 
   integer c;
 
@@ -211,6 +214,7 @@ module padl_tx_link (
   reg [15:0] replay_timer;
   reg [15:0] poll_timer0;
   reg [15:0] poll_timer1;
+  reg [9:0]  answer_wait;
   reg        lat_run;
   reg [7:0]  lat_count;
 
@@ -668,16 +672,21 @@ module padl_tx_link (
   end
 
   // sent strobes back to the receive link and PACP
+  // the op of a pacp token tells a request (odd op) from a confirm
+  wire m_request = m_word_q[56];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       tl_afc_sent <= 2'd0;
       tl_nac_sent <= 1'b0;
-      tl_pacp_sent <= 1'b0;
+      tl_pacp_req_sent <= 1'b0;
+      tl_pacp_cnf_sent <= 1'b0;
     end else begin
       tl_afc_sent[0] <= token_taken & (m_token == TOKEN_AFC0);
       tl_afc_sent[1] <= token_taken & (m_token == TOKEN_AFC1);
       tl_nac_sent <= token_taken & (m_token == TOKEN_NAC);
-      tl_pacp_sent <= token_taken & (m_token == TOKEN_PACP);
+      tl_pacp_req_sent <= token_taken & (m_token == TOKEN_PACP) & m_request;
+      tl_pacp_cnf_sent <= token_taken & (m_token == TOKEN_PACP) & !m_request;
     end
   end
 
@@ -721,7 +730,13 @@ module padl_tx_link (
   wire poll_wait1 = link_up & !unacked1 & (credit_short[1] | !credit_valid[1]);
   wire poll_restart0 = !poll_wait0 | (afc_event & !rl_afc_tc);
   wire poll_restart1 = !poll_wait1 | (afc_event & rl_afc_tc);
-  wire poll_fire = (poll_wait0 & (poll_timer0 == 16'd0)) | (poll_wait1 & (poll_timer1 == 16'd0));
+  // a poll waits at zero until ANSWER_CYCLES after the last poll nac left, because the peer rewinds
+  // on every nac and closer polls would keep its rss in every stripe and its afcs off the line
+  wire nac_left = token_taken & (m_token == TOKEN_NAC);
+  wire answer_done = answer_wait == 10'd0;
+  wire poll_fire0 = poll_wait0 & (poll_timer0 == 16'd0) & answer_done;
+  wire poll_fire1 = poll_wait1 & (poll_timer1 == 16'd0) & answer_done;
+  wire poll_fire = poll_fire0 | poll_fire1;
 
   always @(posedge clk) begin
     if (!rst_n || init_event) begin
@@ -729,6 +744,7 @@ module padl_tx_link (
       timer_expire <= 1'b0;
       poll_timer0 <= credit_poll;
       poll_timer1 <= credit_poll;
+      answer_wait <= 10'd0;
       poll_nac <= 1'b0;
     end else begin
       timer_expire <= link_up & unacked & !rewind & (replay_timer == 16'd0);
@@ -738,20 +754,27 @@ module padl_tx_link (
         replay_timer <= replay_timer - 16'd1;
       end
 
-      if (poll_restart0 || poll_timer0 == 16'd0) begin
+      if (poll_restart0 || poll_fire0) begin
         poll_timer0 <= credit_poll;
-      end else begin
+      end else if (poll_timer0 != 16'd0) begin
         poll_timer0 <= poll_timer0 - 16'd1;
       end
-      if (poll_restart1 || poll_timer1 == 16'd0) begin
+      if (poll_restart1 || poll_fire1) begin
         poll_timer1 <= credit_poll;
-      end else begin
+      end else if (poll_timer1 != 16'd0) begin
         poll_timer1 <= poll_timer1 - 16'd1;
       end
-      if (poll_fire) begin
-        poll_nac <= 1'b1;
-      end else if (token_taken && m_token == TOKEN_NAC) begin
+
+      if (nac_left && poll_nac) begin
+        answer_wait <= ANSWER_CYCLES;
+      end else if (!answer_done) begin
+        answer_wait <= answer_wait - 10'd1;
+      end
+      // the nac leaving now answers a poll that fires in the same cycle
+      if (nac_left) begin
         poll_nac <= 1'b0;
+      end else if (poll_fire) begin
+        poll_nac <= 1'b1;
       end
     end
   end
@@ -793,7 +816,7 @@ module padl_tx_link (
       if (rss_sent && replay_count != 16'hffff) begin
         replay_count <= replay_count + 16'd1;
       end
-      if (pick_new && !flush) begin
+      if (pick_new) begin
         frames_tx_count <= frames_tx_count + 16'd1;
       end
     end
