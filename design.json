@@ -104,16 +104,16 @@
     "plusargs": [
       "+test=workload",
       "+test=replay +then=eob_nac",
-      "+test=timeout +then=nac_pair",
-      "+test=credit",
+      "+test=timeout +then=nac_pair,frame_count",
+      "+test=credit +then=short_poll",
       "+test=deskew +then=burst_end",
-      "+test=resets +then=relock,lane_stop",
-      "+test=pacp",
-      "+test=idle",
-      "+test=axi +then=axi_hold",
+      "+test=resets +then=relock,lane_stop,axi_reset",
+      "+test=pacp +then=pacp_meet",
+      "+test=idle +then=sos_eob",
+      "+test=axi +then=axi_hold,axi_order",
       "+test=errors +then=restart",
       "+test=offsets",
-      "+test=search"
+      "+test=search +then=lost_confirm"
     ]
   },
   "spec": "doc/spec.rst",

@@ -13,7 +13,8 @@ PR-1 to PR-4 come from a review, by reading, of the plan for the power recovery 
 (register-file port clock gates and a threshold-voltage swap on release 1.1's routed database). FR-1 to
 FR-5 come from a functional review of release 1.2's RTL, by reading it against the specification and the
 interface document, and EC-1 to EC-5 from a review, by reading, of the plan for the functional ECO of
-release 1.3 that fixes them.
+release 1.3 that fixes them. PF-1 to PF-7 come from driving release 1.3's RTL at every port against the
+specification and the interface document, with both supported values of ``DESKEW_DEPTH``.
 
 .. list-table::
    :header-rows: 1
@@ -420,16 +421,69 @@ release 1.3 that fixes them.
        double spacing (drt-04). The ECO's route lifts the rule off the clock nets outside the changed set
        for the route and puts their wires back, and routes only the changed nets.
      - drt-04's whole-block trials and the ECO's own frozen figure ``nets_rerouted``
+   * - PF-1
+     - A write or read held valid at the aclk edge where ``core_rst_n`` is asserted is taken by the
+       slave, whose own readies fall only at that edge, while the port readies are already low. The
+       response comes without a handshake and stays, and no ready rises while it waits.
+     - high
+     - The slave's takes are gated with the core reset as the port readies are. The stream ports
+       were checked and do not share the split.
+     - bench run ``test=resets,then=relock,lane_stop,axi_reset``
+   * - PF-2
+     - With CREDIT_POLL 1 or 2 the poll sends a NAC in every stripe while a class waits for credit, the
+       peer rewinds and sends an RSS at every stripe boundary, and its AFCs never get a word. The link
+       stops for good.
+     - high
+     - A poll NAC is sent no sooner than 512 cycles after the last poll NAC left (specification,
+       Replay timer and credit poll).
+     - bench run ``test=credit,then=short_poll`` (CREDIT_POLL 1 and 2)
+   * - PF-3
+     - A confirm lost on the requester's last attempt leaves the requester in its old mode and the
+       responder in the new one, both up, and no burst passes again.
+     - high
+     - A failed handshake takes the link down at the end that fails, which restarts it with the mode
+       search, and an INIT_REQ drops a pending confirm or change (specification, Failed handshake).
+     - bench run ``test=search,then=lost_confirm`` (the PHY model acts as the far end, with its own
+       mode, for inputs A and B)
+   * - PF-4
+     - A PWR_REQ of the peer that meets the block's own PWR_REQ waiting in the mux register gets no
+       confirm, because one sent strobe for both kinds clears the confirm when the request leaves, and
+       the block's request goes out twice.
+     - medium
+     - One sent strobe for each PACP token kind, decoded from the word that left.
+     - bench run ``test=pacp,then=pacp_meet`` (ten offsets, with the burst on and in burst-off)
+   * - PF-5
+     - The AXI4-Lite slave raises the other direction's ready in the edge after an acceptance, so a read
+       is accepted during a write, or a write during a read, against the interface document (Register
+       access).
+     - medium
+     - A holder that fills lowers the other direction's readies. A write and a read offered together
+       to an idle slave may still be accepted at one edge.
+     - bench run ``test=axi,then=axi_hold,axi_order``
+   * - PF-6
+     - A new frame picked in the cycle of a rewind joins the replay and is never counted in
+       FRAME_COUNT[31:16].
+     - low
+     - Every new pick counts.
+     - bench run ``test=timeout,then=nac_pair,frame_count``
+   * - PF-7
+     - ``clk_rx`` stops when both lanes lose lock on an EOB that follows an SOS, before the EOB block's
+       words are read from the elastic buffers, so STATUS shows the lanes aligned with no lock until the
+       next burst. After ``core_rst_n`` the branch can also stop while a read side waits for its flush.
+     - low
+     - ``clk_rx`` runs 16 cycles after the last lock bit falls and while an elastic buffer's read side
+       is in flush.
+     - bench run ``test=idle,then=sos_eob`` (release 1.3's RTL fails it at one of the five offsets)
 
 The ECO's new parts are covered as follows. The 24 port gates (``padl_sram_clock_gate`` under each
 ``padl_sram_128x64``) are covered by ``make rf-clocks`` (tests/cases/padl_rf_clocks.sv: every port's
 clock edges against its accesses, in the workload and idle, on the patched RTL and on the ECO's final
 netlist, seen to fail with one gate held open), by the gate unit checks extra bench
 (tests/cases/padl_rf_gate_checks.sv) and by sign-off's equiv, rtl and gatesim on the ECO
-configuration. The threshold-voltage swap (``flow/scripts/eco_vt_swap.tcl``) is covered by the
+configuration. The threshold-voltage swap (``flow/scripts/vt_swap.tcl``) is covered by the
 frozen check of ``signoff/padl_eco_swap.toml`` (no cell moved and no wire changed), by its slew guard
 (seen to take back a cell that sign-off had read over the limit) and by sign-off's slack, electrical and clocks checks. The
-transmit window step (``flow/scripts/eco_tx_window.tcl``) is covered by its judges at SS, TT and FF
+transmit window step (``flow/scripts/tx_window.tcl``) is covered by its judges at SS, TT and FF
 alone (seen to fail on a list that moved lane 0's forwarded clock the wrong way) and by sign-off's
 slack and the own transmit skew check. Runs pwr-01, rel-09 and rel-10 give the figures. The
 resynthesis of the patched RTL for the equivalence check (``make eco-synth``, ``scripts/abc_order.py``)

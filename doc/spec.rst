@@ -1214,15 +1214,12 @@ both corners loaded the latency of a generated clock mixes them and hold repair 
 forwarded clock paths are balanced after clock-tree synthesis instead, and sign-off checks the window in
 func mode.
 
-Release 1.2 routes the block again and swaps thresholds after that balance, so its last stage centres
-each lane once more (``flow/scripts/eco_tx_window.tcl``). With the slow corner alone loaded, it swaps,
-one cell at a time, a delay cell of the lane's forwarded clock or a cell on the path of the lane's worst
-pin to the flavour that widens the lane's narrower margin, or else its wider one, by at least 0.5 ps,
-with neither margin below the lower of its own and 12 ps. Each of SS, TT and FF is then judged alone. In
-runs rel-09 and rel-10 it moved lane 0's forwarded clock earlier by one delay cell (``clkdelay_tx_fwd0_1``, LVT to
-SLVT) and one pin's inverter, and two of lane 1's inverters, which gave margins of 7.4 ps (hold) and
-14.0 ps (setup) on lane 0 and 9.9 and 12.1 ps on lane 1 at SS, against 2.5 and 16.2, and 9.9 and 11.0,
-in release 1.1.
+The threshold-voltage swap after routing moves those paths again, so the flow's last step before
+finishing centres each lane once more (``flow/scripts/tx_window.tcl``). With the slow corner alone
+loaded, it swaps, one cell at a time, a delay cell of the lane's forwarded clock or a cell on the path of
+the lane's worst pin to the flavour that widens the lane's narrower margin, or else its wider one, by at
+least 0.5 ps, with neither margin below the lower of its own and 12 ps. Each of SS, TT and FF is then
+judged alone. The margins document gives each lane's result.
 
 Receive capture
 ---------------
