@@ -356,21 +356,33 @@ out. For the top it changes:
 The register-file power figures rest on the kit's typical-only model, which charges every clock edge, and
 are estimates.
 
-Release 1.3, a functional ECO on release 1.2's final database, is in work and not signed off. It keeps
-the ports, pins, pin order, outline, supply straps, constraints, register map and the placement of
-every cell of release 1.2 but the gates that it frees. For the top it changes:
+Release 1.3, a functional ECO on release 1.2's final database, was not signed off and is not delivered.
+Its RTL changes are part of release 1.4.
 
-* the AXI4-Lite slave raises no ready from the acceptance of a transfer until its response handshake,
-  so a master that holds ``bready`` or ``rready`` low gets no new ready meanwhile, and a read accepted
-  in the same cycle as a write waits behind it, as the interface document (Register access) states
+Release 1.4 is a new layout from RTL that holds release 1.2's register-file port gates, release 1.3's
+fixes and the mends of PF-1 to PF-7 (design review). The flow places, routes, repairs hold and swaps
+thresholds as one run, so no ECO stage is left. The ports, pin order, pin sides, outline, supply straps,
+constraints and register map are unchanged, and every view is new. For the top it changes:
+
+* the AXI4-Lite slave accepts no transfer while ``core_rst_n`` is asserted, from the edge at which it
+  is asserted, and raises no ready from the acceptance of a transfer until its response handshake; a
+  write and a read offered together to an idle slave may be accepted at one edge, and the write is
+  performed first, as the interface document (Register access) states
 * REPLAY_LAT no longer measures a NAC that arrives while the EOB's second half is written; such a NAC
   is answered in the next burst
 * a link start that meets a frame whose SOF has not yet reached the lane buffers sends no RSS and leaves
   REPLAY_COUNT as it was
 * a lane reset asserted while the lane clock is stopped is seen in core_clk two cycles later: STATUS
-  then reads that lane unlocked and the lanes not aligned, and the root clock enables and the power-mode
-  logic take the lane as unlocked
-* REPLAY_COUNT counts RSS stripes sent, and a rewind that comes before an earlier rewind's RSS shares it
-  (a correction of the interface document, not of the RTL)
-* the netlist, SPEF and Liberty models are new, and the top takes new views from release 1.3's release
-  build once it is signed off
+  then reads that lane unlocked and the lanes not aligned
+* the credit poll sends a NAC no sooner than 512 cycles after its last one, so every CREDIT_POLL value
+  from 1 gets the peer's AFCs back
+* a failed power-mode or hibernate handshake takes the link down at the end that failed, which restarts
+  it with the mode search; frames not yet acknowledged are lost as at any link start, and ``pacp_fail``
+  is also set at an end whose confirmed change an INIT_REQ drops
+* a request of the peer that meets the block's own request in the frame mux register is confirmed, and
+  the block's request leaves once
+* FRAME_COUNT[31:16] counts every frame sent for the first time, also one picked in the cycle of a
+  rewind
+* ``clk_rx`` runs for 16 core_clk cycles after the last lane loses lock and while an elastic buffer's
+  read side is in flush, so STATUS reads 0 in bits 2:0 a few cycles after every EOB
+* release 1.4 is not signed off yet: run lay-02 ended SIGNOFF FAIL on 37 slews at FF alone (signoff/pending), so no views of it are delivered

@@ -38,11 +38,15 @@ figures of runs/signoff.csv.
      - run `rel-09 <../runs/rel-09.rst>`_, the same layout
      - SIGNOFF OPEN, 27 passed, equiv open on a tool row, with ``--record``; SIGNOFF FAIL on equiv with
        ``--release``
-   * - 1.3 (in work, not signed off)
-     - none yet
+   * - 1.3 (not signed off, not delivered)
+     - adc871b
      - development runs `fix-01 <../runs/fix-01.rst>`_ and `fix-02 <../runs/fix-02.rst>`_ on rel-10's
        databases, configuration ``signoff/padl_eco_fix.toml``
-     - fix-02: SIGNOFF FAIL, 27 passed, electrical (slew) and goals (setup, hold) failed; no release run
+     - fix-03: SIGNOFF FAIL, 27 passed, electrical (one slew) and goals (hold) failed; no release run
+   * - 1.4
+     - none yet
+     - run `lay-02 <../runs/lay-02.rst>`_, ``make final NUM_CORES=6`` at 6d5b848, sign-off at 238edf6
+     - SIGNOFF FAIL, 26 passed, electrical (37 slews at FF) failed; no release run
 
 The release runs are rel-01 to rel-10. rel-01 (8a3a3b9) and rel-02 led to release 1.0. rel-03 (c2d1bd0)
 and rel-04 (bf2f57c) were stopped before sign-off, and rel-05 is release 1.1. rel-06 rebuilt release
@@ -399,10 +403,12 @@ layout at 34f0761 with the ordered resynthesis and passed; probe drt-03 found th
 same spacing faults on release 1.1's final database with no edit at all.
 
 
-Release 1.3 (in work)
-=====================
+Release 1.3 (not delivered)
+===========================
 
-Release 1.3 is a functional ECO on release 1.2's final database and is not signed off. A functional
+Release 1.3 was a functional ECO on release 1.2's final database and was never signed off; release 1.4
+carries its RTL changes in a new layout. Its scripts and patches stay in the tree outside the build, and
+run at commit adc871b. A functional
 review of release 1.2's RTL found four faults against the specification and the interface document
 (FR-1 to FR-4) and one fault of the interface document (FR-5); the design review gives each with its
 failing case and test.
@@ -435,3 +441,38 @@ Known weaknesses
 * A clock leaf that gains a new flop's clock pin is routed anew, and the router moved two more clock nets
   around them in fix-02.
 
+
+Release 1.4
+===========
+
+Release 1.4 is a new layout from RTL. Driving release 1.3's RTL at every port against the specification
+and the interface document found seven faults (PF-1 to PF-7 in the design review), three of which hang
+the register port or the link. The new layout holds their mends together with release 1.2's
+register-file port gates and release 1.3's fixes, so no ECO stage is left in the flow.
+
+Changes
+-------
+
+* ``rtl/``: release 1.2's port gates (``eco/rf_clock_gates.patch``) and release 1.3's fixes
+  (``eco/fixes/rtl.patch``) are part of the RTL. The AXI4-Lite slave's takes are gated with the core
+  reset as its port readies are (PF-1), and a holder that fills lowers the other direction's readies
+  (PF-5). A poll NAC is sent no sooner than 512 cycles after the last one (PF-2). A failed PACP handshake
+  takes the link down at the end that failed, which restarts it with the mode search, and an INIT_REQ
+  drops a pending confirm or change (PF-3). The token channel has one sent strobe for each PACP kind
+  (PF-4). FRAME_COUNT[31:16] counts every new pick (PF-6). ``clk_rx`` runs
+  16 cycles after the last lock falls and while an elastic buffer's read side is in flush (PF-7).
+* ``tests/cases/padl_tb.patch``: the bench's own runs on a copy of the locked bench, release 1.3's
+  finding runs and seven more follow-on tests (``axi_reset``, ``short_poll``, ``lost_confirm``,
+  ``pacp_meet``, ``axi_order``, ``frame_count``, ``sos_eob``). On release 1.3's RTL exactly the seven
+  runs that hold them fail; on release 1.4's RTL all twelve pass.
+* ``flow/scripts/cts_post.tcl`` places each register-file port gate beside its macro's clock pin, with
+  one clock buffer per macro, and sets the register files' clock lead at the macro pins.
+* ``make final`` runs the threshold-voltage swap and the transmit window step (``vt_swap.tcl``,
+  ``tx_window.tcl``) after the hold ECO, on the routed block. ``make signoff`` signs off
+  ``signoff/padl.toml`` on that layout. The ECO rules of releases 1.2 and 1.3 leave the Makefile.
+
+Known weaknesses
+----------------
+
+* lay-02 breaks the slew limit at FF on 37 pins of two fanout-100 nets in the receive core (signoff/pending).
+* CI took 3,043 s at 238edf6 beside sign-off, over the 20 minutes asked.
