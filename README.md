@@ -21,23 +21,17 @@ changes, known weaknesses and moved figures) and the [runs](runs/README.rst) wit
 
 ## Status
 
-**Release 1.3 is in work and not signed off.** It is a functional ECO on release 1.2's final database
-that fixes four faults found by reading the RTL against the specification and the interface document
-(FR-1 to FR-4 in the [design review](doc/design_review.rst)): REPLAY_LAT measured a NAC that met the
-EOB's second half, an INIT_REQ sent an RSS while a frame's SOF still waited in the mux register, the
-AXI4-Lite readies rose again while a response waited, and a lane reset with its clock stopped was not
-seen in core_clk. A fifth finding (FR-5) was a fault of the interface document, which is corrected. The
-RTL and bench changes are patches in `eco/fixes/`, applied to their own copy after release 1.2's patch;
-`scripts/eco_patch.py` finds the changed registers' new gates by random simulation against release
-1.2's netlist, `flow/scripts/eco_fix.tcl` makes the edits on release 1.2's final database, and
-`flow/scripts/eco_route_changed.tcl` routes only the changed nets (configuration
-`signoff/padl_eco_fix.toml`). The development runs on rel-10's databases ([fix-01](runs/fix-01.rst),
-[fix-02](runs/fix-02.rst), [fix-03](runs/fix-03.rst)) pass equivalence, the bench with the finding
-runs, gate-level runs, frozen, DRC, LVS and the own checks, with 174 to 688 nets rerouted against
-release 1.2's 16,394. fix-03 (commit 9372bb6) meets the setup goal (+12.10 ps) but misses the hold goal
-(+4.43 ps at FF against +5.34) and the slew limit on one pin (352 ps against 320), so its sign-off ended
-SIGNOFF FAIL with 27 passed. Both misses stand in `signoff/pending`. No release run of
-release 1.3 has been made, and no figure below is release 1.3's.
+**Release 1.4 is in work and not signed off.** It is a new layout from `rtl/`, which now holds release
+1.2's register-file port gates, release 1.3's fixes (FR-1 to FR-4) and the mends of seven faults found
+by driving release 1.3's RTL at its ports (PF-1 to PF-7 in the [design review](doc/design_review.rst)).
+The bench's own runs are in `tests/cases/padl_tb.patch` on a copy of the locked bench; on release 1.3's
+RTL exactly the seven runs with the new tests fail, and on release 1.4's RTL all twelve pass. Run
+[lay-02](runs/lay-02.rst) (`make final` at 6d5b848, sign-off at f1f3135's parent 238edf6) ended
+**SIGNOFF FAIL, 26 passed**: slack, clocks, power, IR, DRC, LVS, equiv, gatesim, bench, coverage and
+mutants passed, and 37 pins on two fanout-100 nets broke the slew limit at FF (331 ps against 320),
+listed in `signoff/pending`. The own checks other than rf-clocks were not read. No figure in the table
+below is release 1.4's. Release 1.3, an ECO on release 1.2, was never signed off; its scripts, patches
+and configuration stay in the tree outside the build and run at commit adc871b.
 
 **Release 1.2 is signed off.** It is a power recovery ECO on release 1.1's final database: a clock
 gate at each of the 24 register-file ports, placed by each macro's clock pin, and a threshold-voltage
@@ -96,7 +90,10 @@ is an estimate.
 
 ## Open items
 
-- **Release 1.3 misses its hold goal and one slew** in fix-03: +4.43 ps at FF against release 1.2's
+- **Release 1.4 breaks the slew limit at FF** on 37 pins (lay-02); the two nets need splitting by an
+  ECO on the routed block, and the release run has not been made. CI at 238edf6 passed in 3,043 s
+  beside sign-off, over the 20 minutes asked.
+- **Release 1.3 (not delivered) missed its hold goal and one slew** in fix-03: +4.43 ps at FF against release 1.2's
   +5.34, on a scan input of the receive buffer far from the edits whose capture clock arrives 4.8 ps
   later than in rel-10 (likely coupling of changed nets routed beside clock wires whose spacing rule is
   lifted for the route, not confirmed), and 352 ps at one new gate's input behind a load-isolation
