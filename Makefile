@@ -28,7 +28,7 @@ final:
 	$(MAKE) --no-print-directory swap
 	$(ORFS) finish
 
-# hold ECO on the routed block: the endpoints come from its own extracted
+# hold and slew ECO on the routed block: the endpoints come from its own extracted
 # timing at FF, in each sign-off mode, and only the changed nets are routed
 # again; with nothing to mend the database passes unchanged. The route runs
 # on a copy cut down to the cells near those nets, with every other wire there
@@ -37,24 +37,41 @@ final:
 # check, join the next round's route
 ECO_HOLD_MARGIN ?= 3
 ECO_ROUTE_HALO ?= 2
-ECO_ROUNDS ?= 3
+# the slew buffers took six rounds in eco-06: from the third on, each round's
+# merge check found one M3 corner-spacing marker against a held wire, whose
+# net the next round routed too
+ECO_ROUNDS ?= 8
+# a violation against a held wire stays through every pass, and the next
+# round routes that net too; the router's 64 passes spent 19.5 minutes on
+# one such violation, unchanged after the third
+ECO_ROUTE_ITERATIONS ?= 20
+# the same round buffers every net whose loads come within 20 ps of the
+# kit's 320 ps slew limit at SS or FF, one buffer for each 16 loads
+ECO_SLEW_MARGIN ?= 20
+ECO_SLEW_FANOUT ?= 16
 ECO = $(ORFS) run ECO_INPUT=5_3_fillcell.odb ECO_ODB=$(abspath $(RESULTS))/5_3_fillcell.odb \
 	ECO_SPEF=$(abspath $(RESULTS))/5_4_eco_hold.spef ECO_HOLD_LIST=$(abspath $(RESULTS))/5_4_eco_hold.txt \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_HALO=$(ECO_ROUTE_HALO)
-ECO_SCRIPTS = $(addprefix flow/scripts/,eco_hold.tcl eco.tcl eco_route.tcl eco_merge.tcl)
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) \
+	ECO_SLEW_LIST=$(abspath $(RESULTS))/5_4_eco_slew.txt ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	ECO_SLEW_FANOUT=$(ECO_SLEW_FANOUT)
+ECO_SCRIPTS = $(addprefix flow/scripts/,eco_hold.tcl eco_slew.tcl eco.tcl eco_route.tcl eco_merge.tcl)
 
 eco: $(RESULTS)/5_4_eco.odb
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS)
-	rm -f $@ $(addprefix $(RESULTS)/5_4_eco,_hold.* _edit.odb _nets.txt _wires.txt _extra.txt)
+	rm -f $@ $(addprefix $(RESULTS)/5_4_eco,_hold.* _slew.* _edit.odb _nets.txt _wires.txt _extra.txt)
 	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_func ECO_MODE=func
 	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_shift ECO_MODE=shift
 	test -f $(RESULTS)/5_4_eco_hold.txt.func -a -f $(RESULTS)/5_4_eco_hold.txt.shift
+	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_fast ECO_CORNER=fast
+	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_slow ECO_CORNER=slow
+	test -f $(RESULTS)/5_4_eco_slew.txt.fast -a -f $(RESULTS)/5_4_eco_slew.txt.slow
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  $(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
 	  test -f $@ && break; \
 	  rm -f $(RESULTS)/5_4_eco_wires.txt; \
-	  $(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$round || exit 1; \
+	  $(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$round \
+	    DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) || exit 1; \
 	  test -f $(RESULTS)/5_4_eco_wires.txt || continue; \
 	  $(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_merge.tcl RUN_LOG_NAME_STEM=5_4_eco_merge_$$round || exit 1; \
 	  test -f $@ && break; \

@@ -17,11 +17,27 @@ foreach mode {func shift} {
 }
 set pins [dict keys $slacks]
 
+# nets near the slew limit at either corner (eco_slew.tcl)
+set slews {}
+foreach corner {fast slow} {
+  set list [open $::env(ECO_SLEW_LIST).$corner]
+  foreach line [split [read $list] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name slew
+    if {![dict exists $slews $name] || $slew > [dict get $slews $name]} {
+      dict set slews $name $slew
+    }
+  }
+  close $list
+}
+
 set input $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set output $::env(RESULTS_DIR)/5_4_eco
 set output_edit $::env(RESULTS_DIR)/5_4_eco_edit
-if {![llength $pins]} {
-  utl::info FLW 975 "eco: no hold endpoint to mend, the routed block passes unchanged"
+if {![llength $pins] && ![dict size $slews]} {
+  utl::info FLW 975 "eco: no hold endpoint or slew to mend, the routed block passes unchanged"
   file copy -force $input $output.odb
   file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $output.sdc
   exit
@@ -38,6 +54,64 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# slew buffers
+# the loads are halved across the wider side of their box until each group
+# has at most ECO_SLEW_FANOUT, and each group gets a buffer at its centre, so
+# that no long resistive wire carries the whole load. A net of one group gets
+# its buffer beside the driver instead, to drive the long wire for it
+proc pin_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc load_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [load_groups [lrange $sorted $half end] $size]]
+}
+
+set slew_cell BUFx6f_ASAP7_75t_L
+set micron [$block getDbUnitsPerMicron]
+set count 0
+dict for {name slew} $slews {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 964 "eco: no net $name"
+  }
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [pin_centre $iterm]
+    } else {
+      lappend loads [concat [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] [pin_centre $iterm]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set driver [pin_centre $bterm]
+  }
+  set groups [load_groups $loads $::env(ECO_SLEW_FANOUT)]
+  foreach group $groups {
+    if {[llength $groups] == 1} {
+      lassign $driver x y
+    } else {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    }
+    insert_buffer -buffer_cell $slew_cell -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name eco_slew_$count -net_name eco_slew_${count}_net
+    incr count
+  }
+  utl::info FLW 965 "eco: $name, [llength $loads] loads at up to $slew ps of slew, [llength $groups] buffers"
+}
 
 # delay cells
 # a chain of delay cells a pin, one for each 8 ps short of the margin. One
