@@ -423,6 +423,28 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router and sign-off)
      - 8,776 std cells, 3,371 macros
      - `fix-03 <fix-03.rst>`_
+   * - lay-01
+     - d2a1fe4 (release 1.3's RTL folded into ``rtl/``), from a fresh clone
+     - global route with no overflow; detailed route stopped (memory exhaustion beside simulation
+       builds, then stopped for lay-02)
+     - not read
+     -
+     - not read
+     - 0
+     - not run
+     - not read
+     - `lay-01 <lay-01.rst>`_
+   * - lay-02
+     - 6d5b848 (release 1.4's RTL, PF-1 to PF-7 mended), from a fresh worktree; sign-off at 238edf6
+     - ``make final`` and ``make signoff``: SIGNOFF FAIL, 26 passed (electrical: 37 slews over at FF on
+       two fanout-100 nets, 331.4 ps against 320)
+     - +11.9 (SS)
+     -
+     - +6.26 at FF
+     - 0
+     - 0 (router and sign-off)
+     - 8,827 std cells, 3,371 macros
+     - `lay-02 <lay-02.rst>`_
 
 Probes
 ------

@@ -136,28 +136,29 @@ the Debian package `rumur`.
 
 The test command is `make ci`. `.ci/run` installs make, python3, git and patch where missing, fails
 when `signoff`, `yosys`, `openroad`, `verilator` or `iverilog` is missing, and calls `make ci`: the
-sources' sign-off (lock, design, bench, coverage, mutants), the newest ECO configuration's lock, design
-and bench on its patched sources and bench, and the flow through placement with `signoff run --early`. CI times are
-listed with the [runs](runs/README.rst).
+sources' sign-off (lock, design, bench, coverage, mutants) beside the flow through placement with its
+floorplan and scan check and `signoff run --early`. CI times are listed with the
+[runs](runs/README.rst).
 
 ```
 make ci          # the test command
-make signoff     # release 1.1's layout, release 1.2's ECO, release 1.3's ECO, its sign-off and own checks
-make signoff-eco     # release 1.2's sign-off and own checks
-make signoff-base    # release 1.1's sign-off and own checks on the base layout
-make eco-fix-src eco-fix-synth eco-fix-gates eco-fix-final   # release 1.3's stages one by one
-make final       # release 1.1's layout through routing, the hold ECO and GDS
-make eco-src eco-synth eco-gates eco-swap eco-final   # the ECO's stages one by one
+make final       # synthesis to GDS: route, hold and slew ECO, threshold-voltage swap, finishing
+make signoff     # make final, then signoff run --record and every own check below
 make rf-clocks clock-report scan-shift power-ratio xcheck   # own checks
 make handoff model-check margins picture   # views, model check, doc/margins.rst, the picture
 make place       # synthesis, floorplan and placement under build/padl
+make bench-src   # the design's bench: tb/ with tests/cases/padl_tb.patch, under build/bench
 make model       # the Murphi models of the data link
 ```
 
-Release 1.2 is rebuilt by `make signoff RUN=rel-10` in a clean checkout of 34f0761 (or e60fa76) with an
-empty build folder (at later commits `make signoff-eco` gives its sign-off) (2 h 45 min on ten threads in rel-10), then `signoff run signoff/padl_eco.toml
---release`. Release 1.1 is rebuilt by `make signoff RUN=rel-05` in a
-clean checkout of 2c487da, then `signoff run signoff/padl.toml --release`; at later commits
-`make signoff-base` gives its sign-off on the same layout. The hand-off views (GDS, LEF, Liberty at
-the slow and fast corner, netlist, SPEF per corner, SDC per mode) are built from the final database and
-not committed; the integration manual says how the controller top uses them.
+A release is built by `make signoff NUM_CORES=6 RUN=<run>` in a fresh clone with an empty build
+folder, then `signoff run signoff/padl.toml --release`. Runs repeat exactly only at the same thread
+count. The hand-off views (GDS, LEF, Liberty at the slow and fast corner, netlist, SPEF per corner,
+SDC per mode) are built from the final database and not committed; the integration manual says how
+the controller top uses them.
+
+Releases 1.1 and 1.2 are rebuilt at their own commits: release 1.1 by `make signoff RUN=rel-05` at
+2c487da, release 1.2 by `make signoff RUN=rel-10` at 34f0761 (2 h 45 min on ten threads), each followed
+by `signoff run` of its configuration with `--release`. Release 1.3's ECO (`eco/`,
+`flow/scripts/eco_fix.tcl`, `eco_rf_gates.tcl`, `eco_route_changed.tcl`, `scripts/eco_patch.py`,
+`signoff/padl_eco*.toml`) is outside the build and runs at adc871b.
