@@ -1030,23 +1030,22 @@ The always-on part of core_clk holds PACP, the registers, the power and clock co
 AXI4-Lite slave and the stream wake-up, and is kept small. Each lane's forwarded clock has a gate of its
 own, which runs while the lane is out of reset.
 
-From release 1.2 each register-file port has a clock gate of its own (``padl_sram_clock_gate``, an ICGx5
-SLVT cell) below the ``clk_mem`` root gate. The read port's ``rclk`` runs only in cycles in which
-``rd_en`` is high, and the write port's ``wclk`` only in cycles in which ``wr_en`` is high. The select
-registers (``write_select`` and ``read_select`` in the replay buffer, ``wr_en`` and ``rd_en`` in the
-receive buffer) set each enable one cycle ahead, so the latch of the gate stops exactly the edges at
-which the macro would sample a deasserted enable, and the macro's function is unchanged. ``scan_en``
-opens every gate, as it opens the root gates. The kit's register-file model charges internal power on
-every clock edge whatever the enables, so before release 1.2 all twelve macros drew it while
-``clk_mem`` ran.
+Each register-file port has a clock gate of its own (``padl_sram_clock_gate``, an ICGx5 SLVT cell)
+below the ``clk_mem`` root gate. The read port's ``rclk`` runs only in cycles in which ``rd_en`` is high,
+and the write port's ``wclk`` only in cycles in which ``wr_en`` is high. The select registers
+(``write_select`` and ``read_select`` in the replay buffer, ``wr_en`` and ``rd_en`` in the receive buffer)
+set each enable one cycle ahead, so the latch of the gate stops exactly the edges at which the macro would
+sample a deasserted enable, and the macro's function is unchanged. ``scan_en`` opens every gate, as it
+opens the root gates. The gates matter because the kit's register-file model charges internal power on
+every clock edge, whatever the enables.
 
-Release 1.2 also moves data cells and flops to a higher threshold where every path keeps its margin
-(16,886 cells, 11,778 of them flops; four transmit-path cells go the other way, below), which leaves 4.0% of the cells SLVT, most of them in the clock
-trees. In run rel-10 (as in rel-09) the sign-off power at the workload (TT) is 46.1 mW against 105.2 mW in release
-1.1, of which 25.9 mW is the register files' Liberty estimate. At SS and 100 C standard-cell leakage is
-0.898 mW in the idle window and 0.721 mW in the workload window (1.395 and 1.128 mW in release 1.1),
-0.721 mW of the idle figure in the clock trees, whose cells keep their flavour. Idle standard-cell power
-is 1.623 mW, 9.5% of the 17.03 mW at full load (release 1.1: 2.145 mW, 11.7%).
+After routing, data cells and flops move to a higher threshold voltage wherever every path keeps its
+margin (16,875 cells in run eco-06), and seven transmit-path cells are chosen for the transmit window
+(`Transmit window`_). Clock-tree cells keep their flavour, so 4.0% of the cells stay SLVT, most of them in
+the clock trees. In run eco-06 the sign-off power at the workload (TT) is 46.6 mW, of which 25.9 mW is
+the register files' Liberty estimate. At SS and 100 C the standard-cell leakage is 0.923 mW in the idle
+window and 0.735 mW in the workload window, 0.740 mW of the idle figure in the clock trees. Idle
+standard-cell power is 1.645 mW, 9.4% of the 17.42 mW at full load.
 
 
 Clocks and timing budgets
@@ -1140,11 +1139,11 @@ All timing holds at SS, 0.63 V and 100 C with 5% OCV, and hold is also met at th
 The insertion limit of core_clk balances the block with the controller's other blocks.
 
 The register files' clock pins lead the core_clk registers by 25 to 40 ps, because every register-file
-input needs about 50 ps of hold: the tree stage delays ``clk_mem`` at its root until they do. Release
-1.2's port gates delay each macro pin by about 22 ps, so the ECO takes one root delay cell of
-``clk_mem`` out, which brings the register files' mean arrival at SS back from 282.2 to 261.7 ps against
-265.1 ps for the core_clk registers (259.7 ps before the gates). In release 1.2 (runs rel-09 and rel-10) core_clk
-reaches its latest sink at 317.9 ps with 63.7 ps of skew, against 320.5 and 68.5 ps in release 1.1.
+input needs about 50 ps of hold. The tree stage places each port gate beside its macro's clock pin,
+drives the two gates of a macro from one clock buffer, and delays ``clk_mem`` at its root until the
+macro pins lead by that much. In run eco-06 four delay cells bring the register-file clock pins to
+266.4 ps at SS against 296.2 ps for the core_clk registers, and core_clk reaches its latest sink at
+334.0 ps with 53.8 ps of skew.
 
 Transmit window
 ---------------
@@ -1367,7 +1366,7 @@ Memories
 
 All twelve macros are the kit's two-port ``fakeregfile_128x64``, 128 words of 64 bits with one read and
 one write port, 8.36 by 33.6 um, with pins on the west edge on M4. Both ports are clocked by core_clk on
-the ``clk_mem`` branch, from release 1.2 each through a clock gate of its own (section Idle and clock
+the ``clk_mem`` branch, each through a clock gate of its own (section Idle and clock
 gating). Each is instantiated through ``padl_sram_128x64``, which ties the write mask high
 and holds its own behavioural model, because the kit's model has other port names. The read is
 synchronous, and a read and a write of the same address in one cycle return the old word. The clock to
@@ -1615,10 +1614,9 @@ which at most four macros are enabled at once, and it is an estimate, since the 
 only. The limit is 3% of the supply on each rail (21 mV at 0.7 V). It is the block's share of the chip's
 budget, because the drops of the levels add.
 
-Release 1.2 keeps the grid and its 40 feed points per rail. Its register-file port gates take the
-sign-off power at the workload to 46.1 mW in run rel-10 (25.9 mW of it the register files' estimate),
-and the static drop falls with it, to 1.14% on VDD (7.96 mV) and 0.99% on VSS (6.9 mV), against 2.12%
-and 2.16% in release 1.1 (rel-05).
+The register-file port gates take the sign-off power at the workload to 46.6 mW in run eco-06 (25.9 mW
+of it the register files' estimate) on the same grid and its 40 feed points per rail, and the static
+drop to 1.01% (7.09 mV) on VDD and 1.08% (7.59 mV) on VSS.
 
 Supply from the chip
 --------------------
@@ -1823,7 +1821,7 @@ In every run the line monitor of the PHY model also checks the SOS spacing of `B
 loopback, the NACs and replays that follow each cut frame, as bounded under `Transmitter`_. A cut whose
 frame later meets an injected error or a rewind by the replay timer is not judged.
 
-The ECO configuration of release 1.2 adds a third extra bench, with probes bound to the 24
+The configuration adds a third extra bench, with probes bound to the 24
 register-file port gates and the macros' clock pins (tests/cases/padl_rf_gate_checks.sv), in the
 workload and idle runs. At every falling edge of core_clk each gate's enable must equal the enable of
 the port that it clocks and its test enable must equal ``scan_en``, and each macro clock pin must rise
@@ -1834,11 +1832,11 @@ fail it, while the design's own bench passes six of ten of them.
 
 Scripts of the project also run a scan shift simulation through each chain and a four-state
 simulation in Icarus in which no control output is unknown after reset, on the RTL and on the
-synthesized netlist with the kit's cell models. For release 1.2, ``make rf-clocks`` runs the workload
-and idle tests on the patched RTL and on the ECO's final netlist and counts, for each of the 24 macro
-ports, the cycles with an access and the clock edges at the macro pin. A port fails with an edge in a
-cycle without access or an access without an edge. It failed as it should on a copy of the patched RTL
-with one gate held open and on release 1.1's ungated netlist. Scan shift is not part of that count.
+synthesized netlist with the kit's cell models. ``make rf-clocks`` runs the workload and idle tests on
+the RTL and on the final netlist and counts, for each of the 24 macro ports, the cycles with an access
+and the clock edges at the macro pin. A port fails with an edge in a cycle without access or an access
+without an edge. It failed as it should on a copy of the RTL with one gate held open and on release
+1.1's ungated netlist. Scan shift is not part of that count.
 
 Protocol models
 ---------------
