@@ -323,35 +323,44 @@ out. For the top it changes:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - figure, slow corner unless stated
      - release 1.1 (rel-05)
      - release 1.2 (rel-10, as rel-09)
+     - release 1.4 (eco-06)
    * - power at the workload, TT (sign-off)
      - 105.2 mW
      - 46.1 mW
+     - 46.6 mW
    * - standard-cell leakage at SS, idle
      - 1.395 mW
      - 0.898 mW
+     - 0.923 mW
    * - core_clk insertion, latest register
      - 320.5 ps
      - 317.9 ps
+     - 334.0 ps
    * - core_clk skew, registers and register files
      - 68.5 ps
      - 63.7 ps
+     - 53.8 ps
    * - aclk insertion
      - 295.0 ps
      - 294.9 ps
+     - 312.2 ps
    * - rx_clk0, rx_clk1, tx_clk insertion
      - 180.1, 170.5, 178.6 ps
      - 180.1, 169.9, 178.8 ps
+     - 179.1, 187.8, 183.2 ps
    * - transmit window margins (hold, setup)
      - lane 0 2.5, 16.2 ps; lane 1 9.9, 11.0 ps at SS
      - lane 0 7.4, 14.0 ps; lane 1 9.9, 12.1 ps at SS; 20.0 to 26.4 ps at FF
+     - lane 0 7.5, 13.2 ps; lane 1 9.2, 12.5 ps at SS; 20.4 to 25.4 ps at FF
    * - worst hold inside the block
      - +3.12 ps at FF
      - +5.34 ps at FF (a scan input)
+     - +6.26 ps at FF
 
 The register-file power figures rest on the kit's typical-only model, which charges every clock edge, and
 are estimates.
@@ -361,8 +370,9 @@ Its RTL changes are part of release 1.4.
 
 Release 1.4 is a new layout from RTL that holds release 1.2's register-file port gates, release 1.3's
 fixes and the mends of PF-1 to PF-7 (design review). The flow places, routes, repairs hold and swaps
-thresholds as one run, so no ECO stage is left. The ports, pin order, pin sides, outline, supply straps,
-constraints and register map are unchanged, and every view is new. For the top it changes:
+thresholds as one run, and its hold ECO on the routed block also buffers the nets whose loads come near
+the slew limit. The ports, pin order, pin sides, outline, supply straps, constraints and register map
+are unchanged, and every view is new; the figures are in the table above. For the top it changes:
 
 * the AXI4-Lite slave accepts no transfer while ``core_rst_n`` is asserted, from the edge at which it
   is asserted, and raises no ready from the acceptance of a transfer until its response handshake; a
@@ -385,4 +395,5 @@ constraints and register map are unchanged, and every view is new. For the top i
   rewind
 * ``clk_rx`` runs for 16 core_clk cycles after the last lane loses lock and while an elastic buffer's
   read side is in flush, so STATUS reads 0 in bits 2:0 a few cycles after every EOB
-* release 1.4 is not signed off yet: run lay-02 ended SIGNOFF FAIL on 37 slews at FF alone (signoff/pending), so no views of it are delivered
+* release 1.4 is signed off: ``signoff run --release`` in run rel-11 (commit ad6baf2) on the layout of
+  run eco-06 ended SIGNOFF PASS with 29 passed, and the top takes its views from that build

@@ -44,15 +44,19 @@ figures of runs/signoff.csv.
        databases, configuration ``signoff/padl_eco_fix.toml``
      - fix-03: SIGNOFF FAIL, 27 passed, electrical (one slew) and goals (hold) failed; no release run
    * - 1.4
-     - none yet
-     - run `lay-02 <../runs/lay-02.rst>`_, ``make final NUM_CORES=6`` at 6d5b848, sign-off at 238edf6
-     - SIGNOFF FAIL, 26 passed, electrical (37 slews at FF) failed; no release run
+     - ad6baf2 (layout flow 31d39f2)
+     - run `rel-11 <../runs/rel-11.rst>`_, ``signoff run --release`` from a fresh clone on the build of
+       run `eco-06 <../runs/eco-06.rst>`_ (lay-02's route at 6d5b848, the hold and slew ECO, swap and
+       finishing at 31d39f2)
+     - SIGNOFF PASS, 29 passed, with ``--release`` (rel-11); eco-06's ``--record`` run passed 26 and failed
+       electrical only on two stale pending rows, which 3b8bd80 removes
 
-The release runs are rel-01 to rel-10. rel-01 (8a3a3b9) and rel-02 led to release 1.0. rel-03 (c2d1bd0)
+The release runs are rel-01 to rel-11. rel-01 (8a3a3b9) and rel-02 led to release 1.0. rel-03 (c2d1bd0)
 and rel-04 (bf2f57c) were stopped before sign-off, and rel-05 is release 1.1. rel-06 rebuilt release
 1.1's block at db4b1af. rel-07 (ba5dd6d) stopped in release 1.2's routing, rel-08 (63404ce) was
 ended by a stop of the machine, rel-09 built release 1.2's layout and ended SIGNOFF OPEN on equiv, and
-rel-10 built it again and signed it off. Every other run is listed in the `runs table <../runs/README.rst>`_.
+rel-10 built it again and signed it off. rel-11 signed off release 1.4 on eco-06's build. Every other
+run is listed in the `runs table <../runs/README.rst>`_.
 
 
 Release 1.0
@@ -470,9 +474,23 @@ Changes
 * ``make final`` runs the threshold-voltage swap and the transmit window step (``vt_swap.tcl``,
   ``tx_window.tcl``) after the hold ECO, on the routed block. ``make signoff`` signs off
   ``signoff/padl.toml`` on that layout. The ECO rules of releases 1.2 and 1.3 leave the Makefile.
+* The hold ECO also buffers every net whose loads come within 20 ps of the 320 ps slew limit at SS or
+  FF (``eco_slew.tcl``), one BUFx6f for each group of at most 16 loads. In eco-06 it split the two
+  fanout-100 nets on which lay-02 broke the limit at FF (331.4 ps) and one more, and the worst slew fell
+  to 298.1 ps.
 
 Known weaknesses
 ----------------
 
-* lay-02 breaks the slew limit at FF on 37 pins of two fanout-100 nets in the receive core (signoff/pending).
+* Release 1.4 has no rebuild from an empty build folder: its layout is lay-02's route, made in a fresh
+  worktree of 6d5b848, carried on at 31d39f2. A fresh clone reproduced lay-02 stage by stage up to the
+  detailed route, which was ended by memory exhaustion and not repeated.
+* The clock-pin slew at TT is 59.6 ps against the limit of 60, on the receive buffer's write address.
+* The slew ECO's route took six rounds, each from the third adding one neighbour over an M3
+  corner-spacing marker against a held wire, because the router applies no corner spacing to the held
+  wiring of the cut-down copy. ``ECO_ROUNDS`` allows eight.
+* A failed power-mode handshake takes the link down even where both ends are in one mode, so frames not
+  yet acknowledged are lost then too (PF-3).
+* The test of PF-3 emulates the far end in the bench's PHY model, and the sos_eob test fails on release
+  1.3's RTL at one gearbox offset only.
 * CI took 3,043 s at 238edf6 beside sign-off, over the 20 minutes asked.

@@ -445,6 +445,29 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router and sign-off)
      - 8,827 std cells, 3,371 macros
      - `lay-02 <lay-02.rst>`_
+   * - eco-06
+     - 31d39f2 (hold ECO with slew buffers) on lay-02's routed block
+     - hold and slew ECO (17 buffers, 26 delay cells, six route rounds), swap, finishing; ``signoff run
+       --record``: 26 passed, electrical failed only on two stale pending rows; own checks passed;
+       picture ``eco-06-units.png``
+     - +11.4 (SS)
+     -
+     - +6.26 at FF
+     - 0
+     - 0 (router and sign-off)
+     - 8,830 std cells, 3,371 macros
+     - `eco-06 <eco-06.rst>`_
+   * - rel-11
+     - ad6baf2 (a fresh clone), on eco-06's build
+     - rebuild from an empty folder ended in detailed route (memory exhaustion), matching lay-02 until then;
+       ``signoff run --release`` on eco-06's build: SIGNOFF PASS, 29 passed (signed off)
+     - +11.4 (SS)
+     -
+     - +6.26 at FF
+     - 0
+     - 0 (router and sign-off)
+     - 8,830 std cells, 3,371 macros
+     - `rel-11 <rel-11.rst>`_
 
 Probes
 ------
@@ -475,7 +498,7 @@ CI runs
 
 ``.ci/run`` calls ``make ci``, which runs the sources' sign-off (lock, design, bench, coverage, mutants)
 beside the flow through placement with its floorplan and scan check and the early sign-off, and from
-6351e09 also the ECO configuration's lock, design and bench on the patched sources. Times of
+6351e09 until 412fdaa also the ECO configuration's lock, design and bench on the patched sources. Times of
 ``make ci``:
 
 .. list-table::
@@ -484,6 +507,13 @@ beside the flow through placement with its floorplan and scan check and the earl
    * - commit
      - conditions
      - ``make ci``
+   * - ad6baf2
+     - a fresh clone with an empty build folder, an empty HOME and only PATH, FLOW_HOME and PYTHON_EXE
+       in the environment, at nice 19 beside rel-11's sign-off
+     - 3,406 s. ``.ci/run`` passed
+   * - 238edf6
+     - a fresh clone with an empty build folder and an empty HOME, beside lay-02's sign-off
+     - 3,043 s. ``.ci/run`` passed
    * - b20cc0f
      - a fresh clone with an empty build folder, an empty HOME and only PATH, FLOW_HOME, PYTHON_EXE and
        PDK_ROOT in the environment, at nice 19 beside fix-02's sign-off and fix-03's route; the ECO part

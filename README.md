@@ -7,9 +7,9 @@ the power-mode and hibernate handshakes behind an AXI4-Lite register port. It is
 on ASAP7 at a 1.0 GHz core clock, with twelve `fakeregfile_128x64` macros for the replay and receive
 buffers.
 
-![routed block by unit](runs/rel-10-units.png)
+![routed block by unit](runs/eco-06-units.png)
 
-Release 1.2's routed block (run rel-10), each cell coloured by the unit it serves or else by the unit
+Release 1.4's routed block (run eco-06), each cell coloured by the unit it serves or else by the unit
 of most of its neighbours; the register files are hatched and the pin groups labelled. The lanes sit on
 the west edge by their pins, the receive link and its buffer column in the middle, and the transmit link
 with the replay columns to the east by the network-layer streams.
@@ -21,110 +21,96 @@ changes, known weaknesses and moved figures) and the [runs](runs/README.rst) wit
 
 ## Status
 
-**Release 1.4 is in work and not signed off.** It is a new layout from `rtl/`, which now holds release
-1.2's register-file port gates, release 1.3's fixes (FR-1 to FR-4) and the mends of seven faults found
-by driving release 1.3's RTL at its ports (PF-1 to PF-7 in the [design review](doc/design_review.rst)).
-The bench's own runs are in `tests/cases/padl_tb.patch` on a copy of the locked bench; on release 1.3's
-RTL exactly the seven runs with the new tests fail, and on release 1.4's RTL all twelve pass. Run
-[lay-02](runs/lay-02.rst) (`make final` at 6d5b848, sign-off at f1f3135's parent 238edf6) ended
-**SIGNOFF FAIL, 26 passed**: slack, clocks, power, IR, DRC, LVS, equiv, gatesim, bench, coverage and
-mutants passed, and 37 pins on two fanout-100 nets broke the slew limit at FF (331 ps against 320),
-listed in `signoff/pending`. The own checks other than rf-clocks were not read. No figure in the table
-below is release 1.4's. Release 1.3, an ECO on release 1.2, was never signed off; its scripts, patches
-and configuration stay in the tree outside the build and run at commit adc871b.
+**Release 1.4 is signed off.** `signoff run signoff/padl.toml --release` in a fresh clone of commit
+**ad6baf2** on the build of run eco-06 ended **SIGNOFF PASS padl: 29 passed** (run
+[rel-11](runs/rel-11.rst)), with the locked limits compared and every recorded figure within 2%.
+Its layout has not yet been rebuilt from an empty build folder (open items).
 
-**Release 1.2 is signed off.** It is a power recovery ECO on release 1.1's final database: a clock
-gate at each of the 24 register-file ports, placed by each macro's clock pin, and a threshold-voltage
-swap that moves 16,886 cells to a higher threshold and four transmit-path cells to a lower one, with no
-cell moved (`eco/`, `flow/scripts/eco_*.tcl`, configuration `signoff/padl_eco.toml`).
-`make signoff RUN=rel-10` from a fresh clone of commit **34f0761** with an empty build folder (run
-[rel-10](runs/rel-10.rst), 2 h 45 min on ten threads) rebuilt release 1.1's layout with its SHA-256,
-ran the ECO and ended **SIGNOFF PASS padl-eco: 28 passed** in its own `signoff run --record`, with every
-own check passing on the ECO's database. `signoff run signoff/padl_eco.toml --release` on that build
-ended **SIGNOFF PASS padl-eco: 30 passed** (lock and record judged), from a clone of e60fa76, which adds
-the run's recorded figures and picture to 34f0761's code. Release 1.2 is signed off.
+Release 1.4 is a new layout from `rtl/`, which holds release 1.2's register-file port gates, release
+1.3's fixes (FR-1 to FR-4) and the mends of seven faults found by driving release 1.3's RTL at its ports
+(PF-1 to PF-7 in the [design review](doc/design_review.rst)). The bench's own runs are in
+`tests/cases/padl_tb.patch` on a copy of the locked bench; on release 1.3's RTL exactly the seven runs
+with the new tests fail, and on release 1.4's RTL all twelve pass.
 
-rel-09 (63404ce) had built the same layout and ended SIGNOFF OPEN: sign-off's equivalence check left 12
-CRC registers undecided at its conflict limit, because the resynthesis of the patched RTL had grouped
-their XOR trees otherwise than release 1.1's netlist. From 34f0761 `make eco-synth` hands ABC the
-patched design's logic in release 1.1's order (`scripts/abc_order.py`), so the unchanged logic maps as
-before and equiv proves every register (rel-10's record).
+The layout is run [eco-06](runs/eco-06.rst): lay-02's routed block (`make final NUM_CORES=6` in a fresh
+worktree of 6d5b848, whose flow inputs through routing equal those of 31d39f2) taken through the hold and
+slew ECO, the threshold-voltage swap, the transmit window step and finishing at 31d39f2. The slew ECO
+splits the two fanout-100 nets on which lay-02 broke the slew limit at FF (331 ps against 320) and one
+more net near it; the worst slew is now 298.1 ps at SS. Its `signoff run --record` passed 26 checks and
+failed electrical only on the two pending rows that no longer had a miss under them. Every own check
+passed on it. The release run [rel-11](runs/rel-11.rst) began as a rebuild of the whole layout in a
+fresh clone with an empty build folder. It matched lay-02 stage by stage (the same synthesised netlist,
+placement and tree files, the same global-route result and the same router markers in the passes read)
+until the kernel ended its detailed route for lack of memory beside eco-06's sign-off. It was not
+repeated, so release 1.4 has no full rebuild from an empty build folder yet.
 
-**Release 1.1** (commit 2c487da, run [rel-05](runs/rel-05.rst)) is signed off: `make signoff RUN=rel-05`
-from a clean checkout ended SIGNOFF PASS (28 passed) in its own `signoff run --record`, and
-`signoff run signoff/padl.toml --release` passed (29). Commit db4b1af is the same block with a stronger
-bench (run [rel-06](runs/rel-06.rst), the same verdicts and the same SHA-256).
+**Release 1.2 is signed off** (run [rel-10](runs/rel-10.rst), commit 34f0761, SIGNOFF PASS with
+`--record` and with `--release`). It is a power recovery ECO on release 1.1's final database.
+**Release 1.1** (commit 2c487da, run [rel-05](runs/rel-05.rst)) is signed off. Release 1.3, an ECO on
+release 1.2, was never signed off and is not delivered.
 
 ## Targets and results
 
-Release 1.1 figures are rel-05's; release 1.2 figures are rel-10's at 34f0761 (equal to rel-09's but for
-equivalence and the verdict). The register files have a
-typical view only, and the kit's model charges every clock edge, so every power figure that holds them
-is an estimate.
+Release 1.1 figures are rel-05's, release 1.2 figures rel-10's, and release 1.4 figures eco-06's
+(sign-off with `--record` and the own checks, commit 31d39f2). The register files have a typical view
+only, and the kit's model charges every clock edge, so every power figure that holds them is an
+estimate.
 
-| target | limit | release 1.1 (rel-05) | release 1.2 (rel-10) |
-|---|---|---|---|
-| sign-off power at the workload, TT | at most 60 mW | 105.2 mW | 46.1 mW (register files' estimate 25.9) |
-| standard-cell leakage at SS, idle and workload | 30% below release 1.1 | 1.395, 1.128 mW | 0.898, 0.721 mW (35.6%, 36.1% lower) |
-| leakage by group at SS, idle: sequential, combinational, clock | reported | 0.302, 0.379, 0.714 mW | 0.052, 0.125, 0.721 mW |
-| idle standard-cell power at SS, ratio to full load | below release 1.1's, ratio at most 15% | 2.145 mW, 11.7% | 1.623 mW, 9.5% |
-| full-load standard-cell power at SS | reported | 18.34 mW | 17.03 mW |
-| worst setup, every mode and corner | positive, no lower than release 1.1's | +11.0 ps (lane 1 transmit, SS) | +12.1 ps (lane 1 transmit, SS) |
-| worst hold, every mode and corner | positive, no lower than release 1.1's | +2.51 ps (lane 0 transmit, SS) | +5.34 ps (scan input, FF) |
-| transmit window margins at SS, hold / setup | data within 60 ps of the forwarded clock | lane 0 2.5 / 16.2, lane 1 9.9 / 11.0 ps | lane 0 7.4 / 14.0, lane 1 9.9 / 12.1 ps |
-| throughput, payload rate, replay latency | 1.0 word per cycle, line capacity, 9 cycles | 1.000, 0.618, 7 | 1.000, 0.618, 7 |
-| testbench, gate-level runs | all pass | pass, 24 of 24 | pass (19 of 19 items), 24 of 24 |
-| coverage, lines and branches | 90% | 99.2%, 98.5% | 99.2%, 98.5% |
-| mutants, all and control | 85%, 70% | 100%, 100% with the extra benches; 93.3%, 95.0% by the design's own bench (release bars) | the same |
-| size, outline | about 50,000 cells; 21,700 um2 | 55,082 cells; 21,646 um2 | 55,105 cells; 21,646 um2 |
-| core_clk insertion, skew | 350 ps, 80 ps | 320.5, 68.5 ps | 317.9, 63.7 ps |
-| lane clocks and aclk insertion, skew | 350 ps, 80 ps | at most 295.0 ps, 27.4 ps | at most 294.9 ps, 27.6 ps |
-| clock-pin slew at TT | 60 ps | 52.4 ps | 52.3 ps |
-| SLVT share | at most 28% | 8.3% | 4.0% |
-| static IR drop | at most 3% | 2.16% | 1.14% |
-| DRC, LVS, routing | clean | clean | clean |
-| register-file port clocks against accesses | edges only with an access | (no gates) | pass, RTL and final netlist |
-| scan shift, four-state after reset | no mismatch, no unknown | pass | pass (8 chains, 12,247 flops) |
-| equivalence with the synthesised RTL | proved | pass | pass (6 of 6 items, every register) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed; --release PASS, 30 passed |
+| target | limit | release 1.1 (rel-05) | release 1.2 (rel-10) | release 1.4 (eco-06) |
+|---|---|---|---|---|
+| sign-off power at the workload, TT | at most 60 mW | 105.2 mW | 46.1 mW (register files' estimate 25.9) | 46.6 mW (register files' estimate 25.9) |
+| standard-cell leakage at SS, idle and workload | 30% below release 1.1 | 1.395, 1.128 mW | 0.898, 0.721 mW (35.6%, 36.1% lower) | 0.923, 0.735 mW (33.8%, 34.8% lower) |
+| leakage by group at SS, idle: sequential, combinational, clock | reported | 0.302, 0.379, 0.714 mW | 0.052, 0.125, 0.721 mW | 0.054, 0.130, 0.740 mW |
+| idle standard-cell power at SS, ratio to full load | below release 1.1's, ratio at most 15% | 2.145 mW, 11.7% | 1.623 mW, 9.5% | 1.645 mW, 9.4% |
+| full-load standard-cell power at SS | reported | 18.34 mW | 17.03 mW | 17.42 mW |
+| worst setup, every mode and corner | positive, no lower than release 1.1's | +11.0 ps (lane 1 transmit, SS) | +12.1 ps (lane 1 transmit, SS) | +11.4 ps (input `net_tx_sof`, SS) |
+| worst hold, every mode and corner | positive, no lower than release 1.1's | +2.51 ps (lane 0 transmit, SS) | +5.34 ps (scan input, FF) | +6.26 ps (transmit link register, FF) |
+| transmit window margins at SS, hold / setup | data within 60 ps of the forwarded clock | lane 0 2.5 / 16.2, lane 1 9.9 / 11.0 ps | lane 0 7.4 / 14.0, lane 1 9.9 / 12.1 ps | lane 0 7.5 / 13.2, lane 1 9.2 / 12.5 ps |
+| throughput, payload rate, replay latency | 1.0 word per cycle, line capacity, 9 cycles | 1.000, 0.618, 7 | 1.000, 0.618, 7 | 1.000, 0.618, 7 |
+| testbench, gate-level runs | all pass | pass, 24 of 24 | pass (19 of 19 items), 24 of 24 | pass (19 of 19 items), 24 of 24 |
+| coverage, lines and branches | 90% | 99.2%, 98.5% | 99.2%, 98.5% | 99.4%, 98.7% |
+| mutants, all and control | 85%, 70% | 100%, 100% with the extra benches; 93.3%, 95.0% by the design's own bench (release bars) | the same | 100%, 100%; 93.3%, 90.0% by the design's own bench |
+| size, outline | about 50,000 cells; 21,700 um2 | 55,082 cells; 21,646 um2 | 55,105 cells; 21,646 um2 | 55,943 cells; 21,646 um2 |
+| core_clk insertion, skew | 350 ps, 80 ps | 320.5, 68.5 ps | 317.9, 63.7 ps | 334.0, 53.8 ps |
+| lane clocks and aclk insertion, skew | 350 ps, 80 ps | at most 295.0 ps, 27.4 ps | at most 294.9 ps, 27.6 ps | at most 312.2 ps, 34.0 ps |
+| clock-pin slew at TT | 60 ps | 52.4 ps | 52.3 ps | 59.6 ps |
+| worst data slew, every corner | 320 ps | not recorded | not recorded | 298.1 ps (SS) |
+| SLVT share | at most 28% | 8.3% | 4.0% | 4.0% |
+| static IR drop | at most 3% | 2.16% | 1.14% | 1.08% |
+| DRC, LVS, routing | clean | clean | clean | clean |
+| register-file port clocks against accesses | edges only with an access | (no gates) | pass, RTL and final netlist | pass, RTL and final netlist |
+| scan shift, four-state after reset | no mismatch, no unknown | pass | pass (8 chains, 12,247 flops) | pass (8 chains, 12,267 flops) |
+| equivalence with the synthesised RTL | proved | pass | pass (6 of 6 items, every register) | pass (6 of 6 items) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed; --release PASS, 30 passed | --record: 26 passed, electrical failed on two stale pending rows; --release PASS, 29 passed (rel-11) |
 
 ## Open items
 
-- **Release 1.4 breaks the slew limit at FF** on 37 pins (lay-02); the two nets need splitting by an
-  ECO on the routed block, and the release run has not been made. CI at 238edf6 passed in 3,043 s
-  beside sign-off, over the 20 minutes asked.
-- **Release 1.3 (not delivered) missed its hold goal and one slew** in fix-03: +4.43 ps at FF against release 1.2's
-  +5.34, on a scan input of the receive buffer far from the edits whose capture clock arrives 4.8 ps
-  later than in rel-10 (likely coupling of changed nets routed beside clock wires whose spacing rule is
-  lifted for the route, not confirmed), and 352 ps at one new gate's input behind a load-isolation
-  buffer. fix-02 had also missed setup (+8.93 ps) and 128 slews, which the slew guard on tapped nets
-  mended. Not tried: a hold ECO on the routed database, and a better-placed isolation buffer.
-- **Release 1.3 has no release run.** `make signoff` from a clean checkout builds release 1.1, release
-  1.2 and release 1.3 in turn and ends in release 1.3's sign-off; it has not been run.
+- **Release 1.4 has no rebuild from an empty build folder.** Its layout is lay-02's route (a fresh
+  worktree of 6d5b848) carried on at 31d39f2; rel-11's rebuild matched it stage by stage until memory
+  exhaustion ended its detailed route. `make signoff NUM_CORES=6` in a fresh clone would close this in
+  about four hours, alone on the machine.
+- **Thin margins.** The clock-pin slew at TT is 59.6 ps against 60 (a receive buffer register), hold
+  +6.26 ps at FF, setup +11.4 ps at SS, and the core_clk insertion 334.0 ps against 350.
+- **The slew ECO's cut-down route needs rounds**: six in eco-06, each from the third adding one
+  neighbour over an M3 corner-spacing marker against a held wire (the router applies no corner spacing
+  to the held wiring). `ECO_ROUNDS` allows eight; a longer chain would stop the flow.
+- A failed power-mode handshake takes the link down also when both ends are in one mode, so frames not
+  yet acknowledged are lost then too (PF-3). PF-3's test emulates the far end in the bench's PHY model,
+  and the sos_eob test fails on release 1.3's RTL at one gearbox offset only.
 - FR-2's test covers an INIT_REQ during the preamble only; the waits for lane-buffer room and behind an
   SOS are not reached from the ports. FR-5's test never brought two rewinds before one RSS in the bench,
   so the shared RSS itself is not exercised.
-- The changed-mode resynthesis maps release 1.1's ABC input again and keeps only the cones that still
-  match, so the changed cones are mapped alone and without timing context (48,700 synthesised cells
-  against 48,516).
-- **Release 1.2's stage 1 reroutes every signal net**, inside release 1.1's global-route guides (16,394
-  nets' wires differ). Probe [drt-04](runs/drt-04.rst) found the cause of the markers that stopped every
-  route keeping the wires: the router reads the clock tree's tapered non-default-rule wires back at
-  double spacing. Release 1.3's route lifts the rule for the route and puts those wires back; release
-  1.2 stays as built.
 - **Clock cells keep their flavour.** Swapping them cut leakage by 48% in a trial but moved the port
-  budgets' reference register and cost an input-port path 5 ps, so 0.721 of the 0.898 mW idle leakage
+  budgets' reference register and cost an input-port path 5 ps, so 0.740 of the 0.923 mW idle leakage
   stays in the clock trees.
-- The transmit window step takes four cells to a lower threshold (`clkdelay_tx_fwd0_1` LVT to SLVT and
-  `_54233_` RVT to SLVT on lane 0, `_48980_` and `_48975_` RVT to LVT on lane 1) to widen lane 0's hold
-  from 2.50 to 7.44 ps and lane 1's setup from 10.21 to 12.10 ps, against the swap's direction.
-- The swap lets an endpoint read 0.05 ps below its guard, because one batch went back whole over a
-  0.01 ps shortfall whose cause is not found.
-- CI (`make ci`) took 560 s at d2c96b6 on an idle machine and 599 s at 34f0761 at nice 19 beside a
-  release run's placement and routing, but 1,694 s at 63404ce beside a detailed route: on a loaded
-  machine it can miss the 20 minutes asked.
+- The transmit window step takes seven cells to another threshold, six of them lower, against the
+  swap's direction, to widen lane 0's hold and lane 1's setup.
+- Release 1.3 (not delivered) missed its hold goal and one slew in fix-03, and has no release run;
+  its scripts stay in the tree at adc871b.
+- CI (`make ci`) took 3,043 s at 238edf6 beside lay-02's sign-off and 3,406 s at ad6baf2 beside
+  rel-11's; on a loaded machine it misses the 20 minutes asked (560 s on an idle machine at d2c96b6).
 
-Release 1.1's known weaknesses, which release 1.2 keeps, are listed in the
+Release 1.1's known weaknesses, which later releases keep, are listed in the
 [release notes](doc/release_notes.rst).
 
 ## Build and test
