@@ -437,7 +437,7 @@ The type is in bits [63:60]. Bits that the table does not name are 0.
      - [15:0] = CRC-16 of the SOF and payload words
    * - 4'h6
      - INIT
-     - [59:56] op (1 INIT_REQ, 2 INIT_ACK)
+     - [59:56] op (1 INIT_REQ, 2 INIT_ACK, 3 RESUME_REQ, 4 RESUME_ACK)
      - [15:0] = CRC-16 of [63:16]
 
 CRC
@@ -484,6 +484,10 @@ Check values
      - 64'h6100_0000_0000_14A8
    * - INIT_ACK
      - 64'h6200_0000_0000_DA48
+   * - RESUME_REQ
+     - 64'h6300_0000_0000_9FE8
+   * - RESUME_ACK
+     - 64'h6400_0000_0000_57A9
    * - SOF, tc 0, seq 0, len 36
      - 64'h1000_0024_0000_0001
    * - SOF, tc 0, seq 0, len 1
@@ -685,11 +689,10 @@ The transmit link counts these cycles from cycle 2, when ``rl_nac_valid`` arrive
 Link start
 ==========
 
-After ``core_rst_n`` and at power-up the data link is down, and an end takes it down after a failed PACP
-handshake (see `Failed handshake`_). A link that is down requests a burst and sends INIT_REQ in the first
-word of every data stripe after the preamble, apart from the SOS stripes, with IDLE in the other words,
-until it receives INIT_REQ or INIT_ACK. While down it sends no frames, accepts none, and holds
-``net_tx_ready`` low.
+After ``core_rst_n`` and at power-up the data link is down. A link that is down requests a burst and sends
+INIT_REQ in the first word of every data stripe after the preamble, apart from the SOS stripes, with IDLE
+in the other words, until it receives INIT_REQ or INIT_ACK. While down it sends no frames, accepts none,
+and holds ``net_tx_ready`` low.
 
 An end that receives INIT_REQ with a good CRC-16, outside the discard state, resets its receive state
 (expected sequence numbers 0, ``ack_seq`` 31 for both classes, ``credit_limit`` set to the free space of
@@ -697,8 +700,8 @@ the receive buffer, 64 minus the credits held) and clears a pending NAC. It also
 state. All unacknowledged frames and their replay space are dropped, together with a frame still
 arriving at ``net_tx``, the sequence numbers and ``credits_consumed`` return to 0, and the classes have no
 credit until the next AFC. AFCs for both classes and an INIT_ACK become pending, and the link is up. An
-end that receives INIT_ACK while down goes up, its state having been reset by its reset or when it took
-the link down, and AFCs for both classes become pending. INIT_ACK received while up is ignored.
+end that receives INIT_ACK while down goes up, its state having been reset by its reset, and AFCs for both
+classes become pending. INIT_ACK received while up is ignored.
 
 A link start sends no RSS. An INIT_REQ that arrives while a frame has started on the line cuts that frame,
 and an RSS follows, so that the peer drops the partial frame. An RSS owed by a rewind made before the
@@ -719,10 +722,11 @@ Mode search
 A core reset returns ``phy_pwr_mode`` to 0, while a peer that was not reset keeps its mode. Bursts pass
 only between ends in the same mode (see `Burst start`_), so after a reset taken in a mode other than 0
 the INIT_REQ would never be answered. An end whose link is down therefore steps through the modes until
-it is answered. After a failed PACP handshake the search starts in the mode that the end is in.
+it is answered. A resuming end searches in the same way for an answer to its RESUME_REQ, starting in the
+mode that it is in (see `Failed handshake`_).
 
 The end counts core cycles from the end of the preamble of each burst that it sends while the link is
-down. The preamble ends when its last stripe has been written into the lane buffers. When
+down or resuming, and in a burst that runs on into a resume, from the start of the resume. The preamble ends when its last stripe has been written into the lane buffers. When
 ``LINK_START_TIMEOUT`` cycles (a parameter of ``padl``, 8192 by default) pass without an INIT_REQ or
 INIT_ACK received with a good CRC-16, the end ends its burst as at any burst end (see `Burst end`_). The
 current stripe is closed with IDLE, an EOB stripe follows, and ``phy_tx_burst`` falls once both lanes
@@ -732,8 +736,9 @@ after a power-mode change, and the end starts a new burst with a full preamble a
 INIT_REQ. A burst dropped by ``tx_rst_n`` restarts the count at the end of the next preamble.
 
 An INIT_REQ or INIT_ACK received ends the search, also while a step waits for burst-off, and the link
-comes up in the mode then in use, which STATUS shows. An end whose link is up never steps, so a peer that
-was not reset stays in its mode. A confirmed power-mode change that waits for burst-off is applied before
+comes up in the mode then in use, which STATUS shows. RESUME_REQ and RESUME_ACK end the search of a
+resume in the same way. An end whose link is up and not resuming never steps, so a peer that was not
+reset stays in its mode. A confirmed power-mode change that waits for burst-off is applied before
 any step. In loopback both ends are the same block, and when both ends are reset together both start in
 mode 0, so the first burst is answered and no step is taken.
 
@@ -775,10 +780,9 @@ cycles of every round, more than a preamble and an answer need, and the link com
 two rounds and a preamble of the later release, 159 us at the defaults. The first round is unchanged, so
 T_link above still holds for a reset of one end.
 
-A search after a failed handshake also reaches the peer's mode within three steps, but one that starts in
-mode 1, 2 or 3 ends its first round on the way and stays in mode 0 for four more timeouts. The link is
-then up within T_link + 4 x ``LINK_START_TIMEOUT`` cycles of the link drop, 72,556 cycles at the
-defaults.
+The search of a resume also reaches the peer's mode within three steps, but one that starts in mode 1, 2
+or 3 ends its first round on the way and stays in mode 0 for four more timeouts. The resume therefore ends
+within T_link + 4 x ``LINK_START_TIMEOUT`` cycles of its start, 72,556 cycles at the defaults.
 
 Bursts
 ======
@@ -898,26 +902,47 @@ Failed handshake
 
 A failed handshake can leave the two ends in different modes, between which no burst passes. For example,
 every confirm of a request is lost, so the requester sets ``pacp_fail`` and keeps its mode, while the
-responder applies the change once both bursts have ended. The link is therefore restarted by two rules:
+responder applies the change once both bursts have ended. The ends therefore find each other again with a
+resume handshake, which keeps the data link state of both ends, so that no frame is lost. Two tokens of the
+INIT type serve it, RESUME_REQ and RESUME_ACK (see `Word formats`_).
 
-* A request that ends without its confirm, or a confirmed change that is dropped after its timeouts,
-  takes the link down at that end if it is up. The end drops a confirm that waits to be sent and a
-  confirmed change, resets its receive and transmit state as on a received INIT_REQ, and starts the link
-  start of `Link start`_ in the mode that it is in, with the mode search.
-* An end that receives INIT_REQ drops a confirm that waits to be sent and a confirmed change that waits
-  for burst-off, and answers in the mode that it is in. A confirmed change dropped this way sets
-  ``pacp_fail``.
+A request that ends without its confirm, or a confirmed change that is dropped after its timeouts, starts a
+resume at that end if its link is up. The end drops a confirm that waits to be sent and a confirmed change,
+cuts a frame that has started on the line (an RSS follows), and stops picking frames. A replay in progress
+is abandoned, because the resume ends with a replay of every unacknowledged frame. While it resumes, the end
+sends RESUME_REQ in place of every other token, one in each data stripe, in any word, with IDLE in the
+others. It runs the mode search of `Mode search`_, starting in the mode that it is in.
 
-These rules are enough. While its link is down the end that failed sends no PACP token, so no new change
-is confirmed, and a confirm that it sent earlier reaches the peer ahead of its first INIT_REQ. The peer
-changes its mode only by applying a change in burst-off, and the first INIT_REQ that it receives leaves it
-none, so its mode is fixed from that INIT_REQ or from the change, whichever comes first. The end that
-failed comes up only on an INIT token of the peer, which passes only between ends in the same mode. After
-a failed request the requester's burst runs on into the link start, so the peer cannot reach burst-off
-and normally receives the INIT_REQ in the old mode. When both ends fail, both search, as two ends do after
-their resets.
+A resuming end keeps its sequence numbers, its unacknowledged frames and their credits, and its receive
+state, and STATUS still shows the link up. It accepts frames and AFCs from the peer as when up, and
+``net_tx`` takes words as long as descriptors and replay space last. NACs received while resuming are
+ignored, and the replay timer and the credit poll are stopped.
 
-As at any link start, the unacknowledged frames of both ends and a frame arriving at ``net_tx`` are lost.
+An end whose link is up answers every RESUME_REQ with RESUME_ACK. A RESUME_REQ that arrives while a
+RESUME_ACK waits to be sent is absorbed by it. The answering end keeps its data link state. It drops a
+confirm that waits to be sent and a confirmed change that waits for burst-off, and a confirmed change
+dropped this way sets ``pacp_fail``.
+
+The resume ends when the resuming end receives RESUME_REQ or RESUME_ACK with a good CRC-16 outside the
+discard state. The end rewinds as on a replay timeout, with an RSS and a replay of every unacknowledged
+frame, makes AFCs for both classes pending, and sends one NAC. The peer answers the NAC with an RSS, a
+replay of its own unacknowledged frames and AFCs for both classes. Both ends kept their sequence numbers,
+so every frame is delivered once and in order, and a replayed frame that the receiver had accepted is
+dropped there as a duplicate. Two ends that resume at once answer each other's RESUME_REQ, and both end
+their resume.
+
+An end whose link is down ignores RESUME_REQ and RESUME_ACK. A resuming end that receives INIT_REQ, because
+the peer was reset, takes part in that link start as an end that is up, and ignores INIT_ACK.
+
+These rules are enough. While resuming, the end sends no PACP token, so no new change is confirmed, and a
+confirm that it sent earlier reaches the peer ahead of its first RESUME_REQ. The peer changes its mode only
+by applying a change in burst-off, and the first RESUME_REQ that it receives leaves it none, so its mode is
+fixed from that RESUME_REQ or from the change, whichever comes first. The resume ends only on a RESUME token
+of the peer, which passes only between ends in the same mode. After a failed request the requester's burst
+runs on into the resume, so the peer cannot reach burst-off and normally receives the RESUME_REQ in the old
+mode. When both ends fail, both search, as two ends do after their resets, and when the peer is reset
+meanwhile, its link start takes over.
+
 Hibernate entry follows the same rules.
 
 Hibernate
