@@ -126,6 +126,8 @@ module padl #(
   wire [4:0]  rl_nac_seq1;
   wire        rl_init_req;
   wire        rl_init_ack;
+  wire        rl_resume_req;
+  wire        rl_resume_ack;
   wire [4:0]  rl_ack_seq0;
   wire [4:0]  rl_ack_seq1;
   wire [7:0]  rl_credit_limit0;
@@ -136,6 +138,7 @@ module padl #(
   wire        tl_nac_sent;
   wire        link_up;
   wire        link_init;
+  wire        link_resync;
   wire        tx_burst_run;
 
   // pacp
@@ -345,6 +348,8 @@ module padl #(
     .rl_nac_seq1(rl_nac_seq1),
     .rl_init_req(rl_init_req),
     .rl_init_ack(rl_init_ack),
+    .rl_resume_req(rl_resume_req),
+    .rl_resume_ack(rl_resume_ack),
     .rl_ack_seq0(rl_ack_seq0),
     .rl_ack_seq1(rl_ack_seq1),
     .rl_credit_limit0(rl_credit_limit0),
@@ -394,6 +399,8 @@ module padl #(
     .rl_nac_seq1(rl_nac_seq1),
     .rl_init_req(rl_init_req),
     .rl_init_ack(rl_init_ack),
+    .rl_resume_req(rl_resume_req),
+    .rl_resume_ack(rl_resume_ack),
     .rl_ack_seq0(rl_ack_seq0),
     .rl_ack_seq1(rl_ack_seq1),
     .rl_credit_limit0(rl_credit_limit0),
@@ -405,6 +412,7 @@ module padl #(
     .link_up(link_up),
     .link_init(link_init),
     .link_drop(pc_link_drop),
+    .link_resync(link_resync),
     .pc_tx_valid(pc_tx_valid),
     .pc_tx_op(pc_tx_op),
     .pc_tx_tag(pc_tx_tag),
@@ -469,8 +477,10 @@ module padl #(
     .tx_burst(phy_tx_burst),
     .rx_burst(rx0_locked | rx1_locked),
     .link_up(link_up),
+    .link_resync(link_resync),
     .burst_run(tx_burst_run),
     .rl_init_req(rl_init_req),
+    .rl_resume_req(rl_resume_req),
     .pc_link_drop(pc_link_drop),
     .phy_pwr_mode(phy_pwr_mode),
     .phy_hibern8(phy_hibern8),

@@ -26,8 +26,10 @@ module padl_pacp #(
   input  wire        tx_burst,
   input  wire        rx_burst,
   input  wire        link_up,
+  input  wire        link_resync,
   input  wire        burst_run,
   input  wire        rl_init_req,
+  input  wire        rl_resume_req,
   output wire        pc_link_drop,
   output wire [1:0]  phy_pwr_mode,
   output wire        phy_hibern8,
@@ -118,12 +120,14 @@ module padl_pacp #(
   wire       last_attempt = expire & (attempts_next >= {1'b0, retries});
   wire       req_fail = req_active & ~confirm & last_attempt;
   wire       settle_fail = ~req_active & last_attempt;
-  wire       abandon = req_fail | settle_fail | rl_init_req;
+  wire       resume_req = rl_resume_req & link_up;
+  wire       abandon = req_fail | settle_fail | rl_init_req | resume_req;
   wire       apply = pend_any & ~req_active & ~cnf_pending & ~abandon & (off_cycles >= 6'd31);
   wire       restart = start | req_taken | (cnf_taken & ~req_active) | confirm | (req_wait & expire);
 
   // a confirmed change goes first, so the search never steps over it
-  wire       search_run = ~link_up & burst_run & ~search_step;
+  wire       searching = ~link_up | link_resync;
+  wire       search_run = searching & burst_run & ~search_step;
   wire       search_end = search_run & (search_count == SEARCH_LAST);
   wire       search_stay = search_round & (pwr_mode_q == 2'd0) & (search_dwell != 3'd4);
   wire       search_apply = search_step & ~pend_any & (off_cycles >= 6'd31);
@@ -268,17 +272,17 @@ module padl_pacp #(
       end else begin
         search_count <= {SEARCH_BITS{1'b0}};
       end
-      if (link_up | search_apply) begin
+      if (~searching | search_apply) begin
         search_step <= 1'b0;
       end else if (search_end & ~search_stay) begin
         search_step <= 1'b1;
       end
-      if (link_up) begin
+      if (~searching) begin
         search_round <= 1'b0;
       end else if (search_apply & (pwr_mode_q == 2'd3)) begin
         search_round <= 1'b1;
       end
-      if (link_up | search_apply) begin
+      if (~searching | search_apply) begin
         search_dwell <= 3'd0;
       end else if (search_end & search_stay) begin
         search_dwell <= search_dwell + 3'd1;
@@ -286,14 +290,14 @@ module padl_pacp #(
     end
   end
 
-  // a failed handshake may leave the two ends in different modes, so the link is taken down and the
-  // mode search finds the peer; the request is held until the link is seen down, because the transmit
-  // branch that acts on it may have its clock stopped
+  // a failed handshake may leave the two ends in different modes, so the transmit link resyncs and
+  // the mode search finds the peer; the request is held until the resync is seen, because the
+  // transmit branch that acts on it may have its clock stopped
   always @(posedge clk) begin
     if (!rst_n) begin
       link_drop <= 1'b0;
     end else begin
-      link_drop <= req_fail | settle_fail | (link_drop & link_up);
+      link_drop <= req_fail | settle_fail | (link_drop & link_up & ~link_resync);
     end
   end
 
@@ -316,7 +320,7 @@ module padl_pacp #(
       end
       if (start) begin
         fail_q <= 1'b0;
-      end else if (req_fail | settle_fail | (rl_init_req & pend_any)) begin
+      end else if (req_fail | settle_fail | ((rl_init_req | resume_req) & pend_any)) begin
         fail_q <= 1'b1;
       end
     end

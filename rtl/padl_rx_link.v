@@ -35,6 +35,8 @@ module padl_rx_link (
   output reg  [4:0]  rl_nac_seq1,
   output reg         rl_init_req,
   output reg         rl_init_ack,
+  output reg         rl_resume_req,
+  output reg         rl_resume_ack,
   output wire [4:0]  rl_ack_seq0,
   output wire [4:0]  rl_ack_seq1,
   output wire [7:0]  rl_credit_limit0,
@@ -183,6 +185,8 @@ module padl_rx_link (
   reg        second_pacp;
   reg        second_init_req;
   reg        second_init_ack;
+  reg        second_resume_req;
+  reg        second_resume_ack;
   reg        second_error;
   reg        second_payload;
   reg        second_eof;
@@ -204,6 +208,8 @@ module padl_rx_link (
       second_pacp <= 1'b0;
       second_init_req <= 1'b0;
       second_init_ack <= 1'b0;
+      second_resume_req <= 1'b0;
+      second_resume_ack <= 1'b0;
       second_error <= 1'b0;
       second_payload <= 1'b0;
       second_eof <= 1'b0;
@@ -216,6 +222,8 @@ module padl_rx_link (
       second_pacp <= first_token & word_type == TYPE_PACP;
       second_init_req <= first_token & word_type == TYPE_INIT & w_data[59:56] == 4'd1;
       second_init_ack <= first_token & word_type == TYPE_INIT & w_data[59:56] == 4'd2;
+      second_resume_req <= first_token & word_type == TYPE_INIT & w_data[59:56] == 4'd3;
+      second_resume_ack <= first_token & word_type == TYPE_INIT & w_data[59:56] == 4'd4;
       second_error <= first_error;
       second_payload <= data_word & w_payload;
       second_eof <= data_word & w_eof;
@@ -264,10 +272,6 @@ module padl_rx_link (
 
   wire        receive_error = live & (second_error | second_bad | sof_overflow | frame_ahead | eof_bad);
   wire        init_reset = live & second_init_req;
-  // an own link drop restarts the receive state as a received INIT_REQ does and ends a frame in
-  // progress; a stopped receive branch sees it when it next runs, ahead of any INIT token
-  wire        link_lost = link_up_seen & !link_up;
-  wire        state_reset = init_reset | link_lost;
   wire        init_seen = init_reset | link_init | (link_up & !link_up_seen);
 
   // sequence class of an sof, judged against the ack_seq that the second stage is writing now
@@ -306,7 +310,7 @@ module padl_rx_link (
     if (!rst_n) begin
       frame_active <= 1'b0;
       frame_write <= 1'b0;
-    end else if (second_sos_rss || second_eob || receive_error || eof_take || link_lost) begin
+    end else if (second_sos_rss || second_eob || receive_error || eof_take) begin
       frame_active <= 1'b0;
       frame_write <= 1'b0;
     end else if (sof_take) begin
@@ -347,7 +351,7 @@ module padl_rx_link (
 
   // acknowledged sequence numbers
   always @(posedge clk) begin
-    if (!rst_n || state_reset) begin
+    if (!rst_n || init_reset) begin
       ack_seq0 <= 5'd31;
       ack_seq1 <= 5'd31;
     end else if (frame_accept) begin
@@ -362,8 +366,8 @@ module padl_rx_link (
   // credit limits restart from the free space of the buffer
   wire [3:0] freed0 = (bf_valid && !bf_tc) ? bf_units : 4'd0;
   wire [3:0] freed1 = (bf_valid && bf_tc) ? bf_units : 4'd0;
-  wire [7:0] limit_base0 = state_reset ? {1'b0, free_credits0} : credit_limit0;
-  wire [7:0] limit_base1 = state_reset ? {1'b0, free_credits1} : credit_limit1;
+  wire [7:0] limit_base0 = init_reset ? {1'b0, free_credits0} : credit_limit0;
+  wire [7:0] limit_base1 = init_reset ? {1'b0, free_credits1} : credit_limit1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -387,7 +391,7 @@ module padl_rx_link (
       link_up_seen <= 1'b0;
     end else begin
       afc_pending <= (afc_pending & ~tl_afc_sent) | afc_set;
-      if (state_reset) begin
+      if (init_reset) begin
         nac_pending <= 1'b0;
       end else begin
         nac_pending <= (nac_pending & !tl_nac_sent) | receive_error;
@@ -403,12 +407,16 @@ module padl_rx_link (
       rl_nac_valid <= 1'b0;
       rl_init_req <= 1'b0;
       rl_init_ack <= 1'b0;
+      rl_resume_req <= 1'b0;
+      rl_resume_ack <= 1'b0;
       rl_pacp_valid <= 1'b0;
     end else begin
       rl_afc_valid <= live & second_afc;
       rl_nac_valid <= nac_hit;
       rl_init_req <= init_reset;
       rl_init_ack <= live & second_init_ack;
+      rl_resume_req <= live & second_resume_req;
+      rl_resume_ack <= live & second_resume_ack;
       rl_pacp_valid <= live & second_pacp;
     end
   end
@@ -456,9 +464,10 @@ module padl_rx_link (
   assign rl_afc_pending = afc_pending;
   assign rl_nac_pending = nac_pending;
 
-  assign busy = w_valid | second_sof | second_afc | second_pacp | second_init_req | second_init_ack | second_error
+  assign busy = w_valid | second_sof | second_afc | second_pacp | second_init_req | second_init_ack
+              | second_resume_req | second_resume_ack | second_error
               | second_payload | second_eof | second_sos_rss | second_eob | second_bad
-              | rl_afc_valid | rl_nac_valid | rl_init_req | rl_init_ack | rl_pacp_valid
+              | rl_afc_valid | rl_nac_valid | rl_init_req | rl_init_ack | rl_resume_req | rl_resume_ack | rl_pacp_valid
               | afc_pending != 2'b00 | nac_pending | link_up != link_up_seen;
 
 endmodule

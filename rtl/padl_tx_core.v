@@ -20,6 +20,8 @@ module padl_tx_core (
   input  wire [4:0]  rl_nac_seq1,
   input  wire        rl_init_req,
   input  wire        rl_init_ack,
+  input  wire        rl_resume_req,
+  input  wire        rl_resume_ack,
   input  wire [4:0]  rl_ack_seq0,
   input  wire [4:0]  rl_ack_seq1,
   input  wire [7:0]  rl_credit_limit0,
@@ -31,6 +33,7 @@ module padl_tx_core (
   output wire        link_up,
   output wire        link_init,
   input  wire        link_drop,
+  output wire        link_resync,
 
   input  wire        pc_tx_valid,
   input  wire [3:0]  pc_tx_op,
@@ -111,7 +114,7 @@ module padl_tx_core (
   wire        link_busy;
   wire        stripe_busy;
 
-  wire link_reset = rl_init_req | (link_drop & link_up);
+  wire link_reset = rl_init_req;
 
   padl_tx_stream u_tx_stream (
     .clk(clk),
@@ -179,6 +182,8 @@ module padl_tx_core (
     .rl_nac_seq1(rl_nac_seq1),
     .rl_init_req(rl_init_req),
     .rl_init_ack(rl_init_ack),
+    .rl_resume_req(rl_resume_req),
+    .rl_resume_ack(rl_resume_ack),
     .rl_ack_seq0(rl_ack_seq0),
     .rl_ack_seq1(rl_ack_seq1),
     .rl_credit_limit0(rl_credit_limit0),
@@ -191,6 +196,7 @@ module padl_tx_core (
     .link_init(link_init),
     .link_open(link_open),
     .link_drop(link_drop),
+    .link_resync(link_resync),
     .pc_tx_valid(pc_tx_valid),
     .pc_tx_op(pc_tx_op),
     .pc_tx_tag(pc_tx_tag),
@@ -229,7 +235,7 @@ module padl_tx_core (
   );
 
   // the stripe stage starts closing in the cycle the nac event arrives
-  wire rewind_now = (rl_nac_valid & link_up) | link_cut;
+  wire rewind_now = (rl_nac_valid & link_up & !link_resync) | link_cut;
 
   padl_tx_stripe u_tx_stripe (
     .clk(clk),

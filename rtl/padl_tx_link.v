@@ -20,6 +20,8 @@ module padl_tx_link (
   input  wire [4:0]  rl_nac_seq1,
   input  wire        rl_init_req,
   input  wire        rl_init_ack,
+  input  wire        rl_resume_req,
+  input  wire        rl_resume_ack,
   input  wire [4:0]  rl_ack_seq0,
   input  wire [4:0]  rl_ack_seq1,
   input  wire [7:0]  rl_credit_limit0,
@@ -32,6 +34,7 @@ module padl_tx_link (
   output reg         link_init,
   output wire        link_open,
   input  wire        link_drop,
+  output reg         link_resync,
 
   input  wire        pc_tx_valid,
   input  wire [3:0]  pc_tx_op,
@@ -79,6 +82,8 @@ module padl_tx_link (
   localparam [2:0] TOKEN_PACP = 3'd3;
   localparam [2:0] TOKEN_AFC0 = 3'd4;
   localparam [2:0] TOKEN_AFC1 = 3'd5;
+  localparam [2:0] TOKEN_RESUME_REQ = 3'd6;
+  localparam [2:0] TOKEN_RESUME_ACK = 3'd7;
 
   localparam [1:0] KIND_TOKEN = 2'd0;
   localparam [1:0] KIND_SOF = 2'd1;
@@ -206,6 +211,7 @@ module padl_tx_link (
   reg [63:0] token_word;
   reg [1:0]  token_hold;
   reg        init_ack_pending;
+  reg        resume_ack_pending;
   reg        poll_nac;
   reg [4:0]  afc_sent_seq [0:1];
   reg [7:0]  afc_sent_limit [0:1];
@@ -219,16 +225,21 @@ module padl_tx_link (
   reg [7:0]  lat_count;
 
   // link events
-  wire nac_event = rl_nac_valid & link_up;
+  // a failed pacp handshake starts a resync, which keeps every frame and its sequence number. it
+  // abandons a replay in progress and picks nothing until the peer answers, so that no replay can
+  // hold off the burst end that the mode search needs; the replay at its end covers every frame
+  wire link_run = link_up & !link_resync;
+  wire nac_event = rl_nac_valid & link_run;
   wire afc_event = rl_afc_valid & link_up;
-  wire link_lost = link_drop & link_up;
-  wire init_event = rl_init_req | link_lost;
+  wire init_event = rl_init_req;
+  wire resync_start = link_drop & link_run & !init_event;
+  wire resync_end = link_resync & (rl_resume_req | rl_resume_ack) & !init_event;
   wire unacked0 = send_seq[0] != ack_seq[0];
   wire unacked1 = send_seq[1] != ack_seq[1];
   wire unacked = unacked0 | unacked1;
   reg  timer_expire;
-  wire rewind = (nac_event | timer_expire | burst_abort) & !init_event;
-  wire flush = rewind | init_event;
+  wire rewind = (nac_event | timer_expire | (burst_abort & !link_resync) | resync_end) & !init_event & !resync_start;
+  wire flush = rewind | init_event | resync_start;
 
   // free every frame up to and including the acknowledged sequence number
   wire [4:0] target0 = nac_event ? rl_nac_seq0 : rl_afc_seq;
@@ -255,7 +266,7 @@ module padl_tx_link (
   // a pick in the cycle of a flush is dropped from the queue, and its frame is replayed;
   // the pick uses a registered copy of the replay state, which the cool-down keeps current
   reg  [1:0] replay_pick;
-  wire pick_enable = link_up & (cool == 2'd0) & (read_left == 6'd0) & !queue_count[1];
+  wire pick_enable = link_run & !link_drop & (cool == 2'd0) & (read_left == 6'd0) & !queue_count[1];
   wire pick_replay1 = pick_enable & replay_pick[1];
   wire pick_replay0 = pick_enable & !replay_pick[1] & replay_pick[0];
   wire pick_new1 = pick_enable & (replay_pick == 2'd0) & !hold & new_ok[1];
@@ -381,6 +392,9 @@ module padl_tx_link (
       if (rewind) begin
         replay_seq[0] <= new_ack0;
         replay_seq[1] <= new_ack1;
+      end else if (resync_start) begin
+        replay_seq[0] <= send_seq[0];
+        replay_seq[1] <= send_seq[1];
       end else if (pick) begin
         replay_seq[pick_tc] <= pick_seq + 5'd1;
       end
@@ -447,7 +461,7 @@ module padl_tx_link (
       end else if (cool != 2'd0) begin
         cool <= cool - 2'd1;
       end
-      if (init_event) begin
+      if (init_event || resync_start) begin
         first_arm <= 1'b0;
       end else if (rewind) begin
         first_arm <= 1'b1;
@@ -611,6 +625,12 @@ module padl_tx_link (
     end else if (init_ack_pending) begin
       token_select = TOKEN_INIT_ACK;
       token_body = {4'h6, 4'h2, 40'd0};
+    end else if (resume_ack_pending) begin
+      token_select = TOKEN_RESUME_ACK;
+      token_body = {4'h6, 4'h4, 40'd0};
+    end else if (link_resync) begin
+      token_select = TOKEN_RESUME_REQ;
+      token_body = {4'h6, 4'h3, 40'd0};
     end else if (rl_nac_pending || poll_nac) begin
       token_select = TOKEN_NAC;
       token_body = {4'h3, 7'd0, rl_ack_seq0, 3'd0, rl_ack_seq1, 24'd0};
@@ -633,7 +653,7 @@ module padl_tx_link (
       token_valid <= 1'b0;
       token_hold <= 2'd0;
     end else begin
-      token_valid <= token_want & !token_block & !init_event;
+      token_valid <= token_want & !token_block & !init_event & !resync_start;
       if (token_taken) begin
         token_hold <= 2'd2;
       end else if (token_hold != 2'd0) begin
@@ -699,26 +719,38 @@ module padl_tx_link (
   // init request still on the line would reset a class that holds frames
   assign link_open = credit_valid[0] & credit_valid[1];
 
+  // a resync ends on a resume token of the peer, which passes only when both ends are in one mode;
+  // the afcs and the nac that follow it make both ends replay what the other has not acknowledged
   always @(posedge clk) begin
     if (!rst_n) begin
       link_up <= 1'b0;
       link_init <= 1'b0;
       link_cut <= 1'b0;
+      link_resync <= 1'b0;
       init_ack_pending <= 1'b0;
+      resume_ack_pending <= 1'b0;
     end else begin
-      link_init <= init_event;
-      link_cut <= (init_event & frame_open) | (timer_expire & !burst_abort);
-      if (link_lost) begin
-        link_up <= 1'b0;
-      end else if (rl_init_req || rl_init_ack) begin
+      link_init <= init_event | resync_end;
+      link_cut <= ((init_event | resync_start) & frame_open) | ((timer_expire | resync_end) & !burst_abort);
+      if (rl_init_req || rl_init_ack) begin
         link_up <= 1'b1;
       end
-      if (link_lost) begin
-        init_ack_pending <= 1'b0;
-      end else if (rl_init_req) begin
+      if (init_event || resync_end) begin
+        link_resync <= 1'b0;
+      end else if (resync_start) begin
+        link_resync <= 1'b1;
+      end
+      if (rl_init_req) begin
         init_ack_pending <= 1'b1;
       end else if (token_taken && m_token == TOKEN_INIT_ACK) begin
         init_ack_pending <= 1'b0;
+      end
+      if (init_event) begin
+        resume_ack_pending <= 1'b0;
+      end else if (rl_resume_req && link_up) begin
+        resume_ack_pending <= 1'b1;
+      end else if (token_taken && m_token == TOKEN_RESUME_ACK) begin
+        resume_ack_pending <= 1'b0;
       end
     end
   end
@@ -726,8 +758,8 @@ module padl_tx_link (
   // replay timer and credit poll
   // the poll runs per class, also before the first afc of the class, so a lost first afc
   // or a lost credit return is repaired while the other class keeps frames outstanding
-  wire poll_wait0 = link_up & !unacked0 & (credit_short[0] | !credit_valid[0]);
-  wire poll_wait1 = link_up & !unacked1 & (credit_short[1] | !credit_valid[1]);
+  wire poll_wait0 = link_run & !unacked0 & (credit_short[0] | !credit_valid[0]);
+  wire poll_wait1 = link_run & !unacked1 & (credit_short[1] | !credit_valid[1]);
   wire poll_restart0 = !poll_wait0 | (afc_event & !rl_afc_tc);
   wire poll_restart1 = !poll_wait1 | (afc_event & rl_afc_tc);
   // a poll waits at zero until ANSWER_CYCLES after the last poll nac left, because the peer rewinds
@@ -747,7 +779,7 @@ module padl_tx_link (
       answer_wait <= 10'd0;
       poll_nac <= 1'b0;
     end else begin
-      timer_expire <= link_up & unacked & !rewind & (replay_timer == 16'd0);
+      timer_expire <= link_run & unacked & !rewind & (replay_timer == 16'd0);
       if (rewind || freed || !unacked) begin
         replay_timer <= replay_timeout;
       end else begin
@@ -773,7 +805,7 @@ module padl_tx_link (
       // the nac leaving now answers a poll that fires in the same cycle
       if (nac_left) begin
         poll_nac <= 1'b0;
-      end else if (poll_fire) begin
+      end else if (poll_fire || resync_end) begin
         poll_nac <= 1'b1;
       end
     end
@@ -787,7 +819,7 @@ module padl_tx_link (
       replay_lat_last <= 8'd0;
       replay_lat_max <= 8'd0;
     end else begin
-      if (init_event || (rewind && !(nac_event && burst_run))) begin
+      if (init_event || resync_start || (rewind && !(nac_event && burst_run))) begin
         lat_run <= 1'b0;
       end else if (rewind) begin
         // a nac that meets the eob's second half is answered in the next burst, so it is not measured
@@ -823,7 +855,7 @@ module padl_tx_link (
   end
 
   // activity for burst control and the clock gate
-  wire token_wanted = !link_up | init_ack_pending | poll_nac
+  wire token_wanted = !link_up | init_ack_pending | resume_ack_pending | link_resync | poll_nac
                     | (link_up & (rl_afc_pending != 2'd0 | afc_stale != 2'd0 | rl_nac_pending | pc_tx_valid));
 
   always @(posedge clk) begin
@@ -856,7 +888,7 @@ module padl_tx_link (
     end
   end
 
-  assign busy = !link_up | init_ack_pending | poll_nac | (afc_stale != 2'd0) | token_valid | m_valid_q | queue_ready
+  assign busy = !link_up | init_ack_pending | resume_ack_pending | link_resync | poll_nac | (afc_stale != 2'd0) | token_valid | m_valid_q | queue_ready
               | (read_left != 6'd0) | (read_inflight != 3'd0) | (fifo_count != 3'd0) | (cool != 2'd0)
               | (tail_seq[0] != release_seq[0]) | (tail_seq[1] != release_seq[1]) | (tail_bump != 2'd0)
               | lat_run | credits_out;
