@@ -343,7 +343,7 @@ word between frames opens a frame, with or without ``net_tx_sof``.
 ``net_tx_ready`` is high in every cycle in which all of the following hold:
 
 * the link is up, and the first AFC of each class has been received since the last link start (an
-  INIT_REQ received while the link is up starts it again, and so does a failed PACP handshake)
+  INIT_REQ received while the link is up starts it again)
 * the transmit side is awake, because ``net_tx_valid`` is high or it has frames, tokens or timers to serve
 * no accepted word is held inside
 
@@ -356,8 +356,9 @@ high while neither class has room, and the first word offered then is taken and 
 While the transmit side is idle its branch of core_clk is stopped and ``net_tx_ready`` is low. A word
 offered then (``net_tx_valid`` high in cycle n) wakes the branch, and ready is high from cycle n + 2 if
 the other conditions hold. ``net_tx_ready`` is low while ``core_rst_n`` is asserted and does not depend on
-the lane resets. An accepted word is not dropped, except by a core reset or by a link start, which the
-peer begins or the block after a failed PACP handshake.
+the lane resets. An accepted word is not dropped, except by a core reset or by a link start that the
+peer begins. A failed PACP handshake drops none, and ``net_tx_ready`` follows the rules above while the
+block resumes (specification, section Failed handshake).
 
 Receive stream
 --------------
@@ -476,14 +477,14 @@ stored by every write with ``s_axi_wstrb[0]`` set, and a request in the same wri
 ``pacp_busy`` is high while a request of the block is in progress, while a confirm to the peer waits to be
 sent, and while a confirmed change waits to be applied. ``pacp_fail`` is set when a request gets no
 confirm after ``PACP_TIMEOUT[19:16]`` expiries of its timer, and when a confirmed change is not applied
-within as many expiries. The change is then dropped. In both cases the block takes the link down and
-restarts it with the mode search (specification, section Failed handshake), so bit 3 falls and bits [7:6]
-may step. ``pacp_fail`` is also set when an INIT_REQ from the peer drops a confirmed change. It is cleared
-by the next accepted request. The lock and alignment bits are synchronized copies and lag the lanes by a
-few cycles. While
-``core_rst_n`` is asserted STATUS reads 0, and bit 4 rises soon after the reset ends, because a link that
-is down requests a burst. While the link is down, ``phy_pwr_mode`` in bits [7:6] follows the mode search
-of the link start, and bit 4 falls and rises again at each step.
+within as many expiries. The change is then dropped. In both cases the block resumes the link with the
+mode search and keeps every frame (specification, section Failed handshake). Bit 3 stays high, bits [7:6]
+may step, and bit 4 falls and rises again at each step. ``pacp_fail`` is also set when an INIT_REQ or a
+RESUME_REQ from the peer drops a confirmed change. It is cleared by the next accepted request. The lock
+and alignment bits are synchronized copies and lag the lanes by a few cycles. While ``core_rst_n`` is
+asserted STATUS reads 0, and bit 4 rises soon after the reset ends, because a link that is down requests a
+burst. While the link is down, ``phy_pwr_mode`` in bits [7:6] follows the mode search of the link start,
+and bit 4 falls and rises again at each step.
 
 ERR_COUNT[15:0] counts every cause of a NAC found outside the discard state, a sequence number ahead
 included. NACs sent by the credit poll are not counted. ERR_COUNT[31:16] counts NAC events, the stripes
@@ -630,8 +631,16 @@ Where requests meet
    * - INIT_REQ or INIT_ACK received while a step of the link start's mode search waits for burst-off
      - The step is dropped. The burst that was ending still ends, and the link comes up in the mode in
        use.
+   * - RESUME_REQ received while the link is up
+     - The peer resumes after a failed PACP handshake. The block answers with RESUME_ACK in its current
+       mode, drops a PACP confirm that waits to be sent and a confirmed change, and keeps its frames,
+       sequence numbers and credit. The peer's NAC that ends its resume then makes the block replay its
+       unacknowledged frames.
+   * - RESUME_REQ or RESUME_ACK received while the link is down, or RESUME_ACK received while up and
+       not resuming
+     - Ignored.
    * - INIT_REQ received while the link is up
-     - The peer has restarted, after a reset or a failed PACP handshake. The block drops its
+     - The peer has restarted after a reset. The block drops its
        unacknowledged frames and a frame in progress at ``net_tx``, restarts its sequence numbers and
        credit, drops a PACP confirm that waits to be sent and a confirmed change, and answers with
        INIT_ACK in its current mode. A frame that has started on the line is cut and followed by an RSS.
