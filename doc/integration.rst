@@ -386,9 +386,9 @@ are unchanged, and every view is new; the figures are in the table above. For th
   then reads that lane unlocked and the lanes not aligned
 * the credit poll sends a NAC no sooner than 512 cycles after its last one, so every CREDIT_POLL value
   from 1 gets the peer's AFCs back
-* a failed power-mode or hibernate handshake takes the link down at the end that failed, which restarts
-  it with the mode search; frames not yet acknowledged are lost as at any link start, and ``pacp_fail``
-  is also set at an end whose confirmed change an INIT_REQ drops
+* a failed power-mode or hibernate handshake starts a resume at the end that failed, which finds the
+  peer with the mode search and keeps the frames of both ends; ``pacp_fail`` is also set at an end whose
+  confirmed change a RESUME_REQ or INIT_REQ drops
 * a request of the peer that meets the block's own request in the frame mux register is confirmed, and
   the block's request leaves once
 * FRAME_COUNT[31:16] counts every frame sent for the first time, also one picked in the cycle of a

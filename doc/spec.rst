@@ -1047,8 +1047,8 @@ The transmit branch ``clk_tx`` runs while the transmit side is busy, while ``net
 an AFC, NAC or PACP token is pending, while a burst end is requested, while a receive lane is locked, and
 for 16 cycles after the synchronized ``tx_rst_n`` changes, so that the lane buffers see the reset. The
 memory branch ``clk_mem`` runs while either of the other two runs. Busy means that a unit has anything to
-do (frames buffered, tokens pending, timers running, a burst on, the link down or starting, a FIFO not
-empty, or a flush in progress). The enables are registered on the ungated core_clk and forced on during
+do (frames buffered, tokens pending, timers running, a burst on, the link down, starting or resuming, a
+FIFO not empty, or a flush in progress). The enables are registered on the ungated core_clk and forced on during
 core reset. All three branches are the same clock, and paths between them are ordinary single-cycle paths.
 
 The always-on part of core_clk holds PACP, the registers, the power and clock control, the core side of the
