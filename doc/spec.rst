@@ -1880,9 +1880,9 @@ undefined so that it does not multiply the states.
      - states
      - run time
    * - ``padl_dl_messages.m``
-     - messages between two ends over lossy channels
-     - 1,493,614
-     - about 50 s, of which about 20 s is the liveness check
+     - messages between two ends over lossy channels, with link start and resume
+     - 5,999,355
+     - about 190 s, of which about 130 s is the liveness check
    * - ``padl_tx_pipeline.m``
      - the transmit link cycle by cycle
      - 4,609
@@ -1890,17 +1890,44 @@ undefined so that it does not multiply the states.
 
 The message model has two ends, each with a transmitter and a receiver, and a channel 2 messages deep in
 each direction. A channel can corrupt the message at its head, which the receiver sees as a receive
-error, or drop it, at most twice in a run. A frame is one message from SOF to EOF with its class,
-sequence number and a size of 1 or 2 credits. The model holds AFC with cumulative credit, NAC with both
-classes' ``ack_seq``, RSS, SOS, INIT_REQ and INIT_ACK, the replay timer and the credit poll of each class,
-and any message that a state does not expect is an error. It runs with 2 descriptors per class,
+error, or drop it. A frame is one message from SOF to EOF with its class, sequence number and a size of
+1 or 2 credits. The model holds AFC with cumulative credit, NAC with both classes' ``ack_seq``, RSS, SOS,
+INIT_REQ, INIT_ACK, RESUME_REQ and RESUME_ACK, the replay timer and the credit poll of each class, and
+any message that a state does not expect is an error. It runs with 2 descriptors per class,
 sequence numbers modulo 4 (twice the window, as 32 is twice 16) starting at 3 so that a short run crosses
 the wrap, and 2 credits per class with ``credit_limit`` modulo 4. It checks that every frame is accepted
 once and in order, that a duplicate was delivered before, that a frame is freed only after it was
 accepted, that credit is owned once (buffered, in flight and available to the transmitter together at
 most the buffer), that the receive buffer is not overrun, that no acknowledgement covers a frame not yet
-sent, that some rule is always enabled, and that from every state, once faults end, every frame is
-delivered and freed with both ends up.
+sent, that the transmitter keeps every frame until it is delivered, that some rule is always enabled,
+and that from every state, once faults end, every frame is delivered and freed with both ends up,
+neither resuming, and both in the same mode.
+
+A failed handshake is a rule at either end that is up and not resuming. It starts the resume of `Failed
+handshake`_ and may cut a first-time frame or a replayed frame. A corrupted message, a dropped message
+and a failed handshake together happen at most twice in a run. The failure may leave the peer with a
+confirmed mode change, which the peer applies when nothing is on the line unless a RESUME_REQ has
+dropped it first. The two ends are then in different modes and every message sent is lost, until the
+mode search of a resuming end meets the peer. A resuming end may also step away from a peer in the same
+mode while the link is quiet. A handshake fails only when no RESUME token of an earlier resume is on the
+line or waiting to be sent, and, while both ends are up, no INIT token either. A failure takes at least
+``PACP_TIMEOUT[15:0]`` x ``PACP_TIMEOUT[19:16]`` cycles, 32,768 at the defaults, while those tokens pass
+within a round trip and a preamble, about 3,000 cycles. A setting below that is outside the model.
+
+Where `Failed handshake`_ is silent, the model takes the following rules:
+
+* An INIT_REQ received while resuming ends the resume, because the link start resets the state that the
+  resume would replay and its INIT_ACK must be sent.
+* An RSS owed by a rewind made before the failure is still sent, and only the replay behind it is
+  abandoned, as at a link start.
+* An AFC, NAC, INIT_ACK or RESUME_ACK that is pending at the failure, or becomes pending while resuming,
+  waits and is sent after the resume. A receive error while resuming is answered by the NAC that ends
+  the resume.
+* A resuming end answers a RESUME_REQ with RESUME_ACK and ends its own resume.
+* RESUME_ACK received by an end that is up and not resuming is ignored, as it answers a repeated
+  RESUME_REQ.
+* RESUME_ACK takes the place of an INIT token in the frame mux order of `Transmitter`_, after INIT_ACK.
+  While resuming, the RSS of a cut frame goes ahead of RESUME_REQ.
 
 The timers of the message model expire only while both channels are empty and the peer has nothing
 pending, because ``REPLAY_TIMEOUT`` and ``CREDIT_POLL`` are far longer than a round trip. An SOS is sent
@@ -1920,10 +1947,14 @@ on the wire, that no frame is freed before the far end has it, and that the desc
 pointers stay in order.
 
 The message model sends frames from one end to the other only, and class 1 carries tokens but no frames,
-so the replay order between classes and two-way data are not checked. It has no PACP tokens, no core
-reset of one end while the link is up, no burst start or end, and no lane or deskew behaviour beyond a
-corrupted or lost message. The pipeline model has one class, no credits, no stripe stage or lane buffers
-and no latency count, which the replay run measures.
+so the replay order between classes and two-way data are not checked. It has no PACP tokens, so a
+handshake and its failure are one rule, and the four modes and their search are one flag. It has no
+core reset of one end while the link is up, so a link start meets a resuming end only during the first
+link start. A resuming end keeps at most one RESUME_REQ on the line. The model has no burst start or
+end, and no lane or deskew behaviour beyond a corrupted or lost message. It does not show that the
+rewind and the NAC at the end of a resume are needed, because without them the replay timer and the
+credit poll recover the same frames later. The pipeline model has one class, no credits, no stripe
+stage or lane buffers and no latency count, which the replay run measures.
 
 .. list-table:: Counterexamples
    :header-rows: 1
@@ -1940,6 +1971,30 @@ and no latency count, which the replay run measures.
        nothing sends another AFC.
      - The credit poll also runs while a class has had no AFC since link start.
      - errors and credit runs, first AFCs lost
+   * - Message model with the earlier rule that a failed handshake takes the link down, 10 steps. X
+       takes a frame at ``net_tx``, its handshake fails, and X drops the frame before Y has it. With that
+       check left out and stale acknowledgements ignored, 25 steps: the link start restarts the sequence
+       numbers, and Y accepts X's next frame in place of the dropped one.
+     - The failed handshake starts a resume that keeps the data link state (`Failed handshake`_).
+     - not yet in the testbench: a request that loses its confirm with frames unacknowledged
+   * - Message model, 5 steps, with a resume that goes on through a link start. Y goes up on X's
+       INIT_REQ, its handshake fails, and its INIT_ACK is lost. Y answers every later INIT_REQ with
+       RESUME_REQ and X never comes up.
+     - An INIT_REQ received while resuming ends the resume.
+     - not yet in the testbench: a far-end reset while the block resumes
+   * - Message model, 32 steps, with an answering end that keeps its confirmed change. Y's handshake
+       fails, X answers its RESUME_REQ, Y's resume ends, and X applies the change. Neither end searches,
+       so the modes never meet.
+     - The answering end drops a confirmed change on RESUME_REQ, as `Failed handshake`_ states.
+     - not yet in the testbench: a far-end request that loses its confirm after the block has confirmed
+   * - Message model, 37 steps, with a second failure allowed while RESUME tokens are on the line. X
+       answers two RESUME_REQ of Y, Y ends its resume on the first RESUME_ACK, fails again and ends its
+       second resume on the second RESUME_ACK before X has seen a RESUME_REQ. X applies its confirmed
+       change and the modes never meet. A stale INIT_REQ gives the same result.
+     - None at the defaults, where a second failure comes at least 32,768 cycles after the first resume.
+       A ``PACP_TIMEOUT`` setting below about 3,000 cycles in all allows the trace. A tag in RESUME_REQ
+       that RESUME_ACK returns would remove the dependence on timing.
+     - none
    * - Pipeline model, 7 cycles. An AFC frees frame 0 while its replay is in the mux, and stream in
        writes frame 2 into the freed descriptor, so the frame leaves with another frame's sequence number
        and CRC.

@@ -1,5 +1,6 @@
 -- cut down to finish in five minutes: frames flow from end X to end Y only, class 1 carries tokens
--- but no frames, and SOS, the replay timeout and the credit poll fire only while the link is quiet.
+-- but no frames, a failed handshake spends one of the two faults, and SOS, the replay timeout, the
+-- credit poll and the mode steps fire only while the link is quiet.
 
 const
   FRAMES: 2;
@@ -22,7 +23,7 @@ type
   Held: 0..BUFFER;
   Depth: 0..CHANNEL_DEPTH;
 
-  MessageKind: enum { FRAME, AFC, NAC, RSS, SOS, INIT_REQ, INIT_ACK, CORRUPT };
+  MessageKind: enum { FRAME, AFC, NAC, RSS, SOS, INIT_REQ, INIT_ACK, RESUME_REQ, RESUME_ACK, CORRUPT };
 
   -- ident is the frame's true place in its class stream, never seen by the link
   Message: record
@@ -40,7 +41,8 @@ type
     slot: array [0..CHANNEL_DEPTH-1] of Message;
   end;
 
-  RewindState: enum { NO_REPLAY, RSS_DUE, REPLAY };
+  -- CUT_RSS is the RSS after a frame cut by a failed handshake, with no replay behind it
+  RewindState: enum { NO_REPLAY, RSS_DUE, REPLAY, CUT_RSS };
 
   TransmitState: record
     oldest: array [Class] of FrameIdent;
@@ -53,10 +55,12 @@ type
     replay_tc: Class;
     replay_next: FrameIdent;
     init_ack_due: boolean;
+    resume_ack_due: boolean;
   end;
 
   ReceiveState: record
     up: boolean;
+    resuming: boolean;
     discard: boolean;
     nac_due: boolean;
     expect: array [Class] of FrameIdent;
@@ -71,6 +75,11 @@ var
   link: array [Side] of Channel;
   faults: 0..FAULT_BUDGET;
   carried: array [Side] of boolean;
+
+  -- change_due is a confirmed mode change waiting for burst-off, and apart means the two ends are in
+  -- different modes, so that every message sent is lost
+  change_due: array [Side] of boolean;
+  apart: boolean;
 
 -- sequence numbers start near the wrap so that a short run crosses it
 function SeqOf(i: FrameIdent): SeqNum;
@@ -103,7 +112,7 @@ end;
 
 function CanSendNew(e: Side; tc: Class): boolean;
 begin
-  return rx[e].up
+  return rx[e].up & !rx[e].resuming
        & tx[e].rewind = NO_REPLAY
        & Waiting(e, tc)
        & Available(e, tc) >= tx[e].size[tc][tx[e].sent[tc] % WINDOW];
@@ -125,8 +134,7 @@ end;
 
 function Ordered(e: Side; tc: Class): boolean;
 begin
-  return tx[e].oldest[tc] <= rx[1-e].expect[tc]
-       & rx[1-e].expect[tc] <= tx[e].sent[tc]
+  return rx[1-e].expect[tc] <= tx[e].sent[tc]
        & tx[e].sent[tc] <= tx[e].accepted[tc]
        & tx[e].accepted[tc] <= tx[e].oldest[tc] + WINDOW;
 end;
@@ -135,6 +143,9 @@ end;
 
 procedure Push(d: Side; m: Message);
 begin
+  if apart then
+    return;
+  end;
   assert link[d].count < CHANNEL_DEPTH "channel overflow";
   link[d].slot[link[d].count] := m;
   link[d].count := link[d].count + 1;
@@ -165,8 +176,22 @@ end;
 function Settled(e: Side): boolean;
 begin
   return link[e].count = 0 & link[1-e].count = 0
-       & tx[1-e].rewind = NO_REPLAY & !tx[1-e].init_ack_due
+       & tx[1-e].rewind = NO_REPLAY & !tx[1-e].init_ack_due & !tx[1-e].resume_ack_due
        & !rx[1-e].nac_due & !rx[1-e].afc_due[0] & !rx[1-e].afc_due[1];
+end;
+
+function InitTokens(): boolean;
+begin
+  return exists d: Side do
+           tx[d].init_ack_due | Holds(d, INIT_REQ) | Holds(d, INIT_ACK)
+         end;
+end;
+
+function ResumeTokens(): boolean;
+begin
+  return exists d: Side do
+           tx[d].resume_ack_due | Holds(d, RESUME_REQ) | Holds(d, RESUME_ACK)
+         end;
 end;
 
 -- replay pointer
@@ -237,11 +262,67 @@ begin
     rx[e].discard := false;
     rx[e].nac_due := false;
     tx[e].init_ack_due := true;
+
+    -- the link start takes over a resume, or INIT_ACK would never be sent
+    rx[e].resuming := false;
+    tx[e].resume_ack_due := false;
   end;
 
   rx[e].up := true;
   for tc: Class do
     rx[e].afc_due[tc] := true;
+  end;
+end;
+
+-- resume
+
+procedure ResumeStart(e: Side; cut: boolean; split: boolean);
+var
+  tc: Class;
+begin
+  faults := faults - 1;
+  change_due[e] := false;
+
+  -- the peer may have confirmed the change and apply it later
+  if split & rx[1-e].up & !rx[1-e].resuming then
+    change_due[1-e] := true;
+  end;
+
+  -- an RSS already owed is still sent, the replay behind it is abandoned
+  if tx[e].rewind = RSS_DUE then
+    tx[e].rewind := CUT_RSS;
+  elsif tx[e].rewind = REPLAY then
+    tx[e].rewind := (cut ? CUT_RSS : NO_REPLAY);
+  elsif cut & (CanSendNew(e, 0) | CanSendNew(e, 1)) then
+    -- the cut frame counts as sent and never arrives
+    tc := (CanSendNew(e, 1) ? 1 : 0);
+    tx[e].consumed[tc] := (tx[e].consumed[tc] + tx[e].size[tc][tx[e].sent[tc] % WINDOW]) % CREDIT_SPAN;
+    tx[e].sent[tc] := tx[e].sent[tc] + 1;
+    tx[e].rewind := CUT_RSS;
+  end;
+  undefine tx[e].replay_tc;
+  undefine tx[e].replay_next;
+  rx[e].resuming := true;
+end;
+
+procedure ResumeEnd(e: Side);
+begin
+  rx[e].resuming := false;
+  tx[e].rewind := RSS_DUE;
+  undefine tx[e].replay_tc;
+  undefine tx[e].replay_next;
+  for tc: Class do
+    rx[e].afc_due[tc] := true;
+  end;
+  rx[e].nac_due := true;
+end;
+
+procedure ResumeRequest(e: Side);
+begin
+  tx[e].resume_ack_due := true;
+  change_due[e] := false;
+  if rx[e].resuming then
+    ResumeEnd(e);
   end;
 end;
 
@@ -309,6 +390,8 @@ begin
       LinkStart(e, false);
     case AFC, NAC, SOS, CORRUPT:
       -- the peer is up and its INIT_ACK was lost
+    case RESUME_REQ, RESUME_ACK:
+      -- ignored while down
     else
       error "frame or RSS at an end that is down";
     end;
@@ -316,10 +399,12 @@ begin
   elsif rx[e].discard then
     switch m.kind
     case NAC:
-      NacReceived(e, m, cut);
+      if !rx[e].resuming then
+        NacReceived(e, m, cut);
+      end;
     case RSS, SOS:
       rx[e].discard := false;
-    case FRAME, AFC, INIT_REQ, INIT_ACK, CORRUPT:
+    case FRAME, AFC, INIT_REQ, INIT_ACK, RESUME_REQ, RESUME_ACK, CORRUPT:
       -- dropped while discarding
     else
       error "unexpected message while discarding";
@@ -333,13 +418,26 @@ begin
       Acknowledge(e, m.tc, m.ack[m.tc]);
       tx[e].limit[m.tc] := m.limit;
     case NAC:
-      NacReceived(e, m, cut);
+      if !rx[e].resuming then
+        NacReceived(e, m, cut);
+      end;
     case RSS, SOS:
       -- a frame cut by RSS is dropped without a NAC
     case INIT_REQ:
+      cover "INIT_REQ at a resuming end" rx[e].resuming;
       LinkStart(e, true);
     case INIT_ACK:
       -- answer to a repeated INIT_REQ
+    case RESUME_REQ:
+      cover "RESUME_REQ absorbed" tx[e].resume_ack_due;
+      cover "both ends resume" rx[e].resuming;
+      ResumeRequest(e);
+    case RESUME_ACK:
+      -- an up end gets one more for each repeated RESUME_REQ
+      if rx[e].resuming then
+        cover "resume ends with frames unacknowledged" tx[e].oldest[0] != tx[e].sent[0];
+        ResumeEnd(e);
+      end;
     case CORRUPT:
       ReceiveError(e);
     else
@@ -357,7 +455,15 @@ var
 begin
   undefine m;
 
-  if tx[e].rewind = RSS_DUE then
+  if tx[e].rewind = CUT_RSS then
+    m.kind := RSS;
+    tx[e].rewind := NO_REPLAY;
+
+  elsif rx[e].resuming then
+    assert tx[e].rewind = NO_REPLAY "replay while resuming";
+    m.kind := RESUME_REQ;
+
+  elsif tx[e].rewind = RSS_DUE then
     m.kind := RSS;
     tx[e].rewind := REPLAY;
     tx[e].replay_tc := 1;
@@ -380,6 +486,10 @@ begin
   elsif tx[e].init_ack_due then
     m.kind := INIT_ACK;
     tx[e].init_ack_due := false;
+
+  elsif tx[e].resume_ack_due then
+    m.kind := RESUME_ACK;
+    tx[e].resume_ack_due := false;
 
   elsif rx[e].nac_due then
     m.kind := NAC;
@@ -413,9 +523,13 @@ end;
 
 function HasWork(e: Side): boolean;
 begin
+  if rx[e].resuming then
+    return tx[e].rewind != NO_REPLAY | !Holds(1-e, RESUME_REQ);
+  end;
   return tx[e].rewind != NO_REPLAY
        | !rx[e].up & !Holds(1-e, INIT_REQ)
        | tx[e].init_ack_due
+       | tx[e].resume_ack_due
        | rx[e].nac_due
        | rx[e].afc_due[0]
        | rx[e].afc_due[1]
@@ -425,8 +539,10 @@ end;
 
 function Finished(): boolean;
 begin
-  return forall e: Side do
-           rx[e].up & link[e].count = 0 & tx[e].rewind = NO_REPLAY
+  return !apart
+       & forall e: Side do
+           rx[e].up & !rx[e].resuming & !change_due[e]
+           & link[e].count = 0 & tx[e].rewind = NO_REPLAY
            & forall tc: Class do
                tx[e].oldest[tc] = tx[e].accepted[tc] & rx[e].held[tc] = 0
                & tx[e].accepted[tc] = Quota(e, tc)
@@ -452,13 +568,17 @@ begin
     end;
     tx[e].rewind := NO_REPLAY;
     tx[e].init_ack_due := false;
+    tx[e].resume_ack_due := false;
     rx[e].up := false;
+    rx[e].resuming := false;
+    change_due[e] := false;
     rx[e].discard := false;
     rx[e].nac_due := false;
     link[e].count := 0;
     carried[e] := false;
   end;
   faults := FAULT_BUDGET;
+  apart := false;
 end;
 
 ruleset e: Side do
@@ -522,7 +642,7 @@ ruleset e: Side do
   end;
 
   rule "replay timer expires"
-    rx[e].up & tx[e].rewind = NO_REPLAY & Settled(e)
+    rx[e].up & !rx[e].resuming & tx[e].rewind = NO_REPLAY & Settled(e)
     & exists tc: Class do tx[e].oldest[tc] != tx[e].sent[tc] end
   ==>
   begin
@@ -532,7 +652,7 @@ ruleset e: Side do
   -- a class with no AFC since link start polls as well, because net_tx takes none of its frames
   ruleset tc: Class do
     rule "credit poll sends NAC"
-      e = X & rx[e].up & !rx[e].nac_due & Settled(e)
+      e = X & rx[e].up & !rx[e].resuming & !rx[e].nac_due & Settled(e)
       & tx[e].oldest[tc] = tx[e].sent[tc]
       & (isundefined(tx[e].limit[tc])
          | Waiting(e, tc) & Available(e, tc) < tx[e].size[tc][tx[e].sent[tc] % WINDOW])
@@ -541,6 +661,34 @@ ruleset e: Side do
       cover "credit poll" true;
       rx[e].nac_due := true;
     end;
+  end;
+
+  -- a handshake takes several PACP timeouts to fail, so a link start or resume between two ends that
+  -- are up has settled by then
+  ruleset cut: boolean; split: boolean do
+    rule "handshake fails"
+      faults > 0 & rx[e].up & !rx[e].resuming & !ResumeTokens()
+      & (rx[1-e].up -> !InitTokens())
+    ==>
+    begin
+      ResumeStart(e, cut, split);
+    end;
+  end;
+
+  -- both apply and step only in burst-off, when nothing is on the line
+  rule "confirmed mode change applied"
+    change_due[e] & link[e].count = 0 & link[1-e].count = 0
+  ==>
+  begin
+    change_due[e] := false;
+    apart := true;
+  end;
+
+  rule "mode search steps away"
+    rx[e].resuming & !apart & Settled(e)
+  ==>
+  begin
+    apart := true;
   end;
 
   -- faults on the channel into e
@@ -572,6 +720,13 @@ rule "all frames delivered"
 begin
 end;
 
+rule "mode search meets the peer"
+  apart & (rx[0].resuming | rx[1].resuming)
+==>
+begin
+  apart := false;
+end;
+
 rule "faults end"
   faults > 0
 ==>
@@ -580,6 +735,9 @@ begin
 end;
 
 ruleset e: Side; tc: Class do
+
+  invariant "no frame dropped before it is delivered"
+    tx[e].oldest[tc] <= rx[1-e].expect[tc];
 
   invariant "frames stay in order within the window"
     Ordered(e, tc);
@@ -591,6 +749,9 @@ end;
 
 cover "both ends discard"
   rx[0].discard & rx[1].discard;
+
+cover "modes differ with frames unacknowledged"
+  apart & tx[X].oldest[0] != tx[X].sent[0];
 
 liveness "every accepted frame is delivered and freed once faults end"
   faults = 0 & Finished();
