@@ -932,7 +932,8 @@ dropped there as a duplicate. Two ends that resume at once answer each other's R
 their resume.
 
 An end whose link is down ignores RESUME_REQ and RESUME_ACK. A resuming end that receives INIT_REQ, because
-the peer was reset, takes part in that link start as an end that is up, and ignores INIT_ACK.
+the peer was reset, takes part in that link start as an end that is up, and its resume ends there. A
+resuming end ignores INIT_ACK.
 
 These rules are enough. While resuming, the end sends no PACP token, so no new change is confirmed, and a
 confirm that it sent earlier reaches the peer ahead of its first RESUME_REQ. The peer changes its mode only
@@ -942,6 +943,13 @@ of the peer, which passes only between ends in the same mode. After a failed req
 runs on into the resume, so the peer cannot reach burst-off and normally receives the RESUME_REQ in the old
 mode. When both ends fail, both search, as two ends do after their resets, and when the peer is reset
 meanwhile, its link start takes over.
+
+The rules hold while a handshake cannot fail again before the RESUME and INIT tokens of the last resume
+or link start have arrived. Those pass within a round trip and a preamble, about 3,000 cycles, and a
+failure takes ``PACP_TIMEOUT[15:0]`` x ``PACP_TIMEOUT[19:16]`` cycles, 32,768 at the defaults. With a
+product below about 3,000 cycles, a second failure soon after a resume can end on a RESUME_ACK that
+answered the first one, before the peer has dropped a confirmed change, and the peer then applies the
+change, which leaves the two ends in different modes with neither searching (see `Protocol models`_).
 
 Hibernate entry follows the same rules.
 
