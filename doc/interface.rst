@@ -534,7 +534,8 @@ start. The following values are supported. Smaller values are not.
      - 
    * - PACP_TIMEOUT[19:16]
      - 1
-     - 0 acts as 1
+     - 0 acts as 1. With PACP_TIMEOUT[15:0] x PACP_TIMEOUT[19:16] below about 3,000 cycles, two failed
+       handshakes close together can leave the ends in different modes (specification, Failed handshake)
    * - CREDIT_POLL
      - 1
      - 
