@@ -921,15 +921,18 @@ ignored, and the replay timer and the credit poll are stopped.
 An end whose link is up answers every RESUME_REQ with RESUME_ACK. A RESUME_REQ that arrives while a
 RESUME_ACK waits to be sent is absorbed by it. The answering end keeps its data link state. It drops a
 confirm that waits to be sent and a confirmed change that waits for burst-off, and a confirmed change
-dropped this way sets ``pacp_fail``.
+dropped this way sets ``pacp_fail``. A confirm that is already in the frame mux register is not withdrawn
+and still leaves, but the change is then neither recorded nor reported in ``pacp_fail``. The resuming end
+ignores that confirm, because its own request has ended and a later request carries another tag.
 
 The resume ends when the resuming end receives RESUME_REQ or RESUME_ACK with a good CRC-16 outside the
 discard state. The end rewinds as on a replay timeout, with an RSS and a replay of every unacknowledged
 frame, makes AFCs for both classes pending, and sends one NAC. The peer answers the NAC with an RSS, a
 replay of its own unacknowledged frames and AFCs for both classes. Both ends kept their sequence numbers,
 so every frame is delivered once and in order, and a replayed frame that the receiver had accepted is
-dropped there as a duplicate. Two ends that resume at once answer each other's RESUME_REQ, and both end
-their resume.
+dropped there as a duplicate. A RESUME_REQ that is in the frame mux register when the resume ends still
+leaves, after the RSS, and the peer answers it as any other. Two ends that resume at once answer each
+other's RESUME_REQ, and both end their resume.
 
 An end whose link is down ignores RESUME_REQ and RESUME_ACK. A resuming end that receives INIT_REQ, because
 the peer was reset, takes part in that link start as an end that is up, and its resume ends there. A
