@@ -113,7 +113,8 @@
       "+test=axi +then=axi_hold,axi_order",
       "+test=errors +then=restart",
       "+test=offsets",
-      "+test=search +then=lost_confirm"
+      "+test=search +then=lost_confirm",
+      "+test=resume_keep +then=resume_ignore"
     ]
   },
   "spec": "doc/spec.rst",
