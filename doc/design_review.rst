@@ -14,7 +14,8 @@ PR-1 to PR-4 come from a review, by reading, of the plan for the power recovery 
 FR-5 come from a functional review of release 1.2's RTL, by reading it against the specification and the
 interface document, and EC-1 to EC-5 from a review, by reading, of the plan for the functional ECO of
 release 1.3 that fixes them. PF-1 to PF-7 come from driving release 1.3's RTL at every port against the
-specification and the interface document, with both supported values of ``DESKEW_DEPTH``.
+specification and the interface document, with both supported values of ``DESKEW_DEPTH``. PF-8 was
+found by driving release 1.4's RTL at its ports, and PF-9 by the bench runs written for its fix.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +475,26 @@ specification and the interface document, with both supported values of ``DESKEW
      - ``clk_rx`` runs 16 cycles after the last lock bit falls and while an elastic buffer's read side
        is in flush.
      - bench run ``test=idle,then=sos_eob`` (release 1.3's RTL fails it at one of the five offsets)
+   * - PF-8
+     - A bit error destroys the block's only PWR_REQ while 7 of 24 frames taken at ``net_tx`` wait for
+       credit. The request fails, the block takes the link down and starts it again with INIT_REQ, and
+       the link start resets the sequence numbers of both ends, so the 7 frames never reach the peer,
+       although both ends are still in mode 0.
+     - high
+     - A failed handshake starts a resume, which keeps the data link state of both ends, finds the peer
+       with the mode search and ends with a replay and a NAC (specification, Failed handshake). The
+       message model checks it (specification, Protocol models).
+     - bench runs ``test=resume_keep,then=resume_ignore`` (one and two attempts) and
+       ``test=search,then=lost_confirm`` (a failure at either end, one mode or two); release 1.4's RTL
+       fails both
+   * - PF-9
+     - The peer's RESUME_REQ reaches the block two cycles after the peer's PWR_REQ. The block's PWR_CNF
+       is already in the frame mux register and leaves, but the block records no change and leaves
+       ``pacp_fail`` clear.
+     - low
+     - None in the RTL of release 1.5. The peer ignores the confirm, because its request has ended, so
+       both ends keep their mode. The specification (Failed handshake) states the behaviour.
+     - bench run ``test=search,then=lost_confirm``, first case
 
 The ECO's new parts are covered as follows. The 24 port gates (``padl_sram_clock_gate`` under each
 ``padl_sram_128x64``) are covered by ``make rf-clocks`` (tests/cases/padl_rf_clocks.sv: every port's

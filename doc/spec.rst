@@ -1987,7 +1987,8 @@ stage or lane buffers and no latency count, which the replay run measures.
        check left out and stale acknowledgements ignored, 25 steps: the link start restarts the sequence
        numbers, and Y accepts X's next frame in place of the dropped one.
      - The failed handshake starts a resume that keeps the data link state (`Failed handshake`_).
-     - not yet in the testbench: a request that loses its confirm with frames unacknowledged
+     - bench runs ``test=resume_keep`` (the block's request lost with frames waiting) and
+       ``test=lost_confirm`` (the block's confirm lost with frames held)
    * - Message model, 5 steps, with a resume that goes on through a link start. Y goes up on X's
        INIT_REQ, its handshake fails, and its INIT_ACK is lost. Y answers every later INIT_REQ with
        RESUME_REQ and X never comes up.
@@ -1997,7 +1998,8 @@ stage or lane buffers and no latency count, which the replay run measures.
        fails, X answers its RESUME_REQ, Y's resume ends, and X applies the change. Neither end searches,
        so the modes never meet.
      - The answering end drops a confirmed change on RESUME_REQ, as `Failed handshake`_ states.
-     - not yet in the testbench: a far-end request that loses its confirm after the block has confirmed
+     - bench run ``test=lost_confirm``, the far end's failed request, whose RESUME_REQ must drop the
+       block's confirmed change
    * - Message model, 37 steps, with a second failure allowed while RESUME tokens are on the line. X
        answers two RESUME_REQ of Y, Y ends its resume on the first RESUME_ACK, fails again and ends its
        second resume on the second RESUME_ACK before X has seen a RESUME_REQ. X applies its confirmed
