@@ -697,8 +697,9 @@ and holds ``net_tx_ready`` low.
 An end that receives INIT_REQ with a good CRC-16, outside the discard state, resets its receive state
 (expected sequence numbers 0, ``ack_seq`` 31 for both classes, ``credit_limit`` set to the free space of
 the receive buffer, 64 minus the credits held) and clears a pending NAC. It also resets its transmit
-state. All unacknowledged frames and their replay space are dropped, together with a frame still
-arriving at ``net_tx``, the sequence numbers and ``credits_consumed`` return to 0, and the classes have no
+state. Every frame taken at ``net_tx`` and not yet acknowledged, whether sent or still waiting for
+credit, is dropped with its replay space, together with a frame still arriving at ``net_tx``, the
+sequence numbers and ``credits_consumed`` return to 0, and the classes have no
 credit until the next AFC. AFCs for both classes and an INIT_ACK become pending, and the link is up. An
 end that receives INIT_ACK while down goes up, its state having been reset by its reset, and AFCs for both
 classes become pending. INIT_ACK received while up is ignored.
@@ -1740,7 +1741,7 @@ self-checking testbench is written from the specification by an engineer who did
 PHY model loops the transmit lanes back to the receive lanes with a set skew per lane, bit errors and a
 chosen bit offset, so the block is its own peer in every run but peer. A run passes only when every frame
 offered at ``net_tx`` has been delivered once and in order within its class at ``net_rx``, apart from the
-frames that a core reset loses.
+frames that a core reset or a link start begun by the far end loses.
 
 .. list-table::
    :header-rows: 1
@@ -1832,6 +1833,26 @@ frames that a core reset loses.
        phases to core_clk (the table tests/cases/burst_end.txt)
      - that frame out of ``net_rx`` in the same burst, within 1,000 cycles of the EOB, with no NAC and
        no RSS on the line, as `Burst end`_ states
+   * - resume_keep
+     - 24 frames taken with the ``net_rx`` sink held and some waiting for credit, then the block's
+       PWR_REQ destroyed on its one attempt, and again on each of two
+     - every frame delivered once and in order within 11,327 cycles of ``pacp_fail``, RESUME_REQ and
+       RESUME_ACK on the line and no INIT token, at most one RESUME_REQ in a data stripe, and the link up
+       in mode 0 (`Failed handshake`_)
+   * - lost_confirm
+     - a failed request at either end with frames held: the far end's RESUME_REQ in the stripe of its
+       PWR_REQ or a stripe later, the block's confirm lost with the far end answering in mode 0, and the
+       block's RESUME_REQs lost in mode 0 while the far end moves to mode 1
+     - RESUME_ACK from the block, the block's confirm and ``pacp_fail`` as `Failed handshake`_ states,
+       one search step to the far end's mode, and every frame delivered within 73,556 cycles
+   * - resume_reset
+     - the far end answers the block's RESUME_REQ with INIT_REQ, as a far end just reset does
+     - INIT_ACK within 120 cycles, the resume ended with no further RESUME_REQ, ``net_tx_ready`` low until
+       the first AFC of each class, the frames that were never sent dropped and every later frame
+       delivered
+   * - resume_ignore
+     - RESUME_REQ and RESUME_ACK forged into a link start, and RESUME_ACK into traffic
+     - the link stays down, or up with no RSS, NAC or INIT-type token in answer
 
 The peer run holds the block twice, while sign-off's bench holds the design once, so it is built with
 the define ``PADL_PEER`` as a second configuration of the testbench, which sign-off runs as an extra
@@ -1993,7 +2014,7 @@ stage or lane buffers and no latency count, which the replay run measures.
        INIT_REQ, its handshake fails, and its INIT_ACK is lost. Y answers every later INIT_REQ with
        RESUME_REQ and X never comes up.
      - An INIT_REQ received while resuming ends the resume.
-     - not yet in the testbench: a far-end reset while the block resumes
+     - bench run ``test=resume_reset``
    * - Message model, 32 steps, with an answering end that keeps its confirmed change. Y's handshake
        fails, X answers its RESUME_REQ, Y's resume ends, and X applies the change. Neither end searches,
        so the modes never meet.
