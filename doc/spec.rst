@@ -923,8 +923,8 @@ An end whose link is up answers every RESUME_REQ with RESUME_ACK. A RESUME_REQ t
 RESUME_ACK waits to be sent is absorbed by it. The answering end keeps its data link state. It drops a
 confirm that waits to be sent and a confirmed change that waits for burst-off, and a confirmed change
 dropped this way sets ``pacp_fail``. The PACP unit acts on a RESUME_REQ two cycles after the receive
-link has taken it. A confirm that has entered the frame mux register by then is not withdrawn and still
-leaves, but the change is then neither recorded nor reported in ``pacp_fail``. The resuming end
+link has taken it. A confirm that has entered the frame mux register on or before that cycle is not
+withdrawn and still leaves, but the change is then neither recorded nor reported in ``pacp_fail``. The resuming end
 ignores that confirm, because its own request has ended and a later request carries another tag.
 
 The resume ends when the resuming end receives RESUME_REQ or RESUME_ACK with a good CRC-16 outside the
