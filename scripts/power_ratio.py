@@ -104,6 +104,48 @@ def read_dump(vcd, clock_ports):
     return scope, transitions, (last - first) * scale_ns
 
 
+def block_dump(vcd, scope, path):
+    # the block's signals alone: Verilator dumps the whole bench whatever the
+    # scope of $dumpvars, and read_vcd stops on a 64-bit bench variable whose
+    # top bit is set (a longint at -1)
+    scopes = []
+    kept = set()
+    words = []
+    with open(vcd) as handle, open(path, "w") as out:
+        for line in handle:
+            words += line.split()
+            if words[-1:] != ["$end"] and words[:1] != ["$enddefinitions"]:
+                continue
+            if words[:1] == ["$scope"] and len(words) > 2:
+                scopes.append(words[2])
+            inside = "/".join(scopes) == scope or "/".join(scopes).startswith(scope + "/")
+            if words[:1] == ["$var"]:
+                if inside:
+                    kept.add(words[3])
+                    out.write(" ".join(words) + "\n")
+            elif words[:1] == ["$scope"]:
+                if inside or scope.startswith("/".join(scopes) + "/"):
+                    out.write(" ".join(words) + "\n")
+            elif words[:1] == ["$upscope"]:
+                if inside or scope.startswith("/".join(scopes) + "/"):
+                    out.write(" ".join(words) + "\n")
+                scopes.pop()
+            else:
+                out.write(" ".join(words) + "\n")
+            words = []
+            if line.startswith("$enddefinitions"):
+                break
+        for line in handle:
+            if line[0] in "01xzXZ":
+                if line[1:].rstrip() in kept:
+                    out.write(line)
+            elif line[0] in "bBrR":
+                if line.split()[-1] in kept:
+                    out.write(line)
+            else:
+                out.write(line)
+
+
 def window_power(window, text):
     if f"WINDOW {window}\n" not in text:
         fail(f"no report for the {window} window")
@@ -225,7 +267,9 @@ def main():
     flavours = {}
     for window, vcd in vcds.items():
         report_log = os.path.join(WORK, f"power_{window}.log")
-        environment = dict(os.environ, POWER_ODB=odb, POWER_SPEF=spef, POWER_WINDOW=window, POWER_VCD=vcd,
+        block_vcd = os.path.join(WORK, f"{window}_block.vcd")
+        block_dump(vcd, scopes[window], block_vcd)
+        environment = dict(os.environ, POWER_ODB=odb, POWER_SPEF=spef, POWER_WINDOW=window, POWER_VCD=block_vcd,
                            POWER_SCOPE=scopes[window])
         if run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", "scripts/power_report.tcl"],
                report_log, env=environment) != 0:
