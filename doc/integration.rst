@@ -386,9 +386,9 @@ are unchanged, and every view is new; the figures are in the table above. For th
   then reads that lane unlocked and the lanes not aligned
 * the credit poll sends a NAC no sooner than 512 cycles after its last one, so every CREDIT_POLL value
   from 1 gets the peer's AFCs back
-* a failed power-mode or hibernate handshake starts a resume at the end that failed, which finds the
-  peer with the mode search and keeps the frames of both ends; ``pacp_fail`` is also set at an end whose
-  confirmed change a RESUME_REQ or INIT_REQ drops
+* a failed power-mode or hibernate handshake takes the link down at the end that failed, which restarts
+  it with the mode search; frames not yet acknowledged are lost as at any link start, and ``pacp_fail``
+  is also set at an end whose confirmed change an INIT_REQ drops
 * a request of the peer that meets the block's own request in the frame mux register is confirmed, and
   the block's request leaves once
 * FRAME_COUNT[31:16] counts every frame sent for the first time, also one picked in the cycle of a
@@ -396,4 +396,18 @@ are unchanged, and every view is new; the figures are in the table above. For th
 * ``clk_rx`` runs for 16 core_clk cycles after the last lane loses lock and while an elastic buffer's
   read side is in flush, so STATUS reads 0 in bits 2:0 a few cycles after every EOB
 * release 1.4 is signed off: ``signoff run --release`` in run rel-11 (commit ad6baf2) on the layout of
-  run eco-06 ended SIGNOFF PASS with 29 passed, and the top takes its views from that build
+  run eco-06 ended SIGNOFF PASS with 29 passed
+
+Release 1.5 is a new layout from the RTL of 8afb8f2, built in one run from an empty build folder (run
+lay-03). Its RTL mends PF-8. The ports, pin order, pin sides, outline, supply straps, constraints and
+register map are those of release 1.4, and every view is new. For the top it changes:
+
+* a failed power-mode or hibernate handshake starts a resume at the end that failed, which finds the
+  peer with the mode search and keeps the frames of both ends, so ``net_tx`` drops no accepted word;
+  STATUS keeps the link up meanwhile, and ``pacp_fail`` is also set at an end whose confirmed change a
+  RESUME_REQ or INIT_REQ drops
+* the link carries two more INIT-type tokens, RESUME_REQ and RESUME_ACK, and a peer must follow the
+  specification's Failed handshake section; a release 1.4 block as the peer ignores them and would
+  never answer a resume
+* PACP_TIMEOUT x its attempts should stay above about 3,000 cycles, below which two failed handshakes
+  close together can leave the ends in two modes

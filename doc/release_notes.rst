@@ -50,6 +50,11 @@ figures of runs/signoff.csv.
        finishing at 31d39f2)
      - SIGNOFF PASS, 29 passed, with ``--release`` (rel-11); eco-06's ``--record`` run passed 26 and failed
        electrical only on two stale pending rows, which 3b8bd80 removes
+   * - 1.5 (not yet signed off)
+     - this commit (RTL and flow inputs of 8afb8f2)
+     - run `lay-03 <../runs/lay-03.rst>`_, ``make final`` from a fresh clone with an empty build folder at
+       8afb8f2, ``signoff run --record`` at 53c7e93
+     - every layout check and equiv passed; bench, coverage, mutants and gatesim still running
 
 The release runs are rel-01 to rel-11. rel-01 (8a3a3b9) and rel-02 led to release 1.0. rel-03 (c2d1bd0)
 and rel-04 (bf2f57c) were stopped before sign-off, and rel-05 is release 1.1. rel-06 rebuilt release
@@ -445,6 +450,58 @@ Known weaknesses
 * A clock leaf that gains a new flop's clock pin is routed anew, and the router moved two more clock nets
   around them in fix-02.
 
+
+Release 1.5
+===========
+
+Release 1.5 is a new layout from RTL. Driving release 1.4 at its ports showed that a failed PACP
+handshake lost every frame taken at ``net_tx`` and not yet acknowledged, also when both ends stayed in
+one mode (PF-8 in the design review). Release 1.5 replaces the link drop of release 1.4 with a resume
+that keeps the data link state of both ends.
+
+Changes
+-------
+
+* ``rtl/``: a request that ends without its confirm, or a confirmed change dropped after its timeouts,
+  starts a resume (``padl_pacp.v``, ``padl_tx_link.v``). The end keeps its sequence numbers, frames,
+  credit and receive state, sends RESUME_REQ (INIT op 3) in place of every other token and runs the mode
+  search. An up end answers RESUME_REQ with RESUME_ACK (INIT op 4) and drops a waiting confirm or
+  confirmed change. The resume ends on the peer's RESUME_REQ or RESUME_ACK with a rewind, AFCs for both
+  classes and one NAC. The receive link decodes both ops and no longer restarts on an own link drop
+  (``padl_rx_link.v``). A link start by the peer still drops the frames not yet acknowledged, now stated
+  to include those waiting for credit.
+* ``tests/cases/padl_tb.patch``: runs ``resume_keep``, ``resume_reset`` and ``resume_ignore``, and
+  ``lost_confirm`` rewritten for the resume with a case in which the search must find the far end in
+  mode 1. No run forgives frames at an INIT-type token. On release 1.4's RTL ``resume_keep`` and
+  ``lost_confirm`` fail with frames lost. ``design.json`` runs the three new tests behind
+  ``search`` and ``lost_confirm``, within sign-off's twelve runs.
+* ``model/murphi/padl_dl_messages.m``: the resume, a failure rule at either end and modes that differ
+  until a resuming end meets the peer.
+* The specification (Failed handshake, Link start, Mode search, Word formats, Check values, Protocol
+  models, Verification) and the interface document describe the resume.
+* ``scripts/power_ratio.py`` hands report_power a dump of the block's own signals. Verilator dumps the
+  whole bench whatever the scope of ``$dumpvars``, and read_vcd misread the bench's 64-bit variables
+  with the top bit set: with the new bench the idle leakage read 1.675 mW, with single cells 200 times
+  above their largest Liberty state, and a second run stopped in read_vcd.
+
+Known weaknesses
+----------------
+
+* Release 1.5 is not signed off: its ``--record`` run had not ended at this commit, and it has no
+  ``--release`` run. Its layout was built by ``make final`` from an empty build folder at 8afb8f2, and
+  ``make signoff`` did not run as one command.
+* The resume's rules hold while ``PACP_TIMEOUT[15:0]`` x ``PACP_TIMEOUT[19:16]`` is above about 3,000
+  cycles. Below that, the message model ends a second resume on a RESUME_ACK that answered the first and
+  leaves the ends in two modes. A tag in RESUME_REQ that RESUME_ACK returns would remove the bound, but
+  the locked reference model takes no field in an INIT-type token.
+* A PWR_CNF or HIB_CNF that is in the frame mux register when the PACP unit acts on the peer's
+  RESUME_REQ still leaves, with no change recorded and ``pacp_fail`` clear (PF-9). The peer ignores it.
+  A RESUME_REQ in the frame mux register when a resume ends also still leaves, after the RSS.
+* The resume is tested in loopback with the PHY model as the far end. The two-block peer run has no
+  failed handshake.
+* The message model takes 190 s of its five minutes, and it checks one channel fault with one failure
+  or two failures, not two faults and a failure.
+* core_clk skew is 75.1 ps against 80, where eco-06 had 53.8 ps.
 
 Release 1.4
 ===========

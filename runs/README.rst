@@ -468,6 +468,19 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router and sign-off)
      - 8,830 std cells, 3,371 macros
      - `rel-11 <rel-11.rst>`_
+   * - lay-03
+     - 8afb8f2 (release 1.5's RTL, the resume), ``make final`` in a fresh clone with an empty build
+       folder; sign-off at 53c7e93
+     - ``make final`` (2 h 02 min, 10 threads): 8 hold cells, no slew buffer, swap of 16,775 cells;
+       ``signoff run --record``: every layout check and equiv passed, bench, coverage, mutants and
+       gatesim still running at the record's commit; picture ``lay-03-units.png``
+     - see the record
+     -
+     - see the record
+     - 0
+     - 0 (router)
+     - 55,598 std cells, 12 macros
+     - `lay-03 <lay-03.rst>`_
 
 Probes
 ------

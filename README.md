@@ -7,9 +7,9 @@ the power-mode and hibernate handshakes behind an AXI4-Lite register port. It is
 on ASAP7 at a 1.0 GHz core clock, with twelve `fakeregfile_128x64` macros for the replay and receive
 buffers.
 
-![routed block by unit](runs/eco-06-units.png)
+![routed block by unit](runs/lay-03-units.png)
 
-Release 1.4's routed block (run eco-06), each cell coloured by the unit it serves or else by the unit
+Release 1.5's routed block (run lay-03), each cell coloured by the unit it serves or else by the unit
 of most of its neighbours; the register files are hatched and the pin groups labelled. The lanes sit on
 the west edge by their pins, the receive link and its buffer column in the middle, and the transmit link
 with the replay columns to the east by the network-layer streams.
@@ -21,33 +21,23 @@ changes, known weaknesses and moved figures) and the [runs](runs/README.rst) wit
 
 ## Status
 
-**Release 1.4 is signed off.** `signoff run signoff/padl.toml --release` in a fresh clone of commit
-**ad6baf2** on the build of run eco-06 ended **SIGNOFF PASS padl: 29 passed** (run
-[rel-11](runs/rel-11.rst)), with the locked limits compared and every recorded figure within 2%.
-Its layout has not yet been rebuilt from an empty build folder (open items).
+**Release 1.5 is built and not yet signed off.** `make final` ran in a fresh clone of 8afb8f2 with an
+empty build folder (run [lay-03](runs/lay-03.rst), 2 h 02 min on ten threads). Every layout check of
+`signoff run signoff/padl.toml --record` on that build, in a clone of 53c7e93 (the same flow inputs),
+passed, and so did every own check that has run on it; the bench, coverage, mutant and gate-level checks
+of that sign-off were still running at this commit (open items).
 
-Release 1.4 is a new layout from `rtl/`, which holds release 1.2's register-file port gates, release
-1.3's fixes (FR-1 to FR-4) and the mends of seven faults found by driving release 1.3's RTL at its ports
-(PF-1 to PF-7 in the [design review](doc/design_review.rst)). The bench's own runs are in
-`tests/cases/padl_tb.patch` on a copy of the locked bench; on release 1.3's RTL exactly the seven runs
-with the new tests fail, and on release 1.4's RTL all twelve pass.
+Release 1.5 mends PF-8: in release 1.4 a failed PACP handshake took the link down and started it again
+with INIT_REQ, which dropped every frame taken at `net_tx` and not yet acknowledged. A failed handshake now
+starts a resume, which keeps the data link state of both ends, finds the peer with the mode search and
+ends with a replay and a NAC (specification, Failed handshake). The message model checks the resume
+(5,999,355 states), and the bench runs `resume_keep`, `resume_reset`, `resume_ignore` and the rewritten
+`lost_confirm` cover it; on release 1.4's RTL `resume_keep` and `lost_confirm` fail with frames lost.
 
-The layout is run [eco-06](runs/eco-06.rst): lay-02's routed block (`make final NUM_CORES=6` in a fresh
-worktree of 6d5b848, whose flow inputs through routing equal those of 31d39f2) taken through the hold and
-slew ECO, the threshold-voltage swap, the transmit window step and finishing at 31d39f2. The slew ECO
-splits the two fanout-100 nets on which lay-02 broke the slew limit at FF (331 ps against 320) and one
-more net near it; the worst slew is now 298.1 ps at SS. Its `signoff run --record` passed 26 checks and
-failed electrical only on the two pending rows that no longer had a miss under them. Every own check
-passed on it. The release run [rel-11](runs/rel-11.rst) began as a rebuild of the whole layout in a
-fresh clone with an empty build folder. It matched lay-02 stage by stage (the same synthesised netlist,
-placement and tree files, the same global-route result and the same router markers in the passes read)
-until the kernel ended its detailed route for lack of memory beside eco-06's sign-off. It was not
-repeated, so release 1.4 has no full rebuild from an empty build folder yet.
-
-**Release 1.2 is signed off** (run [rel-10](runs/rel-10.rst), commit 34f0761, SIGNOFF PASS with
-`--record` and with `--release`). It is a power recovery ECO on release 1.1's final database.
-**Release 1.1** (commit 2c487da, run [rel-05](runs/rel-05.rst)) is signed off. Release 1.3, an ECO on
-release 1.2, was never signed off and is not delivered.
+**Release 1.4 is signed off** (run [rel-11](runs/rel-11.rst), commit ad6baf2, SIGNOFF PASS with
+`--release`), and so are **release 1.2** (run [rel-10](runs/rel-10.rst), commit 34f0761) and
+**release 1.1** (commit 2c487da, run [rel-05](runs/rel-05.rst)). Its figures below are eco-06's. Release
+1.3, an ECO on release 1.2, was never signed off and is not delivered.
 
 ## Targets and results
 
@@ -85,30 +75,34 @@ estimate.
 
 ## Open items
 
-- **Release 1.4 has no rebuild from an empty build folder.** Its layout is lay-02's route (a fresh
-  worktree of 6d5b848) carried on at 31d39f2; rel-11's rebuild matched it stage by stage until memory
-  exhaustion ended its detailed route. `make signoff NUM_CORES=6` in a fresh clone would close this in
-  about four hours, alone on the machine.
-- **Thin margins.** The clock-pin slew at TT is 59.6 ps against 60 (a receive buffer register), hold
-  +6.26 ps at FF, setup +11.4 ps at SS, and the core_clk insertion 334.0 ps against 350.
-- **The slew ECO's cut-down route needs rounds**: six in eco-06, each from the third adding one
-  neighbour over an M3 corner-spacing marker against a held wire (the router applies no corner spacing
-  to the held wiring). `ECO_ROUNDS` allows eight; a longer chain would stop the flow.
-- A failed power-mode handshake takes the link down also when both ends are in one mode, so frames not
-  yet acknowledged are lost then too (PF-3). PF-3's test emulates the far end in the bench's PHY model,
-  and the sos_eob test fails on release 1.3's RTL at one gearbox offset only.
+- **Release 1.5 is not signed off.** Its `signoff run --record` at 53c7e93 was still running at this
+  commit; two earlier sign-off runs on the same build were stopped, one because its bench list held 13
+  runs (sign-off allows 12) and the other after the kernel ended one of its compiles for lack of memory
+  beside a power-ratio build. No `--release` run has been made, and `make signoff` has not run as one
+  command: the layout came from `make final` at 8afb8f2, whose flow inputs are those of this commit.
+- **The resume needs PACP_TIMEOUT x attempts above about 3,000 cycles.** Below that the message model
+  ends a second resume on a RESUME_ACK that answered the first and leaves the ends in two modes. A tag in
+  the RESUME tokens would remove the bound; the locked reference model takes no field in an INIT-type
+  token.
+- A confirm already in the frame mux register when the PACP unit acts on the peer's RESUME_REQ still
+  leaves, with no change recorded and `pacp_fail` clear (PF-9); the peer ignores it. A RESUME_REQ in the
+  register when a resume ends also leaves, after the RSS.
+- The resume is tested in loopback with the bench's PHY model as the far end; the two-block peer run has
+  no failed handshake. The message model takes 190 s of its five minutes and checks one channel fault
+  with one failed handshake, or two failed handshakes, but not two faults and a failure.
+- **Thin margins.** lay-03's core_clk skew is 75.1 ps against 80 (eco-06: 53.8 ps), and its transmit
+  window leaves 5.7 ps of hold on lane 1 at SS.
 - FR-2's test covers an INIT_REQ during the preamble only; the waits for lane-buffer room and behind an
   SOS are not reached from the ports. FR-5's test never brought two rewinds before one RSS in the bench,
   so the shared RSS itself is not exercised.
-- **Clock cells keep their flavour.** Swapping them cut leakage by 48% in a trial but moved the port
-  budgets' reference register and cost an input-port path 5 ps, so 0.740 of the 0.923 mW idle leakage
-  stays in the clock trees.
-- The transmit window step takes seven cells to another threshold, six of them lower, against the
-  swap's direction, to widen lane 0's hold and lane 1's setup.
+- **Clock cells keep their flavour**, so most of the idle leakage stays in the clock trees.
+- The transmit window step takes cells to another threshold against the swap's direction, to widen the
+  narrower lane margin.
 - Release 1.3 (not delivered) missed its hold goal and one slew in fix-03, and has no release run;
   its scripts stay in the tree at adc871b.
 - CI (`make ci`) took 3,043 s at 238edf6 beside lay-02's sign-off and 3,406 s at ad6baf2 beside
   rel-11's; on a loaded machine it misses the 20 minutes asked (560 s on an idle machine at d2c96b6).
+  It was not run by hand on release 1.5 before landing.
 
 Release 1.1's known weaknesses, which later releases keep, are listed in the
 [release notes](doc/release_notes.rst).
