@@ -451,6 +451,56 @@ Known weaknesses
   around them in fix-02.
 
 
+Release 1.4
+===========
+
+Release 1.4 is a new layout from RTL. Driving release 1.3's RTL at every port against the specification
+and the interface document found seven faults (PF-1 to PF-7 in the design review), three of which hang
+the register port or the link. The new layout holds their mends together with release 1.2's
+register-file port gates and release 1.3's fixes, so no ECO stage is left in the flow.
+
+Changes
+-------
+
+* ``rtl/``: release 1.2's port gates (``eco/rf_clock_gates.patch``) and release 1.3's fixes
+  (``eco/fixes/rtl.patch``) are part of the RTL. The AXI4-Lite slave's takes are gated with the core
+  reset as its port readies are (PF-1), and a holder that fills lowers the other direction's readies
+  (PF-5). A poll NAC is sent no sooner than 512 cycles after the last one (PF-2). A failed PACP handshake
+  takes the link down at the end that failed, which restarts it with the mode search, and an INIT_REQ
+  drops a pending confirm or change (PF-3). The token channel has one sent strobe for each PACP kind
+  (PF-4). FRAME_COUNT[31:16] counts every new pick (PF-6). ``clk_rx`` runs
+  16 cycles after the last lock falls and while an elastic buffer's read side is in flush (PF-7).
+* ``tests/cases/padl_tb.patch``: the bench's own runs on a copy of the locked bench, release 1.3's
+  finding runs and seven more follow-on tests (``axi_reset``, ``short_poll``, ``lost_confirm``,
+  ``pacp_meet``, ``axi_order``, ``frame_count``, ``sos_eob``). On release 1.3's RTL exactly the seven
+  runs that hold them fail; on release 1.4's RTL all twelve pass.
+* ``flow/scripts/cts_post.tcl`` places each register-file port gate beside its macro's clock pin, with
+  one clock buffer per macro, and sets the register files' clock lead at the macro pins.
+* ``make final`` runs the threshold-voltage swap and the transmit window step (``vt_swap.tcl``,
+  ``tx_window.tcl``) after the hold ECO, on the routed block. ``make signoff`` signs off
+  ``signoff/padl.toml`` on that layout. The ECO rules of releases 1.2 and 1.3 leave the Makefile.
+* The hold ECO also buffers every net whose loads come within 20 ps of the 320 ps slew limit at SS or
+  FF (``eco_slew.tcl``), one BUFx6f for each group of at most 16 loads. In eco-06 it split the two
+  fanout-100 nets on which lay-02 broke the limit at FF (331.4 ps) and one more, and the worst slew fell
+  to 298.1 ps.
+
+Known weaknesses
+----------------
+
+* Release 1.4 has no rebuild from an empty build folder: its layout is lay-02's route, made in a fresh
+  worktree of 6d5b848, carried on at 31d39f2. A fresh clone reproduced lay-02 stage by stage up to the
+  detailed route, which was ended by memory exhaustion and not repeated.
+* The clock-pin slew at TT is 59.6 ps against the limit of 60, on the receive buffer's write address.
+* The slew ECO's route took six rounds, each from the third adding one neighbour over an M3
+  corner-spacing marker against a held wire, because the router applies no corner spacing to the held
+  wiring of the cut-down copy. ``ECO_ROUNDS`` allows eight.
+* A failed power-mode handshake takes the link down even where both ends are in one mode, so frames not
+  yet acknowledged are lost then too (PF-3).
+* The test of PF-3 emulates the far end in the bench's PHY model, and the sos_eob test fails on release
+  1.3's RTL at one gearbox offset only.
+* CI took 3,043 s at 238edf6 beside sign-off, over the 20 minutes asked.
+
+
 Release 1.5
 ===========
 
@@ -502,52 +552,3 @@ Known weaknesses
 * The message model takes 190 s of its five minutes, and it checks one channel fault with one failure
   or two failures, not two faults and a failure.
 * core_clk skew is 75.1 ps against 80, where eco-06 had 53.8 ps.
-
-Release 1.4
-===========
-
-Release 1.4 is a new layout from RTL. Driving release 1.3's RTL at every port against the specification
-and the interface document found seven faults (PF-1 to PF-7 in the design review), three of which hang
-the register port or the link. The new layout holds their mends together with release 1.2's
-register-file port gates and release 1.3's fixes, so no ECO stage is left in the flow.
-
-Changes
--------
-
-* ``rtl/``: release 1.2's port gates (``eco/rf_clock_gates.patch``) and release 1.3's fixes
-  (``eco/fixes/rtl.patch``) are part of the RTL. The AXI4-Lite slave's takes are gated with the core
-  reset as its port readies are (PF-1), and a holder that fills lowers the other direction's readies
-  (PF-5). A poll NAC is sent no sooner than 512 cycles after the last one (PF-2). A failed PACP handshake
-  takes the link down at the end that failed, which restarts it with the mode search, and an INIT_REQ
-  drops a pending confirm or change (PF-3). The token channel has one sent strobe for each PACP kind
-  (PF-4). FRAME_COUNT[31:16] counts every new pick (PF-6). ``clk_rx`` runs
-  16 cycles after the last lock falls and while an elastic buffer's read side is in flush (PF-7).
-* ``tests/cases/padl_tb.patch``: the bench's own runs on a copy of the locked bench, release 1.3's
-  finding runs and seven more follow-on tests (``axi_reset``, ``short_poll``, ``lost_confirm``,
-  ``pacp_meet``, ``axi_order``, ``frame_count``, ``sos_eob``). On release 1.3's RTL exactly the seven
-  runs that hold them fail; on release 1.4's RTL all twelve pass.
-* ``flow/scripts/cts_post.tcl`` places each register-file port gate beside its macro's clock pin, with
-  one clock buffer per macro, and sets the register files' clock lead at the macro pins.
-* ``make final`` runs the threshold-voltage swap and the transmit window step (``vt_swap.tcl``,
-  ``tx_window.tcl``) after the hold ECO, on the routed block. ``make signoff`` signs off
-  ``signoff/padl.toml`` on that layout. The ECO rules of releases 1.2 and 1.3 leave the Makefile.
-* The hold ECO also buffers every net whose loads come within 20 ps of the 320 ps slew limit at SS or
-  FF (``eco_slew.tcl``), one BUFx6f for each group of at most 16 loads. In eco-06 it split the two
-  fanout-100 nets on which lay-02 broke the limit at FF (331.4 ps) and one more, and the worst slew fell
-  to 298.1 ps.
-
-Known weaknesses
-----------------
-
-* Release 1.4 has no rebuild from an empty build folder: its layout is lay-02's route, made in a fresh
-  worktree of 6d5b848, carried on at 31d39f2. A fresh clone reproduced lay-02 stage by stage up to the
-  detailed route, which was ended by memory exhaustion and not repeated.
-* The clock-pin slew at TT is 59.6 ps against the limit of 60, on the receive buffer's write address.
-* The slew ECO's route took six rounds, each from the third adding one neighbour over an M3
-  corner-spacing marker against a held wire, because the router applies no corner spacing to the held
-  wiring of the cut-down copy. ``ECO_ROUNDS`` allows eight.
-* A failed power-mode handshake takes the link down even where both ends are in one mode, so frames not
-  yet acknowledged are lost then too (PF-3).
-* The test of PF-3 emulates the far end in the bench's PHY model, and the sos_eob test fails on release
-  1.3's RTL at one gearbox offset only.
-* CI took 3,043 s at 238edf6 beside sign-off, over the 20 minutes asked.
