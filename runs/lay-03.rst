@@ -80,5 +80,6 @@ resume runs into the search run. It was stopped once its layout checks had passe
 (``c++: fatal error: Killed signal terminated program cc1plus``), beside a power-ratio build started by
 hand. The third, at 53c7e93 alone on the machine, passed every check up to equiv (lock, placement,
 size, structure, grid, macros, crossings, parasitics, electrical, slack, corners, design, lvs,
-exceptions, constrained, clocks, sdc, equiv); its bench, coverage, mutant and gate-level checks were
-still running when this record was written.
+exceptions, constrained, clocks, sdc, equiv and, after 5,645 s, routing). After 2 h its mutant
+compiles were still running, and its bench, coverage, mutant, gate-level, power, IR, DRC, record and
+faults verdicts had not been printed when this record was written, so the run gives no verdict here.

@@ -24,8 +24,9 @@ changes, known weaknesses and moved figures) and the [runs](runs/README.rst) wit
 **Release 1.5 is built and not yet signed off.** `make final` ran in a fresh clone of 8afb8f2 with an
 empty build folder (run [lay-03](runs/lay-03.rst), 2 h 02 min on ten threads). Every layout check of
 `signoff run signoff/padl.toml --record` on that build, in a clone of 53c7e93 (the same flow inputs),
-passed, and so did every own check that has run on it; the bench, coverage, mutant and gate-level checks
-of that sign-off were still running at this commit (open items).
+and routing passed, and so did every own check that has run on it except the power ratio, whose script
+was mended after its run stopped in read_vcd and has not run again (open items). The bench, coverage,
+mutant, gate-level, power, IR and DRC checks of that sign-off had not ended at this commit.
 
 Release 1.5 mends PF-8: in release 1.4 a failed PACP handshake took the link down and started it again
 with INIT_REQ, which dropped every frame taken at `net_tx` and not yet acknowledged. A failed handshake now
@@ -75,6 +76,9 @@ estimate.
 
 ## Open items
 
+- **The power ratio has not run on release 1.5 with the mended script.** At e02d4a5 it passed with
+  12.8% on a dump that read_vcd misread; at 53c7e93 it stopped in read_vcd. From the block's own dump of
+  that run, report_power reads 0.928 mW of idle leakage, as with release 1.4's bench (9.6% ratio).
 - **Release 1.5 is not signed off.** Its `signoff run --record` at 53c7e93 was still running at this
   commit; two earlier sign-off runs on the same build were stopped, one because its bench list held 13
   runs (sign-off allows 12) and the other after the kernel ended one of its compiles for lack of memory
