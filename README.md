@@ -22,9 +22,9 @@ changes, known weaknesses and moved figures) and the [runs](runs/README.rst) wit
 ## Status
 
 **Release 1.5 is built and not yet signed off.** `make final` ran in a fresh clone of 8afb8f2 with an
-empty build folder (run [lay-03](runs/lay-03.rst), 2 h 02 min on ten threads). Every layout check of
-`signoff run signoff/padl.toml --record` on that build, in a clone of 53c7e93 (the same flow inputs),
-and routing passed, and so did every own check that has run on it except the power ratio, whose script
+empty build folder (run [lay-03](runs/lay-03.rst), 2 h 02 min on ten threads). In `signoff run
+signoff/padl.toml --record` on that build, in a clone of 53c7e93 (the same flow inputs), the placement,
+timing, electrical, LVS, equivalence, crossing and routing checks passed, and so did every own check that has run on it except the power ratio, whose script
 was mended after its run stopped in read_vcd and has not run again (open items). The bench, coverage,
 mutant, gate-level, power, IR and DRC checks of that sign-off had not ended at this commit.
 
