@@ -50,11 +50,11 @@ figures of runs/signoff.csv.
        finishing at 31d39f2)
      - SIGNOFF PASS, 29 passed, with ``--release`` (rel-11); eco-06's ``--record`` run passed 26 and failed
        electrical only on two stale pending rows, which 3b8bd80 removes
-   * - 1.5 (not yet signed off)
-     - this commit (RTL and flow inputs of 8afb8f2)
+   * - 1.5
+     - 53c7e93 (RTL and flow inputs of 8afb8f2)
      - run `lay-03 <../runs/lay-03.rst>`_, ``make final`` from a fresh clone with an empty build folder at
        8afb8f2, ``signoff run --record`` at 53c7e93
-     - every layout check and equiv passed; bench, coverage, mutants and gatesim still running
+     - SIGNOFF PASS, 28 passed, with ``--record``; no ``--release`` run
 
 The release runs are rel-01 to rel-11. rel-01 (8a3a3b9) and rel-02 led to release 1.0. rel-03 (c2d1bd0)
 and rel-04 (bf2f57c) were stopped before sign-off, and rel-05 is release 1.1. rel-06 rebuilt release
@@ -537,8 +537,7 @@ Changes
 Known weaknesses
 ----------------
 
-* Release 1.5 is not signed off: its ``--record`` run had not ended at this commit, and it has no
-  ``--release`` run. Its layout was built by ``make final`` from an empty build folder at 8afb8f2, and
+* Release 1.5 has no ``--release`` run, and its setup slack (+10.8 ps) is 0.2 ps under release 1.1's. Its layout was built by ``make final`` from an empty build folder at 8afb8f2, and
   ``make signoff`` did not run as one command.
 * The resume's rules hold while ``PACP_TIMEOUT[15:0]`` x ``PACP_TIMEOUT[19:16]`` is above about 3,000
   cycles. Below that, the message model ends a second resume on a RESUME_ACK that answered the first and

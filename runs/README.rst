@@ -472,11 +472,10 @@ its 10% derate and is an estimate on the macro paths.
      - 8afb8f2 (release 1.5's RTL, the resume), ``make final`` in a fresh clone with an empty build
        folder; sign-off at 53c7e93
      - ``make final`` (2 h 02 min, 10 threads): 8 hold cells, no slew buffer, swap of 16,775 cells;
-       ``signoff run --record``: every layout check and equiv passed, bench, coverage, mutants and
-       gatesim still running at the record's commit; picture ``lay-03-units.png``
-     - see the record
+       ``signoff run --record``: SIGNOFF PASS, 28 passed; picture ``lay-03-units.png``
+     - +10.8 (SS)
      -
-     - see the record
+     - +5.08 at FF
      - 0
      - 0 (router)
      - 55,598 std cells, 12 macros

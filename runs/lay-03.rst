@@ -78,8 +78,35 @@ bench list (``bench/runs: 13 runs (at most 12)``), which 0945d57 had grown by on
 resume runs into the search run. It was stopped once its layout checks had passed. The second, at
 53c7e93, was stopped after the kernel ended one of its coverage compiles for lack of memory
 (``c++: fatal error: Killed signal terminated program cc1plus``), beside a power-ratio build started by
-hand. The third, at 53c7e93 alone on the machine, passed every check up to equiv (lock, placement,
-size, structure, grid, macros, crossings, parasitics, electrical, slack, corners, design, lvs,
-exceptions, constrained, clocks, sdc, equiv and, after 5,645 s, routing). After 2 h its mutant
-compiles were still running, and its bench, coverage, mutant, gate-level, power, IR, DRC, record and
-faults verdicts had not been printed when this record was written, so the run gives no verdict here.
+hand. The third, at 53c7e93 alone on the machine, ended ``SIGNOFF PASS padl: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`` after 2 h 14 min, and wrote runs/signoff.csv::
+
+   setup_slack_ns=0.010773 hold_slack_ns=0.005084 power_mw=46.494 synth_cells=48647
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco-06
+     - lay-03
+   * - worst setup (SS), hold (FF)
+     - +11.36, +6.26 ps
+     - +10.77, +5.08 ps
+   * - power at the workload, TT
+     - 46.58 mW
+     - 46.49 mW
+   * - static IR drop
+     - 1.08%
+     - 1.16%
+   * - clock-pin slew at TT
+     - 59.6 ps
+     - 49.8 ps
+   * - coverage, lines and branches
+     - 99.4%, 98.7%
+     - 99.5%, 98.7%
+   * - placed cells
+     - 55,943
+     - 55,598
+
+The setup slack is 0.2 ps under release 1.1's +11.0 ps, which the targets table asks not to go below.
+No ``--release`` run was made, and the power ratio was not run again with the mended script.

@@ -21,12 +21,12 @@ changes, known weaknesses and moved figures) and the [runs](runs/README.rst) wit
 
 ## Status
 
-**Release 1.5 is built and not yet signed off.** `make final` ran in a fresh clone of 8afb8f2 with an
-empty build folder (run [lay-03](runs/lay-03.rst), 2 h 02 min on ten threads). In `signoff run
-signoff/padl.toml --record` on that build, in a clone of 53c7e93 (the same flow inputs), the placement,
-timing, electrical, LVS, equivalence, crossing and routing checks passed, and so did every own check that has run on it except the power ratio, whose script
-was mended after its run stopped in read_vcd and has not run again (open items). The bench, coverage,
-mutant, gate-level, power, IR and DRC checks of that sign-off had not ended at this commit.
+**Release 1.5 is signed off with `--record`.** `make final` ran in a fresh clone of 8afb8f2 with an
+empty build folder (run [lay-03](runs/lay-03.rst), 2 h 02 min on ten threads), and `signoff run
+signoff/padl.toml --record` on that build, in a clone of 53c7e93 (the same flow inputs), ended
+**SIGNOFF PASS padl: 28 passed** (lock compared). Its figures are in runs/signoff.csv. No `--release`
+run has been made for release 1.5, and the power ratio has not run again with its mended script
+(open items).
 
 Release 1.5 mends PF-8: in release 1.4 a failed PACP handshake took the link down and started it again
 with INIT_REQ, which dropped every frame taken at `net_tx` and not yet acknowledged. A failed handshake now
@@ -42,45 +42,46 @@ ends with a replay and a NAC (specification, Failed handshake). The message mode
 
 ## Targets and results
 
-Release 1.1 figures are rel-05's, release 1.2 figures rel-10's, and release 1.4 figures eco-06's
-(sign-off with `--record` and the own checks, commit 31d39f2). The register files have a typical view
+Release 1.1 figures are rel-05's, release 1.4 figures eco-06's (commit 31d39f2), and release 1.5
+figures lay-03's (sign-off with `--record` at 53c7e93 and the own checks; leakage and power ratio from
+the block's own dump, see the open items). The register files have a typical view
 only, and the kit's model charges every clock edge, so every power figure that holds them is an
 estimate.
 
-| target | limit | release 1.1 (rel-05) | release 1.2 (rel-10) | release 1.4 (eco-06) |
+| target | limit | release 1.1 (rel-05) | release 1.4 (eco-06) | release 1.5 (lay-03) |
 |---|---|---|---|---|
-| sign-off power at the workload, TT | at most 60 mW | 105.2 mW | 46.1 mW (register files' estimate 25.9) | 46.6 mW (register files' estimate 25.9) |
-| standard-cell leakage at SS, idle and workload | 30% below release 1.1 | 1.395, 1.128 mW | 0.898, 0.721 mW (35.6%, 36.1% lower) | 0.923, 0.735 mW (33.8%, 34.8% lower) |
-| leakage by group at SS, idle: sequential, combinational, clock | reported | 0.302, 0.379, 0.714 mW | 0.052, 0.125, 0.721 mW | 0.054, 0.130, 0.740 mW |
-| idle standard-cell power at SS, ratio to full load | below release 1.1's, ratio at most 15% | 2.145 mW, 11.7% | 1.623 mW, 9.5% | 1.645 mW, 9.4% |
-| full-load standard-cell power at SS | reported | 18.34 mW | 17.03 mW | 17.42 mW |
-| worst setup, every mode and corner | positive, no lower than release 1.1's | +11.0 ps (lane 1 transmit, SS) | +12.1 ps (lane 1 transmit, SS) | +11.4 ps (input `net_tx_sof`, SS) |
-| worst hold, every mode and corner | positive, no lower than release 1.1's | +2.51 ps (lane 0 transmit, SS) | +5.34 ps (scan input, FF) | +6.26 ps (transmit link register, FF) |
-| transmit window margins at SS, hold / setup | data within 60 ps of the forwarded clock | lane 0 2.5 / 16.2, lane 1 9.9 / 11.0 ps | lane 0 7.4 / 14.0, lane 1 9.9 / 12.1 ps | lane 0 7.5 / 13.2, lane 1 9.2 / 12.5 ps |
+| sign-off power at the workload, TT | at most 60 mW | 105.2 mW | 46.6 mW (register files' estimate 25.9) | 46.5 mW (register files' estimate 25.9) |
+| standard-cell leakage at SS, idle and workload | 30% below release 1.1 | 1.395, 1.128 mW | 0.923, 0.735 mW (33.8%, 34.8% lower) | 0.928 mW idle (33.5% lower); workload not rerun |
+| leakage by group at SS, idle: sequential, combinational, clock | reported | 0.302, 0.379, 0.714 mW | 0.054, 0.130, 0.740 mW | 0.055, 0.133, 0.741 mW |
+| idle standard-cell power at SS, ratio to full load | below release 1.1's, ratio at most 15% | 2.145 mW, 11.7% | 1.645 mW, 9.4% | not rerun with the mended script (9.6% with release 1.4's bench) |
+| full-load standard-cell power at SS | reported | 18.34 mW | 17.42 mW | not rerun |
+| worst setup, every mode and corner | positive, no lower than release 1.1's | +11.0 ps (lane 1 transmit, SS) | +11.4 ps (input `net_tx_sof`, SS) | +10.8 ps (SS, below release 1.1's +11.0) |
+| worst hold, every mode and corner | positive, no lower than release 1.1's | +2.51 ps (lane 0 transmit, SS) | +6.26 ps (transmit link register, FF) | +5.08 ps (FF) |
+| transmit window margins at SS, hold / setup | data within 60 ps of the forwarded clock | lane 0 2.5 / 16.2, lane 1 9.9 / 11.0 ps | lane 0 7.5 / 13.2, lane 1 9.2 / 12.5 ps | lane 0 10.2 / 10.8, lane 1 5.7 / 15.1 ps |
 | throughput, payload rate, replay latency | 1.0 word per cycle, line capacity, 9 cycles | 1.000, 0.618, 7 | 1.000, 0.618, 7 | 1.000, 0.618, 7 |
 | testbench, gate-level runs | all pass | pass, 24 of 24 | pass (19 of 19 items), 24 of 24 | pass (19 of 19 items), 24 of 24 |
-| coverage, lines and branches | 90% | 99.2%, 98.5% | 99.2%, 98.5% | 99.4%, 98.7% |
-| mutants, all and control | 85%, 70% | 100%, 100% with the extra benches; 93.3%, 95.0% by the design's own bench (release bars) | the same | 100%, 100%; 93.3%, 90.0% by the design's own bench |
-| size, outline | about 50,000 cells; 21,700 um2 | 55,082 cells; 21,646 um2 | 55,105 cells; 21,646 um2 | 55,943 cells; 21,646 um2 |
-| core_clk insertion, skew | 350 ps, 80 ps | 320.5, 68.5 ps | 317.9, 63.7 ps | 334.0, 53.8 ps |
-| lane clocks and aclk insertion, skew | 350 ps, 80 ps | at most 295.0 ps, 27.4 ps | at most 294.9 ps, 27.6 ps | at most 312.2 ps, 34.0 ps |
-| clock-pin slew at TT | 60 ps | 52.4 ps | 52.3 ps | 59.6 ps |
-| worst data slew, every corner | 320 ps | not recorded | not recorded | 298.1 ps (SS) |
+| coverage, lines and branches | 90% | 99.2%, 98.5% | 99.4%, 98.7% | 99.5%, 98.7% |
+| mutants, all and control | 85%, 70% | 100%, 100% with the extra benches; 93.3%, 95.0% by the design's own bench (release bars) | 100%, 100%; 93.3%, 90.0% by the design's own bench | 100%, 95.0% with the extra benches |
+| size, outline | about 50,000 cells; 21,700 um2 | 55,082 cells; 21,646 um2 | 55,943 cells; 21,646 um2 | 55,598 cells; 21,646 um2 |
+| core_clk insertion, skew | 350 ps, 80 ps | 320.5, 68.5 ps | 334.0, 53.8 ps | 326.9, 75.1 ps |
+| lane clocks and aclk insertion, skew | 350 ps, 80 ps | at most 295.0 ps, 27.4 ps | at most 312.2 ps, 34.0 ps | at most 292.0 ps, 23.0 ps |
+| clock-pin slew at TT | 60 ps | 52.4 ps | 59.6 ps | 49.8 ps |
+| worst data slew, every corner | 320 ps | not recorded | 298.1 ps (SS) | within 320 ps (electrical passed) |
 | SLVT share | at most 28% | 8.3% | 4.0% | 4.0% |
-| static IR drop | at most 3% | 2.16% | 1.14% | 1.08% |
+| static IR drop | at most 3% | 2.16% | 1.08% | 1.16% |
 | DRC, LVS, routing | clean | clean | clean | clean |
 | register-file port clocks against accesses | edges only with an access | (no gates) | pass, RTL and final netlist | pass, RTL and final netlist |
-| scan shift, four-state after reset | no mismatch, no unknown | pass | pass (8 chains, 12,247 flops) | pass (8 chains, 12,267 flops) |
-| equivalence with the synthesised RTL | proved | pass | pass (6 of 6 items, every register) | pass (6 of 6 items) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed; --release PASS, 30 passed | --record: 26 passed, electrical failed on two stale pending rows; --release PASS, 29 passed (rel-11) |
+| scan shift, four-state after reset | no mismatch, no unknown | pass | pass (8 chains, 12,267 flops) | pass (8 chains) |
+| equivalence with the synthesised RTL | proved | pass | pass (6 of 6 items) | pass (6 of 6 items) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | --record: 26 passed, electrical failed on two stale pending rows; --release PASS, 29 passed (rel-11) | --record: SIGNOFF PASS, 28 passed; no --release run |
 
 ## Open items
 
 - **The power ratio has not run on release 1.5 with the mended script.** At e02d4a5 it passed with
   12.8% on a dump that read_vcd misread; at 53c7e93 it stopped in read_vcd. From the block's own dump of
   that run, report_power reads 0.928 mW of idle leakage, as with release 1.4's bench (9.6% ratio).
-- **Release 1.5 is not signed off.** Its `signoff run --record` at 53c7e93 was still running at this
-  commit; two earlier sign-off runs on the same build were stopped, one because its bench list held 13
+- **No release run for release 1.5.** Its `signoff run --record` at 53c7e93 passed; two earlier
+  sign-off runs on the same build were stopped, one because its bench list held 13
   runs (sign-off allows 12) and the other after the kernel ended one of its compiles for lack of memory
   beside a power-ratio build. No `--release` run has been made, and `make signoff` has not run as one
   command: the layout came from `make final` at 8afb8f2, whose flow inputs are those of this commit.
@@ -94,6 +95,8 @@ estimate.
 - The resume is tested in loopback with the bench's PHY model as the far end; the two-block peer run has
   no failed handshake. The message model takes 190 s of its five minutes and checks one channel fault
   with one failed handshake, or two failed handshakes, but not two faults and a failure.
+- **Setup misses release 1.1's figure by 0.2 ps**: +10.8 ps at SS against +11.0 ps, the goal "no lower
+  than release 1.1's". It stays positive.
 - **Thin margins.** lay-03's core_clk skew is 75.1 ps against 80 (eco-06: 53.8 ps), and its transmit
   window leaves 5.7 ps of hold on lane 1 at SS.
 - FR-2's test covers an INIT_REQ during the preamble only; the waits for lane-buffer room and behind an
