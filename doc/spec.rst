@@ -437,7 +437,8 @@ The type is in bits [63:60]. Bits that the table does not name are 0.
      - [15:0] = CRC-16 of the SOF and payload words
    * - 4'h6
      - INIT
-     - [59:56] op (1 INIT_REQ, 2 INIT_ACK, 3 RESUME_REQ, 4 RESUME_ACK)
+     - [59:56] op (1 INIT_REQ, 2 INIT_ACK, 3 RESUME_REQ, 4 RESUME_ACK), [55:48] tag of RESUME_REQ and
+       RESUME_ACK
      - [15:0] = CRC-16 of [63:16]
 
 CRC
@@ -484,10 +485,10 @@ Check values
      - 64'h6100_0000_0000_14A8
    * - INIT_ACK
      - 64'h6200_0000_0000_DA48
-   * - RESUME_REQ
-     - 64'h6300_0000_0000_9FE8
-   * - RESUME_ACK
-     - 64'h6400_0000_0000_57A9
+   * - RESUME_REQ, tag 1
+     - 64'h6301_0000_0000_35B9
+   * - RESUME_ACK, tag 1
+     - 64'h6401_0000_0000_FDF8
    * - SOF, tc 0, seq 0, len 36
      - 64'h1000_0024_0000_0001
    * - SOF, tc 0, seq 0, len 1
@@ -737,8 +738,9 @@ after a power-mode change, and the end starts a new burst with a full preamble a
 INIT_REQ. A burst dropped by ``tx_rst_n`` restarts the count at the end of the next preamble.
 
 An INIT_REQ or INIT_ACK received ends the search, also while a step waits for burst-off, and the link
-comes up in the mode then in use, which STATUS shows. RESUME_REQ and RESUME_ACK end the search of a
-resume in the same way. An end whose link is up and not resuming never steps, so a peer that was not
+comes up in the mode then in use, which STATUS shows. A RESUME_REQ or RESUME_ACK that ends a resume ends
+its search in the same way. Any INIT or RESUME token received while resuming, also one that does not end
+the resume, starts the count again, because it shows that the peer is in the same mode. An end whose link is up and not resuming never steps, so a peer that was not
 reset stays in its mode. A confirmed power-mode change that waits for burst-off is applied before
 any step. In loopback both ends are the same block, and when both ends are reset together both start in
 mode 0, so the first burst is answered and no step is taken.
@@ -910,51 +912,57 @@ INIT type serve it, RESUME_REQ and RESUME_ACK (see `Word formats`_).
 A request that ends without its confirm, or a confirmed change that is dropped after its timeouts, starts a
 resume at that end if its link is up. The end drops a confirm that waits to be sent and a confirmed change,
 cuts a frame that has started on the line (an RSS follows), and stops picking frames. A replay in progress
-is abandoned, because the resume ends with a replay of every unacknowledged frame. While it resumes, the end
-sends RESUME_REQ in place of every other token, one in each data stripe, in any word, with IDLE in the
-others. It runs the mode search of `Mode search`_, starting in the mode that it is in.
+is abandoned, because the resume ends with a replay of every unacknowledged frame. Each resume takes a new
+tag, one more than the last modulo 256, so the first after ``core_rst_n`` has tag 1. While it resumes, the
+end sends RESUME_REQ with that tag in place of every other token, one in each data stripe, in any word,
+with IDLE in the others. It runs the mode search of `Mode search`_, starting in the mode that it is in.
 
 A resuming end keeps its sequence numbers, its unacknowledged frames and their credits, and its receive
 state, and STATUS still shows the link up. It accepts frames and AFCs from the peer as when up, and
 ``net_tx`` takes words as long as descriptors and replay space last. NACs received while resuming are
 ignored, and the replay timer and the credit poll are stopped.
 
-An end whose link is up answers every RESUME_REQ with RESUME_ACK. A RESUME_REQ that arrives while a
-RESUME_ACK waits to be sent is absorbed by it. The answering end keeps its data link state. It drops a
+An end whose link is up answers every RESUME_REQ with RESUME_ACK, which returns the tag of the latest
+RESUME_REQ received. A RESUME_REQ that arrives while a RESUME_ACK waits to be sent is absorbed by it. The
+answering end keeps its data link state. It drops a
 confirm that waits to be sent and a confirmed change that waits for burst-off, and a confirmed change
 dropped this way sets ``pacp_fail``. The PACP unit acts on a RESUME_REQ two cycles after the receive
 link has taken it. A confirm that has entered the frame mux register on or before that cycle is not
 withdrawn and still leaves, but the change is then neither recorded nor reported in ``pacp_fail``. The resuming end
 ignores that confirm, because its own request has ended and a later request carries another tag.
 
-The resume ends when the resuming end receives RESUME_REQ or RESUME_ACK with a good CRC-16 outside the
-discard state. The end rewinds as on a replay timeout, with an RSS and a replay of every unacknowledged
+The resume ends when the resuming end receives, with a good CRC-16 outside the discard state, a RESUME_ACK
+that returns its tag, or a RESUME_REQ whose tag differs from that of the last RESUME_REQ received from the
+peer since the link came up. Any other RESUME_ACK answers an earlier resume, and any other RESUME_REQ
+repeats a request that has been answered. The resume goes on past both, and such a RESUME_REQ is answered
+as at any end that is up, its RESUME_ACK going ahead of the next RESUME_REQ. The end rewinds as on a replay timeout, with an RSS and a replay of every unacknowledged
 frame, makes AFCs for both classes pending, and sends one NAC. The peer answers the NAC with an RSS, a
 replay of its own unacknowledged frames and AFCs for both classes. Both ends kept their sequence numbers,
 so every frame is delivered once and in order, and a replayed frame that the receiver had accepted is
 dropped there as a duplicate. A RESUME_REQ that is in the frame mux register when the resume ends still
-leaves, after the RSS, and the peer answers it as any other. Two ends that resume at once answer each
-other's RESUME_REQ, and both end their resume.
+leaves, after the RSS, and the peer answers it as any other. Two ends that resume at once each receive a
+RESUME_REQ with a tag not seen before, and both end their resume.
 
-An end whose link is down ignores RESUME_REQ and RESUME_ACK. A resuming end that receives INIT_REQ, because
-the peer was reset, takes part in that link start as an end that is up, and its resume ends there. A
-resuming end ignores INIT_ACK.
+An end whose link is down ignores RESUME_REQ and RESUME_ACK. A resuming end that receives INIT_REQ takes part
+in that link start as an end that is up (see `Link start`_). Its INIT_ACK goes ahead of the next RESUME_REQ,
+and the resume goes on, because the INIT_REQ may be a repeat from a link start that has ended, behind which
+the peer holds a confirmed change that only a RESUME_REQ drops. A peer that was reset comes up on the
+INIT_ACK and answers the next RESUME_REQ. The last tag received from the peer is forgotten at a link start.
+A resuming end ignores INIT_ACK.
 
 These rules are enough. While resuming, the end sends no PACP token, so no new change is confirmed, and a
 confirm that it sent earlier reaches the peer ahead of its first RESUME_REQ. The peer changes its mode only
 by applying a change in burst-off, and the first RESUME_REQ that it receives leaves it none, so its mode is
-fixed from that RESUME_REQ or from the change, whichever comes first. The resume ends only on a RESUME token
-of the peer, which passes only between ends in the same mode. After a failed request the requester's burst
+fixed from that RESUME_REQ or from the change, whichever comes first. The resume ends only on the answer to
+one of its own RESUME_REQs or on a RESUME_REQ of a new resume of the peer, which has dropped its own
+confirmed change, and a RESUME token passes only between ends in the same mode. After a failed request the requester's burst
 runs on into the resume, so the peer cannot reach burst-off and normally receives the RESUME_REQ in the old
 mode. When both ends fail, both search, as two ends do after their resets, and when the peer is reset
 meanwhile, its link start takes over.
 
-The rules hold while a handshake cannot fail again before the RESUME and INIT tokens of the last resume
-or link start have arrived. Those pass within a round trip and a preamble, about 3,000 cycles, and a
-failure takes ``PACP_TIMEOUT[15:0]`` x ``PACP_TIMEOUT[19:16]`` cycles, 32,768 at the defaults. With a
-product below about 3,000 cycles, a second failure soon after a resume can end on a RESUME_ACK that
-answered the first one, before the peer has dropped a confirmed change, and the peer then applies the
-change, which leaves the two ends in different modes with neither searching (see `Protocol models`_).
+The tags make the rules independent of ``PACP_TIMEOUT``. A resume that starts while the RESUME, INIT and
+PACP tokens of an earlier one are still on the line passes them by and ends on its own answer. A tag
+comes round again only after 256 resumes, each of which waits for a token of the peer.
 
 Hibernate entry follows the same rules.
 

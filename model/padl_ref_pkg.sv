@@ -15,6 +15,8 @@ package padl_ref_pkg;
   localparam bit [3:0] PACP_HIB_CNF = 4'd4;
   localparam bit [3:0] INIT_REQ = 4'd1;
   localparam bit [3:0] INIT_ACK = 4'd2;
+  localparam bit [3:0] RESUME_REQ = 4'd3;
+  localparam bit [3:0] RESUME_ACK = 4'd4;
 
   // ordered sets and sync headers
   localparam bit [7:0] OS_SOS = 8'hE1;
@@ -130,6 +132,15 @@ package padl_ref_pkg;
     bit [63:0] word = 64'h0;
     word[63:60] = TYPE_INIT;
     word[59:56] = op;
+    return seal_token(word);
+  endfunction
+
+  // RESUME_REQ and RESUME_ACK may carry a tag in [55:48], as PACP tokens do
+  function automatic bit [63:0] make_resume(bit [3:0] op, bit [7:0] tag);
+    bit [63:0] word = 64'h0;
+    word[63:60] = TYPE_INIT;
+    word[59:56] = op;
+    word[55:48] = tag;
     return seal_token(word);
   endfunction
 
@@ -649,7 +660,8 @@ package padl_ref_pkg;
             TYPE_AFC: expected = make_afc(word[56], word[52:48], word[39:32]);
             TYPE_NAC: expected = make_nac(word[52:48], word[44:40]);
             TYPE_PACP: expected = make_pacp(word[59:56], word[55:48], word[41:40]);
-            default: expected = make_init(word[59:56]);
+            default: expected = (word[59:56] == RESUME_REQ || word[59:56] == RESUME_ACK) ? make_resume(word[59:56], word[55:48])
+                                                                                             : make_init(word[59:56]);
           endcase
           if (word != expected) error($sformatf("malformed token %h", word));
           else post(EV_TOKEN, position, word);

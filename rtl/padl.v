@@ -128,6 +128,7 @@ module padl #(
   wire        rl_init_ack;
   wire        rl_resume_req;
   wire        rl_resume_ack;
+  wire [7:0]  rl_resume_tag;
   wire [4:0]  rl_ack_seq0;
   wire [4:0]  rl_ack_seq1;
   wire [7:0]  rl_credit_limit0;
@@ -350,6 +351,7 @@ module padl #(
     .rl_init_ack(rl_init_ack),
     .rl_resume_req(rl_resume_req),
     .rl_resume_ack(rl_resume_ack),
+    .rl_resume_tag(rl_resume_tag),
     .rl_ack_seq0(rl_ack_seq0),
     .rl_ack_seq1(rl_ack_seq1),
     .rl_credit_limit0(rl_credit_limit0),
@@ -401,6 +403,7 @@ module padl #(
     .rl_init_ack(rl_init_ack),
     .rl_resume_req(rl_resume_req),
     .rl_resume_ack(rl_resume_ack),
+    .rl_resume_tag(rl_resume_tag),
     .rl_ack_seq0(rl_ack_seq0),
     .rl_ack_seq1(rl_ack_seq1),
     .rl_credit_limit0(rl_credit_limit0),
@@ -480,7 +483,9 @@ module padl #(
     .link_resync(link_resync),
     .burst_run(tx_burst_run),
     .rl_init_req(rl_init_req),
+    .rl_init_ack(rl_init_ack),
     .rl_resume_req(rl_resume_req),
+    .rl_resume_ack(rl_resume_ack),
     .pc_link_drop(pc_link_drop),
     .phy_pwr_mode(phy_pwr_mode),
     .phy_hibern8(phy_hibern8),

@@ -29,7 +29,9 @@ module padl_pacp #(
   input  wire        link_resync,
   input  wire        burst_run,
   input  wire        rl_init_req,
+  input  wire        rl_init_ack,
   input  wire        rl_resume_req,
+  input  wire        rl_resume_ack,
   output wire        pc_link_drop,
   output wire [1:0]  phy_pwr_mode,
   output wire        phy_hibern8,
@@ -131,6 +133,9 @@ module padl_pacp #(
   wire       search_end = search_run & (search_count == SEARCH_LAST);
   wire       search_stay = search_round & (pwr_mode_q == 2'd0) & (search_dwell != 3'd4);
   wire       search_apply = search_step & ~pend_any & (off_cycles >= 6'd31);
+  // an init or resume token of the peer shows that it is in this mode, also one that does not
+  // end a resume, so the count starts again
+  wire       search_seen = rl_init_req | rl_init_ack | rl_resume_req | rl_resume_ack;
 
   // merge confirmed changes; two requests at once resolve to the larger mode
   always @(*) begin
@@ -267,7 +272,7 @@ module padl_pacp #(
       search_round <= 1'b0;
       search_dwell <= 3'd0;
     end else begin
-      if (search_run & ~search_end) begin
+      if (search_run & ~search_end & ~search_seen) begin
         search_count <= search_count + 1'b1;
       end else begin
         search_count <= {SEARCH_BITS{1'b0}};

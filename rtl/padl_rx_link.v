@@ -37,6 +37,7 @@ module padl_rx_link (
   output reg         rl_init_ack,
   output reg         rl_resume_req,
   output reg         rl_resume_ack,
+  output reg  [7:0]  rl_resume_tag,
   output wire [4:0]  rl_ack_seq0,
   output wire [4:0]  rl_ack_seq1,
   output wire [7:0]  rl_credit_limit0,
@@ -426,6 +427,9 @@ module padl_rx_link (
       rl_afc_tc <= second_field[24];
       rl_afc_seq <= second_field[20:16];
       rl_afc_credit <= second_field[7:0];
+    end
+    if (second_resume_req || second_resume_ack) begin
+      rl_resume_tag <= second_field[23:16];
     end
     if (second_pacp) begin
       rl_pacp_op <= second_field[27:24];

@@ -22,6 +22,7 @@ module padl_tx_link (
   input  wire        rl_init_ack,
   input  wire        rl_resume_req,
   input  wire        rl_resume_ack,
+  input  wire [7:0]  rl_resume_tag,
   input  wire [4:0]  rl_ack_seq0,
   input  wire [4:0]  rl_ack_seq1,
   input  wire [7:0]  rl_credit_limit0,
@@ -233,7 +234,17 @@ module padl_tx_link (
   wire afc_event = rl_afc_valid & link_up;
   wire init_event = rl_init_req;
   wire resync_start = link_drop & link_run & !init_event;
-  wire resync_end = link_resync & (rl_resume_req | rl_resume_ack) & !init_event;
+  // each resync has its own tag, which RESUME_REQ carries and RESUME_ACK returns, so a resync ends
+  // only on the answer to one of its own requests or on a RESUME_REQ of a resync of the peer not
+  // seen before; an answer to an earlier resync or a repeat of a request already answered can
+  // still be on the line when the next resync starts
+  reg  [7:0] resume_tag;
+  reg  [7:0] answer_tag;
+  reg  [7:0] peer_tag;
+  reg        peer_tag_valid;
+  wire resume_ack_own = rl_resume_ack & (rl_resume_tag == resume_tag);
+  wire resume_req_new = rl_resume_req & !(peer_tag_valid & (rl_resume_tag == peer_tag));
+  wire resync_end = link_resync & (resume_ack_own | resume_req_new) & !init_event;
   wire unacked0 = send_seq[0] != ack_seq[0];
   wire unacked1 = send_seq[1] != ack_seq[1];
   wire unacked = unacked0 | unacked1;
@@ -627,10 +638,10 @@ module padl_tx_link (
       token_body = {4'h6, 4'h2, 40'd0};
     end else if (resume_ack_pending) begin
       token_select = TOKEN_RESUME_ACK;
-      token_body = {4'h6, 4'h4, 40'd0};
+      token_body = {4'h6, 4'h4, answer_tag, 32'd0};
     end else if (link_resync) begin
       token_select = TOKEN_RESUME_REQ;
-      token_body = {4'h6, 4'h3, 40'd0};
+      token_body = {4'h6, 4'h3, resume_tag, 32'd0};
     end else if (rl_nac_pending || poll_nac) begin
       token_select = TOKEN_NAC;
       token_body = {4'h3, 7'd0, rl_ack_seq0, 3'd0, rl_ack_seq1, 24'd0};
@@ -720,7 +731,10 @@ module padl_tx_link (
   assign link_open = credit_valid[0] & credit_valid[1];
 
   // a resync ends on a resume token of the peer, which passes only when both ends are in one mode;
-  // the afcs and the nac that follow it make both ends replay what the other has not acknowledged
+  // the afcs and the nac that follow it make both ends replay what the other has not acknowledged.
+  // an init request while resyncing resets the link state as at any end that is up and is answered,
+  // and the resync goes on, since a repeated init request of a link start that has ended can still
+  // arrive and the peer may then hold a confirmed change that only a RESUME_REQ drops
   always @(posedge clk) begin
     if (!rst_n) begin
       link_up <= 1'b0;
@@ -735,7 +749,7 @@ module padl_tx_link (
       if (rl_init_req || rl_init_ack) begin
         link_up <= 1'b1;
       end
-      if (init_event || resync_end) begin
+      if (resync_end) begin
         link_resync <= 1'b0;
       end else if (resync_start) begin
         link_resync <= 1'b1;
@@ -751,6 +765,30 @@ module padl_tx_link (
         resume_ack_pending <= 1'b1;
       end else if (token_taken && m_token == TOKEN_RESUME_ACK) begin
         resume_ack_pending <= 1'b0;
+      end
+    end
+  end
+
+  // resume tags: a new one for each resync, the one to return in RESUME_ACK, and the last one
+  // received from the peer, which a link start forgets since the peer may have been reset
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      resume_tag <= 8'd0;
+      answer_tag <= 8'd0;
+      peer_tag <= 8'd0;
+      peer_tag_valid <= 1'b0;
+    end else begin
+      if (resync_start) begin
+        resume_tag <= resume_tag + 8'd1;
+      end
+      if (rl_resume_req && link_up) begin
+        answer_tag <= rl_resume_tag;
+      end
+      if (init_event) begin
+        peer_tag_valid <= 1'b0;
+      end else if (rl_resume_req && link_up) begin
+        peer_tag <= rl_resume_tag;
+        peer_tag_valid <= 1'b1;
       end
     end
   end
