@@ -15,7 +15,8 @@ FR-5 come from a functional review of release 1.2's RTL, by reading it against t
 interface document, and EC-1 to EC-5 from a review, by reading, of the plan for the functional ECO of
 release 1.3 that fixes them. PF-1 to PF-7 come from driving release 1.3's RTL at every port against the
 specification and the interface document, with both supported values of ``DESKEW_DEPTH``. PF-8 was
-found by driving release 1.4's RTL at its ports, and PF-9 by the bench runs written for its fix.
+found by driving release 1.4's RTL at its ports, PF-9 by the bench runs written for its fix, and PF-10 by
+driving release 1.5's RTL at its ports.
 
 .. list-table::
    :header-rows: 1
@@ -495,6 +496,18 @@ found by driving release 1.4's RTL at its ports, and PF-9 by the bench runs writ
      - None in the RTL of release 1.5. The peer ignores the confirm, because its request has ended, so
        both ends keep their mode. The specification (Failed handshake) states the behaviour.
      - bench run ``test=search,then=lost_confirm``, first case
+   * - PF-10
+     - ``PACP_TIMEOUT`` is one attempt of 33 cycles, below a round trip, and the user repeats a request
+       after each ``pacp_fail``. RESUME_ACKs that the peer sent for one resume are still in the receive
+       path when the next resume starts, and they end it before any RESUME_REQ leaves. The peer keeps
+       the change that it confirmed in between and applies it, while the block stays in mode 0 with the
+       link up, and no frame passes again.
+     - high
+     - RESUME_REQ carries a tag for each resume, which RESUME_ACK returns. A resume ends only on its own
+       answer or on a RESUME_REQ of a new resume of the peer, and an INIT_REQ no longer ends it
+       (specification, Failed handshake). The message model checks the rules with a failure allowed at
+       any time.
+     - bench run ``test=search,then=resume_stale``; release 1.5's RTL fails it
 
 The ECO's new parts are covered as follows. The 24 port gates (``padl_sram_clock_gate`` under each
 ``padl_sram_128x64``) are covered by ``make rf-clocks`` (tests/cases/padl_rf_clocks.sv: every port's

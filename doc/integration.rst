@@ -409,5 +409,14 @@ register map are those of release 1.4, and every view is new. For the top it cha
 * the link carries two more INIT-type tokens, RESUME_REQ and RESUME_ACK, and a peer must follow the
   specification's Failed handshake section; a release 1.4 block as the peer ignores them and would
   never answer a resume
-* PACP_TIMEOUT x its attempts should stay above about 3,000 cycles, below which two failed handshakes
-  close together can leave the ends in two modes
+
+Release 1.6 is a new layout from the RTL of 025c13c (run lay-04). Its RTL mends PF-10. The ports, pin
+order, pin sides, outline, supply straps, constraints and register map are those of release 1.5, and
+every view is new. For the top it changes:
+
+* RESUME_REQ and RESUME_ACK carry a tag in bits [55:48], and a resume ends only on the answer to its own
+  tag or on a RESUME_REQ of a new resume of the peer, so every supported ``PACP_TIMEOUT`` leaves the
+  ends in one mode after failed handshakes
+* an INIT_REQ received while resuming is answered and the resume goes on, where release 1.5 ended it
+* a release 1.5 block as the peer returns no tag, so a resume of release 1.6 does not end on its
+  RESUME_ACK; the two releases must not be paired

@@ -534,8 +534,7 @@ start. The following values are supported. Smaller values are not.
      - 
    * - PACP_TIMEOUT[19:16]
      - 1
-     - 0 acts as 1. With PACP_TIMEOUT[15:0] x PACP_TIMEOUT[19:16] below about 3,000 cycles, two failed
-       handshakes close together can leave the ends in different modes (specification, Failed handshake)
+     - 0 acts as 1
    * - CREDIT_POLL
      - 1
      - 
@@ -634,18 +633,23 @@ Where requests meet
        use.
    * - RESUME_REQ received while the link is up
      - The peer resumes after a failed PACP handshake. The block answers with RESUME_ACK in its current
-       mode, drops a PACP confirm that waits to be sent and a confirmed change, and keeps its frames,
-       sequence numbers and credit. The peer's NAC that ends its resume then makes the block replay its
-       unacknowledged frames.
+       mode, returning the request's tag, drops a PACP confirm that waits to be sent and a confirmed
+       change, and keeps its frames, sequence numbers and credit. The peer's NAC that ends its resume
+       then makes the block replay its unacknowledged frames. While the block resumes itself, the
+       RESUME_REQ also ends its resume unless its tag is that of the peer's last RESUME_REQ.
+   * - RESUME_ACK received while resuming, with a tag other than that of the resume
+     - Ignored. It answers an earlier resume, and the resume goes on.
    * - RESUME_REQ or RESUME_ACK received while the link is down, or RESUME_ACK received while up and
        not resuming
      - Ignored.
-   * - INIT_REQ received while the link is up
-     - The peer has restarted after a reset. The block drops its
+   * - INIT_REQ received while the link is up, also while resuming
+     - The peer has restarted after a reset, or the INIT_REQ repeats one of a link start that has ended.
+       The block drops its
        unacknowledged frames and a frame in progress at ``net_tx``, restarts its sequence numbers and
        credit, drops a PACP confirm that waits to be sent and a confirmed change, and answers with
        INIT_ACK in its current mode. A frame that has started on the line is cut and followed by an RSS.
-       ``net_tx_ready`` is low until the first AFC of each class arrives.
+       ``net_tx_ready`` is low until the first AFC of each class arrives. A resume goes on after the
+       INIT_ACK.
 
 
 Integration notes
