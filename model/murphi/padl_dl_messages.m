@@ -13,6 +13,9 @@ const
   FAULT_BUDGET: 2;
   X: 0;
 
+  -- every resume spends a fault, so an end has at most FAULT_BUDGET tags in use, and 0 is never sent
+  TAG_SPAN: FAULT_BUDGET + 1;
+
 type
   Side: 0..1;
   Class: 0..1;
@@ -22,6 +25,7 @@ type
   Credit: 0..CREDIT_SPAN-1;
   Held: 0..BUFFER;
   Depth: 0..CHANNEL_DEPTH;
+  Tag: 0..TAG_SPAN-1;
 
   MessageKind: enum { FRAME, AFC, NAC, RSS, SOS, INIT_REQ, INIT_ACK, RESUME_REQ, RESUME_ACK, CORRUPT };
 
@@ -34,6 +38,7 @@ type
     size: FrameSize;
     limit: Credit;
     ack: array [Class] of SeqNum;
+    tag: Tag;
   end;
 
   Channel: record
@@ -56,6 +61,8 @@ type
     replay_next: FrameIdent;
     init_ack_due: boolean;
     resume_ack_due: boolean;
+    resume_tag: Tag;
+    answer_tag: Tag;
   end;
 
   ReceiveState: record
@@ -67,6 +74,9 @@ type
     held: array [Class] of Held;
     limit: array [Class] of Credit;
     afc_due: array [Class] of boolean;
+
+    -- last RESUME_REQ tag since the link came up
+    peer_tag: Tag;
   end;
 
 var
@@ -180,20 +190,6 @@ begin
        & !rx[1-e].nac_due & !rx[1-e].afc_due[0] & !rx[1-e].afc_due[1];
 end;
 
-function InitTokens(): boolean;
-begin
-  return exists d: Side do
-           tx[d].init_ack_due | Holds(d, INIT_REQ) | Holds(d, INIT_ACK)
-         end;
-end;
-
-function ResumeTokens(): boolean;
-begin
-  return exists d: Side do
-           tx[d].resume_ack_due | Holds(d, RESUME_REQ) | Holds(d, RESUME_ACK)
-         end;
-end;
-
 -- replay pointer
 
 procedure ReplayAdvance(e: Side);
@@ -262,12 +258,13 @@ begin
     rx[e].discard := false;
     rx[e].nac_due := false;
     tx[e].init_ack_due := true;
-
-    -- the link start takes over a resume, or INIT_ACK would never be sent
-    rx[e].resuming := false;
     tx[e].resume_ack_due := false;
+    undefine tx[e].answer_tag;
+    change_due[e] := false;
   end;
 
+  -- the peer may have been reset, and its tags start again
+  undefine rx[e].peer_tag;
   rx[e].up := true;
   for tc: Class do
     rx[e].afc_due[tc] := true;
@@ -282,6 +279,8 @@ var
 begin
   faults := faults - 1;
   change_due[e] := false;
+  assert tx[e].resume_tag < TAG_SPAN - 1 "resume tag wraps";
+  tx[e].resume_tag := tx[e].resume_tag + 1;
 
   -- the peer may have confirmed the change and apply it later
   if split & rx[1-e].up & !rx[1-e].resuming then
@@ -317,13 +316,74 @@ begin
   rx[e].nac_due := true;
 end;
 
-procedure ResumeRequest(e: Side);
+-- tags
+
+function Resumes(e: Side; tag: Tag): boolean;
+begin
+  return rx[e].resuming & tx[e].resume_tag = tag;
+end;
+
+function HoldsRequest(d: Side; tag: Tag): boolean;
+begin
+  return exists i: 0..CHANNEL_DEPTH-1 do
+           i < link[d].count & link[d].slot[i].kind = RESUME_REQ & link[d].slot[i].tag = tag
+         end;
+end;
+
+-- a tag of end e can match only while e resumes under it, since the next resume of e takes a tag
+-- that e has never sent. every other copy is undefined, and once none is left on the line the count
+-- of e starts again at 0, which no comparison can tell, so that states differing in old tags merge.
+procedure ForgetStaleTags();
+begin
+  for e: Side do
+    for i: 0..CHANNEL_DEPTH-1 do
+      if i < link[e].count then
+        if link[e].slot[i].kind = RESUME_ACK & !isundefined(link[e].slot[i].tag) then
+          if !Resumes(e, link[e].slot[i].tag) then
+            undefine link[e].slot[i].tag;
+          end;
+        end;
+      end;
+    end;
+
+    if !isundefined(tx[1-e].answer_tag) then
+      if !Resumes(e, tx[1-e].answer_tag) then
+        undefine tx[1-e].answer_tag;
+      end;
+    end;
+
+    if !isundefined(rx[1-e].peer_tag) then
+      if !Resumes(e, rx[1-e].peer_tag) & !HoldsRequest(1-e, rx[1-e].peer_tag) then
+        undefine rx[1-e].peer_tag;
+      end;
+    end;
+
+    if !rx[e].resuming & !Holds(1-e, RESUME_REQ) then
+      tx[e].resume_tag := 0;
+    end;
+  end;
+end;
+
+function PeerResumeNew(e: Side; tag: Tag): boolean;
+begin
+  if isundefined(rx[e].peer_tag) then
+    return true;
+  end;
+  return rx[e].peer_tag != tag;
+end;
+
+procedure ResumeRequest(e: Side; tag: Tag);
 begin
   tx[e].resume_ack_due := true;
+  tx[e].answer_tag := tag;
   change_due[e] := false;
   if rx[e].resuming then
-    ResumeEnd(e);
+    cover "repeated RESUME_REQ at a resuming end" !PeerResumeNew(e, tag);
+    if PeerResumeNew(e, tag) then
+      ResumeEnd(e);
+    end;
   end;
+  rx[e].peer_tag := tag;
 end;
 
 -- receive side
@@ -431,12 +491,17 @@ begin
     case RESUME_REQ:
       cover "RESUME_REQ absorbed" tx[e].resume_ack_due;
       cover "both ends resume" rx[e].resuming;
-      ResumeRequest(e);
+      ResumeRequest(e, m.tag);
     case RESUME_ACK:
       -- an up end gets one more for each repeated RESUME_REQ
       if rx[e].resuming then
-        cover "resume ends with frames unacknowledged" tx[e].oldest[0] != tx[e].sent[0];
-        ResumeEnd(e);
+        cover "answer to an earlier resume" isundefined(m.tag);
+        if isundefined(m.tag) then
+          -- answers an earlier resume
+        elsif m.tag = tx[e].resume_tag then
+          cover "resume ends with frames unacknowledged" tx[e].oldest[0] != tx[e].sent[0];
+          ResumeEnd(e);
+        end;
       end;
     case CORRUPT:
       ReceiveError(e);
@@ -459,9 +524,11 @@ begin
     m.kind := RSS;
     tx[e].rewind := NO_REPLAY;
 
-  elsif rx[e].resuming then
+  -- INIT_ACK and RESUME_ACK go ahead of the next RESUME_REQ
+  elsif rx[e].resuming & !tx[e].init_ack_due & !tx[e].resume_ack_due then
     assert tx[e].rewind = NO_REPLAY "replay while resuming";
     m.kind := RESUME_REQ;
+    m.tag := tx[e].resume_tag;
 
   elsif tx[e].rewind = RSS_DUE then
     m.kind := RSS;
@@ -489,7 +556,11 @@ begin
 
   elsif tx[e].resume_ack_due then
     m.kind := RESUME_ACK;
+    if !isundefined(tx[e].answer_tag) then
+      m.tag := tx[e].answer_tag;
+    end;
     tx[e].resume_ack_due := false;
+    undefine tx[e].answer_tag;
 
   elsif rx[e].nac_due then
     m.kind := NAC;
@@ -524,7 +595,8 @@ end;
 function HasWork(e: Side): boolean;
 begin
   if rx[e].resuming then
-    return tx[e].rewind != NO_REPLAY | !Holds(1-e, RESUME_REQ);
+    return tx[e].rewind != NO_REPLAY | tx[e].init_ack_due | tx[e].resume_ack_due
+         | !Holds(1-e, RESUME_REQ);
   end;
   return tx[e].rewind != NO_REPLAY
        | !rx[e].up & !Holds(1-e, INIT_REQ)
@@ -569,6 +641,7 @@ begin
     tx[e].rewind := NO_REPLAY;
     tx[e].init_ack_due := false;
     tx[e].resume_ack_due := false;
+    tx[e].resume_tag := 0;
     rx[e].up := false;
     rx[e].resuming := false;
     change_due[e] := false;
@@ -612,6 +685,7 @@ ruleset e: Side do
       m := link[e].slot[0];
       Pop(e);
       Deliver(e, m, cut);
+      ForgetStaleTags();
     end;
   end;
 
@@ -663,12 +737,10 @@ ruleset e: Side do
     end;
   end;
 
-  -- a handshake takes several PACP timeouts to fail, so a link start or resume between two ends that
-  -- are up has settled by then
+  -- a failure may come with tokens of an earlier link start or resume still on the line
   ruleset cut: boolean; split: boolean do
     rule "handshake fails"
-      faults > 0 & rx[e].up & !rx[e].resuming & !ResumeTokens()
-      & (rx[1-e].up -> !InitTokens())
+      faults > 0 & rx[e].up & !rx[e].resuming
     ==>
     begin
       ResumeStart(e, cut, split);
@@ -700,6 +772,7 @@ ruleset e: Side do
     undefine link[e].slot[0];
     link[e].slot[0].kind := CORRUPT;
     faults := faults - 1;
+    ForgetStaleTags();
   end;
 
   rule "drop message"
@@ -709,6 +782,7 @@ ruleset e: Side do
     cover "credit AFC lost" link[e].slot[0].kind = AFC & !Waiting(e, link[e].slot[0].tc);
     Pop(e);
     faults := faults - 1;
+    ForgetStaleTags();
   end;
 
 end;
