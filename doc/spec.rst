@@ -1922,8 +1922,8 @@ undefined so that it does not multiply the states.
      - run time
    * - ``padl_dl_messages.m``
      - messages between two ends over lossy channels, with link start and resume
-     - 5,999,355
-     - about 190 s, of which about 130 s is the liveness check
+     - 7,785,107
+     - 250 to 280 s, of which 170 to 200 s is the liveness check
    * - ``padl_tx_pipeline.m``
      - the transmit link cycle by cycle
      - 4,609
@@ -1950,21 +1950,24 @@ and a failed handshake together happen at most twice in a run. The failure may l
 confirmed mode change, which the peer applies when nothing is on the line unless a RESUME_REQ has
 dropped it first. The two ends are then in different modes and every message sent is lost, until the
 mode search of a resuming end meets the peer. A resuming end may also step away from a peer in the same
-mode while the link is quiet. A handshake fails only when no RESUME token of an earlier resume is on the
-line or waiting to be sent, and, while both ends are up, no INIT token either. A failure takes at least
-``PACP_TIMEOUT[15:0]`` x ``PACP_TIMEOUT[19:16]`` cycles, 32,768 at the defaults, while those tokens pass
-within a round trip and a preamble, about 3,000 cycles. A setting below that is outside the model.
+mode while the link is quiet. A handshake may fail at any time, also while INIT or RESUME tokens of an
+earlier link start or resume are on the line or waiting to be sent, so the model holds for any
+``PACP_TIMEOUT``.
+
+Tags take three values in the model. A tag can match only while the end that chose it still resumes
+under it, so the model undefines every other copy, and it numbers the tags of an end from 0 again once
+none of them is on the line. Neither changes a comparison, and together they take out about a third of
+the states. Each resume spends a fault, so an end never has more than two tags in use, and the model
+checks that its count never wraps.
 
 Where `Failed handshake`_ is silent, the model takes the following rules:
 
-* An INIT_REQ received while resuming ends the resume, because the link start resets the state that the
-  resume would replay and its INIT_ACK must be sent.
+* An INIT_REQ received by an end that is up drops a confirmed change, as a RESUME_REQ does.
 * An RSS owed by a rewind made before the failure is still sent, and only the replay behind it is
   abandoned, as at a link start.
-* An AFC, NAC, INIT_ACK or RESUME_ACK that is pending at the failure, or becomes pending while resuming,
-  waits and is sent after the resume. A receive error while resuming is answered by the NAC that ends
-  the resume.
-* A resuming end answers a RESUME_REQ with RESUME_ACK and ends its own resume.
+* An AFC or NAC that is pending at the failure, or becomes pending while resuming, waits and is sent
+  after the resume. A receive error while resuming is answered by the NAC that ends the resume.
+* An INIT_ACK or RESUME_ACK that is pending at the failure goes ahead of the first RESUME_REQ.
 * RESUME_ACK received by an end that is up and not resuming is ignored, as it answers a repeated
   RESUME_REQ.
 * RESUME_ACK takes the place of an INIT token in the frame mux order of `Transmitter`_, after INIT_ACK.
@@ -2022,7 +2025,8 @@ stage or lane buffers and no latency count, which the replay run measures.
    * - Message model, 5 steps, with a resume that goes on through a link start. Y goes up on X's
        INIT_REQ, its handshake fails, and its INIT_ACK is lost. Y answers every later INIT_REQ with
        RESUME_REQ and X never comes up.
-     - An INIT_REQ received while resuming ends the resume.
+     - An INIT_REQ received while resuming is answered with INIT_ACK ahead of the next RESUME_REQ
+       (`Failed handshake`_).
      - bench run ``test=resume_reset``
    * - Message model, 32 steps, with an answering end that keeps its confirmed change. Y's handshake
        fails, X answers its RESUME_REQ, Y's resume ends, and X applies the change. Neither end searches,
@@ -2030,14 +2034,16 @@ stage or lane buffers and no latency count, which the replay run measures.
      - The answering end drops a confirmed change on RESUME_REQ, as `Failed handshake`_ states.
      - bench run ``test=lost_confirm``, the far end's failed request, whose RESUME_REQ must drop the
        block's confirmed change
-   * - Message model, 37 steps, with a second failure allowed while RESUME tokens are on the line. X
-       answers two RESUME_REQ of Y, Y ends its resume on the first RESUME_ACK, fails again and ends its
-       second resume on the second RESUME_ACK before X has seen a RESUME_REQ. X applies its confirmed
-       change and the modes never meet. A stale INIT_REQ gives the same result.
-     - None at the defaults, where a second failure comes at least 32,768 cycles after the first resume.
-       A ``PACP_TIMEOUT`` setting below about 3,000 cycles in all allows the trace. A tag in RESUME_REQ
-       that RESUME_ACK returns would remove the dependence on timing.
-     - none
+   * - Message model, 54 steps, with a failure allowed while RESUME tokens are on the line and a resume
+       that ends on any RESUME token. X answers three RESUME_REQ of Y, Y ends its resume on the first
+       RESUME_ACK, fails again and ends its second resume on a later RESUME_ACK before X has seen a
+       RESUME_REQ. X applies its confirmed change and the modes never meet. A repeated RESUME_REQ that
+       ends a resume of X before its first RESUME_REQ leaves (47 steps), and a stale INIT_REQ that ends a
+       resume in the same way (33 steps), give the same result.
+     - RESUME_REQ carries a tag that RESUME_ACK returns. A resume ends only on an answer with its own
+       tag or on a RESUME_REQ whose tag differs from the last one received since the link came up, and
+       an INIT_REQ does not end it (`Failed handshake`_).
+     - bench run ``test=resume_stale``
    * - Pipeline model, 7 cycles. An AFC frees frame 0 while its replay is in the mux, and stream in
        writes frame 2 into the freed descriptor, so the frame leaves with another frame's sequence number
        and CRC.
