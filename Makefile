@@ -49,6 +49,10 @@ ECO_ROUTE_ITERATIONS ?= 20
 # kit's 320 ps slew limit at SS or FF, one buffer for each 16 loads
 ECO_SLEW_MARGIN ?= 20
 ECO_SLEW_FANOUT ?= 16
+# and splits every clock leaf whose register clock pins come within 5 ps of
+# the 60 ps limit at TT: in lay-04 three leaves of the descriptor store's
+# gated clocks spread over 40 um and reached 71.6 ps
+ECO_CLOCK_SLEW_MARGIN ?= 5
 ECO = $(ORFS) run ECO_INPUT=5_3_fillcell.odb ECO_ODB=$(abspath $(RESULTS))/5_3_fillcell.odb \
 	ECO_SPEF=$(abspath $(RESULTS))/5_4_eco_hold.spef ECO_HOLD_LIST=$(abspath $(RESULTS))/5_4_eco_hold.txt \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) \
@@ -65,7 +69,9 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS)
 	test -f $(RESULTS)/5_4_eco_hold.txt.func -a -f $(RESULTS)/5_4_eco_hold.txt.shift
 	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_fast ECO_CORNER=fast
 	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_slow ECO_CORNER=slow
-	test -f $(RESULTS)/5_4_eco_slew.txt.fast -a -f $(RESULTS)/5_4_eco_slew.txt.slow
+	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_typical ECO_CORNER=typical \
+	  ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN)
+	test -f $(RESULTS)/5_4_eco_slew.txt.fast -a -f $(RESULTS)/5_4_eco_slew.txt.slow -a -f $(RESULTS)/5_4_eco_slew.txt.typical
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  $(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
 	  test -f $@ && break; \

@@ -33,10 +33,22 @@ foreach corner {fast slow} {
   close $list
 }
 
+# clock leaves near the clock slew limit at TT (eco_slew.tcl)
+set leaves {}
+set list [open $::env(ECO_SLEW_LIST).typical]
+foreach line [split [read $list] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name slew
+  dict set leaves $name $slew
+}
+close $list
+
 set input $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set output $::env(RESULTS_DIR)/5_4_eco
 set output_edit $::env(RESULTS_DIR)/5_4_eco_edit
-if {![llength $pins] && ![dict size $slews]} {
+if {![llength $pins] && ![dict size $slews] && ![dict size $leaves]} {
   utl::info FLW 975 "eco: no hold endpoint or slew to mend, the routed block passes unchanged"
   file copy -force $input $output.odb
   file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $output.sdc
@@ -113,6 +125,73 @@ dict for {name slew} $slews {
   utl::info FLW 965 "eco: $name, [llength $loads] loads at up to $slew ps of slew, [llength $groups] buffers"
 }
 
+# clock leaf splits
+# the loads of a leaf are halved across the wider side of their box, and the
+# half farther from the leaf buffer moves to a second buffer of the same kind
+# at its centre, fed from the same net. Both halves keep the depth of the
+# tree, where a buffer in series would have made them later than the rest
+set split_nets {}
+set leaf_count 0
+dict for {name slew} $leaves {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 967 "eco: no clock leaf $name"
+  }
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads [concat [list $iterm] [pin_centre $iterm]]
+    }
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    set driver_inst [$driver getInst]
+    set inputs [lmap iterm [$driver_inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+  }
+  if {[llength $inputs] != 1 || [llength $loads] < 2} {
+    utl::error FLW 968 "eco: clock leaf $name has no buffer as its driver or fewer than two loads"
+  }
+  set groups [load_groups $loads [expr {([llength $loads] + 1) / 2}]]
+  lassign [pin_centre $driver] driver_x driver_y
+  set far {}
+  set far_distance -1
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $group
+      set far_distance $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+
+  set twin [odb::dbInst_create $block [$driver_inst getMaster] eco_clock_$leaf_count]
+  set twin_net [odb::dbNet_create $block eco_clock_${leaf_count}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm [[[lindex $inputs 0] getMTerm] getName]] connect [[lindex $inputs 0] getNet]
+  [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+  [$twin findITerm VDD] connect [$block findNet VDD]
+  [$twin findITerm VSS] connect [$block findNet VSS]
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation $far_x $far_y
+  $twin setPlacementStatus PLACED
+  dict set split_nets $name $net
+  incr leaf_count
+  utl::info FLW 969 "eco: clock leaf $name at up to $slew ps, [llength $far] of [llength $loads] loads moved to [$twin getName]"
+}
+
 # delay cells
 # a chain of delay cells a pin, one for each 8 ps short of the margin. One
 # cell moved sign-off's hold by 12 ps at FF, and rel-03 needed 19.5 ps at the
@@ -166,6 +245,11 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+
+# the split leaves, which lost loads but no cell
+dict for {name net} $split_nets {
+  dict set nets $name $net
 }
 
 # and the nets of any violation that an earlier round left (eco_merge.tcl)
