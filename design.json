@@ -113,7 +113,7 @@
       "+test=axi +then=axi_hold,axi_order",
       "+test=errors +then=restart",
       "+test=offsets",
-      "+test=search +then=lost_confirm,resume_keep,resume_reset,resume_ignore"
+      "+test=search +then=lost_confirm,resume_keep,resume_reset,resume_ignore,resume_stale"
     ]
   },
   "spec": "doc/spec.rst",
