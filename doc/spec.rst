@@ -1846,22 +1846,37 @@ frames that a core reset or a link start begun by the far end loses.
      - 24 frames taken with the ``net_rx`` sink held and some waiting for credit, then the block's
        PWR_REQ destroyed on its one attempt, and again on each of two
      - every frame delivered once and in order within 11,327 cycles of ``pacp_fail``, RESUME_REQ and
-       RESUME_ACK on the line and no INIT token, at most one RESUME_REQ in a data stripe, and the link up
-       in mode 0 (`Failed handshake`_)
+       RESUME_ACK on the line and no INIT token, at most one RESUME_REQ in a data stripe, one tag (1) for
+       the resume, and the link up in mode 0 (`Failed handshake`_)
    * - lost_confirm
      - a failed request at either end with frames held: the far end's RESUME_REQ in the stripe of its
        PWR_REQ or a stripe later, the block's confirm lost with the far end answering in mode 0, and the
        block's RESUME_REQs lost in mode 0 while the far end moves to mode 1
-     - RESUME_ACK from the block, the block's confirm and ``pacp_fail`` as `Failed handshake`_ states,
+     - RESUME_ACK from the block with the far end's tag, which alone ends the far end's resume, the
+       block's confirm and ``pacp_fail`` as `Failed handshake`_ states, one tag for the block's resume,
        one search step to the far end's mode, and every frame delivered within 73,556 cycles
    * - resume_reset
-     - the far end answers the block's RESUME_REQ with INIT_REQ, as a far end just reset does
-     - INIT_ACK within 120 cycles, the resume ended with no further RESUME_REQ, ``net_tx_ready`` low until
-       the first AFC of each class, the frames that were never sent dropped and every later frame
-       delivered
+     - the far end takes the block's RESUME_REQs off the line and sends INIT_REQ, as a far end just reset
+       does, until the block's INIT_ACK reaches it, and then answers the next RESUME_REQ
+     - INIT_ACK within 120 cycles, RESUME_REQ going on behind it and no RSS or NAC until the far end's
+       RESUME_ACK, then an RSS within 120 cycles of that RESUME_ACK at the pins and a NAC, at most one
+       RESUME_REQ behind the RSS, no search step, ``net_tx_ready`` low until the first AFC of each class,
+       the frames that were never sent dropped and every later frame delivered
    * - resume_ignore
-     - RESUME_REQ and RESUME_ACK forged into a link start, and RESUME_ACK into traffic
-     - the link stays down, or up with no RSS, NAC or INIT-type token in answer
+     - RESUME_REQ and RESUME_ACK forged into a link start, RESUME_ACKs with tags 0, 1, 2 and 255 into
+       traffic, and RESUME_REQs with tags 90 and 165
+     - the link stays down, or up with no RSS, NAC or INIT-type token in answer apart from one
+       RESUME_ACK with the tag of each RESUME_REQ
+   * - resume_stale
+     - both ends up in mode 0 with ``BURST_IDLE`` at 0xFFFF and ``PACP_TIMEOUT`` at 0x10021, a request for
+       mode 2 written again 0 to 120 cycles after each ``pacp_fail``. The far end confirms each PWR_REQ
+       at once and ends its burst, answers a resume after a preamble and each later RESUME_REQ about
+       39 ns after it passes. The requests stop once one fails while answers to the resume before are on
+       their way to the block and its resume has ended on them with no RESUME_REQ at the far end or gone
+       on past them, and then both bursts end.
+     - both ends in one mode and 8 frames of both classes delivered within 4,585 cycles (a preamble, the
+       frames at 0.7175 words a cycle, the sink, and 1,000 cycles of AFC round trips). Release 1.5's
+       RTL ends that resume on the stale RESUME_ACKs, the far end applies mode 2 and no frame passes.
 
 The peer run holds the block twice, while sign-off's bench holds the design once, so it is built with
 the define ``PADL_PEER`` as a second configuration of the testbench, which sign-off runs as an extra
@@ -1885,7 +1900,11 @@ and locks only after at least 32 slips.
 
 In every run the line monitor of the PHY model also checks the SOS spacing of `Burst start`_ and, in
 loopback, the NACs and replays that follow each cut frame, as bounded under `Transmitter`_. A cut whose
-frame later meets an injected error or a rewind by the replay timer is not judged.
+frame later meets an injected error or a rewind by the replay timer is not judged. It also checks the
+tags of `Failed handshake`_. Every RESUME_REQ of the block carries the tag of its resume, 1 for the first
+after ``core_rst_n`` and one more for each later resume. Every RESUME_ACK carries the tag of the latest
+RESUME_REQ that reached the receive pins, where a RESUME_REQ less than 30 ns before the RESUME_ACK's
+stripe left the pins cannot count and one more than 200 ns before must have been seen.
 
 The configuration adds a third extra bench, with probes bound to the 24
 register-file port gates and the macros' clock pins (tests/cases/padl_rf_gate_checks.sv), in the
@@ -2022,7 +2041,8 @@ stage or lane buffers and no latency count, which the replay run measures.
    * - Message model, 5 steps, with a resume that goes on through a link start. Y goes up on X's
        INIT_REQ, its handshake fails, and its INIT_ACK is lost. Y answers every later INIT_REQ with
        RESUME_REQ and X never comes up.
-     - An INIT_REQ received while resuming ends the resume.
+     - An INIT_REQ received while resuming is answered with INIT_ACK, and the peer, up on it, answers
+       the next RESUME_REQ.
      - bench run ``test=resume_reset``
    * - Message model, 32 steps, with an answering end that keeps its confirmed change. Y's handshake
        fails, X answers its RESUME_REQ, Y's resume ends, and X applies the change. Neither end searches,
@@ -2034,10 +2054,9 @@ stage or lane buffers and no latency count, which the replay run measures.
        answers two RESUME_REQ of Y, Y ends its resume on the first RESUME_ACK, fails again and ends its
        second resume on the second RESUME_ACK before X has seen a RESUME_REQ. X applies its confirmed
        change and the modes never meet. A stale INIT_REQ gives the same result.
-     - None at the defaults, where a second failure comes at least 32,768 cycles after the first resume.
-       A ``PACP_TIMEOUT`` setting below about 3,000 cycles in all allows the trace. A tag in RESUME_REQ
-       that RESUME_ACK returns would remove the dependence on timing.
-     - none
+     - RESUME_REQ carries a tag per resume, and a resume ends only on a RESUME_ACK that returns it or on
+       a RESUME_REQ with a tag not seen before (`Failed handshake`_).
+     - bench run ``test=resume_stale``, which release 1.5's RTL fails
    * - Pipeline model, 7 cycles. An AFC frees frame 0 while its replay is in the mux, and stream in
        writes frame 2 into the freed descriptor, so the frame leaves with another frame's sequence number
        and CRC.
