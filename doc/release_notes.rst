@@ -539,10 +539,8 @@ Known weaknesses
 
 * Release 1.5 has no ``--release`` run, and its setup slack (+10.8 ps) is 0.2 ps under release 1.1's. Its layout was built by ``make final`` from an empty build folder at 8afb8f2, and
   ``make signoff`` did not run as one command.
-* The resume's rules hold while ``PACP_TIMEOUT[15:0]`` x ``PACP_TIMEOUT[19:16]`` is above about 3,000
-  cycles. Below that, the message model ends a second resume on a RESUME_ACK that answered the first and
-  leaves the ends in two modes. A tag in RESUME_REQ that RESUME_ACK returns would remove the bound, but
-  the locked reference model takes no field in an INIT-type token.
+* A resume can end on a RESUME_ACK that answered an earlier resume and leave the ends in two modes
+  (PF-10). Release 1.6 mends it.
 * A PWR_CNF or HIB_CNF that is in the frame mux register when the PACP unit acts on the peer's
   RESUME_REQ still leaves, with no change recorded and ``pacp_fail`` clear (PF-9). The peer ignores it.
   A RESUME_REQ in the frame mux register when a resume ends also still leaves, after the RSS.
@@ -551,3 +549,45 @@ Known weaknesses
 * The message model takes 190 s of its five minutes, and it checks one channel fault with one failure
   or two failures, not two faults and a failure.
 * core_clk skew is 75.1 ps against 80, where eco-06 had 53.8 ps.
+
+
+Release 1.6
+===========
+
+Release 1.6 is a new layout from RTL. Driving release 1.5 at its ports with ``PACP_TIMEOUT`` below a
+round trip showed a resume that ended on RESUME_ACKs answering the one before, after which the peer
+applied a change that the block had dropped, and no frame passed again (PF-10 in the design review).
+
+Changes
+-------
+
+* ``rtl/``: RESUME_REQ carries a tag for each resume in bits [55:48], and RESUME_ACK returns the tag of
+  the latest RESUME_REQ received (``padl_tx_link.v``, ``padl_rx_link.v``). A resume ends only on a
+  RESUME_ACK with its own tag or on a RESUME_REQ whose tag differs from the peer's last one, and an
+  INIT_REQ received while resuming is answered without ending the resume. The mode search count starts
+  again on any INIT or RESUME token (``padl_pacp.v``).
+* ``model/padl_ref_pkg.sv`` is the locked reference model that accepts the tag.
+* ``tests/cases/padl_tb.patch``: the far end tags its resumes and returns tags, the line monitor checks
+  the block's tags, ``resume_reset`` and ``resume_ignore`` follow the new rules, and the new run
+  ``resume_stale`` fails on release 1.5's RTL.
+* ``model/murphi/padl_dl_messages.m``: tags, the new rules, and a failed handshake allowed at any time.
+  The old rules give counterexamples of 33 to 54 steps.
+* ``flow/scripts/eco_slew.tcl``, ``eco.tcl``: the hold and slew ECO splits clock leaves that come within
+  5 ps of the 60 ps clock-pin slew limit at TT. lay-04's first final database reached 71.6 ps on three
+  leaves of the descriptor store.
+* The specification (Failed handshake, Mode search, Word formats, Check values, Protocol models,
+  Verification), the interface document and the integration manual describe the tags. The bound on
+  ``PACP_TIMEOUT`` is gone.
+
+Known weaknesses
+----------------
+
+* The worst setup slack at SS is +7.5 ps, under release 1.1's +11.0 ps. The path is the input budget of
+  ``net_tx_sof`` into the enable of the transmit branch's clock gate.
+* core_clk skew is 78.1 ps against 80.
+* A tag comes round after 256 resumes. The message model takes three tag values and checks that a count
+  never wraps within its two faults.
+* The message model takes 250 to 280 s of its five minutes.
+* The resume is tested in loopback with the PHY model as the far end. The two-block peer run has no
+  failed handshake, and a release 1.5 block as the peer returns no tag.
+

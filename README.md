@@ -21,24 +21,27 @@ changes, known weaknesses and moved figures) and the [runs](runs/README.rst) wit
 
 ## Status
 
-**Release 1.5 is signed off with `--record`.** `make final` ran in a fresh clone of 8afb8f2 with an
-empty build folder (run [lay-03](runs/lay-03.rst), 2 h 02 min on ten threads), and `signoff run
-signoff/padl.toml --record` on that build, in a clone of 53c7e93 (the same flow inputs), ended
-**SIGNOFF PASS padl: 28 passed** (lock compared). Its figures are in runs/signoff.csv. No `--release`
-run has been made for release 1.5, and the power ratio has not run again with its mended script
-(open items).
+**Release 1.6 is built and not yet signed off.** `make final` ran in a fresh clone of 025c13c with an
+empty build folder (run [lay-04](runs/lay-04.rst)); its ECO stage then ran again at facf108 on the same
+routed block, with clock leaves split after the first final database missed the clock-pin slew limit.
+On that database `signoff run --only` passed placement, size, grid, macros, LVS, parasitics,
+electrical, slack, corners, constrained, clocks, exceptions and sdc. `make signoff` at 7453ade has not
+ended; its coverage and gate-level compiles were ended by the kernel for lack of memory, so that run
+cannot pass (open items).
 
-Release 1.5 mends PF-8: in release 1.4 a failed PACP handshake took the link down and started it again
-with INIT_REQ, which dropped every frame taken at `net_tx` and not yet acknowledged. A failed handshake now
-starts a resume, which keeps the data link state of both ends, finds the peer with the mode search and
-ends with a replay and a NAC (specification, Failed handshake). The message model checks the resume
-(5,999,355 states), and the bench runs `resume_keep`, `resume_reset`, `resume_ignore` and the rewritten
-`lost_confirm` cover it; on release 1.4's RTL `resume_keep` and `lost_confirm` fail with frames lost.
+Release 1.6 mends PF-10: in release 1.5 a resume ended on any RESUME token of the peer, so with
+`PACP_TIMEOUT` below a round trip a resume could end on RESUME_ACKs that answered the one before, and
+the peer then applied a change that the block had dropped. RESUME_REQ now carries a tag for each resume,
+which RESUME_ACK returns, and a resume ends only on its own answer or on a RESUME_REQ of a new resume of
+the peer; an INIT_REQ no longer ends it (specification, Failed handshake). The message model checks the
+rules with a failed handshake allowed at any time (7,785,107 states), and the bench run `resume_stale`
+fails on release 1.5's RTL and passes on release 1.6's.
 
-**Release 1.4 is signed off** (run [rel-11](runs/rel-11.rst), commit ad6baf2, SIGNOFF PASS with
-`--release`), and so are **release 1.2** (run [rel-10](runs/rel-10.rst), commit 34f0761) and
-**release 1.1** (commit 2c487da, run [rel-05](runs/rel-05.rst)). Its figures below are eco-06's. Release
-1.3, an ECO on release 1.2, was never signed off and is not delivered.
+**Release 1.5** (run [lay-03](runs/lay-03.rst), commit 53c7e93) passed `signoff run --record`, **release
+1.4** is signed off (run [rel-11](runs/rel-11.rst), commit ad6baf2, SIGNOFF PASS with `--release`), and
+so are **release 1.2** (run [rel-10](runs/rel-10.rst), commit 34f0761) and **release 1.1** (commit
+2c487da, run [rel-05](runs/rel-05.rst)). Release 1.3, an ECO on release 1.2, was never signed off and is
+not delivered.
 
 ## Targets and results
 
@@ -77,28 +80,25 @@ estimate.
 
 ## Open items
 
-- **The power ratio has not run on release 1.5 with the mended script.** At e02d4a5 it passed with
-  12.8% on a dump that read_vcd misread; at 53c7e93 it stopped in read_vcd. From the block's own dump of
-  that run, report_power reads 0.928 mW of idle leakage, as with release 1.4's bench (9.6% ratio).
-- **No release run for release 1.5.** Its `signoff run --record` at 53c7e93 passed; two earlier
-  sign-off runs on the same build were stopped, one because its bench list held 13
-  runs (sign-off allows 12) and the other after the kernel ended one of its compiles for lack of memory
-  beside a power-ratio build. No `--release` run has been made, and `make signoff` has not run as one
-  command: the layout came from `make final` at 8afb8f2, whose flow inputs are those of this commit.
-- **The resume needs PACP_TIMEOUT x attempts above about 3,000 cycles.** Below that the message model
-  ends a second resume on a RESUME_ACK that answered the first and leaves the ends in two modes. A tag in
-  the RESUME tokens would remove the bound; the locked reference model takes no field in an INIT-type
-  token.
+- **Release 1.6 is not signed off yet.** In `make signoff` at 7453ade on lay-04's build the kernel ended
+  the coverage and gate-level compiles for lack of memory: the new bench's model needs about 6 GB for
+  each of its largest compile jobs, and sign-off runs four such builds at once on a machine with 47 GB.
+  A swap file was added during the run, and `signoff run --only coverage,gatesim` runs again on the
+  same build. No `--release` run has been made for release 1.5 or 1.6, and the power ratio has not run
+  with its mended script.
+- **Setup misses release 1.1's figure**: +7.5 ps at SS in lay-04 against +11.0 ps, the goal "no lower
+  than release 1.1's". The path is the input budget of `net_tx_sof` into the enable of the transmit
+  branch's clock gate, twelve cells deep. No stage of the flow lowers thresholds for setup, and none was
+  tried.
 - A confirm already in the frame mux register when the PACP unit acts on the peer's RESUME_REQ still
   leaves, with no change recorded and `pacp_fail` clear (PF-9); the peer ignores it. A RESUME_REQ in the
   register when a resume ends also leaves, after the RSS.
 - The resume is tested in loopback with the bench's PHY model as the far end; the two-block peer run has
-  no failed handshake. The message model takes 190 s of its five minutes and checks one channel fault
-  with one failed handshake, or two failed handshakes, but not two faults and a failure.
-- **Setup misses release 1.1's figure by 0.2 ps**: +10.8 ps at SS against +11.0 ps, the goal "no lower
-  than release 1.1's". It stays positive.
-- **Thin margins.** lay-03's core_clk skew is 75.1 ps against 80 (eco-06: 53.8 ps), and its transmit
-  window leaves 5.7 ps of hold on lane 1 at SS.
+  no failed handshake, and a release 1.5 block as the peer returns no tag. The message model takes 250
+  to 280 s of its five minutes, holds three tag values and checks one channel fault with one failed
+  handshake, or two failed handshakes, but not two faults and a failure.
+- **Thin margins.** lay-04's core_clk skew is 78.1 ps against 80 (lay-03: 75.1 ps), and its transmit
+  window leaves 5.4 ps of hold on lane 0 at SS.
 - FR-2's test covers an INIT_REQ during the preamble only; the waits for lane-buffer room and behind an
   SOS are not reached from the ports. FR-5's test never brought two rewinds before one RSS in the bench,
   so the shared RSS itself is not exercised.
@@ -109,7 +109,7 @@ estimate.
   its scripts stay in the tree at adc871b.
 - CI (`make ci`) took 3,043 s at 238edf6 beside lay-02's sign-off and 3,406 s at ad6baf2 beside
   rel-11's; on a loaded machine it misses the 20 minutes asked (560 s on an idle machine at d2c96b6).
-  It was not run by hand on release 1.5 before landing.
+  It was not run by hand on release 1.5 or 1.6 before landing.
 
 Release 1.1's known weaknesses, which later releases keep, are listed in the
 [release notes](doc/release_notes.rst).
