@@ -480,6 +480,19 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router)
      - 55,598 std cells, 12 macros
      - `lay-03 <lay-03.rst>`_
+   * - lay-04
+     - 025c13c (release 1.6's RTL, the tagged resume), ``make final`` in a fresh clone with an empty
+       build folder; ECO stage again at facf108; ``make signoff`` at 7453ade
+     - ``make final`` (1 h 33 min, 10 threads), then the ECO with three clock leaves split (38 min);
+       layout checks of the sign-off passed; ``make signoff`` lost two compiles to the kernel's memory
+       limit
+     - +7.5 (SS)
+     -
+     - +4.09 at FF
+     - 0
+     - 0 (router)
+     - 56,099 std cells, 12 macros
+     - `lay-04 <lay-04.rst>`_
 
 Probes
 ------
