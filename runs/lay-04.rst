@@ -25,7 +25,7 @@ routed block (below), in the same clone at facf108, in 38 min.
      - 48,747 cells (lay-03: 48,659)
    * - floorplan to detailed placement
      - 5 min
-     -
+     - the floorplan, pins and grid of release 1.5
    * - clock tree
      - 8 min
      - core_clk registers spread 69.9 ps, 3,719 hold buffers
@@ -40,7 +40,7 @@ routed block (below), in the same clone at facf108, in 38 min.
      - 3 hold delay cells, no net within 20 ps of the slew limit at either corner
    * - threshold-voltage swap, transmit window and finishing
      - 23 min
-     - 
+     - the first final database, at 08:42 UTC
    * - hold, slew and clock-leaf ECO, second run
      - 13 min
      - 3 hold delay cells, 3 clock leaves split, three route rounds, the last with no violation
