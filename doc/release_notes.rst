@@ -569,7 +569,11 @@ Changes
 * ``model/padl_ref_pkg.sv`` is the locked reference model that accepts the tag.
 * ``tests/cases/padl_tb.patch``: the far end tags its resumes and returns tags, the line monitor checks
   the block's tags, ``resume_reset`` and ``resume_ignore`` follow the new rules, and the new run
-  ``resume_stale`` fails on release 1.5's RTL.
+  ``resume_stale`` fails on release 1.5's RTL. The same patch builds each piece of the bench once: the
+  PHY model handles a stripe from one call site for each lane and walks an error mask in a loop instead
+  of 64 copies, and the tests run in four processes that hold a quarter of them each. The bench's C++
+  falls from 123 MB to 24 MB and builds in under seven minutes on four jobs, where its largest compile
+  job took over an hour and 8 GB; built before and after, the twelve lines print the same lines.
 * ``model/murphi/padl_dl_messages.m``: tags, the new rules, and a failed handshake allowed at any time.
   The old rules give counterexamples of 33 to 54 steps.
 * ``flow/scripts/eco_slew.tcl``, ``eco.tcl``: the hold and slew ECO splits clock leaves that come within
