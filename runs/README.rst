@@ -493,6 +493,17 @@ its 10% derate and is an estimate on the macro paths.
      - 0 (router)
      - 56,099 std cells, 12 macros
      - `lay-04 <lay-04.rst>`_
+   * - vts-01
+     - as lay-04; ``flow/scripts/vt_setup.tcl`` on a copy of lay-04's final database
+     - setup threshold ECO, two cells LVT to SLVT, no cell moved and no wire changed; ``signoff run
+       --only slack,electrical,clocks,corners,parasitics`` passed; no GDS, DRC or LVS
+     - +19.0 (SS); block +13.6 at ``tx_data0[4]``
+     -
+     - +4.09 at FF
+     - unchanged
+     - not run
+     - 56,099 std cells, 12 macros
+     - `vts-01 <vts-01.rst>`_
 
 Probes
 ------
