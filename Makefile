@@ -19,13 +19,14 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth floorplan place cts route:
 	$(ORFS) $@
 
-# the routed block goes through the hold ECO and the threshold-voltage swap
+# the routed block goes through the hold ECO, the threshold-voltage swap and the setup step
 # before finishing: the hold ECO reads 5_3_fillcell.odb, the router's output,
-# and the swap writes 5_route.odb, which the finishing stages read
+# and the setup step writes 5_route.odb, which the finishing stages read
 final:
 	$(ORFS) route
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory swap
+	$(MAKE) --no-print-directory setup
 	$(ORFS) finish
 
 # hold and slew ECO on the routed block: the endpoints come from its own extracted
@@ -126,6 +127,36 @@ $(RESULTS)/5_5_swap.odb: $(RESULTS)/5_4_eco.odb flow/scripts/vt_swap.tcl flow/sc
 	  test -f $(SWAP_STEM)_tx.odb.$$corner || exit 1; \
 	done
 	cp $(SWAP_STEM)_tx.odb $@
+	cp $@ $(RESULTS)/5_route.odb
+
+# last, data cells on paths within 14 ps of setup at SS take one flavour lower
+# (vt_setup.tcl), again with no cell moved and no wire changed. In lay-04 the
+# input budget of net_tx_sof into a clock gate's enable read +7.5 ps, below
+# release 1.1's +11.0 ps. The cells are chosen in func and judged in shift, and
+# where shift takes swaps back, what it keeps is judged in func once more
+SETUP_STEM = $(abspath $(RESULTS))/5_6_setup
+SETUP = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_setup.tcl \
+	ECO_SETUP_INPUT=$(abspath $(RESULTS))/5_5_swap.odb ECO_SETUP_SPEF=$(SWAP_STEM).spef \
+	ECO_SETUP_REPORT=$(SETUP_STEM).txt
+
+.PHONY: setup
+
+setup: $(RESULTS)/5_6_setup.odb
+
+$(RESULTS)/5_6_setup.odb: $(RESULTS)/5_5_swap.odb flow/scripts/vt_setup.tcl
+	rm -f $(SETUP_STEM).* $(SETUP_STEM)_*
+	$(SETUP) RUN_LOG_NAME_STEM=5_6_setup_func ECO_SETUP_MODE=func ECO_SETUP_LIST= \
+		ECO_SETUP_OUTPUT=$(SETUP_STEM)_func.odb
+	$(SETUP) RUN_LOG_NAME_STEM=5_6_setup_shift ECO_SETUP_MODE=shift ECO_SETUP_CHOOSE=0 \
+		ECO_SETUP_LIST=$(SETUP_STEM)_func.odb.swaps ECO_SETUP_OUTPUT=$(SETUP_STEM)_shift.odb
+	if cmp -s $(SETUP_STEM)_func.odb.swaps $(SETUP_STEM)_shift.odb.swaps; then \
+	  cp $(SETUP_STEM)_shift.odb $(SETUP_STEM)_judged.odb; \
+	else \
+	  $(SETUP) RUN_LOG_NAME_STEM=5_6_setup_check ECO_SETUP_MODE=func ECO_SETUP_CHOOSE=0 \
+	    ECO_SETUP_LIST=$(SETUP_STEM)_shift.odb.swaps ECO_SETUP_OUTPUT=$(SETUP_STEM)_judged.odb; \
+	fi
+	test -s $(SETUP_STEM)_judged.odb
+	cp $(SETUP_STEM)_judged.odb $@
 	cp $@ $(RESULTS)/5_route.odb
 
 # the design's bench: a copy of the locked bench with the project's own runs

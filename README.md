@@ -129,7 +129,7 @@ floorplan and scan check and `signoff run --early`. CI times are listed with the
 
 ```
 make ci          # the test command
-make final       # synthesis to GDS: route, hold and slew ECO, threshold-voltage swap, finishing
+make final       # synthesis to GDS: route, hold and slew ECO, threshold-voltage swap, setup step, finishing
 make signoff     # make final, then signoff run --record and every own check below
 make rf-clocks clock-report scan-shift power-ratio xcheck   # own checks
 make handoff model-check margins picture   # views, model check, doc/margins.rst, the picture
