@@ -481,11 +481,12 @@ its 10% derate and is an estimate on the macro paths.
      - 55,598 std cells, 12 macros
      - `lay-03 <lay-03.rst>`_
    * - lay-04
-     - 025c13c (release 1.6's RTL, the tagged resume), ``make final`` in a fresh clone with an empty
-       build folder; ECO stage again at facf108; ``make signoff`` at 7453ade
-     - ``make final`` (1 h 33 min, 10 threads), then the ECO with three clock leaves split (38 min);
-       layout checks of the sign-off passed; ``make signoff`` lost two compiles to the kernel's memory
-       limit
+     - 025c13c (release 1.6's RTL, the tagged resume); first built with ``make final`` at 025c13c and
+       the ECO at facf108, then rebuilt by ``make signoff`` in a fresh clone of ece69da with an empty
+       build folder, the sign-off at 150376b
+     - GDS (2 h 05 min on 10 threads), ``signoff run --record`` SIGNOFF PASS (28 passed, 50 min) and
+       every own check passing; the first build's ``make signoff`` had lost two compiles to the
+       kernel's memory limit
      - +7.5 (SS)
      -
      - +4.09 at FF

@@ -88,3 +88,105 @@ of the reference register that sets the input's arrival. The flow repairs setup 
 swap keeps at least 30 ps or the slack before it, so no stage reached for the +11.0 ps of release 1.1
 that the targets table asks for. The run has no stage that lowers thresholds for setup, and none was
 tried.
+
+Rebuild and sign-off
+--------------------
+
+The sign-off of that database never ended: in ``make signoff`` at 7453ade the kernel ended the
+coverage and gate-level compiles of the bench for lack of memory, and the machine was then replaced,
+with the build folder lost. The run was made again as ``make signoff NUM_CORES=10 RUN=lay-04`` in a
+fresh clone of ece69da with an empty build folder, 2026-12-25 from 12:41 UTC. Its flow inputs equal
+those of the first build with the ECO of facf108, and every figure below repeats the first build's.
+While the layout ran, 7f67c64 and 150376b cut the bench's C++ from 123 MB to 24 MB (release notes), and
+the clone took them before the sign-off began, so the sign-off ran at 150376b. Its layout is the same
+at both commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis
+     - 3 min
+     - 48,735 cells
+   * - floorplan to detailed placement
+     - 6 min
+     - 
+   * - clock tree
+     - 10 min
+     - 3,719 hold buffers
+   * - global route
+     - 10 min
+     - no overflow
+   * - detailed route
+     - 50 min
+     - 0 violations, 22.4 GB peak, beside two bench builds
+   * - hold, slew and clock-leaf ECO
+     - 18 min
+     - 3 hold delay cells, the same 3 clock leaves split, three route rounds
+   * - threshold-voltage swap and transmit window
+     - 26 min
+     - 
+   * - finishing
+     - 3 min
+     - 56,099 standard cells, 12 macros, at 14:46 UTC
+   * - ``signoff run --record``
+     - 50 min
+     - SIGNOFF PASS
+   * - own checks
+     - 
+     - every one passed (below)
+
+The sign-off's last lines::
+
+   figures: ... synth_cells=48735 die_area_um2=21646 core_area_um2=20988 cell_area_um2=8857.4
+   wire_length_um=3.4928e+05 power_mw=46.693 period_ns=1 setup_slack_ns=0.007498 hold_slack_ns=0.004093 ...
+   SIGNOFF PASS padl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bench took 1,388 s, coverage 1,460 s and mutants 2,081 s from the start of the run, the checks
+running side by side. Lines and branches are covered to 99.5% and 98.7%, and the design's own bench
+catches 93.3% and 90.0% of the mutants (100% with the extra benches).
+
+The own checks on the same database, from the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - result
+   * - clock report, core_clk
+     - 333.8 ps insertion, 78.1 ps skew (350, 80)
+     - pass
+   * - clock report, aclk and lanes
+     - at most 313.4 ps insertion, 39.0 ps skew
+     - pass
+   * - SLVT share
+     - 4.2% of 56,099 cells (28%)
+     - pass
+   * - transmit window at SS, hold and setup margin
+     - lane 0 5.4 and 13.6 ps, lane 1 7.2 and 15.2 ps
+     - pass
+   * - scan shift
+     - 8 chains, 12,307 flops, no mismatch
+     - pass
+   * - idle over full standard-cell power at SS
+     - 1.689 over 17.513 mW, 9.6% (15%)
+     - pass
+   * - standard-cell leakage at SS, idle and workload
+     - 0.934 and 0.744 mW (release 1.1: 1.395 and 1.128)
+     - 33.0% and 34.0% lower
+   * - four-state reset check, RTL and netlist
+     - no control output unknown in 2,000 cycles
+     - pass
+   * - hand-off views and their model check
+     - every port within 3.0 ps of the block, or pessimistic
+     - pass
+   * - register-file port clocks, RTL and final netlist
+     - edges only with an access, workload and idle runs
+     - pass
+   * - margins and picture
+     - doc/margins.rst and runs/lay-04-units.png written from this run
+     - done
+

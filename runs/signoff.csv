@@ -6,20 +6,20 @@ padl,bench_replay_latency_cycles,7
 padl,bench_words_per_cycle,1
 padl,bench_workload_end_ns,13358
 padl,bench_workload_start_ns,9358
-padl,cell_area_um2,8810.56
+padl,cell_area_um2,8857.42
 padl,core_area_um2,20987.8
 padl,die_area_um2,21646.4
-padl,excepted_endpoints,11226
+padl,excepted_endpoints,11276
 padl,exceptions,12
-padl,hold_slack_ns,0.005084
+padl,hold_slack_ns,0.004093
 padl,max_delays_ns,14.372
 padl,multicycles,-1
 padl,period_ns,1
-padl,power_mw,46.4942
-padl,setup_slack_ns,0.010773
-padl,synth_cells,48647
-padl,timed_endpoints,51761
-padl,wire_length_um,348947
+padl,power_mw,46.6925
+padl,setup_slack_ns,0.007498
+padl,synth_cells,48735
+padl,timed_endpoints,51895
+padl,wire_length_um,349277
 padl-eco,bench_idle_end_ns,7057
 padl-eco,bench_idle_start_ns,3998
 padl-eco,bench_line_words_per_cycle,0.618

@@ -7,9 +7,9 @@ the power-mode and hibernate handshakes behind an AXI4-Lite register port. It is
 on ASAP7 at a 1.0 GHz core clock, with twelve `fakeregfile_128x64` macros for the replay and receive
 buffers.
 
-![routed block by unit](runs/lay-03-units.png)
+![routed block by unit](runs/lay-04-units.png)
 
-Release 1.5's routed block (run lay-03), each cell coloured by the unit it serves or else by the unit
+Release 1.6's routed block (run lay-04), each cell coloured by the unit it serves or else by the unit
 of most of its neighbours; the register files are hatched and the pin groups labelled. The lanes sit on
 the west edge by their pins, the receive link and its buffer column in the middle, and the transmit link
 with the replay columns to the east by the network-layer streams.
@@ -21,13 +21,12 @@ changes, known weaknesses and moved figures) and the [runs](runs/README.rst) wit
 
 ## Status
 
-**Release 1.6 is built and not yet signed off.** `make final` ran in a fresh clone of 025c13c with an
-empty build folder (run [lay-04](runs/lay-04.rst)); its ECO stage then ran again at facf108 on the same
-routed block, with clock leaves split after the first final database missed the clock-pin slew limit.
-On that database `signoff run --only` passed placement, size, grid, macros, LVS, parasitics,
-electrical, slack, corners, constrained, clocks, exceptions and sdc. `make signoff` at 7453ade has not
-ended; its coverage and gate-level compiles were ended by the kernel for lack of memory, so that run
-cannot pass (open items).
+**Release 1.6 is signed off** (run [lay-04](runs/lay-04.rst), commit 150376b). `make signoff
+NUM_CORES=10 RUN=lay-04` ran in a fresh clone with an empty build folder, from RTL to GDS with the
+hold, slew and clock-leaf ECO, and ended `SIGNOFF PASS padl: 28 passed`. Every own check passed on the
+same database (clock report, transmit skew, scan shift, power ratio, four-state check, hand-off views
+and their model check, margins, picture, register-file clocks). One target of the table below is
+missed: the worst setup slack is +7.5 ps against release 1.1's +11.0 ps (open items).
 
 Release 1.6 mends PF-10: in release 1.5 a resume ended on any RESUME token of the peer, so with
 `PACP_TIMEOUT` below a round trip a resume could end on RESUME_ACKs that answered the one before, and
@@ -45,51 +44,48 @@ not delivered.
 
 ## Targets and results
 
-Release 1.1 figures are rel-05's, release 1.4 figures eco-06's (commit 31d39f2), and release 1.5
-figures lay-03's (sign-off with `--record` at 53c7e93 and the own checks; leakage and power ratio from
-the block's own dump, see the open items). The register files have a typical view
-only, and the kit's model charges every clock edge, so every power figure that holds them is an
-estimate.
+Release 1.1 figures are rel-05's, release 1.5 figures lay-03's (sign-off with `--record` at 53c7e93
+and the own checks), and release 1.6 figures lay-04's (`make signoff` at 150376b, sign-off and own
+checks; the worst data slew is from the same database's electrical check in vts-01). The register
+files have a typical view only, and the kit's model charges every clock edge, so every power figure
+that holds them is an estimate.
 
-| target | limit | release 1.1 (rel-05) | release 1.4 (eco-06) | release 1.5 (lay-03) |
+| target | limit | release 1.1 (rel-05) | release 1.5 (lay-03) | release 1.6 (lay-04) |
 |---|---|---|---|---|
-| sign-off power at the workload, TT | at most 60 mW | 105.2 mW | 46.6 mW (register files' estimate 25.9) | 46.5 mW (register files' estimate 25.9) |
-| standard-cell leakage at SS, idle and workload | 30% below release 1.1 | 1.395, 1.128 mW | 0.923, 0.735 mW (33.8%, 34.8% lower) | 0.928 mW idle (33.5% lower); workload not rerun |
-| leakage by group at SS, idle: sequential, combinational, clock | reported | 0.302, 0.379, 0.714 mW | 0.054, 0.130, 0.740 mW | 0.055, 0.133, 0.741 mW |
-| idle standard-cell power at SS, ratio to full load | below release 1.1's, ratio at most 15% | 2.145 mW, 11.7% | 1.645 mW, 9.4% | not rerun with the mended script (9.6% with release 1.4's bench) |
-| full-load standard-cell power at SS | reported | 18.34 mW | 17.42 mW | not rerun |
-| worst setup, every mode and corner | positive, no lower than release 1.1's | +11.0 ps (lane 1 transmit, SS) | +11.4 ps (input `net_tx_sof`, SS) | +10.8 ps (SS, below release 1.1's +11.0) |
-| worst hold, every mode and corner | positive, no lower than release 1.1's | +2.51 ps (lane 0 transmit, SS) | +6.26 ps (transmit link register, FF) | +5.08 ps (FF) |
-| transmit window margins at SS, hold / setup | data within 60 ps of the forwarded clock | lane 0 2.5 / 16.2, lane 1 9.9 / 11.0 ps | lane 0 7.5 / 13.2, lane 1 9.2 / 12.5 ps | lane 0 10.2 / 10.8, lane 1 5.7 / 15.1 ps |
+| sign-off power at the workload, TT | at most 60 mW | 105.2 mW | 46.5 mW (register files' estimate 25.9) | 46.7 mW (register files' estimate 25.9) |
+| standard-cell leakage at SS, idle and workload | 30% below release 1.1 | 1.395, 1.128 mW | 0.928 mW idle (33.5% lower); workload not rerun | 0.934, 0.744 mW (33.0%, 34.0% lower) |
+| leakage by group at SS, idle: sequential, combinational, clock | reported | 0.302, 0.379, 0.714 mW | 0.055, 0.133, 0.741 mW | 0.052, 0.136, 0.746 mW |
+| idle standard-cell power at SS, ratio to full load | below release 1.1's, ratio at most 15% | 2.145 mW, 11.7% | not rerun with the mended script (9.6% with release 1.4's bench) | 1.689 mW, 9.6% |
+| full-load standard-cell power at SS | reported | 18.34 mW | not rerun | 17.51 mW |
+| worst setup, every mode and corner | positive, no lower than release 1.1's | +11.0 ps (lane 1 transmit, SS) | +10.8 ps (SS, below release 1.1's +11.0) | +7.5 ps (input `net_tx_sof`, SS; missed) |
+| worst hold, every mode and corner | positive, no lower than release 1.1's | +2.51 ps (lane 0 transmit, SS) | +5.08 ps (FF) | +4.09 ps (FF) |
+| transmit window margins at SS, hold / setup | data within 60 ps of the forwarded clock | lane 0 2.5 / 16.2, lane 1 9.9 / 11.0 ps | lane 0 10.2 / 10.8, lane 1 5.7 / 15.1 ps | lane 0 5.4 / 13.6, lane 1 7.2 / 15.2 ps |
 | throughput, payload rate, replay latency | 1.0 word per cycle, line capacity, 9 cycles | 1.000, 0.618, 7 | 1.000, 0.618, 7 | 1.000, 0.618, 7 |
 | testbench, gate-level runs | all pass | pass, 24 of 24 | pass (19 of 19 items), 24 of 24 | pass (19 of 19 items), 24 of 24 |
-| coverage, lines and branches | 90% | 99.2%, 98.5% | 99.4%, 98.7% | 99.5%, 98.7% |
-| mutants, all and control | 85%, 70% | 100%, 100% with the extra benches; 93.3%, 95.0% by the design's own bench (release bars) | 100%, 100%; 93.3%, 90.0% by the design's own bench | 100%, 95.0% with the extra benches |
-| size, outline | about 50,000 cells; 21,700 um2 | 55,082 cells; 21,646 um2 | 55,943 cells; 21,646 um2 | 55,598 cells; 21,646 um2 |
-| core_clk insertion, skew | 350 ps, 80 ps | 320.5, 68.5 ps | 334.0, 53.8 ps | 326.9, 75.1 ps |
-| lane clocks and aclk insertion, skew | 350 ps, 80 ps | at most 295.0 ps, 27.4 ps | at most 312.2 ps, 34.0 ps | at most 292.0 ps, 23.0 ps |
-| clock-pin slew at TT | 60 ps | 52.4 ps | 59.6 ps | 49.8 ps |
-| worst data slew, every corner | 320 ps | not recorded | 298.1 ps (SS) | within 320 ps (electrical passed) |
-| SLVT share | at most 28% | 8.3% | 4.0% | 4.0% |
-| static IR drop | at most 3% | 2.16% | 1.08% | 1.16% |
+| coverage, lines and branches | 90% | 99.2%, 98.5% | 99.5%, 98.7% | 99.5%, 98.7% |
+| mutants, all and control | 85%, 70% | 100%, 100% with the extra benches; 93.3%, 95.0% by the design's own bench (release bars) | 100%, 95.0% with the extra benches | 100%, 100% with the extra benches; 93.3%, 90.0% by the design's own bench |
+| size, outline | about 50,000 cells; 21,700 um2 | 55,082 cells; 21,646 um2 | 55,598 cells; 21,646 um2 | 56,099 cells; 21,646 um2 |
+| core_clk insertion, skew | 350 ps, 80 ps | 320.5, 68.5 ps | 326.9, 75.1 ps | 333.8, 78.1 ps |
+| lane clocks and aclk insertion, skew | 350 ps, 80 ps | at most 295.0 ps, 27.4 ps | at most 292.0 ps, 23.0 ps | at most 313.4 ps, 39.0 ps |
+| clock-pin slew at TT | 60 ps | 52.4 ps | 49.8 ps | 51.2 ps |
+| worst data slew, every corner | 320 ps | not recorded | within 320 ps (electrical passed) | 298.1 ps (SS) |
+| SLVT share | at most 28% | 8.3% | 4.0% | 4.2% |
+| static IR drop | at most 3% | 2.16% | 1.16% | 1.30% |
 | DRC, LVS, routing | clean | clean | clean | clean |
 | register-file port clocks against accesses | edges only with an access | (no gates) | pass, RTL and final netlist | pass, RTL and final netlist |
-| scan shift, four-state after reset | no mismatch, no unknown | pass | pass (8 chains, 12,267 flops) | pass (8 chains) |
+| scan shift, four-state after reset | no mismatch, no unknown | pass | pass (8 chains) | pass (8 chains, 12,307 flops) |
 | equivalence with the synthesised RTL | proved | pass | pass (6 of 6 items) | pass (6 of 6 items) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | --record: 26 passed, electrical failed on two stale pending rows; --release PASS, 29 passed (rel-11) | --record: SIGNOFF PASS, 28 passed; no --release run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | --record: SIGNOFF PASS, 28 passed; no --release run | SIGNOFF PASS, 28 passed; no --release run |
 
 ## Open items
 
-- **Release 1.6 is not signed off yet.** In `make signoff` at 7453ade on lay-04's build the kernel ended
-  the coverage and gate-level compiles for lack of memory: the new bench's model needs about 6 GB for
-  each of its largest compile jobs, and sign-off runs four such builds at once on a machine with 47 GB.
-  A swap file was added during the run, and `signoff run --only coverage,gatesim` runs again on the
-  same build. No `--release` run has been made for release 1.5 or 1.6, and the power ratio has not run
-  with its mended script.
 - **Setup misses release 1.1's figure**: +7.5 ps at SS in lay-04 against +11.0 ps, the goal "no lower
   than release 1.1's". The path is the input budget of `net_tx_sof` into the enable of the transmit
-  branch's clock gate, twelve cells deep. No stage of the flow lowers thresholds for setup, and none was
-  tried.
+  branch's clock gate, twelve cells deep, whose clock pin sits 124 ps ahead of the port budget's
+  reference register. The setup step `flow/scripts/vt_setup.tcl`, written after lay-04, took two
+  buffers of that path to SLVT on a copy of lay-04's final database and sign-off's slack check then
+  read +13.6 ps (run [vts-01](runs/vts-01.rst)); the flow now runs it before finishing.
+- No `--release` run has been made for release 1.5 or 1.6.
 - A confirm already in the frame mux register when the PACP unit acts on the peer's RESUME_REQ still
   leaves, with no change recorded and `pacp_fail` clear (PF-9); the peer ignores it. A RESUME_REQ in the
   register when a resume ends also leaves, after the RSS.
@@ -97,8 +93,12 @@ estimate.
   no failed handshake, and a release 1.5 block as the peer returns no tag. The message model takes 250
   to 280 s of its five minutes, holds three tag values and checks one channel fault with one failed
   handshake, or two failed handshakes, but not two faults and a failure.
-- **Thin margins.** lay-04's core_clk skew is 78.1 ps against 80 (lay-03: 75.1 ps), and its transmit
-  window leaves 5.4 ps of hold on lane 0 at SS.
+- INIT_REQ and INIT_ACK carry no tag, since the locked reference model gives them none, so an INIT_ACK
+  that answered an earlier link start might end a later one. This is a reading of the rules, not a
+  seen failure: no test or model run covers a core reset of one end while an INIT_ACK of the other is
+  on the line.
+- **Thin margins.** core_clk skew is 78.1 ps against 80 (lay-03: 75.1 ps), and the transmit window
+  leaves 5.4 ps of hold on lane 0 at SS.
 - FR-2's test covers an INIT_REQ during the preamble only; the waits for lane-buffer room and behind an
   SOS are not reached from the ports. FR-5's test never brought two rewinds before one RSS in the bench,
   so the shared RSS itself is not exercised.
@@ -107,9 +107,10 @@ estimate.
   narrower lane margin.
 - Release 1.3 (not delivered) missed its hold goal and one slew in fix-03, and has no release run;
   its scripts stay in the tree at adc871b.
-- CI (`make ci`) took 3,043 s at 238edf6 beside lay-02's sign-off and 3,406 s at ad6baf2 beside
-  rel-11's; on a loaded machine it misses the 20 minutes asked (560 s on an idle machine at d2c96b6).
-  It was not run by hand on release 1.5 or 1.6 before landing.
+- CI (`make ci`) misses its 20-minute aim. In lay-04's sign-off the bench, coverage and mutants took
+  23, 24 and 35 minutes from the start of the run, side by side, and the sources' checks alone took
+  46 minutes at 150376b beside lay-04's layout (560 s on an idle machine at d2c96b6, with a smaller
+  bench). `make ci` was not run by hand on release 1.5 or 1.6 before landing.
 
 Release 1.1's known weaknesses, which later releases keep, are listed in the
 [release notes](doc/release_notes.rst).
