@@ -55,6 +55,12 @@ figures of runs/signoff.csv.
      - run `lay-03 <../runs/lay-03.rst>`_, ``make final`` from a fresh clone with an empty build folder at
        8afb8f2, ``signoff run --record`` at 53c7e93
      - SIGNOFF PASS, 28 passed, with ``--record``; no ``--release`` run
+   * - 1.6
+     - 150376b (RTL of 025c13c); cb45382 adds the run's recorded figures
+     - run `lay-04 <../runs/lay-04.rst>`_, ``make signoff RUN=lay-04`` from a fresh clone with an empty
+       build folder, the layout at ece69da and the sign-off at 150376b, whose flow inputs are the same
+     - SIGNOFF PASS, 28 passed, with ``--record``; SIGNOFF PASS, 29 passed, with ``--release``, every
+       own check passing
 
 The release runs are rel-01 to rel-11. rel-01 (8a3a3b9) and rel-02 led to release 1.0. rel-03 (c2d1bd0)
 and rel-04 (bf2f57c) were stopped before sign-off, and rel-05 is release 1.1. rel-06 rebuilt release
@@ -579,6 +585,10 @@ Changes
 * ``flow/scripts/eco_slew.tcl``, ``eco.tcl``: the hold and slew ECO splits clock leaves that come within
   5 ps of the 60 ps clock-pin slew limit at TT. lay-04's first final database reached 71.6 ps on three
   leaves of the descriptor store.
+* ``flow/scripts/vt_setup.tcl`` and the Makefile's ``setup`` step: after the swap and the transmit
+  window, data cells on paths within 14 ps of setup at SS take one threshold lower, with no cell moved
+  and no wire changed. On lay-04's final database it took two buffers of the ``net_tx_sof`` input path
+  to SLVT, and sign-off's worst setup from +7.5 to +13.6 ps (vts-01).
 * The specification (Failed handshake, Mode search, Word formats, Check values, Protocol models,
   Verification), the interface document and the integration manual describe the tags. The bound on
   ``PACP_TIMEOUT`` is gone.
@@ -586,8 +596,11 @@ Changes
 Known weaknesses
 ----------------
 
-* The worst setup slack at SS is +7.5 ps, under release 1.1's +11.0 ps. The path is the input budget of
-  ``net_tx_sof`` into the enable of the transmit branch's clock gate.
+* lay-04, the layout signed off without the setup step, has a worst setup slack of +7.5 ps at SS,
+  under release 1.1's +11.0 ps. The path is the input budget of ``net_tx_sof`` into the enable of the
+  transmit branch's clock gate.
+* INIT_REQ and INIT_ACK carry no tag, so an INIT_ACK that answered an earlier link start might end a
+  later one. No test covers a core reset of one end while an INIT_ACK of the other is on the line.
 * core_clk skew is 78.1 ps against 80.
 * A tag comes round after 256 resumes. The message model takes three tag values and checks that a count
   never wraps within its two faults.

@@ -485,8 +485,8 @@ its 10% derate and is an estimate on the macro paths.
        the ECO at facf108, then rebuilt by ``make signoff`` in a fresh clone of ece69da with an empty
        build folder, the sign-off at 150376b
      - GDS (2 h 05 min on 10 threads), ``signoff run --record`` SIGNOFF PASS (28 passed, 50 min) and
-       every own check passing; the first build's ``make signoff`` had lost two compiles to the
-       kernel's memory limit
+       every own check passing, then ``--release`` SIGNOFF PASS (29 passed); the first build's
+       ``make signoff`` had lost two compiles to the kernel's memory limit
      - +7.5 (SS)
      -
      - +4.09 at FF

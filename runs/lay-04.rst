@@ -190,3 +190,23 @@ The own checks on the same database, from the same ``make signoff``:
      - doc/margins.rst and runs/lay-04-units.png written from this run
      - done
 
+Release run
+-----------
+
+``signoff run signoff/padl.toml --release`` ran on the same build in the same clone, with the recorded
+figures of this run in runs/signoff.csv, from 16:17 UTC beside lay-05's sign-off, and ended::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS padl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutant check names the four mutants that the design's own bench lets through (the extra benches
+catch them)::
+
+   note: survivor 26 (all): rtl/padl_rx_core.v:301: u_rx_core.u_stream.busy stuck at 1 ...
+   note: survivor 29 (all): rtl/padl_sram_128x64.v:30: u_tx_core.u_replay_buffer.read_select[7] stuck at 1 ...
+   note: survivor 99 (control): rtl/padl_tx_link.v:727: '!sof_waiting' stuck at 0 ...
+   note: survivor 100 (control): rtl/padl_rx_stream.v:247: u_rx_core.u_stream.bf_valid stuck at 1 ...
+
+The rtl check compared 39,131 of 39,154 points by proof and the other 23, in the receive link's second
+word decode, over 20,000 random cycles.
+

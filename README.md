@@ -25,8 +25,9 @@ changes, known weaknesses and moved figures) and the [runs](runs/README.rst) wit
 NUM_CORES=10 RUN=lay-04` ran in a fresh clone with an empty build folder, from RTL to GDS with the
 hold, slew and clock-leaf ECO, and ended `SIGNOFF PASS padl: 28 passed`. Every own check passed on the
 same database (clock report, transmit skew, scan shift, power ratio, four-state check, hand-off views
-and their model check, margins, picture, register-file clocks). One target of the table below is
-missed: the worst setup slack is +7.5 ps against release 1.1's +11.0 ps (open items).
+and their model check, margins, picture, register-file clocks), and `signoff run --release` on that
+build then ended `SIGNOFF PASS padl: 29 passed`. One target of the table below is missed: the worst
+setup slack is +7.5 ps against release 1.1's +11.0 ps (open items).
 
 Release 1.6 mends PF-10: in release 1.5 a resume ended on any RESUME token of the peer, so with
 `PACP_TIMEOUT` below a round trip a resume could end on RESUME_ACKs that answered the one before, and
@@ -75,7 +76,7 @@ that holds them is an estimate.
 | register-file port clocks against accesses | edges only with an access | (no gates) | pass, RTL and final netlist | pass, RTL and final netlist |
 | scan shift, four-state after reset | no mismatch, no unknown | pass | pass (8 chains) | pass (8 chains, 12,307 flops) |
 | equivalence with the synthesised RTL | proved | pass | pass (6 of 6 items) | pass (6 of 6 items) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | --record: SIGNOFF PASS, 28 passed; no --release run | SIGNOFF PASS, 28 passed; no --release run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | --record: SIGNOFF PASS, 28 passed; no --release run | --record: SIGNOFF PASS, 28 passed; --release: SIGNOFF PASS, 29 passed |
 
 ## Open items
 
@@ -85,7 +86,11 @@ that holds them is an estimate.
   reference register. The setup step `flow/scripts/vt_setup.tcl`, written after lay-04, took two
   buffers of that path to SLVT on a copy of lay-04's final database and sign-off's slack check then
   read +13.6 ps (run [vts-01](runs/vts-01.rst)); the flow now runs it before finishing.
-- No `--release` run has been made for release 1.5 or 1.6.
+- No `--release` run has been made for release 1.5. By the design's own bench alone, which binds at a
+  release, four mutants survive in lay-04's release run: `u_rx_core.u_stream.busy` and
+  `u_rx_core.u_stream.bf_valid` stuck at 1 in the receive core's busy terms, `read_select[7]` of the
+  replay buffer stuck at 1 at a macro's read enable, and `!sof_waiting` stuck at 0 in the transmit
+  link's `frame_open`. The extra benches catch all four.
 - A confirm already in the frame mux register when the PACP unit acts on the peer's RESUME_REQ still
   leaves, with no change recorded and `pacp_fail` clear (PF-9); the peer ignores it. A RESUME_REQ in the
   register when a resume ends also leaves, after the RSS.
