@@ -194,7 +194,7 @@ Release run
 -----------
 
 ``signoff run signoff/padl.toml --release`` ran on the same build in the same clone, with the recorded
-figures of this run in runs/signoff.csv, from 16:17 UTC beside lay-05's sign-off, and ended::
+figures of this run in runs/signoff.csv, from 16:05 to 17:08 UTC beside lay-05's sign-off, and ended::
 
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS padl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
