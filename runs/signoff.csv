@@ -15,8 +15,8 @@ padl,hold_slack_ns,0.004093
 padl,max_delays_ns,14.372
 padl,multicycles,-1
 padl,period_ns,1
-padl,power_mw,46.6925
-padl,setup_slack_ns,0.007498
+padl,power_mw,46.6926
+padl,setup_slack_ns,0.013605
 padl,synth_cells,48735
 padl,timed_endpoints,51895
 padl,wire_length_um,349277
