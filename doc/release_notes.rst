@@ -590,7 +590,8 @@ Changes
   and no wire changed. On lay-04's final database it took two buffers of the ``net_tx_sof`` input path
   to SLVT, and sign-off's worst setup from +7.5 to +13.6 ps (vts-01). Release 1.6's layout, lay-04,
   was signed off before the step was written. lay-05 runs the step on lay-04's build and signs off at
-  +13.6 ps with ``--record``, but is not a release.
+  +13.6 ps with ``--record`` and ``--release``, but is not a release, since its earlier stages are
+  lay-04's build.
 * The specification (Failed handshake, Mode search, Word formats, Check values, Protocol models,
   Verification), the interface document and the integration manual describe the tags. The bound on
   ``PACP_TIMEOUT`` is gone.

@@ -508,7 +508,8 @@ its 10% derate and is an estimate on the macro paths.
    * - lay-05
      - as lay-04; ``make signoff`` in a fresh clone of 0b2ceb2 on a copy of lay-04's build
      - the setup step (two cells LVT to SLVT) and finishing, ``signoff run --record`` SIGNOFF PASS (28
-       passed) and every own check passing; not from an empty build folder
+       passed) and every own check passing, then ``--release`` SIGNOFF PASS (29 passed); not from an
+       empty build folder
      - +13.6 (SS, ``tx_data0[4]``); +19.0 at ``_81409_/ENA``
      -
      - +4.09 at FF

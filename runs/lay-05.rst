@@ -77,6 +77,12 @@ power ratio reads 1.689 over 17.514 mW (9.6%) with 0.934 and 0.744 mW of leakage
 shift, four-state check, model check of the hand-off views and register-file clocks pass. Beyond the
 setup slack, sign-off's figures differ from lay-04's only in the fifth digit of the power figures.
 
-Not done: no DRC of the GDS outside sign-off's own drc check (which passed), and no ``--release`` run
-ended before these records were written.
+``signoff run signoff/padl.toml --release`` then ran on the same build with lay-05's recorded figures,
+from 17:22 UTC, and ended::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS padl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its stages before the setup step come from lay-04's empty-folder build, not from a build of its own,
+so lay-05 is not a release by the release notes' rule.
 

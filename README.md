@@ -33,8 +33,9 @@ build then ended `SIGNOFF PASS padl: 29 passed`. One target of the table below i
 of paths within 14 ps of setup at SS one threshold lower before finishing, with no cell moved and no
 wire changed. Its run [lay-05](runs/lay-05.rst), `make signoff NUM_CORES=10 RUN=lay-05` in a fresh clone
 of 0b2ceb2 on a copy of lay-04's build (only the setup step and finishing ran again), took two buffers
-to SLVT and ended `SIGNOFF PASS padl: 28 passed` at +13.6 ps, with every own check passing. lay-05 is not
-from an empty build folder and is not a release.
+to SLVT and ended `SIGNOFF PASS padl: 28 passed` at +13.6 ps, with every own check passing, and
+`signoff run --release` on its build ended `SIGNOFF PASS padl: 29 passed`. lay-05 is not from an empty
+build folder, so it is not a release.
 
 Release 1.6 mends PF-10: in release 1.5 a resume ended on any RESUME token of the peer, so with
 `PACP_TIMEOUT` below a round trip a resume could end on RESUME_ACKs that answered the one before, and
@@ -83,7 +84,7 @@ edge, so every power figure that holds them is an estimate.
 | register-file port clocks against accesses | edges only with an access | (no gates) | pass, RTL and final netlist | pass, RTL and final netlist | as lay-04 |
 | scan shift, four-state after reset | no mismatch, no unknown | pass | pass (8 chains) | pass (8 chains, 12,307 flops) | as lay-04 |
 | equivalence with the synthesised RTL | proved | pass | pass (6 of 6 items) | pass (6 of 6 items) | as lay-04 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | --record: SIGNOFF PASS, 28 passed; no --release run | --record: SIGNOFF PASS, 28 passed; --release: SIGNOFF PASS, 29 passed | --record: SIGNOFF PASS, 28 passed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | --record: SIGNOFF PASS, 28 passed; no --release run | --record: SIGNOFF PASS, 28 passed; --release: SIGNOFF PASS, 29 passed | --record: SIGNOFF PASS, 28 passed; --release: SIGNOFF PASS, 29 passed |
 
 ## Open items
 
@@ -92,7 +93,7 @@ edge, so every power figure that holds them is an estimate.
   branch's clock gate, twelve cells deep, whose clock pin sits 124 ps ahead of the port budget's
   reference register. The setup step, written after lay-04, meets the target at the head (lay-05,
   +13.6 ps), but release 1.6 itself keeps +7.5 ps.
-- No `--release` run has been made for release 1.5 or for lay-05. By the design's own bench alone, which binds at a
+- No `--release` run has been made for release 1.5. By the design's own bench alone, which binds at a
   release, four mutants survive in lay-04's release run: `u_rx_core.u_stream.busy` and
   `u_rx_core.u_stream.bf_valid` stuck at 1 in the receive core's busy terms, `read_select[7]` of the
   replay buffer stuck at 1 at a macro's read enable, and `!sof_waiting` stuck at 0 in the transmit
